@@ -1,0 +1,47 @@
+{
+  "top": "csm",
+  "files": [
+    "rtl/csm_pkg.sv",
+    "rtl/csm_clock_gate.sv",
+    "rtl/csm_sync.sv",
+    "rtl/csm_reset_sync.sv",
+    "rtl/csm_ram_256x64.sv",
+    "rtl/csm_ram_256x128.sv",
+    "rtl/csm_fifo_ram_128x64.sv",
+    "rtl/csm_link_rx.sv",
+    "rtl/csm_deskew.sv",
+    "rtl/csm_align.sv",
+    "rtl/csm_reorder.sv",
+    "rtl/csm_merge.sv",
+    "rtl/csm_packer.sv",
+    "rtl/csm_framer.sv",
+    "rtl/csm_fec.sv",
+    "rtl/csm_out.sv",
+    "rtl/csm_regs.sv",
+    "rtl/csm_reg_if.sv",
+    "rtl/csm.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {"port": "clk_core", "period_ns": 0.943, "target_ns": 0.943},
+    {"port": "clk_reg", "period_ns": 20.0, "target_ns": 20.0}
+  ],
+  "reset": {"port": "rst_core_n", "active": "low", "sync": false},
+  "more_resets": [{"port": "rst_reg_n", "active": "low", "sync": false}],
+  "bench": {
+    "top": "csm_tb",
+    "files": ["tb/csm_tb.sv"],
+    "inc": [],
+    "data": ["tests/cases"],
+    "seconds": 40,
+    "timescale": "1ns/1ps",
+    "plusargs": ["+test=workload"]
+  },
+  "spec": "doc/plan.rst",
+  "model": "model/csm_model.py",
+  "macros": ["fakeram_256x64", "fakeram_256x128", "fakeregfile_128x64"],
+  "platform": "asap7",
+  "flow": {"config": "flow/csm/setup.tcl", "sdc": ["constraints/func.sdc"]},
+  "goal": {"figure": "bench_out_gbps", "claimed": null},
+  "lineage": {"kind": "own", "documents": []}
+}

@@ -1,0 +1,355 @@
+Bassanite-CSM interface specification
+=====================================
+
+This is what is seen at the ports and registers of ``csm``. Packet formats,
+the chunking rules and the FEC code are given in the Bassanite-CSM
+specification and are not repeated here.
+
+Ports
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Direction
+     - Width
+     - Clock
+     - Function
+   * - ``clk_core``
+     - in
+     - 1
+     -
+     - Core clock, 1.06 GHz (1.10 GHz in the ECO revision)
+   * - ``clk_reg``
+     - in
+     - 1
+     -
+     - Register-port clock, 50 MHz, asynchronous to ``clk_core``
+   * - ``rst_core_n``
+     - in
+     - 1
+     - async
+     - Core reset, active low
+   * - ``rst_reg_n``
+     - in
+     - 1
+     - async
+     - Register-port reset, active low
+   * - ``dsi0_data``, ``dsi1_data``
+     - in
+     - 32
+     - ``clk_core``
+     - Byte stream of link 0 (left half) and link 1 (right half), earliest
+       byte in bits 7:0
+   * - ``dsi0_valid``, ``dsi1_valid``
+     - in
+     - 1
+     - ``clk_core``
+     - The word is valid. There is no ready: the block never stalls a link.
+   * - ``pcs_data``
+     - out
+     - 128
+     - ``clk_core``
+     - Output word, lane l in bits 32 l + 31 to 32 l
+   * - ``pcs_valid``
+     - out
+     - 1
+     - ``clk_core``
+     - ``pcs_data`` holds a word
+   * - ``pcs_ready``
+     - in
+     - 1
+     - ``clk_core``
+     - The PCS takes the word in a cycle with ``pcs_valid`` and ``pcs_ready``
+   * - ``reg_req``, ``reg_we``
+     - in
+     - 1
+     - ``clk_reg``
+     - Request level and its direction (1 is a write)
+   * - ``reg_addr``
+     - in
+     - 16
+     - ``clk_reg``
+     - Byte address, bits 1:0 ignored
+   * - ``reg_wdata``
+     - in
+     - 32
+     - ``clk_reg``
+     - Write data
+   * - ``reg_ack``
+     - out
+     - 1
+     - ``clk_reg``
+     - Acknowledge level
+   * - ``reg_rdata``
+     - out
+     - 32
+     - ``clk_reg``
+     - Read data, valid while ``reg_ack`` is high after a read
+   * - ``stat_frame_active``
+     - out
+     - 1
+     - ``clk_core``
+     - A frame is being merged
+   * - ``stat_link_sync``
+     - out
+     - 2
+     - ``clk_core``
+     - Bit i: link i has packet framing (its receiver is not searching)
+   * - ``stat_abort``
+     - out
+     - 1
+     - ``clk_core``
+     - High for one cycle for each abort
+   * - ``stat_error``
+     - out
+     - 1
+     - ``clk_core``
+     - Some error counter or ``ABORT_CAUSE`` bit is not zero
+   * - ``test_mode``
+     - in
+     - 1
+     - static
+     - 0 in functional use. 1 passes the reset pins straight to the logic.
+   * - ``scan_en``
+     - in
+     - 1
+     - both
+     - Scan shift. 0 in functional use.
+   * - ``scan_in``, ``scan_out``
+     - in, out
+     - 16
+     - both
+     - Scan chains. Chain 0 is clocked by ``clk_reg``, chains 1 to 15 by
+       ``clk_core``.
+
+All status outputs come straight from flops.
+
+DSI links
+---------
+
+A link's byte stream is taken in every cycle with ``dsiN_valid`` high. Gaps
+with ``dsiN_valid`` low may fall anywhere, also inside a packet, and are
+ignored. The packets of a burst follow each other with no padding. After the
+last packet of a burst the DSI receiver fills the word with 0x00 bytes.
+
+The link is never stalled. A frame is received when its VSS arrives while
+``CTRL.enable`` is 1. Words are dropped, and not counted, while the
+receiver searches for a VSS, between frames, after an abort until the next
+VSS, and while the core is in reset.
+
+PCS output
+----------
+
+``pcs_valid`` is low while the core is in reset and until the first parity
+group is complete, about 64 cycles later. From then on it stays high, and
+the word on ``pcs_data`` is held until the PCS takes it. Every word is a
+stream word, a stuffing word (all zero) or a parity word, in the order given
+by the MTP slots and the FEC groups of the specification.
+
+Register port
+-------------
+
+A transfer is a four-phase handshake on levels:
+
+1. The master sets ``reg_addr``, ``reg_we`` and ``reg_wdata`` and raises
+   ``reg_req``. They must stay stable until ``reg_ack`` rises.
+2. The block performs the access in ``clk_core`` and raises ``reg_ack``.
+   After a read ``reg_rdata`` holds the value until ``reg_ack`` falls.
+3. The master lowers ``reg_req``.
+4. The block lowers ``reg_ack``. The next request may be raised once
+   ``reg_ack`` is low.
+
+An access takes about six ``clk_reg`` cycles from ``reg_req`` to ``reg_ack``
+and four more to complete. Only one access is in flight, so requests never
+meet inside the block. A register written and read by the master is also
+updated by the core in some cases, and those cases are given below.
+
+Registers
+---------
+
+Addresses not listed read 0 and ignore writes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Address
+     - Name
+     - Access
+     - Reset
+     - Fields
+   * - 0x0000
+     - ``ID``
+     - read
+     - 0x43534D01
+     - Block identifier and version
+   * - 0x0004
+     - ``CTRL``
+     - read, write
+     - 0
+     - Bit 0 ``enable``: receivers start frames at VSS
+   * - 0x0008
+     - ``STATUS``
+     - read
+     - 0
+     - Bit 0 frame active, bits 2:1 link sync, bit 3 geometry pending, bit 4
+       allocation pending
+   * - 0x0010
+     - ``GEOM_CHUNK``
+     - read, write
+     - 512
+     - Bits 12:0 ``chunk_bytes`` (16 to 4096), staged
+   * - 0x0014
+     - ``GEOM_FRAME``
+     - read, write
+     - 0x001F0001
+     - Bits 2:0 ``last_slice`` (slices per link minus one), bits 27:16
+       ``last_line`` (active lines per frame minus one), staged
+   * - 0x0018
+     - ``GEOM_COMMIT``
+     - write
+     -
+     - Any write copies the staged geometry into the pending set
+   * - 0x0020
+     - ``SLOT_LOW``
+     - read, write
+     - 0xFFFFFFFF
+     - Allocation of slots 31 to 0 (bit i is slot i), staged
+   * - 0x0024
+     - ``SLOT_HIGH``
+     - read, write
+     - 0xFFFFFFFF
+     - Allocation of slots 63 to 32, staged
+   * - 0x0028
+     - ``SLOT_COMMIT``
+     - write
+     -
+     - Any write copies the staged allocation into the pending set
+   * - 0x0030
+     - ``ABORT_CAUSE``
+     - read, write 1 to clear
+     - 0
+     - Bit per cause, set when the cause aborts a frame (table below)
+   * - 0x0040, 0x0044
+     - ``ECC_FIXED_0``, ``_1``
+     - read, write clears
+     - 0
+     - Corrected headers of link 0 and link 1, 16 bits, saturating
+   * - 0x0048, 0x004C
+     - ``ECC_FATAL_0``, ``_1``
+     - read, write clears
+     - 0
+     - Uncorrectable headers, 16 bits, saturating
+   * - 0x0050, 0x0054
+     - ``CRC_ERROR_0``, ``_1``
+     - read, write clears
+     - 0
+     - Long packets with a checksum mismatch, 16 bits, saturating
+   * - 0x0058
+     - ``FRAME_ABORTS``
+     - read, write clears
+     - 0
+     - Aborts, 16 bits, saturating
+   * - 0x005C
+     - ``FRAMES_SENT``
+     - read, write clears
+     - 0
+     - Frames whose last chunk has gone to the packer, 16 bits, saturating
+   * - 0x0060, 0x0064
+     - ``PEAK_ROB_0``, ``_1``
+     - read, write clears
+     - 0
+     - Highest number of reorder-buffer words in use (0 to 1536)
+   * - 0x0068, 0x006C
+     - ``PEAK_DESC_0``, ``_1``
+     - read, write clears
+     - 0
+     - Highest number of descriptor-table entries in use
+
+.. list-table:: ``ABORT_CAUSE`` bits
+   :header-rows: 1
+
+   * - Bit
+     - Cause
+   * - 0, 1
+     - Reorder buffer overflow, link 0, link 1
+   * - 2, 3
+     - Descriptor table overflow, link 0, link 1
+   * - 4, 5
+     - Deskew FIFO overflow, link 0, link 1
+   * - 6
+     - Line mismatch between the links
+   * - 7
+     - Lost chunk (slice out of order, or a frame start where a chunk is
+       expected, or a chunk where a frame start is expected)
+   * - 8
+     - Frame lag (a second VSS on a link before the other link's first)
+   * - 9
+     - Chunk length (word count not a multiple of ``chunk_bytes``, too many
+       slices in a line, or compressed payload before the first HSS)
+
+Staged settings
+~~~~~~~~~~~~~~~
+
+Geometry and slot allocation are written in three steps: the staged
+registers, a commit, and a load. A write to a staged register changes only
+that register. A commit copies every staged register of its set into the
+pending set at once and marks it pending. The load copies the pending set
+into use and clears the mark:
+
+- Geometry loads at the next frame start, that is the first VSS of a frame
+  pair (see the specification), and applies to both links' frames.
+- Allocation loads at the start of the next slot 0.
+
+So each frame follows exactly one geometry and each MTP exactly one
+allocation. Writes to staged registers after a commit wait for the next
+commit. A second commit before the load replaces the pending set. A commit in
+the same cycle as a load loads the old pending set and leaves the new one
+pending. Settings in use after reset are the reset values of the staged
+registers.
+
+Same-cycle cases
+~~~~~~~~~~~~~~~~
+
+- A write to a counter in the same cycle as its event: the counter becomes
+  1.
+- A write of 1 to an ``ABORT_CAUSE`` bit in the same cycle as that cause:
+  the bit stays 1.
+- A read of a counter in the cycle of an event returns the value before the
+  event.
+
+Resets
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - While asserted
+     - After release
+   * - ``rst_core_n`` alone
+     - Every core register returns to its reset value. DSI input is
+       dropped, ``pcs_valid`` is low, and a register request waits
+       unacknowledged. A request already acknowledged completes its
+       handshake.
+     - DSI words in the first two ``clk_core`` cycles after ``rst_core_n``
+       rises are dropped, and words from the sixth cycle on are taken.
+       Between, either can happen, because the release passes a two-flop
+       synchronizer. Receivers start in Search. A waiting register request
+       is performed on the reset values.
+   * - ``rst_reg_n`` alone
+     - ``reg_ack`` is low and the handshake returns to idle. The stream is
+       not disturbed.
+     - A request raised in the first ``clk_reg`` cycle after release is
+       performed normally.
+   * - Both
+     - As both rows above.
+     - As both rows above.
+
+A write acknowledged before or during a core reset is lost, because the
+register returns to its reset value. A write whose request is still waiting
+when the core reset ends is performed. A write in progress when ``rst_reg_n``
+falls is performed or not, depending on whether the core had seen the
+request, and software must repeat it. No port accepts a transfer while the
+logic behind it is in reset.
