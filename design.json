@@ -15,6 +15,7 @@
     "rtl/csm_merge.sv",
     "rtl/csm_packer.sv",
     "rtl/csm_framer.sv",
+    "rtl/csm_rs_parity.sv",
     "rtl/csm_fec.sv",
     "rtl/csm_out.sv",
     "rtl/csm_regs.sv",
@@ -23,25 +24,73 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk_core", "period_ns": 0.943, "target_ns": 0.943},
-    {"port": "clk_reg", "period_ns": 20.0, "target_ns": 20.0}
+    {
+      "port": "clk_core",
+      "period_ns": 0.943,
+      "target_ns": 0.943
+    },
+    {
+      "port": "clk_reg",
+      "period_ns": 20.0,
+      "target_ns": 20.0
+    }
   ],
-  "reset": {"port": "rst_core_n", "active": "low", "sync": false},
-  "more_resets": [{"port": "rst_reg_n", "active": "low", "sync": false}],
+  "reset": {
+    "port": "rst_core_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "rst_reg_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
   "bench": {
     "top": "csm_tb",
-    "files": ["tb/csm_tb.sv"],
+    "files": [
+      "tb/csm_tb.sv"
+    ],
     "inc": [],
-    "data": ["tests/cases"],
+    "data": [
+      "tests/cases"
+    ],
     "seconds": 40,
     "timescale": "1ns/1ps",
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload",
+      "+test=uhbr_lag",
+      "+test=core_reset",
+      "+test=reg_reset",
+      "+test=header_errors",
+      "+test=overflow",
+      "+test=config",
+      "+test=odd_sizes",
+      "+test=slots",
+      "+test=lag_ready"
+    ]
   },
   "spec": "doc/plan.rst",
   "model": "model/csm_model.py",
-  "macros": ["fakeram_256x64", "fakeram_256x128", "fakeregfile_128x64"],
+  "macros": [
+    "fakeram_256x64",
+    "fakeram_256x128",
+    "fakeregfile_128x64"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/csm/setup.tcl", "sdc": ["constraints/func.sdc"]},
-  "goal": {"figure": "bench_out_gbps", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/csm/setup.tcl",
+    "sdc": [
+      "constraints/func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_out_gbps",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

@@ -161,8 +161,8 @@ A transfer is a four-phase handshake on levels:
 4. The block lowers ``reg_ack``. The next request may be raised once
    ``reg_ack`` is low.
 
-An access takes about six ``clk_reg`` cycles from ``reg_req`` to ``reg_ack``
-and four more to complete. Only one access is in flight, so requests never
+An access takes six ``clk_reg`` cycles from ``reg_req`` to ``reg_ack`` and
+four or five more to complete. Only one access is in flight, so requests never
 meet inside the block. A register written and read by the master is also
 updated by the core in some cases, and those cases are given below.
 
@@ -318,6 +318,12 @@ Same-cycle cases
   the bit stays 1.
 - A read of a counter in the cycle of an event returns the value before the
   event.
+- A write to a ``PEAK_*`` register loads the occupancy of that cycle.
+- ``reg_rdata`` changes only on reads. After a write it still shows the value
+  of the last read.
+- ``GEOM_CHUNK`` keeps bits 12:0 as written. Values outside 16 to 4096 are
+  not checked, and the receivers' behaviour with them is not defined. Commit
+  registers and unused bits read 0.
 
 Resets
 ------

@@ -126,7 +126,9 @@ packet are passed on unchanged, because the stream is never stalled for
 errors.
 
 Only packets of virtual channel 0 are used. Those of another channel are
-parsed for their length and ignored.
+parsed for their length and ignored, and their checksum is not checked.
+Header errors are counted for every header parsed outside Search, on any
+channel. Bits 7:6 of the ECC byte are ignored.
 
 Frames and lines
 ~~~~~~~~~~~~~~~~
@@ -137,10 +139,12 @@ of compressed-stream long packets (0x0B) within a line is cut into chunks of
 ``chunk_bytes`` bytes, slice 0 first. A packet may carry several chunks, and
 a chunk never spans two packets. All other packets are checked and ignored.
 
-A chunk error is raised, and the frame is aborted, when a compressed packet's
-word count is not a multiple of ``chunk_bytes``, or when a line carries more
-than the frame's slices per link. A line with fewer chunks is found by the
-merge. Compressed payload before the frame's first HSS is a chunk error too.
+A chunk error is raised, and the frame is aborted, when a compressed
+packet's word count is not 0 or 1 to 8 times ``chunk_bytes``, when a line
+carries more than the frame's slices per link, or when compressed payload
+comes before the frame's first HSS. The check of the word count is made at
+the header. The receiver goes to Idle at once. A line with fewer chunks is
+found by the merge. A compressed packet with no payload is never an error.
 
 Receiver states
 ~~~~~~~~~~~~~~~
@@ -164,7 +168,11 @@ Receiver states
      - Parses packets and passes chunks on.
      - To Idle on an abort. To Search on an uncorrectable header.
 
-After a reset the receiver is in Search. An uncorrectable header leaves the
+After a reset the receiver is in Search, and it never uses bytes from
+before the reset. A VSS in Frame state with ``CTRL.enable`` low ends the
+frame and goes to Idle. Where two clean VSS headers fit in one search window,
+the lower byte offset is taken. An abort in the cycle of a VSS drops that
+frame. An uncorrectable header leaves the
 packet length unknown, so the receiver drops input and searches again. A
 VSS that the receiver sees in Frame state ends the previous frame and starts
 the next. The frame's geometry is taken at its VSS (see Frame pairing).
@@ -180,12 +188,18 @@ chunks are at least 16 bytes, at most one chunk ends in a word.
 
 The FIFO lets the reorder buffer's writer take the bytes at its own pace.
 The writer packs the bytes of each chunk into 64-bit words starting at byte
-0 and writes a chunk's last word at once, padded with zero bytes. So one
-input word can complete two 64-bit words, and the writer then holds the FIFO
-for a cycle. On average the writer needs under 0.75 writes per cycle at the
-full input rate, so the FIFO stays nearly empty in normal operation. A write
-into a full FIFO is an overflow: the entry is lost and the frame is aborted.
-An abort empties the FIFO.
+0 and writes a chunk's last word at once, padded with zero bytes. One input
+word can complete two 64-bit words (a full word and a chunk's last word,
+for chunk lengths of 1 to 3 bytes mod 8), and the bank port takes one write
+a cycle. The second word waits in a spill register and is written in the
+next cycle. The word after it adds at most four bytes to an empty funnel and
+cannot complete a word, so it is taken at the same time. Only a frame mark
+behind a spilled word waits one cycle, so that the frame descriptor follows
+the chunk's. The FIFO therefore holds a few entries at the full input rate.
+A write into a full FIFO is an overflow: the entry is lost and the frame is
+aborted. An abort empties the FIFO. The head entry is read from the register
+file again in every cycle in which it is not taken, because the macro's
+output is valid only after a read.
 
 Frame pairing
 -------------
@@ -201,6 +215,12 @@ that runs ahead is held in its reorder buffer and not in its FIFO.
 - A second VSS on a link that is still unpaired is a frame lag: the frame is
   aborted.
 - VSS on both links in the same cycle takes one snapshot for both.
+- An abort keeps the pairing. A link that is waiting for its partner has had
+  its frame dropped, and the partner's VSS is then refused as a frame lag, so
+  both links resume at their next VSS with the same picture. Clearing the
+  pairing would leave every later pair with two different pictures, because
+  one link would drop a frame that the other takes (found by the protocol
+  model, see the protocol check notes).
 
 The merge starts a frame only when both links' frame descriptors are at the
 heads of their tables. A link whose partner is late fills its reorder buffer
@@ -259,11 +279,14 @@ returns. The last read of the frame carries ``frame_end``.
 Frame abort
 -----------
 
-An abort is raised by any of the causes in ``ABORT_CAUSE``. In the cycle
-after the cause, the merge asserts ``abort`` for one cycle. It clears both
+An abort is raised by any of the causes in ``ABORT_CAUSE``. Within two
+cycles of the cause, the merge asserts ``abort`` for one cycle. It clears both
 descriptor tables, both reorder buffers' pointers, both deskew FIFOs, the
-packer's input queue and fill state, and the frame pairing. Both receivers go
-to Idle and resume at their next VSS. The framer sends stuffing in the
+packer's input queue and fill state. The frame pairing is kept, as described
+under Frame pairing. Both receivers go to Idle and resume at their next
+VSS. In the abort cycle no unit passes anything on: the merge offers no
+read, the packer neither takes an entry nor returns a credit, and a
+descriptor due in that cycle or the next is dropped. The framer sends stuffing in the
 stream's slots while the packer is empty. ``FRAME_ABORTS`` counts aborts, and
 ``ABORT_CAUSE`` records every cause seen.
 

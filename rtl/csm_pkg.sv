@@ -14,7 +14,7 @@ package csm_pkg;
     logic [LINE_W-1:0]  last_line;            // active lines per frame minus one
   } geometry_t;
 
-  localparam geometry_t GEOMETRY_RESET = '{chunk_bytes: 13'd512, last_slice: 3'd1, last_line: 12'd31};
+  localparam geometry_t GEOMETRY_RESET = {13'd512, 3'd1, 12'd31};
 
   // DSI PACKETS
   localparam logic [5:0] DT_VSS = 6'h01;
@@ -75,7 +75,7 @@ package csm_pkg;
     logic [3:0] last_byte;
   } pack_side_t;
 
-  localparam int PACK_QUEUE = 4;              // packer input queue, credits of the merge
+  localparam int PACK_QUEUE = 6;              // packer input queue, credits of the merge
 
   // ABORT CAUSES
   localparam int CAUSE_W = 10;

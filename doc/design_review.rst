@@ -1,0 +1,142 @@
+Design review
+=============
+
+The plan was reviewed before design work by reviewers who had no part in
+it and were given only the requirements and the plan. Each finding below
+was worked through as a concrete case. A second reading of the plan and the
+requirements gave the findings R2-1 to R2-5. The table keeps the failing
+case, its severity, what was changed, and the bench run or flow run that
+covers it. Bench runs are named by their ``+test`` argument.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - DR-1
+     - With ``pcs_ready`` held low, a link fills its 1536-word buffer in
+       about 3,072 cycles and keeps writing until a line boundary,
+       overwriting stored chunks. Nothing frees the aborted frame's space,
+       and the packer's leftover bytes lead the next frame.
+     - serious
+     - An overflow blocks the write in the same cycle and aborts the frame
+       in the next. The abort clears both descriptor tables, both buffers'
+       pointers, both deskew FIFOs and the packer.
+     - ``+test=overflow``
+   * - DR-2
+     - A descriptor entry's clock gate opens only on a write, so a core
+       reset leaves its valid bit set and a stale chunk is read later.
+     - serious
+     - Every clock gate's enable includes its unit's reset.
+     - ``+test=core_reset``, the four-state reset check
+   * - DR-3
+     - A geometry write lands mid-frame while the links are in different
+       lines, and a slot write lands at slot 20, so a frame or an MTP mixes
+       two settings.
+     - serious
+     - Staged registers with a commit. Geometry loads at the next frame
+       pair start and travels with the frame descriptors. The allocation
+       loads at slot 0.
+     - ``+test=config``
+   * - DR-4
+     - A core reset drops the acknowledge while the request is high, a
+       3 ns pulse that ``clk_reg`` may or may not see.
+     - serious
+     - The core side of the handshake is reset only by the register-port
+       reset, synchronized into ``clk_core``. A write acknowledged before or
+       during a core reset is lost, as the interface specification says.
+     - ``+test=core_reset`` (several ``clk_reg`` phases)
+   * - DR-5
+     - After a header with two bit errors the word count is unknown. The
+       parser reads payload as headers and locks onto a false one.
+     - serious
+     - The receiver drops input and searches every byte offset of every
+       word for a VSS with a zero syndrome, with correction off.
+     - ``+test=header_errors``
+   * - DR-6
+     - A chunk's odd last word waits for a partner that comes only after
+       blanking, and the merge reads an unwritten word.
+     - serious
+     - A chunk's last word is written at once, padded. Every chunk starts
+       on a new word, and its descriptor is sent only after that write.
+     - ``+test=odd_chunks``
+   * - DR-7
+     - The catch-up rate ignored the PCS rate and the parity overhead, and
+       a workload with ``pcs_ready`` always high can never build a backlog.
+     - serious
+     - Rates, catch-up and the lag absorbed are derived in the
+       specification from the UHBR20 rate, the allocation and the parity.
+     - ``+test=uhbr_lag``
+   * - DR-8
+     - With every M9 strap a feed, sign-off sees only the block's own drop,
+       about 0.2%, and cannot fail.
+     - serious
+     - Sign-off feeds each rail at bump sites on a 50 um grid as points
+       under a 16 um pad. The integration notes state the assumption.
+     - sign-off ``ir`` check (not run yet)
+   * - DR-9
+     - Closing the base at exactly 943 ps leaves repaired paths at zero
+       slack, and the wide funnel and slot paths spend the ECO's 4% budget.
+     - serious
+     - Synthesis at 909 ps, placement, tree and repair at 943 ps with a
+       20 ps margin. Each routed run counts endpoints under 34 ps of slack
+       and the cells on their paths.
+     - placement runs (synthesis and margin), routed runs (count, not run
+       yet)
+   * - DR-10
+     - The port-register skew limit is 5% of the period, 47 ps at 943 ps
+       but 45 ps at 909 ps, and the tree is frozen for the ECO.
+     - minor
+     - The tree is built for 45 ps.
+     - sign-off ``clocks`` check of the ECO revision (not run yet)
+   * - DR-11
+     - The shift SDC's 2 ns port delays seem to undercut the 8 ns
+       register-port budget.
+     - none
+     - No change. The register-port budget applies in ``func``. In
+       ``shift`` every port is held to the shift budget.
+     - sign-off ``sdc`` check in both modes
+   * - R2-1
+     - The framer put an MTP header in slot 0, which in 128b/132b is a
+       payload slot, so a sink set to slots 0 to 31 takes the header as
+       stream data, and a 64-slot allocation cannot be met.
+     - serious
+     - No MTP header. All 64 slots can be allocated, and the stream rate
+       has no 63/64 factor.
+     - ``+test=slots``
+   * - R2-2
+     - A link a line late at frame start held the other link's words in a
+       128-entry FIFO, which overflowed after 128 cycles and lost about 900
+       words, while the reorder buffer sized for the lag stayed empty.
+       Deskew overflow was not an abort cause.
+     - serious
+     - Each link drains into its reorder buffer from its own VSS. The merge
+       pairs the frames and checks lines. A deskew overflow aborts.
+     - ``+test=lag_start``, ``+test=uhbr_lag``
+   * - R2-3
+     - Packets in a burst are not word-aligned, so after a 4,096-byte
+       packet a VSS straddles two words and a search at word boundaries
+       never finds it.
+     - serious
+     - The interface specification states that packets are back to back at
+       any byte offset. The parser and the VSS search work at all four
+       byte offsets.
+     - ``+test=header_errors``, ``+test=odd_chunks``
+   * - R2-4
+     - The leading link processes the start of a frame with the previous
+       geometry before the common frame start is known.
+     - serious
+     - One snapshot at the first VSS of a frame pair, used by both links at
+       their own VSS.
+     - ``+test=config``
+   * - R2-5
+     - A geometry or slot change takes several writes, and a frame start or
+       MTP boundary between them loads half a setting.
+     - serious
+     - Each set has a commit register. A set loads only after a commit, and
+       writes after the commit wait for the next one.
+     - ``+test=config``

@@ -1,0 +1,215 @@
+Merge protocol check
+====================
+
+The ordering and ownership rules of the reorder buffers and descriptor tables
+are checked with two Murphi models before and beside the merge RTL. The
+protocol model treats every unit as an independent agent that exchanges
+messages, so it covers every interleaving of the two links, the merge and the
+abort. The pipeline model steps the merge cycle by cycle with the registers,
+stalls and bypasses of the RTL. Both are explicit-state models run with
+rumur at the smallest sizes where requests collide.
+
+Both models are run by ``make model``, outside CI. The target generates each
+verifier with ``rumur MODEL.m --threads 2 --deadlock-detection stuck``,
+compiles it with ``cc -O2 -mcx16 ... -lpthread`` and runs it in
+``build/model``. A verifier that reports an error, or that does not finish
+within 300 s, fails the target.
+
+Properties
+----------
+
+Both models check the same four properties:
+
+- Ownership: no reorder-buffer word is written while a descriptor in a table,
+  a descriptor on its way, a chunk being read or a read on its way still
+  refers to it.
+- Data: each half of a returned read that carries stream bytes holds the data
+  written for that chunk.
+- Order: the chunks sent to the packer follow picture order (on each line,
+  link 0's slices, then link 1's) within one frame pair, and a frame that
+  ends has no gap.
+- Deadlock freedom: every state that cannot move is a rest state, in which
+  the stimulus is used up, nothing is on its way and the merge waits for a
+  table that is empty.
+
+Idle fields are undefined in both models (``undefine``), so that states
+differ only in what is in use.
+
+Protocol model
+--------------
+
+``model/murphi/merge_protocol.m`` has two links, each a source of frames, a
+receiver that passes chunks in the Frame state and drops them in Idle, and a
+reorder-buffer writer. Chunks are written word by word into a circular buffer
+of four 64-bit words (two read entries). The writer sends a chunk's
+descriptor after its last word, and a frame descriptor at each VSS. Each link
+has its own descriptor table. The alignment unit pairs the VSS of the two
+links and raises a frame lag. The merge starts a frame when both heads are
+frame descriptors, takes chunks in picture order with the slice and line
+checks of the specification, reads each chunk in 128-bit entries (a chunk
+that starts at an odd half begins in the second half of its first read), and
+releases the chunk's words when its last read returns. Any cause (buffer
+overflow, table overflow, line mismatch, lost chunk, frame lag, or an abort
+request of another unit) is followed by an abort that clears both tables,
+both buffers' pointers, the reads on their way, the descriptors on their way
+and the order check. Each receiver then goes to Idle and resumes at its own
+next VSS.
+
+Messages that a state does not expect are errors: a release of a chunk that
+is not the oldest in its buffer, a release of more words than are in use,
+and a read of a word that was never written.
+
+.. list-table:: Protocol model
+   :header-rows: 1
+
+   * - Item
+     - Value
+   * - Buffer, table
+     - 4 words (2 read entries), 2 descriptors per link
+   * - Frames
+     - 2 frames per link, 2 lines of 1 slice, chunks of 1 or 2 words
+   * - Faults
+     - 1 lost chunk on either link, 1 abort request at any time
+   * - Links
+     - independent, except that a link sends its VSS of frame k + 1 only
+       after the other link's VSS of frame k
+   * - States (``make model``)
+     - 1,190,817 states, 4,509,353 rules fired, 8 s with 2 threads
+
+With ``SLICES`` set to 2 the model also covers the slice order within a line.
+That run has 55,850,800 states and takes 676 s on one thread (340 s on two),
+so it is not part of ``make model``. It found no error.
+
+The model leaves out the deskew FIFOs (a receiver writes straight into its
+buffer, so a deskew overflow appears only as an abort request), the geometry
+(fixed in the model), the CRC and ECC checks, a VSS lost to an uncorrectable
+header, and the packer's credits, which are in the pipeline model. Because the
+links are at most one frame apart, a frame lag arises only from the pairing
+rule below.
+
+Pipeline model
+--------------
+
+``model/murphi/merge_pipeline.m`` has one rule, a clock cycle, with five free
+inputs: whether each link's writer acts, whether the packer takes an entry,
+whether another unit raises an abort, and whether a chunk descriptor carries
+a wrong line. It models the merge's registers: the two descriptor tables, the
+frame start and order check, the two-entry staging queue between the checks
+and the reads, the current chunk, the registered read request, the credits,
+and the registered packer entry, release and abort. The stand-ins are a
+reorder buffer per link (a write wins a bank conflict, so the read is refused
+and retried with the same entry, the read data appears one cycle after the
+accepted read, and a chunk's descriptor appears one cycle after its last
+write) and a packer queue that returns a credit one cycle after each pop.
+
+Only the stalls and bypasses of the specification are in the model: a read
+waits for a credit and for the reorder buffer to accept it, a release happens
+in the cycle the last read returns, and the abort follows its cause by one
+cycle.
+
+.. list-table:: Pipeline model
+   :header-rows: 1
+
+   * - Item
+     - Value
+   * - Buffer, table, packer queue
+     - 4 words (2 read entries), 2 descriptors per link, 2 credits
+   * - Frames
+     - 2 frames per link, 2 lines of 1 slice, chunks of 1 and 2 words in turn
+   * - Faults
+     - 1 descriptor with a wrong line, 1 abort request at any time
+   * - Added checks
+     - every credit is held exactly once (merge, packer entry on its way,
+       queue or returning credit), a lost-chunk or line-mismatch cause only
+       after a fault, and a liveness property: from every state the merge can
+       come to rest with all credits back
+   * - States (``make model``)
+     - 163,414 states, 2,168,288 rules fired, 20 s with 2 threads
+
+With one line of two slices the model has 115,599 states (21 s) and found no
+error. The model leaves out the geometry, the line count of a real frame, the
+frame status outputs and the reorder buffer's pointer arithmetic beyond its
+four words.
+
+Findings
+--------
+
+Each finding below has a concrete stimulus for the testbench.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Finding
+     - Counterexample
+     - Rule
+   * - Frame slip after an abort. When an abort falls between the VSS of the
+       two links, one link drops its frame and resumes at the next VSS, while
+       the other takes the frame whose VSS came after the abort. The next
+       frame pair then holds two pictures, and every later pair does too.
+       The model shows it with ``KEEP_PAIRING`` set to false.
+     - Link 0 sends VSS 1, an abort request follows, link 1 sends VSS 1,
+       link 0 drops the rest of frame 1 and sends VSS 2. The merge starts a
+       frame with link 0's frame 2 and link 1's frame 1.
+     - An abort does not clear the frame pairing. A VSS still unpaired at the
+       abort is marked dropped, and the VSS that pairs with a dropped one
+       raises a frame lag, so both halves of that picture are dropped.
+   * - A credit for a pop in the abort cycle. The merge sets its credits to
+       ``PACK_QUEUE`` in the abort cycle, so a credit pulse in the next cycle
+       gives it one credit too many and the packer queue can overflow.
+     - A frame of one chunk is read, an abort request follows, and the packer
+       pops its entry in the abort cycle. The credit returns in the cycle
+       after the abort.
+     - The packer neither pops nor returns a credit in the abort cycle. The
+       merge ignores ``pack_credit`` in the abort cycle.
+   * - A write in the abort cycle. If the reorder buffer writes a chunk's
+       last word in the abort cycle, its descriptor arrives one cycle after
+       the abort and the merge, now idle, finds a chunk where a frame
+       descriptor is expected and aborts again.
+     - Both links send VSS, an abort request follows, and link 1 writes a
+       chunk of one word in the abort cycle.
+     - The reorder buffer makes no write and sends no descriptor in the
+       abort cycle. The merge ignores a descriptor that arrives in the abort
+       cycle.
+   * - A lost chunk of link 0 with one slice per line. The merge takes link
+       0's chunk of the next line as the active line and sends it before it
+       sees link 1's chunk, whose line differs.
+     - With ``last_slice`` 0, link 0 loses its chunk of line 1. The merge
+       sends line 0 whole, then link 0's chunk of line 2, then aborts with a
+       line mismatch.
+     - No change. The chunks sent before an abort follow picture order but
+       may have gaps, and the frame is never completed.
+
+No ownership, data or deadlock error was found with the rules of the
+specification and the rules above. To confirm that the checks can fail, each
+of these changes to the pipeline model was seen to give a counterexample:
+releasing one word too many, keeping the credits through an abort, the packer
+popping in the abort cycle, and the reorder buffer writing in the abort cycle.
+
+Decisions
+---------
+
+These choices were made for the models and the merge RTL. Each is a rule of
+the merge.
+
+- A descriptor table holds ``DESC_ENTRIES`` descriptors, the head included.
+  The head register is a copy of the oldest entry.
+- A table is full when it holds ``DESC_ENTRIES`` descriptors at the start of
+  the cycle. A descriptor that arrives then is an overflow, even if the head
+  is taken in the same cycle.
+- The head of the expected link is checked as soon as it is there, not when
+  it is taken. A wrong slice or a frame descriptor gives a lost chunk alone.
+  A link 0 chunk whose line differs from the first chunk of its active line
+  is a lost chunk, and a link 1 chunk whose line differs is a line mismatch.
+- With the merge idle, a chunk descriptor at either head is a lost chunk at
+  once, without waiting for the other link.
+- The merge takes the next frame while the reads of the previous frame are
+  still going. Up to two checked chunks wait in a staging queue between the
+  checks and the reads.
+- No read is offered in the abort cycle. A read accepted in the cycle of the
+  cause returns its data in the abort cycle, where it is dropped, because the
+  merge drives no ``pack_valid``, ``free_valid`` or ``frame_done`` in the
+  abort cycle.
+- An abort request that arrives in the abort cycle gives a second abort in
+  the next cycle. The merge's own checks are off in the abort cycle.
+- ``frame_active`` is high from the cycle after the frame start through the
+  cycle of ``frame_done``, and low in the cycle after an abort.

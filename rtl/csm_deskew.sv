@@ -1,0 +1,84 @@
+// Deskew FIFO of one link between the receiver and the reorder buffer writer.
+module csm_deskew
+  import csm_pkg::*;
+(
+  input  logic          clk,
+  input  logic          reset,
+  input  logic          scan_en,
+  input  logic          abort,
+
+  input  logic          write_valid,
+  input  deskew_entry_t write_entry,
+
+  output logic          read_valid,
+  input  logic          read_ready,
+  output deskew_entry_t read_entry,
+
+  output logic          overflow
+);
+
+  logic reset_q;
+
+  always_ff @(posedge clk) begin
+    reset_q <= reset;
+  end
+
+  // POINTERS
+  // Both pointers carry a lap bit, so 128 entries read as full.
+  logic [7:0] write_pointer;
+  logic [7:0] head_pointer;
+  logic [7:0] head_next;
+  logic       full;
+  logic       push;
+  logic       pop;
+  logic       fetch;
+
+  // An entry taken in this cycle frees its place for the write.
+  assign pop = read_valid && read_ready;
+  assign full = write_pointer[7] != head_pointer[7] && write_pointer[6:0] == head_pointer[6:0] && !pop;
+  assign push = write_valid && !full && !abort;
+  assign head_next = head_pointer + 8'(pop);
+
+  // The head is read again in every cycle it is not taken, because the
+  // macro output is only valid in the cycle after a read.
+  assign fetch = head_next != write_pointer && !abort;
+
+  always_ff @(posedge clk) begin
+    if (reset_q || abort) begin
+      write_pointer <= '0;
+      head_pointer <= '0;
+      read_valid <= 1'b0;
+    end else begin
+      if (push) begin
+        write_pointer <= write_pointer + 8'd1;
+      end
+      head_pointer <= head_next;
+      read_valid <= fetch;
+    end
+  end
+
+  // OVERFLOW
+  always_ff @(posedge clk) begin
+    if (reset_q) begin
+      overflow <= 1'b0;
+    end else begin
+      overflow <= write_valid && full && !abort;
+    end
+  end
+
+  // STORAGE
+  logic [63:0] ram_read_data;
+
+  csm_fifo_ram_128x64 u_ram (
+    .clk           (clk),
+    .write         (push),
+    .write_address (write_pointer[6:0]),
+    .write_data    (write_entry),
+    .read          (fetch),
+    .read_address  (head_next[6:0]),
+    .read_data     (ram_read_data)
+  );
+
+  assign read_entry = ram_read_data;
+
+endmodule
