@@ -257,7 +257,7 @@ Merge
 -----
 
 The merge holds a descriptor table per link in flops, ``DESC_ENTRIES``
-entries each (32 as built, 16 to 48 accepted), as a queue in arrival order.
+entries each (48 as built, 16 to 48 accepted), as a queue in arrival order.
 A descriptor arriving at a full table is an overflow and aborts the frame.
 
 A frame starts when both tables have a frame descriptor at their heads. The
@@ -388,9 +388,13 @@ of one line (4096 bytes a link) drains at the 8.5 Gbps spare rate in about
 lag must not come within that time at full input and full allocation.
 
 The descriptor table needs one entry per chunk held plus the frame
-descriptor: three lines of eight slices need 25. ``DESC_ENTRIES`` of 32
-covers that. At 16 a table holds under two lines of eight slices, and the
-lag that the block absorbs is then set by the table, not by the buffer.
+descriptor: three lines of eight slices need 25, and 32 entries, the planned
+size, cover that. At 16 a table holds under two lines of eight slices, and
+the lag that the block absorbs is then set by the table, not by the buffer.
+The first placement at 32 entries had 29,212 placed cells, well under the
+instance estimate of the hand-off sheet, so we build 48 entries, the largest
+size accepted. A buffer holds 48 chunks of 256 bytes, so for chunks of about
+256 bytes and more the buffer, not the table, sets the lag absorbed.
 
 Clocks and resets
 -----------------

@@ -2,7 +2,7 @@
 module csm
   import csm_pkg::*;
 #(
-  parameter int DESC_ENTRIES = 32
+  parameter int DESC_ENTRIES = 48
 ) (
   input  logic         clk_core,
   input  logic         clk_reg,
