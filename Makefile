@@ -11,15 +11,21 @@ PYTHON ?= python3
 
 export BUILD DESIGN PLATFORM_DIR THREADS SYNTH_PERIOD CORE_PERIOD SETUP_MARGIN UTILIZATION MACRO_AREA
 
+# Each stage's wall time goes to logs/STAGE.seconds.
+TIMED = /usr/bin/time -f %e -o $(BUILD)/logs/$(basename $(notdir $@)).seconds
 YOSYS ?= yosys
 OPENROAD ?= openroad -no_init -no_splash -exit -threads $(THREADS)
 SIGNOFF ?= signoff
 
 RTL_FILES := $(shell $(PYTHON) -c 'import json; d = json.load(open("$(DESIGN)")); print(" ".join(d["files"] + d.get("inc", [])))' 2>/dev/null)
+ifeq ($(strip $(RTL_FILES)),)
+$(error no RTL files could be read from $(DESIGN))
+endif
 SDC_FILES := constraints/func.sdc constraints/shift.sdc
 SETUP := flow/csm/setup.tcl $(SDC_FILES)
 
-.PHONY: all synth floorplan pdn global_place place ci-flow check-floorplan check-floorplan-bad early clean-flow
+.DELETE_ON_ERROR:
+.PHONY: all synth floorplan pdn global_place place ci-flow check-floorplan check-floorplan-bad check-flow-bad ir-estimate power-sources early clean-flow
 
 all: place
 
@@ -37,7 +43,7 @@ endef
 FORCE:
 
 $(BUILD)/hash/synth.md5: FORCE
-	$(call fingerprint,$(DESIGN) $(RTL_FILES) flow/synth.tcl,$(SYNTH_PERIOD) $(PLATFORM_DIR))
+	$(call fingerprint,$(RTL_FILES) flow/synth.tcl,$(SYNTH_PERIOD) $(PLATFORM_DIR) $(RTL_FILES))
 
 $(BUILD)/hash/floorplan.md5: $(BUILD)/hash/synth.md5 FORCE
 	$(call fingerprint,$< $(SETUP) flow/csm/floorplan.tcl,$(UTILIZATION) $(MACRO_AREA) $(CORE_PERIOD))
@@ -54,44 +60,74 @@ $(BUILD)/hash/place.md5: $(BUILD)/hash/global_place.md5 FORCE
 # STAGES
 $(BUILD)/1_synth.v: $(BUILD)/hash/synth.md5
 	@mkdir -p $(BUILD)/logs $(BUILD)/reports
-	$(YOSYS) -c flow/synth.tcl -l $(BUILD)/logs/1_synth.log >/dev/null \
+	$(TIMED) $(YOSYS) -c flow/synth.tcl -l $(BUILD)/logs/1_synth.log >/dev/null \
 	  || { tail -20 $(BUILD)/logs/1_synth.log; exit 1; }
 	@grep -A3 'Chip area for top module' $(BUILD)/reports/synth_area.txt | head -2
 
 $(BUILD)/2_floorplan.odb: $(BUILD)/hash/floorplan.md5 $(BUILD)/1_synth.v
-	$(OPENROAD) -log $(BUILD)/logs/2_floorplan.log flow/csm/floorplan.tcl >/dev/null \
+	@rm -f $(BUILD)/logs/2_floorplan.log
+	$(TIMED) $(OPENROAD) -log $(BUILD)/logs/2_floorplan.log flow/csm/floorplan.tcl >/dev/null \
 	  || { tail -30 $(BUILD)/logs/2_floorplan.log; exit 1; }
 
 $(BUILD)/3_pdn.odb: $(BUILD)/hash/pdn.md5 $(BUILD)/2_floorplan.odb
-	$(OPENROAD) -log $(BUILD)/logs/3_pdn.log flow/csm/pdn.tcl >/dev/null \
+	@rm -f $(BUILD)/logs/3_pdn.log
+	$(TIMED) $(OPENROAD) -log $(BUILD)/logs/3_pdn.log flow/csm/pdn.tcl >/dev/null \
 	  || { tail -30 $(BUILD)/logs/3_pdn.log; exit 1; }
 
 $(BUILD)/4_global_place.odb: $(BUILD)/hash/global_place.md5 $(BUILD)/3_pdn.odb
-	$(OPENROAD) -log $(BUILD)/logs/4_global_place.log flow/csm/global_place.tcl >/dev/null \
+	@rm -f $(BUILD)/logs/4_global_place.log
+	$(TIMED) $(OPENROAD) -log $(BUILD)/logs/4_global_place.log flow/csm/global_place.tcl >/dev/null \
 	  || { tail -30 $(BUILD)/logs/4_global_place.log; exit 1; }
 
 $(BUILD)/5_place.odb: $(BUILD)/hash/place.md5 $(BUILD)/4_global_place.odb
-	$(OPENROAD) -log $(BUILD)/logs/5_place.log flow/csm/place.tcl >/dev/null \
+	@rm -f $(BUILD)/logs/5_place.log
+	$(TIMED) $(OPENROAD) -log $(BUILD)/logs/5_place.log flow/csm/place.tcl >/dev/null \
 	  || { tail -30 $(BUILD)/logs/5_place.log; exit 1; }
+	@grep -A14 'Final congestion report' $(BUILD)/logs/5_place.log >>$(BUILD)/reports/5_place.txt
 	$(PYTHON_EXE) flow/picture.py $(BUILD)/5_place.def $(BUILD)/reports/5_place.png
+
+# The legalized placement is held to the floorplan and scan targets too,
+# including every cell's keep-out from the macros.
+$(BUILD)/reports/check_floorplan_place.txt: $(BUILD)/5_place.odb scripts/check_floorplan.tcl
+	@rm -f $(BUILD)/logs/check_floorplan_place.log
+	CHECK_DB=$(BUILD)/5_place.odb LEGAL=1 $(OPENROAD) -log $(BUILD)/logs/check_floorplan_place.log \
+	  scripts/check_floorplan.tcl >$@.new || { tail -5 $@.new; exit 1; }
+	@mv $@.new $@
 
 synth: $(BUILD)/1_synth.v
 floorplan: $(BUILD)/2_floorplan.odb
 pdn: $(BUILD)/3_pdn.odb
 global_place: $(BUILD)/4_global_place.odb
-place: $(BUILD)/5_place.odb
+place: $(BUILD)/5_place.odb $(BUILD)/reports/check_floorplan_place.txt
 
 # CHECKS
 # The flow checks run on the globally placed database and fail on an
 # unconstrained endpoint, a constraint that matches nothing, an illegal macro
 # or an unconnected supply.
 $(BUILD)/reports/flow_checks.txt: $(BUILD)/4_global_place.odb flow/csm/checks.tcl $(SETUP)
+	@rm -f $(BUILD)/logs/flow_checks.log
 	$(OPENROAD) -log $(BUILD)/logs/flow_checks.log flow/csm/checks.tcl >/dev/null \
 	  || { tail -30 $(BUILD)/logs/flow_checks.log; exit 1; }
+	@cat $@
 
-ci-flow: $(BUILD)/reports/flow_checks.txt check-floorplan check-floorplan-bad
+# A copy of the functional constraints with an exception on a pin that does
+# not exist must fail the flow checks.
+check-flow-bad: $(BUILD)/4_global_place.odb
+	@mkdir -p $(BUILD)/bad
+	@rm -f $(BUILD)/logs/flow_checks_bad.log $(BUILD)/logs/flow_checks_bad.err
+	@{ cat constraints/func.sdc; echo 'set_false_path -hold -to [get_pins u_regs/no_such_flop/D]'; } >$(BUILD)/bad/func.sdc
+	@if FUNC_SDC=$(BUILD)/bad/func.sdc $(OPENROAD) -log $(BUILD)/logs/flow_checks_bad.log flow/csm/checks.tcl >$(BUILD)/logs/flow_checks_bad.err 2>&1; then \
+	  echo "the flow checks passed a constraint that matches nothing"; exit 1; \
+	elif grep 'matches nothing' $(BUILD)/logs/flow_checks_bad.err; then \
+	  echo "the flow checks failed the constraint that matches nothing, as they must"; \
+	else \
+	  echo "the flow checks failed the bad constraints for another reason"; tail -5 $(BUILD)/logs/flow_checks_bad.err; exit 1; \
+	fi
+
+ci-flow: $(BUILD)/reports/flow_checks.txt check-floorplan check-floorplan-bad check-flow-bad
 
 check-floorplan: $(BUILD)/4_global_place.odb
+	@rm -f $(BUILD)/logs/check_floorplan.log
 	$(OPENROAD) -log $(BUILD)/logs/check_floorplan.log scripts/check_floorplan.tcl \
 	  || { tail -5 $(BUILD)/logs/check_floorplan.log; exit 1; }
 
@@ -99,17 +135,62 @@ check-floorplan: $(BUILD)/4_global_place.odb
 # fail the floorplan check.
 check-floorplan-bad: $(BUILD)/4_global_place.odb
 	@mkdir -p $(BUILD)/bad
-	$(OPENROAD) -log $(BUILD)/logs/bad_pin.log scripts/check_floorplan_bad.tcl >/dev/null
+	@rm -f $(BUILD)/logs/bad_pin.log $(BUILD)/logs/check_floorplan_bad.log
+	$(OPENROAD) -log $(BUILD)/logs/bad_pin.log flow/move_pin_south.tcl >/dev/null
 	@if CHECK_DB=$(BUILD)/bad/south_pin.odb $(OPENROAD) -log $(BUILD)/logs/check_floorplan_bad.log \
 	    scripts/check_floorplan.tcl >/dev/null; then \
 	  echo "check_floorplan passed a database with a pin on the south edge"; exit 1; \
+	elif grep 'FAIL pins_on_south_edge' $(BUILD)/logs/check_floorplan_bad.log; then \
+	  echo "check_floorplan failed the database with a pin on the south edge, as it must"; \
 	else \
-	  grep 'FAIL' $(BUILD)/logs/check_floorplan_bad.log; echo "check_floorplan failed the bad database, as it must"; \
+	  echo "check_floorplan failed the bad database for another reason"; tail -5 $(BUILD)/logs/check_floorplan_bad.log; exit 1; \
 	fi
 
+# A static drop estimate on the placed block, from bumps 50 um apart. It is a
+# guide for the grid; the sign-off drop comes from the workload's activity.
+ir-estimate: $(BUILD)/5_place.odb
+	@rm -f $(BUILD)/logs/ir_estimate.log
+	$(OPENROAD) -log $(BUILD)/logs/ir_estimate.log flow/csm/ir_estimate.tcl >/dev/null \
+	  || { tail -20 $(BUILD)/logs/ir_estimate.log; exit 1; }
+	@grep -E '^(Net|Total power|Worstcase IR drop|Percentage drop)' $(BUILD)/logs/ir_estimate.log | tee -a $(BUILD)/reports/ir_estimate.txt
+
+# The [power] sources of signoff/csm.toml, taken from the M9 straps.
+power-sources: $(BUILD)/3_pdn.odb
+	$(OPENROAD) flow/csm/power_sources.tcl >/dev/null
+	@cat $(BUILD)/reports/power_sources.toml
+
 EARLY_DB ?= $(BUILD)/4_global_place.odb
+EARLY_OUT ?= build/signoff/csm.early
 early: $(EARLY_DB)
-	$(SIGNOFF) run signoff/csm.toml --early $(EARLY_DB)
+	$(SIGNOFF) run signoff/csm.toml --early $(EARLY_DB) --out $(EARLY_OUT) -j $(THREADS)
 
 clean-flow:
 	rm -rf $(BUILD)
+
+# FUNCTION AND OWN CHECKS
+SIGNOFF_OUT ?= build/signoff
+
+.PHONY: ci ci-function ci-early check-reset-x check-scan-shift
+
+ci-function:
+	$(SIGNOFF) run signoff/csm.toml --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/ci-function
+
+ci-early: $(BUILD)/4_global_place.odb
+	$(SIGNOFF) run signoff/csm.toml --early $(BUILD)/4_global_place.odb --out $(SIGNOFF_OUT)/ci-early -j $(THREADS)
+
+check-reset-x:
+	scripts/check_reset_x.sh --out $(BUILD)/reset_x
+	@if scripts/check_reset_x.sh --bad --out $(BUILD)/reset_x_bad >$(BUILD)/reset_x_bad.log 2>&1; then \
+	  echo "the reset check passed with the core reset left out"; exit 1; \
+	else \
+	  echo "the reset check failed with the core reset left out, as it must"; \
+	fi
+
+check-scan-shift: $(BUILD)/5_place.odb
+	scripts/check_scan_shift.sh --out $(BUILD)/scan $(BUILD)/5_place.odb
+
+# The test command of CI: function, the flow through global placement with its
+# checks, the early sign-off of the placed database and the reset check.
+ci: ci-function ci-flow ci-early check-reset-x
+
+include model/murphi/Makefile.inc

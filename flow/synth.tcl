@@ -41,8 +41,11 @@ set sources {}
 foreach file [dict get $design files] {
     lappend sources $file
 }
+# Every memory of the design is an SRAM macro behind a wrapper, so arrays in
+# the RTL stay registers. Slang would otherwise make memories of them, which
+# memory_map refuses where their entries have clock gates of their own.
 set blackboxes [concat {*}[lmap macro $macros { list --blackboxed-module $macro }]]
-read_slang --keep-hierarchy --top $top {*}$blackboxes {*}$sources
+read_slang --keep-hierarchy --no-implicit-memories --top $top {*}$blackboxes {*}$sources
 setattr -unset init
 hierarchy -check -top $top
 
@@ -73,6 +76,7 @@ dfflibmap {*}$lib_args {*}$dont_use_args
 opt
 setundef -zero
 
+# DELAY MAPPING
 set constraints [open $build/abc.constr w]
 puts $constraints "set_driving_cell BUFx2_ASAP7_75t_L"
 puts $constraints "set_load 3.898"
@@ -87,7 +91,7 @@ opt_clean -purge
 # REPORTS AND NETLIST
 tee -o $build/reports/synth_check.txt check
 check -assert -mapped
-tee -o $build/reports/synth_area.txt stat -top $top {*}$lib_args -liberty [lindex $macro_libs 0] -liberty [lindex $macro_libs 1] -liberty [lindex $macro_libs 2]
+tee -o $build/reports/synth_area.txt stat -top $top {*}$lib_args {*}[concat {*}[lmap lib $macro_libs { list -liberty $lib }]]
 write_verilog -noexpr -nohex -nodec -noattr $build/1_synth.v
 
 # SYNCHRONIZER FLOPS
@@ -95,7 +99,7 @@ write_verilog -noexpr -nohex -nodec -noattr $build/1_synth.v
 # of every csm_sync and csm_reset_sync are listed by path. They stay plain
 # flops when scan is inserted.
 set sync_list [open $build/1_synth.sync w]
-foreach path [split [string trim [tee -q -s result.string select -list {csm_sync*/t:DFF* csm_reset_sync*/t:DFF*}]] "\n"] {
+foreach path [split [string trim [tee -q -s result.string select -list csm_sync*/t:DFF* csm_reset_sync*/t:DFF*]] "\n"] {
     regexp {^[^$]+\$[^.]+\.([^/]+)/(.*)$} $path -> instance cell
     puts $sync_list "[string map {. /} $instance]/$cell"
 }

@@ -1,0 +1,83 @@
+.PHONY: clock route finish gds eco-paths eco-paths-bad
+
+# STAGE FINGERPRINTS
+$(BUILD)/hash/clock.md5: $(BUILD)/hash/place.md5 FORCE
+	$(call fingerprint,$< $(SETUP) flow/csm/clock.tcl,$(CORE_PERIOD) $(SETUP_MARGIN))
+
+$(BUILD)/hash/route.md5: $(BUILD)/hash/clock.md5 FORCE
+	$(call fingerprint,$< $(SETUP) flow/csm/route.tcl,$(CORE_PERIOD) $(SETUP_MARGIN))
+
+$(BUILD)/hash/finish.md5: $(BUILD)/hash/route.md5 FORCE
+	$(call fingerprint,$< $(SETUP) flow/csm/finish.tcl,)
+
+# STAGES
+$(BUILD)/6_clock.odb: $(BUILD)/hash/clock.md5 $(BUILD)/5_place.odb
+	@rm -f $(BUILD)/logs/6_clock.log
+	$(TIMED) $(OPENROAD) -log $(BUILD)/logs/6_clock.log flow/csm/clock.tcl >/dev/null \
+	  || { tail -30 $(BUILD)/logs/6_clock.log; exit 1; }
+	@head -24 $(BUILD)/reports/6_clock.txt
+
+$(BUILD)/7_route.odb: $(BUILD)/hash/route.md5 $(BUILD)/6_clock.odb
+	@rm -f $(BUILD)/logs/7_route.log
+	$(TIMED) $(OPENROAD) -log $(BUILD)/logs/7_route.log flow/csm/route.tcl >/dev/null \
+	  || { tail -30 $(BUILD)/logs/7_route.log; exit 1; }
+	@head -20 $(BUILD)/reports/7_route.txt
+
+# The final database, DEF and netlist come from one session; the GDS is
+# streamed from that DEF by KLayout.
+$(BUILD)/8_final.odb: $(BUILD)/hash/finish.md5 $(BUILD)/7_route.odb
+	@rm -f $(BUILD)/logs/8_final.log
+	$(TIMED) $(OPENROAD) -log $(BUILD)/logs/8_final.log flow/csm/finish.tcl >/dev/null \
+	  || { tail -30 $(BUILD)/logs/8_final.log; exit 1; }
+	@head -20 $(BUILD)/reports/8_final.txt
+
+# GDS
+# KLayout reads the DEF with the platform's layer map and LEF, whose paths the
+# technology file gives relative to the DEF's folder, and merges the cells'
+# layout. The SRAM abstracts have no layout, so only fake* cells may stay
+# empty; any other empty cell fails the stream.
+GDS_LEFS = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+  $(foreach vt,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+  $(foreach macro,fakeram_256x64 fakeram_256x128 fakeregfile_128x64,$(PLATFORM_DIR)/lef/$(macro).lef)
+GDS_CELLS = $(foreach vt,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+
+$(BUILD)/8_final.gds: $(BUILD)/8_final.odb
+	@rm -f $(BUILD)/logs/8_final_gds.log
+	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/KLayout/asap7.lyt \
+	  --output $(BUILD)/klayout.lyt --reference-dir $(BUILD) --lef-files $(GDS_LEFS)
+	GDS_ALLOW_EMPTY='fake.*' /usr/bin/time -f %e -o $(BUILD)/logs/8_final_gds.seconds \
+	  klayout -zz -rd design_name=csm -rd in_def=$(BUILD)/8_final.def -rd in_files="$(GDS_CELLS)" \
+	  -rd seal_file= -rd layer_map= -rd out_file=$@ -rd tech_file=$(BUILD)/klayout.lyt \
+	  -r $(FLOW_HOME)/util/def2stream.py >$(BUILD)/logs/8_final_gds.log 2>&1 \
+	  || { tail -20 $(BUILD)/logs/8_final_gds.log; exit 1; }
+	@if grep -E 'WARN.*(via|VIA)|ERROR' $(BUILD)/logs/8_final_gds.log; then \
+	  echo "the GDS stream lost shapes or cells"; rm -f $@; exit 1; fi
+
+clock: $(BUILD)/6_clock.odb
+route: $(BUILD)/7_route.odb
+finish: $(BUILD)/8_final.odb
+gds: $(BUILD)/8_final.gds
+
+# ECO PATHS
+# Endpoints under the ECO's step of slack at 943 ps on the first routed
+# database, and the cells on their paths, against 4% of the instances.
+ECO_DB ?= $(BUILD)/7_route.odb
+$(BUILD)/reports/eco_paths.txt: $(ECO_DB) scripts/count_eco_paths.tcl
+	@rm -f $(BUILD)/logs/eco_paths.log
+	ECO_DB=$(ECO_DB) $(OPENROAD) -log $(BUILD)/logs/eco_paths.log scripts/count_eco_paths.tcl >$@.new \
+	  || { tail -5 $@.new; exit 1; }
+	@mv $@.new $@
+	@cat $@
+
+eco-paths: $(BUILD)/reports/eco_paths.txt
+
+# The placed database has no clock tree, so the count must refuse it.
+eco-paths-bad: $(BUILD)/5_place.odb
+	@rm -f $(BUILD)/logs/eco_paths_bad.log
+	@if ECO_DB=$(BUILD)/5_place.odb $(OPENROAD) -log $(BUILD)/logs/eco_paths_bad.log scripts/count_eco_paths.tcl >/dev/null 2>&1; then \
+	  echo "count_eco_paths counted a database without a clock tree"; exit 1; \
+	elif grep 'no clock tree' $(BUILD)/logs/eco_paths_bad.log; then \
+	  echo "count_eco_paths refused the database without a clock tree, as it must"; \
+	else \
+	  echo "count_eco_paths failed the placed database for another reason"; tail -5 $(BUILD)/logs/eco_paths_bad.log; exit 1; \
+	fi

@@ -1,0 +1,164 @@
+set start $::env(BUILD)/6_clock.odb
+source flow/csm/setup.tcl
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# CONSTRAINTS ON THE BUILT TREE
+set ::clock_tree_built 1
+estimate_parasitics -placement
+read_sdc [expr {[info exists ::env(FUNC_SDC)] ? $::env(FUNC_SDC) : "constraints/func.sdc"}]
+
+# GLOBAL ROUTE
+# Signals use M2 to M7 above the cells' M1 pins, and the tree stays on M4
+# to M7. M8 and M9 carry power only. The router stops when overflow remains,
+# so detailed routing never starts on a congested guide.
+set_routing_layers -signal M2-M7 -clock M4-M7
+set_global_routing_layer_adjustment M2-M7 0.25
+global_route -congestion_iterations 30 -congestion_report_file $build/reports/7_route_congestion.rpt -verbose
+
+# MIDDLE BAND
+# The funnel and slot logic between the two reorder rows is the wire-bound
+# region, so its routing use is reported apart from the whole block's.
+set north_row {}
+set south_row {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne "fakeram_256x64"} {
+        continue
+    }
+    if {[string match u_rob0/* [$inst getName]]} {
+        lappend north_row [$inst getBBox]
+    } else {
+        lappend south_row [$inst getBBox]
+    }
+}
+set band_x0 [tcl::mathfunc::min {*}[lmap box [concat $north_row $south_row] { $box xMin }]]
+set band_x1 [tcl::mathfunc::max {*}[lmap box [concat $north_row $south_row] { $box xMax }]]
+set band_y0 [tcl::mathfunc::max {*}[lmap box $south_row { $box yMax }]]
+set band_y1 [tcl::mathfunc::min {*}[lmap box $north_row { $box yMin }]]
+
+# Guide use of a region is the guides' wire length on M2 to M7 over the
+# tracks that the region holds, a figure to compare regions by rather than
+# the router's own capacity.
+proc guide_use {file x0 y0 x1 y1} {
+    set tech [[ord::get_db] getTech]
+    set gcell 1e9
+    set demand 0.0
+    set channel [open $file]
+    while {[gets $channel line] >= 0} {
+        if {[llength $line] != 5} {
+            continue
+        }
+        lassign $line left bottom right top layer
+        if {$layer eq "M1"} {
+            continue
+        }
+        set gcell [expr {min($gcell, $right - $left, $top - $bottom)}]
+        set width [expr {min($right, $x1) - max($left, $x0)}]
+        set height [expr {min($top, $y1) - max($bottom, $y0)}]
+        if {$width > 0 && $height > 0} {
+            set demand [expr {$demand + double($width) * $height * [[$tech findLayer $layer] getPitch]}]
+        }
+    }
+    close $channel
+    set area [expr {double($x1 - $x0) * ($y1 - $y0)}]
+    if {$demand == 0.0} {
+        error "no guides in the region of $file"
+    }
+    return [expr {100.0 * $demand / $gcell / $area / 6}]
+}
+
+write_guides $build/7_route.guide
+set core [$block getCoreArea]
+set global_use [guide_use $build/7_route.guide [$core xMin] [$core yMin] [$core xMax] [$core yMax]]
+set band_use [guide_use $build/7_route.guide $band_x0 $band_y0 $band_x1 $band_y1]
+puts [format "ROUTE guide use %.1f%% of the block, %.1f%% of the middle band" $global_use $band_use]
+
+# REPAIR ON GLOBAL ROUTES
+# Wire parasitics of the guides replace the placement estimate. Only real
+# misses are repaired here, because detailed routes have come out faster
+# than their guides on this kit; hold keeps the tree stage's 10 ps.
+estimate_parasitics -global_routing
+set before [list [sta::worst_slack -max -scene slow] [sta::total_negative_slack -max -scene slow] \
+    [sta::worst_slack -min -scene fast]]
+repair_design
+repair_timing -setup -setup_margin 0 -repair_tns 100
+repair_timing -hold -hold_margin 10
+global_route -start_incremental
+detailed_placement -max_displacement {60 60}
+global_route -end_incremental -congestion_report_file $build/reports/7_route_congestion_repair.rpt
+check_placement -verbose
+estimate_parasitics -global_routing
+
+# ANTENNAS
+# The kit's technology LEF states no antenna rules; the repair runs all the
+# same and the check is reported.
+repair_antennas -iterations 5 -ratio_margin 30
+set antennas_global [check_antennas]
+write_db $build/7_global_route.odb
+
+# DETAILED ROUTE
+detailed_route -output_drc $build/reports/7_route_drc.rpt -bottom_routing_layer M1 -top_routing_layer M7 \
+    -droute_end_iter 64 -verbose 1
+set antennas [check_antennas]
+set violations 0
+set drc [open $build/reports/7_route_drc.rpt]
+while {[gets $drc line] >= 0} {
+    if {[string match "violation type:*" $line]} {
+        incr violations
+    }
+}
+close $drc
+if {$violations > 0} {
+    write_db $build/7_route_failed.odb
+    error "detailed route left $violations violations"
+}
+write_db $build/7_route.odb
+write_def $build/7_route.def
+
+# TIMING ON EXTRACTED WIRES
+# Extraction drops the router's patches, so it follows the database write.
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $build/7_route.spef
+foreach scene {slow fast} {
+    read_spef -corner $scene $build/7_route.spef
+}
+
+# REPORTS
+set report_file $build/reports/7_route.txt
+set report [open $report_file w]
+puts $report [format "global_setup_slack_slow_ps %.1f" [lindex $before 0]]
+puts $report [format "global_setup_tns_slow_ps %.1f" [lindex $before 1]]
+puts $report [format "global_hold_slack_fast_ps %.1f" [lindex $before 2]]
+foreach scene {slow fast} {
+    puts $report [format "setup_slack_%s_ps %.1f" $scene [sta::worst_slack -max -scene $scene]]
+    puts $report [format "setup_tns_%s_ps %.1f" $scene [sta::total_negative_slack -max -scene $scene]]
+    puts $report [format "hold_slack_%s_ps %.1f" $scene [sta::worst_slack -min -scene $scene]]
+    puts $report [format "hold_tns_%s_ps %.1f" $scene [sta::total_negative_slack -min -scene $scene]]
+}
+puts $report [format "guide_use_pct %.1f" $global_use]
+puts $report [format "guide_use_middle_band_pct %.1f" $band_use]
+puts $report "antenna_violations_global $antennas_global"
+puts $report "antenna_violations $antennas"
+puts $report "drc_violations $violations"
+puts $report "instances [llength [$block getInsts]]"
+set slvt 0
+set cells 0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [$master getType] eq "CORE_WELLTAP"} {
+        continue
+    }
+    incr cells
+    if {[string match *_ASAP7_75t_SL [$master getName]]} {
+        incr slvt
+    }
+}
+puts $report "placed_cells $cells"
+puts $report [format "share_SLVT_pct %.1f" [expr {100.0 * $slvt / $cells}]]
+close $report
+
+report_checks -path_delay max -group_path_count 20 -scenes slow -format end >> $report_file
+report_checks -path_delay min -group_path_count 20 -scenes fast -format end >> $report_file
+report_checks -path_delay max -group_path_count 20 -scenes slow -fields {slew capacitance fanout} > $build/reports/7_route_paths.txt

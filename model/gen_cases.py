@@ -1,0 +1,1008 @@
+#!/usr/bin/env python3
+import os
+import random
+import sys
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+import csm_model as m  # noqa: E402
+
+GENERATOR_NAME = "model/gen_cases.py"
+OUT_DIR = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "tests", "cases")
+
+# DRIVE ENTRY KINDS
+KIND_DATA = 0
+KIND_MARK = 1
+KIND_HOLD = 2
+KIND_IDLE = 3
+KIND_END = 15
+
+# COMMANDS
+OP = {
+    "WATCHDOG": 0x01,
+    "WRITE": 0x02,
+    "READ": 0x03,
+    "FIGURE_READ": 0x04,
+    "WAIT_MARK": 0x05,
+    "RELEASE": 0x06,
+    "WAIT_HOLD": 0x07,
+    "READY": 0x08,
+    "WAIT_ABORT": 0x09,
+    "WAIT_FRAMES": 0x0A,
+    "WAIT_CYCLES": 0x0B,
+    "CORE_ASSERT": 0x0C,
+    "CORE_RELEASE": 0x0D,
+    "RESET_DURING_WRITE": 0x0E,
+    "ACCESS_DURING_RESET": 0x0F,
+    "REG_RESET_DURING_WRITE": 0x10,
+    "WINDOW_START": 0x11,
+    "WINDOW_END": 0x12,
+    "EXPECT_ABORTS": 0x13,
+    "EXPECT_PINS": 0x14,
+    "WAIT_OUTPUT_DONE": 0x16,
+    "READ_EITHER": 0x18,
+    "BOTH_RESET": 0x19,
+    "END": 0xFF,
+}
+
+READY_LOW = 0
+READY_HIGH = 1
+READY_UHBR = 2
+READY_IRREGULAR = 3
+
+CAUSE = {
+    "rob_overflow_0": 1 << 0, "rob_overflow_1": 1 << 1,
+    "desc_overflow_0": 1 << 2, "desc_overflow_1": 1 << 3,
+    "deskew_overflow_0": 1 << 4, "deskew_overflow_1": 1 << 5,
+    "line_mismatch": 1 << 6, "lost_chunk": 1 << 7, "frame_lag": 1 << 8, "chunk_length": 1 << 9,
+}
+
+COUNTER_NAMES = [
+    (m.ADDR_ECC_FIXED[0], "ECC_FIXED_0"), (m.ADDR_ECC_FIXED[1], "ECC_FIXED_1"),
+    (m.ADDR_ECC_FATAL[0], "ECC_FATAL_0"), (m.ADDR_ECC_FATAL[1], "ECC_FATAL_1"),
+    (m.ADDR_CRC_ERROR[0], "CRC_ERROR_0"), (m.ADDR_CRC_ERROR[1], "CRC_ERROR_1"),
+    (m.ADDR_FRAME_ABORTS, "FRAME_ABORTS"), (m.ADDR_FRAMES_SENT, "FRAMES_SENT"),
+    (m.ADDR_ABORT_CAUSE, "ABORT_CAUSE"),
+]
+
+
+class LinkStream:
+    """Byte stream of one link, packed into words, with gaps and sync points."""
+
+    def __init__(self):
+        self.items = []
+        self.pending = []
+        self.offsets = {}
+        self.bytes = 0
+        self.vss_at = set()
+
+    def note_offset(self, kind):
+        self.offsets.setdefault(kind, set()).add(len(self.pending))
+
+    def put(self, data):
+        for byte in data:
+            self.bytes += 1
+            self.pending.append(byte)
+            if len(self.pending) == 4:
+                self.items.append(("word", self.word()))
+                self.pending = []
+
+    def word(self):
+        return sum(b << (8 * k) for k, b in enumerate(self.pending))
+
+    def packet(self, data, kind=None):
+        if kind:
+            self.note_offset(kind)
+        if kind == "vss":
+            self.vss_at.add(self.bytes)
+        self.put(data)
+
+    def pad(self):
+        if self.pending:
+            self.bytes += 4 - len(self.pending)
+            self.pending += [0] * (4 - len(self.pending))
+            self.items.append(("word", self.word()))
+            self.pending = []
+
+    def gap(self, cycles):
+        if cycles > 0:
+            self.items.append(("gap", cycles))
+
+    def raw_word(self, word, vss=False):
+        assert not self.pending
+        if vss:
+            self.vss_at.add(self.bytes)
+        self.bytes += 4
+        self.items.append(("word", word))
+
+    def sync(self, kind, ident):
+        assert not self.pending, "sync inside a word"
+        self.items.append(("sync", kind, ident))
+
+
+class FalseVss(Exception):
+    pass
+
+
+# Seed offsets that avoid chance VSS patterns across packet boundaries.
+SEED_OFFSET = {}
+
+
+def no_vss(packet):
+    return not any(m.is_clean_vss(packet[p:p + 4]) for p in range(len(packet) - 3))
+
+
+class Case:
+    def __init__(self, name, seed):
+        self.name = name
+        self.rng = random.Random(seed + SEED_OFFSET.get(name, 0))
+        self.links = [LinkStream(), LinkStream()]
+        self.commands = []
+        self.anchored = []
+        self.next_sync = 0
+        self.sync_kind = {}
+        self.header_gaps = 0
+
+    # STREAM BUILDING
+    def hold(self, pad=True):
+        ident = self.next_sync
+        self.next_sync += 1
+        self.sync_kind[ident] = KIND_HOLD
+        for link in self.links:
+            if pad:
+                link.pad()
+            link.sync(KIND_HOLD, ident)
+        return ident
+
+    def mark(self):
+        ident = self.next_sync
+        self.next_sync += 1
+        self.sync_kind[ident] = KIND_MARK
+        for link in self.links:
+            link.pad()
+            link.sync(KIND_MARK, ident)
+        return ident
+
+    def payload(self, count, low=2):
+        return [self.rng.randrange(low, 256) for _ in range(count)]
+
+    # COMMAND BUILDING
+    def cmd(self, op, a=0, b=0, c=0):
+        self.commands.append((OP[op], a, b, c))
+
+    def write(self, address, data, anchor=None):
+        self.cmd("WRITE", address, data)
+        if anchor is not None:
+            self.anchored.append((anchor, ("write", address, data)))
+
+    def read(self, address, expect, mask=0xFFFFFFFF):
+        self.cmd("READ", address, expect, mask)
+
+    def configure(self, anchor, geometry=None, slots=None, enable=True):
+        if geometry is not None:
+            chunk, frame = geometry.registers()
+            self.write(m.ADDR_GEOM_CHUNK, chunk, anchor)
+            self.write(m.ADDR_GEOM_FRAME, frame, anchor)
+            self.write(m.ADDR_GEOM_COMMIT, 1, anchor)
+        if slots is not None:
+            self.write(m.ADDR_SLOT_LOW, slots & 0xFFFFFFFF)
+            self.write(m.ADDR_SLOT_HIGH, slots >> 32)
+            self.write(m.ADDR_SLOT_COMMIT, 1)
+        if enable:
+            self.write(m.ADDR_CTRL, 1, anchor)
+
+    def wait_frames(self, anchor, timeout):
+        # Resolved once the frames are known: every complete frame that ended
+        # before the anchor must have been sent.
+        self.cmd("WAIT_FRAMES", ("before", anchor), timeout)
+
+    def event(self, anchor, event):
+        self.anchored.append((anchor, event))
+
+    # FRAME CONTENT
+    def frame(self, link_index, geometry, layout=None, extras=False, gaps=False, bursts=False,
+              errors=None, lead_gap=0, skip_vss=False, chunk_override=None, lines=None, vss_offset=None):
+        """Part of a frame on one link: VSS, then lines of HSS and compressed packets."""
+        link = self.links[link_index]
+        errors = errors or {}
+        link.gap(lead_gap)
+        if vss_offset is not None:
+            length = 4 + (vss_offset - len(link.pending) - 6) % 4
+            link.packet(m.long_packet(m.DT_NULL, self.payload(length)), "long")
+        if not skip_vss:
+            link.packet(m.short_packet(m.DT_VSS), "vss")
+            if extras:
+                self.extra_packets(link)
+        for line in (lines if lines is not None else range(geometry.lines)):
+            link.packet(m.short_packet(m.DT_HSS, flip=errors.get(("hss", line), ())), "hss")
+            if gaps and self.rng.random() < 0.5:
+                link.gap(self.rng.randrange(1, 4))
+            split = layout(self.rng, geometry.slices, line) if layout else [geometry.slices]
+            for packet_number, count in enumerate(split):
+                key = ("packet", line, packet_number)
+                while True:
+                    data = self.payload(geometry.chunk_bytes * count)
+                    if chunk_override and key in chunk_override:
+                        data = data + self.payload(chunk_override[key])
+                    packet = m.long_packet(m.DT_COMPRESSED, data, flip=errors.get(key, ()),
+                                           bad_crc=errors.get(("crc", line, packet_number), False))
+                    if no_vss(packet):
+                        break
+                if gaps and self.rng.random() < 0.4:
+                    cut = self.rng.randrange(1, 4)
+                    before = len(link.pending)
+                    if before and before + cut >= 4:
+                        self.header_gaps += 1
+                    link.packet(packet[:cut], "compressed")
+                    link.gap(self.rng.randrange(1, 3))
+                    link.put(packet[cut:])
+                else:
+                    link.packet(packet, "compressed")
+                if extras and self.rng.random() < 0.3:
+                    self.extra_packets(link)
+            if extras and self.rng.random() < 0.5:
+                link.packet(m.short_packet(m.DT_HSE), "short")
+            if bursts and self.rng.random() < 0.6:
+                link.pad()
+                if self.rng.random() < 0.3:
+                    link.raw_word(0)
+                link.gap(self.rng.randrange(0, 6))
+
+    def extra_packets(self, link):
+        while True:
+            packet = self.extra_packet()
+            if no_vss(packet):
+                break
+        link.packet(packet, "short" if len(packet) == 4 else "long")
+
+    def extra_packet(self):
+        choice = self.rng.randrange(6)
+        if choice == 0:
+            return m.long_packet(m.DT_NULL, self.payload(self.rng.randrange(0, 23), low=0))
+        if choice == 1:
+            return m.long_packet(m.DT_BLANKING, [])
+        if choice == 2:
+            return m.short_packet(0x08)
+        if choice == 3:
+            return m.long_packet(0x40 | m.DT_COMPRESSED, self.payload(self.rng.randrange(1, 40)))
+        if choice == 4:
+            return m.short_packet(0x40 | m.DT_HSS)
+        return m.long_packet(0x29, self.payload(self.rng.randrange(1, 9), low=0))
+
+    def both(self, geometry, **options):
+        for k in range(2):
+            per_link = {key: (value[k] if isinstance(value, tuple) and len(value) == 2 and key in
+                              ("lead_gap",) else value)
+                        for key, value in options.items()}
+            self.frame(k, geometry, **per_link)
+
+    # LOCK-STEP DRIVE
+    def lockstep(self):
+        segments = []
+        for link in self.links:
+            link.pad()
+            cycles = []
+            parts = []
+            for item in link.items:
+                if item[0] == "word":
+                    cycles.append((1, item[1]))
+                elif item[0] == "gap":
+                    cycles.extend([(0, 0)] * item[1])
+                else:
+                    parts.append((cycles, item))
+                    cycles = []
+            parts.append((cycles, None))
+            segments.append(parts)
+        assert [p[1] for p in segments[0]] == [p[1] for p in segments[1]], "sync points differ"
+        entries = []
+        words = ([], [])
+        sync_times = {}
+        time = 0
+        for part0, part1 in zip(*segments):
+            c0, c1 = part0[0], part1[0]
+            length = max(len(c0), len(c1))
+            c0 = c0 + [(0, 0)] * (length - len(c0))
+            c1 = c1 + [(0, 0)] * (length - len(c1))
+            for (v0, d0), (v1, d1) in zip(c0, c1):
+                entries.append((KIND_DATA, v0, d0, v1, d1))
+                if v0:
+                    words[0].append((time, d0))
+                if v1:
+                    words[1].append((time, d1))
+                time += 1
+            sync = part0[1]
+            if sync is not None:
+                entries.append((sync[1], 0, sync[2], 0, 0))
+                # The bench spends an unknown time at a hold, so the model's
+                # clock jumps there; the next entry is the first cycle after it.
+                if sync[1] == KIND_HOLD:
+                    time += 1000
+                sync_times[sync[2]] = time - 0.5
+        self.entries = entries
+        self.sync_times = sync_times
+        self.total_cycles = time
+        scenario = m.Scenario()
+        scenario.words = words
+        for anchor, event in self.anchored:
+            if event[0] == "reset":
+                scenario.events.append(("reset", sync_times[event[1]], sync_times[event[2]]))
+            elif event[0] == "abort":
+                scenario.events.append(("abort", sync_times[anchor], event[1], event[2]))
+            else:
+                scenario.events.append((event[0], sync_times[anchor]) + tuple(event[1:]))
+        scenario.events.sort(key=lambda e: e[1])
+        self.scenario = scenario
+        self.check_false_vss()
+        return scenario
+
+    def check_false_vss(self):
+        # A receiver that searches must find only the VSS headers placed here.
+        for k, link in enumerate(self.scenario.words):
+            data = []
+            for _, word in link:
+                data.extend((word >> (8 * j)) & 0xFF for j in range(4))
+            found = {p for p in range(len(data) - 3) if m.is_clean_vss(data[p:p + 4])}
+            extra = found - self.links[k].vss_at
+            if extra:
+                raise FalseVss("%s: link %d has VSS patterns at %s" % (self.name, k, sorted(extra)[:5]))
+
+    # COUNTERS
+    def read_counters(self, counters, pins=True, links_synced=(True, True)):
+        for address, _ in COUNTER_NAMES:
+            self.read(address, counters[address], 0xFFFF if address != m.ADDR_ABORT_CAUSE else 0x3FF)
+        if pins:
+            error = any(counters[a] for a, _ in COUNTER_NAMES if a != m.ADDR_FRAMES_SENT)
+            sync = (2 if links_synced[1] else 0) | (1 if links_synced[0] else 0)
+            # Pin word: bit 0 error, bits 2:1 link sync, bit 3 frame active.
+            self.cmd("EXPECT_PINS", (1 if error else 0) | (sync << 1), 0xF)
+
+    # FILES
+    def write_files(self, result):
+        os.makedirs(OUT_DIR, exist_ok=True)
+        header = "// Generated by %s (case %s) with model/csm_model.py; do not edit.\n" % (GENERATOR_NAME, self.name)
+
+        lines = []
+        idle = 0
+        for kind, v0, d0, v1, d1 in self.entries:
+            if kind == KIND_DATA and not v0 and not v1:
+                idle += 1
+                continue
+            if idle:
+                lines.append("%x%x%08x%08x" % (KIND_IDLE, 0, 0, idle))
+                idle = 0
+            lines.append("%x%x%08x%08x" % (kind, (v1 << 1) | v0, d1, d0))
+        if idle:
+            lines.append("%x%x%08x%08x" % (KIND_IDLE, 0, 0, idle))
+        lines.append("%x%x%08x%08x" % (KIND_END, 0, 0, 0))
+        self.save("drive", header, lines)
+
+        lines = []
+        table = ["%014x" % len(result.frames)]
+        for words, complete in result.frames:
+            table.append("%02x%06x%06x" % (1 if complete else 0, len(lines), len(words)))
+            lines.extend("%032x" % w for w in words)
+        self.save("frames", header, table)
+        self.save("words", header, lines or ["%032x" % 0])
+
+        lines = ["%02x%06x%08x%08x" % (op, a & 0xFFFFFF, b & 0xFFFFFFFF, c & 0xFFFFFFFF)
+                 for op, a, b, c in self.commands]
+        self.save("commands", header, lines)
+        return sum(len(w) for w, _ in result.frames)
+
+    def save(self, kind, header, lines):
+        path = os.path.join(OUT_DIR, "%s_%s.hex" % (self.name, kind))
+        with open(path, "w") as handle:
+            handle.write(header)
+            handle.write("\n".join(lines) + "\n")
+
+
+def resolve_waits(case, result):
+    resolved = []
+    for op, a, b, c in case.commands:
+        if isinstance(a, tuple):
+            limit = case.sync_times[a[1]]
+            done = [k + 1 for k, (_, last) in enumerate(result.frame_times) if last is not None and last < limit]
+            a = max(done) if done else 0
+        resolved.append((op, a, b, c))
+    case.commands = resolved
+
+
+def finish(case, result, expect_frames=None):
+    resolve_waits(case, result)
+    if expect_frames is not None:
+        got = [c for _, c in result.frames]
+        assert got == expect_frames, "%s: frames %s, expected %s" % (case.name, got, expect_frames)
+    case.cmd("END")
+    words = case.write_files(result)
+    print("%-14s %6d cycles of drive, %2d frames, %5d stream words, %4d commands" % (
+        case.name, case.total_cycles - 1000 * len([k for k in case.sync_kind.values() if k == KIND_HOLD]),
+        len(result.frames), words, len(case.commands)))
+
+
+def startup(case, geometry, slots=(1 << 64) - 1, ready=READY_HIGH, watchdog_us=40):
+    case.cmd("WATCHDOG", watchdog_us * 1000)
+    case.cmd("READY", ready)
+    start = case.hold()
+    case.cmd("WAIT_HOLD", start)
+    case.configure(start, geometry, slots)
+    case.cmd("RELEASE", start)
+    return start
+
+
+def final_reads(case, result):
+    case.cmd("WAIT_OUTPUT_DONE", 30000)
+    case.cmd("WAIT_CYCLES", 64)
+    case.read_counters(result.counters, links_synced=[mode != "search" for mode in result.final_modes])
+    case.cmd("EXPECT_ABORTS", result.aborts)
+
+
+def random_split(rng, slices, line):
+    patterns = [[slices], [1] * slices]
+    if slices > 1:
+        cut = rng.randrange(1, slices)
+        patterns.append([cut, slices - cut])
+    return rng.choice(patterns)
+
+
+def fixed_split(rng, slices, line):
+    if slices == 1:
+        return [1]
+    return [[slices], [1] * slices, [1, slices - 1], [slices - 1, 1]][line % 4]
+
+
+# CASES
+def case_workload():
+    case = Case("workload", 11)
+    geometry = m.Geometry(192, 4, 6)
+    startup(case, geometry)
+    start = case.mark()
+    for _ in range(3):
+        case.both(geometry, layout=fixed_split)
+    stop = case.mark()
+    case.cmd("WAIT_MARK", start)
+    case.cmd("WINDOW_START")
+    case.cmd("WAIT_MARK", stop)
+    case.cmd("WINDOW_END")
+    scenario = case.lockstep()
+    result = m.evaluate(scenario)
+    final_reads(case, result)
+    finish(case, result, [True] * 3)
+
+
+def lag_case(name, seed, lagging, ready):
+    case = Case(name, seed)
+    geometry = m.Geometry(512, 8, 4)
+    startup(case, geometry, ready=ready)
+    line_words = (4 + 4 * (geometry.chunk_bytes * 2 + 6)) // 4
+    lead = [0, 0]
+    lead[lagging] = line_words
+    case.both(geometry, lead_gap=tuple(lead), layout=lambda rng, s, l: [2, 2, 2, 2])
+    scenario = case.lockstep()
+    result = m.evaluate(scenario)
+    case.cmd("WAIT_OUTPUT_DONE", 30000)
+    # The leading link holds every chunk that it completed before the other
+    # link's frame start, because the merge starts a frame only with both.
+    pair = result.pairs[0]
+    other_start = pair.sides[lagging].time
+    leading = 1 - lagging
+    lines = m.cut_chunks(pair.sides[leading], geometry)
+    held = [c for line in lines for c in line if c[1] < other_start - 64]
+    words = sum((len(c[0]) + 7) // 8 for c in held)
+    minimum = {"rob": [0, 0], "desc": [0, 0]}
+    minimum["rob"][leading] = words
+    minimum["desc"][leading] = len(held) + 1
+    for k in range(2):
+        case.cmd("FIGURE_READ", m.ADDR_PEAK_ROB[k], minimum["rob"][k], 1536)
+    for k in range(2):
+        case.cmd("FIGURE_READ", m.ADDR_PEAK_DESC[k], minimum["desc"][k], 48)
+    final_reads(case, result)
+    for address in m.ADDR_PEAK_ROB + m.ADDR_PEAK_DESC:
+        case.write(address, 0)
+        case.read(address, 0)
+    finish(case, result, [True])
+
+
+def case_core_reset():
+    case = Case("core_reset", 31)
+    geometry = m.Geometry(96, 2, 12)
+    small = m.Geometry(96, 2, 4)
+    startup(case, geometry, watchdog_us=60)
+    case.both(geometry, layout=random_split)
+    # Frame 1 is cut by the reset in its tenth line.
+    case.both(geometry, layout=random_split, lines=range(9))
+    cut = case.mark()
+    case.both(geometry, layout=random_split, lines=range(9, 11), skip_vss=True)
+    release = case.hold()
+    case.event(None, ("reset", cut, release))
+    # First cycle after the release: a whole VSS header, which must be dropped.
+    vss = m.short_packet(m.DT_VSS)
+    for link in case.links:
+        link.raw_word(sum(b << (8 * k) for k, b in enumerate(vss)), vss=True)
+        link.gap(4)
+        link.put(m.short_packet(m.DT_HSS, flip=(11,)))
+        link.put(m.long_packet(m.DT_BLANKING, case.payload(30)))
+        link.pad()
+    ready = case.hold()
+    case.both(small, layout=random_split)
+    loop = case.hold()
+    final = case.hold()
+    case.both(small, layout=random_split)
+
+    case.wait_frames(cut, 8000)
+    case.cmd("WAIT_MARK", cut)
+    case.cmd("CORE_ASSERT")
+    case.cmd("WAIT_HOLD", release)
+    case.cmd("CORE_RELEASE", release)
+    case.write(m.ADDR_CTRL, 1, ready)
+    case.cmd("WAIT_HOLD", ready)
+    case.configure(ready, small, (1 << 64) - 1, enable=False)
+    case.cmd("RELEASE", ready)
+    case.cmd("WAIT_HOLD", loop)
+    case.wait_frames(loop, 8000)
+    scenario = case.lockstep()
+    middle = m.evaluate(scenario, until=case.sync_times[loop])
+    case.cmd("WAIT_CYCLES", 64)
+    case.read_counters(middle.counters)
+
+    # A write whose acknowledge has been seen is lost when the core reset
+    # falls, also while the request is still high. Earlier in the handshake
+    # the core may not have taken it yet, and it is lost or performed after
+    # the reset; the handshake must complete either way.
+    for i, delay in enumerate([500, 7300, 13900, 19100, 25700, 41300]):
+        case.cmd("RESET_DURING_WRITE", m.ADDR_GEOM_CHUNK | (1 << 16), 0x100 + i, delay)
+        case.event(loop, ("reset", loop, loop))
+        case.read(m.ADDR_GEOM_CHUNK, m.GEOM_CHUNK_RESET)
+    for i, delay in enumerate([6000, 15000, 27100, 40000, 53300, 66700, 81100]):
+        case.cmd("RESET_DURING_WRITE", m.ADDR_GEOM_CHUNK, 0x180 + i, delay)
+        case.event(loop, ("reset", loop, loop))
+        case.cmd("READ_EITHER", m.ADDR_GEOM_CHUNK, m.GEOM_CHUNK_RESET, 0x180 + i)
+    # A request raised during the reset waits and is performed on the reset values.
+    for i, phase in enumerate([500, 5300, 10100, 15700]):
+        case.cmd("ACCESS_DURING_RESET", m.ADDR_GEOM_CHUNK | (1 << 16), 0x210 + i, phase)
+        case.event(loop, ("reset", loop, loop))
+        case.read(m.ADDR_GEOM_CHUNK, 0x210 + i)
+    case.write(m.ADDR_GEOM_FRAME, 0x00050002)
+    case.cmd("ACCESS_DURING_RESET", m.ADDR_GEOM_FRAME, m.GEOM_FRAME_RESET, 8800)
+    case.event(loop, ("reset", loop, loop))
+    # Both resets together, then a request in the first clk_reg cycle.
+    case.write(m.ADDR_GEOM_FRAME, 0x00050002)
+    case.cmd("BOTH_RESET", 0, 3300, 11700)
+    case.event(loop, ("reset", loop, loop))
+    case.read(m.ADDR_GEOM_FRAME, m.GEOM_FRAME_RESET)
+    case.cmd("RELEASE", loop)
+    case.cmd("WAIT_HOLD", final)
+    case.configure(final, small, (1 << 64) - 1)
+    case.cmd("RELEASE", final)
+    scenario = case.lockstep()
+    result = m.evaluate(scenario)
+    final_reads(case, result)
+    finish(case, result, [True, False, True, True])
+
+
+def case_reg_reset():
+    case = Case("reg_reset", 41)
+    geometry = m.Geometry(80, 3, 6)
+    startup(case, geometry)
+    case.both(geometry, layout=random_split, bursts=True)
+    during = case.mark()
+    for _ in range(2):
+        case.both(geometry, layout=random_split, bursts=True)
+    case.cmd("WAIT_MARK", during)
+    case.cmd("REG_RESET_DURING_WRITE", m.ADDR_GEOM_CHUNK, 80, 7300)
+    case.read(m.ADDR_ID, m.ID_VALUE)
+    case.read(m.ADDR_CTRL, 1)
+    case.write(m.ADDR_GEOM_CHUNK, 80)
+    case.read(m.ADDR_GEOM_CHUNK, 80)
+    case.cmd("REG_RESET_DURING_WRITE", m.ADDR_SLOT_LOW, 0xFFFFFFFF, 13900)
+    case.write(m.ADDR_SLOT_LOW, 0xFFFFFFFF)
+    case.read(m.ADDR_SLOT_LOW, 0xFFFFFFFF)
+    case.write(0x0070, 0x12345678)
+    case.read(0x0070, 0)
+    case.read(0x0100, 0)
+    # Unused bits read 0, and so do the commit registers.
+    case.write(m.ADDR_GEOM_CHUNK, 0xFFFF0000 | 80)
+    case.read(m.ADDR_GEOM_CHUNK, 80)
+    case.write(m.ADDR_GEOM_FRAME, 0xFFFFFFFF)
+    case.read(m.ADDR_GEOM_FRAME, 0x0FFF0007)
+    case.write(m.ADDR_GEOM_FRAME, geometry.registers()[1])
+    case.read(m.ADDR_GEOM_COMMIT, 0)
+    case.read(m.ADDR_SLOT_COMMIT, 0)
+    case.write(m.ADDR_CTRL, 0xFFFFFFFF)
+    case.read(m.ADDR_CTRL, 1)
+    scenario = case.lockstep()
+    result = m.evaluate(scenario)
+    final_reads(case, result)
+    finish(case, result, [True] * 3)
+
+
+def case_header_errors():
+    case = Case("header_errors", 51)
+    geometry = m.Geometry(128, 2, 4)
+    startup(case, geometry)
+    case.both(geometry, layout=random_split)
+    # Frame 1: corrected headers on both links and a checksum error on link 1.
+    case.frame(0, geometry, layout=lambda rng, s, l: [1, 1],
+               errors={("packet", 1, 0): (9,), ("hss", 2): (26,)})
+    case.frame(1, geometry, layout=lambda rng, s, l: [2],
+               errors={("hss", 1): (3,), ("crc", 3, 0): True})
+    # Link 0 loses framing in the blanking after frame 1. The payload looks
+    # like headers, and the next VSS follows at byte offset 2.
+    shaped = []
+    shaped += m.short_packet(m.DT_COMPRESSED, 0x00, 0x0F)
+    shaped += m.short_packet(m.DT_HSS)
+    shaped += [0x01, 0x00, 0x00, 0x07 ^ 0x10]
+    shaped += m.flip_bits(m.short_packet(m.DT_VSS), (12,))
+    shaped += m.short_packet(m.DT_BLANKING, 0xF0, 0x00)
+    shaped += m.short_packet(m.DT_COMPRESSED, 0x40, 0x00)
+    packets = []
+    for k in range(2):
+        link = case.links[k]
+        offset = len(link.pending)
+        length = len(shaped) + 9
+        length += (2 - offset - 6 - length) % 4
+        body = shaped + case.payload(length - len(shaped))
+        flip = (8, 13) if k == 0 else ()
+        packet = m.long_packet(m.DT_BLANKING, body, flip=flip)
+        # A hold at a word boundary inside the packet leaves its bytes as they are.
+        split = 12 + (-offset) % 4
+        link.packet(packet[:split], "long")
+        assert not link.pending
+        packets.append(packet[split:])
+    searching = case.hold(pad=False)
+    for k in range(2):
+        case.links[k].put(packets[k])
+        assert len(case.links[k].pending) == 2, len(case.links[k].pending)
+    case.cmd("WAIT_HOLD", searching)
+    case.read(m.ADDR_STATUS, 0x4, 0x6)
+    case.cmd("EXPECT_PINS", 0x4, 0x6)
+    case.cmd("RELEASE", searching)
+    case.both(geometry, layout=random_split)
+    # Frame 3: link 1 loses framing inside a compressed header, so a chunk is
+    # lost and the frame aborts when link 1's next frame start reaches the
+    # merge. Link 0 starts frame 4 well before, so the abort falls inside
+    # frame 4 on both links and frame 4 is lost too.
+    case.frame(0, geometry, layout=lambda rng, s, l: [1, 1])
+    case.frame(1, geometry, layout=lambda rng, s, l: [1, 1], errors={("packet", 2, 1): (10, 17)})
+    case.both(geometry, lines=range(1), lead_gap=(0, 100))
+    hold = case.hold()
+    case.event(hold, ("abort", CAUSE["lost_chunk"], 0))
+    case.both(geometry, lines=range(1, 4), skip_vss=True)
+    case.both(geometry, layout=random_split)
+    case.cmd("WAIT_ABORT", 6000, 1)
+    case.cmd("WAIT_HOLD", hold)
+    case.cmd("RELEASE", hold)
+    scenario = case.lockstep()
+    result = m.evaluate(scenario)
+    assert result.counters[m.ADDR_ECC_FATAL[0]] == 1 and result.counters[m.ADDR_ECC_FIXED[0]] == 2
+    assert result.counters[m.ADDR_ECC_FATAL[1]] == 1 and result.counters[m.ADDR_ECC_FIXED[1]] == 1
+    assert result.counters[m.ADDR_CRC_ERROR[1]] == 1
+    final_reads(case, result)
+    for address, _ in COUNTER_NAMES:
+        if address != m.ADDR_FRAMES_SENT:
+            case.write(address, 0x3FF if address == m.ADDR_ABORT_CAUSE else 0)
+            case.read(address, 0)
+    case.cmd("EXPECT_PINS", 0x6, 0xF)
+    finish(case, result, [True, True, True, False, False, True])
+
+
+def case_overflow():
+    case = Case("overflow", 61)
+    large = m.Geometry(1024, 4, 8)
+    small = m.Geometry(96, 2, 4)
+    aborts = [0]
+
+    def abort_at(hold, cause):
+        case.event(hold, ("abort", CAUSE[cause], 0))
+        aborts[0] += 1
+        case.cmd("WAIT_ABORT", 6000 if aborts[0] > 1 else 12000, aborts[0])
+
+    def recovery(hold, start=None, geometry=None):
+        if start is not None:
+            case.wait_frames(start, 8000)
+            case.cmd("WAIT_HOLD", start)
+            if geometry is not None:
+                case.configure(start, geometry, enable=False)
+            case.cmd("RELEASE", start)
+
+    startup(case, large, ready=READY_LOW, watchdog_us=60)
+    # Link 1 leads by a line, so its buffer overflows first while the merge
+    # waits on link 0.
+    for k in range(2):
+        case.frame(k, large, layout=random_split, lead_gap=(1100 if k == 0 else 0), lines=range(4))
+    rob = case.hold()
+    case.both(small, layout=random_split)
+    abort_at(rob, "rob_overflow_1")
+    case.cmd("READY", READY_HIGH)
+    case.cmd("WAIT_HOLD", rob)
+    case.configure(rob, small, enable=False)
+    case.cmd("RELEASE", rob)
+
+    # Descriptor table: link 1 leads by more chunks than any table size holds.
+    # The abort keeps link 1's unpaired frame start as dropped, so link 0's
+    # frame start of the same picture is a frame lag.
+    tiny = m.Geometry(16, 8, 10)
+    desc_start = case.hold()
+    case.frame(1, tiny, layout=lambda rng, s, l: [8])
+    desc = case.hold()
+    case.frame(0, tiny, layout=lambda rng, s, l: [8], lines=range(2))
+    lag = case.hold()
+    case.both(small, layout=random_split)
+    recovery(None, desc_start, tiny)
+    abort_at(desc, "desc_overflow_1")
+    case.cmd("WAIT_HOLD", desc)
+    case.configure(desc, small, enable=False)
+    case.cmd("RELEASE", desc)
+    abort_at(lag, "frame_lag")
+    case.cmd("WAIT_HOLD", lag)
+    case.cmd("RELEASE", lag)
+
+    # Chunk length: a compressed packet one chunk and four bytes long.
+    length_start = case.hold()
+    case.frame(0, small, layout=lambda rng, s, l: [1, 1], chunk_override={("packet", 1, 0): 4})
+    case.frame(1, small, layout=lambda rng, s, l: [1, 1])
+    length = case.hold()
+    case.both(small, layout=random_split)
+    recovery(None, length_start)
+    abort_at(length, "chunk_length")
+    case.cmd("WAIT_HOLD", length)
+    case.cmd("RELEASE", length)
+
+    # Chunk length: a line of link 1 with one slice too many.
+    slices_start = case.hold()
+    case.frame(0, small, layout=random_split)
+    case.frame(1, small, layout=lambda rng, s, l: [1, 2] if l == 2 else [2])
+    slices = case.hold()
+    case.both(small, layout=random_split)
+    recovery(None, slices_start)
+    abort_at(slices, "chunk_length")
+    case.cmd("WAIT_HOLD", slices)
+    case.cmd("RELEASE", slices)
+
+    # Chunk length: compressed payload on link 0 before the first line, well
+    # after both frame starts have been paired.
+    early_start = case.hold()
+    for k in range(2):
+        case.links[k].packet(m.short_packet(m.DT_VSS), "vss")
+        case.links[k].packet(m.long_packet(m.DT_BLANKING, case.payload(200)))
+    case.links[0].packet(m.long_packet(m.DT_COMPRESSED, case.payload(small.chunk_bytes)))
+    case.frame(0, small, layout=random_split, skip_vss=True)
+    case.frame(1, small, layout=random_split, skip_vss=True)
+    early = case.hold()
+    case.both(small, layout=random_split)
+    recovery(None, early_start)
+    abort_at(early, "chunk_length")
+    case.cmd("WAIT_HOLD", early)
+    case.cmd("RELEASE", early)
+
+    # Line mismatch: link 1 starts its chunks one line late.
+    mismatch_start = case.hold()
+    case.frame(0, small, layout=random_split)
+    case.links[1].packet(m.short_packet(m.DT_VSS), "vss")
+    case.links[1].packet(m.short_packet(m.DT_HSS))
+    case.frame(1, small, layout=random_split, skip_vss=True)
+    mismatch = case.hold()
+    case.both(small, layout=random_split)
+    recovery(None, mismatch_start)
+    abort_at(mismatch, "line_mismatch")
+    case.cmd("WAIT_HOLD", mismatch)
+    case.cmd("RELEASE", mismatch)
+
+    # One slice per line and link 0 loses its chunk of line 1: the merge sends
+    # line 0, then link 0's chunk of line 2, and aborts on link 1's line 1.
+    one = m.Geometry(64, 1, 4)
+    gap_start = case.hold()
+    case.frame(0, one, lines=range(1))
+    case.links[0].packet(m.short_packet(m.DT_HSS))
+    case.frame(0, one, lines=range(2, 4), skip_vss=True)
+    case.frame(1, one)
+    gap = case.hold()
+    case.both(small, layout=random_split)
+    recovery(None, gap_start, one)
+    abort_at(gap, "line_mismatch")
+    case.cmd("WAIT_HOLD", gap)
+    case.configure(gap, small, enable=False)
+    case.cmd("RELEASE", gap)
+
+    scenario = case.lockstep()
+    result = m.evaluate(scenario)
+    assert result.aborts == aborts[0]
+    final_reads(case, result)
+    cause = result.counters[m.ADDR_ABORT_CAUSE]
+    case.write(m.ADDR_ABORT_CAUSE, CAUSE["frame_lag"] | CAUSE["rob_overflow_0"])
+    case.read(m.ADDR_ABORT_CAUSE, cause & ~CAUSE["frame_lag"], 0x3FF)
+    case.write(m.ADDR_FRAME_ABORTS, 0)
+    case.read(m.ADDR_FRAME_ABORTS, 0)
+    case.read(m.ADDR_FRAMES_SENT, result.counters[m.ADDR_FRAMES_SENT])
+    finish(case, result)
+    print("%-14s frames %s" % ("", "".join("C" if c else "a" for _, c in result.frames)))
+
+
+def commit_slots(case, allocation):
+    case.write(m.ADDR_SLOT_LOW, allocation & 0xFFFFFFFF)
+    case.write(m.ADDR_SLOT_HIGH, allocation >> 32)
+    case.write(m.ADDR_SLOT_COMMIT, 1)
+
+
+def case_config():
+    case = Case("config", 71)
+    g = [
+        m.Geometry(96, 2, 4), m.Geometry(120, 3, 3), m.Geometry(64, 4, 3),
+        m.Geometry(88, 2, 3), m.Geometry(72, 3, 4), m.Geometry(104, 2, 3), m.Geometry(56, 4, 2),
+    ]
+    # Narrow allocations keep a backlog, so every MTP shows its allocation.
+    allocations = [
+        (1 << 25) - 2,
+        ((1 << 54) - 1) ^ ((1 << 30) - 1),
+        ((1 << 32) - 1) ^ ((1 << 8) - 1),
+        (((1 << 64) - 1) ^ ((1 << 40) - 1)) | 0xF,
+    ]
+    startup(case, g[0], slots=allocations[0])
+
+    # Geometry staged and committed in the middle of frame 0.
+    case.both(g[0], layout=random_split, lines=range(2))
+    mid0 = case.hold()
+    case.both(g[0], layout=random_split, lines=range(2, 4), skip_vss=True)
+    case.cmd("WAIT_HOLD", mid0)
+    case.configure(mid0, g[1], enable=False)
+    # Frame 0 is being merged, both links have framing and a geometry is pending.
+    case.read(m.ADDR_STATUS, 0xF, 0x1F)
+    case.cmd("EXPECT_PINS", 0xE, 0xF)
+    case.cmd("RELEASE", mid0)
+    slot1 = case.mark()
+    case.both(g[1], layout=random_split)
+
+    # Half-written geometry at the start of frame 2: only the chunk size is staged.
+    start2 = case.hold()
+    case.cmd("WAIT_MARK", slot1)
+    commit_slots(case, allocations[1])
+    case.cmd("WAIT_HOLD", start2)
+    case.write(m.ADDR_GEOM_CHUNK, g[3].chunk_bytes, start2)
+    case.read(m.ADDR_STATUS, 0, 1 << 3)
+    case.cmd("RELEASE", start2)
+    case.both(g[1], layout=random_split, lines=range(1))
+    mid2 = case.hold()
+    case.both(g[1], layout=random_split, lines=range(1, 3), skip_vss=True)
+    case.cmd("WAIT_HOLD", mid2)
+    case.write(m.ADDR_GEOM_FRAME, g[3].registers()[1], mid2)
+    case.write(m.ADDR_GEOM_COMMIT, 1, mid2)
+    case.cmd("RELEASE", mid2)
+    slot3 = case.mark()
+    case.both(g[3], layout=random_split)
+
+    # Two commits before one frame start: the second replaces the first.
+    mid3 = case.hold()
+    case.cmd("WAIT_MARK", slot3)
+    commit_slots(case, allocations[2])
+    case.cmd("WAIT_HOLD", mid3)
+    case.configure(mid3, g[2], enable=False)
+    case.configure(mid3, g[4], enable=False)
+    case.cmd("RELEASE", mid3)
+    case.both(g[4], layout=random_split)
+
+    # Link 0 leads by about 110 words. Its frame start takes the snapshot, which
+    # holds for link 1 too, although another commit lands before link 1's.
+    before5 = case.hold()
+    case.cmd("WAIT_HOLD", before5)
+    case.configure(before5, g[5], enable=False)
+    case.cmd("RELEASE", before5)
+    case.frame(0, g[5], layout=random_split, lines=range(2))
+    case.links[1].gap(100)
+    split = case.hold()
+    case.frame(0, g[5], layout=random_split, lines=range(2, 3), skip_vss=True)
+    case.frame(1, g[5], layout=random_split)
+    slot5 = case.mark()
+    case.cmd("WAIT_HOLD", split)
+    case.configure(split, g[6], enable=False)
+    case.cmd("RELEASE", split)
+    case.cmd("WAIT_MARK", slot5)
+    commit_slots(case, allocations[3])
+    case.both(g[6], layout=random_split)
+
+    scenario = case.lockstep()
+    result = m.evaluate(scenario)
+    used = [(p.geometry.chunk_bytes, p.geometry.slices, p.geometry.lines) for p in result.pairs]
+    assert used == [(x.chunk_bytes, x.slices, x.lines) for x in (g[0], g[1], g[1], g[3], g[4], g[5], g[6])], used
+    final_reads(case, result)
+    case.read(m.ADDR_GEOM_CHUNK, g[6].chunk_bytes)
+    case.read(m.ADDR_GEOM_FRAME, g[6].registers()[1])
+    case.read(m.ADDR_SLOT_LOW, allocations[3] & 0xFFFFFFFF)
+    case.read(m.ADDR_SLOT_HIGH, allocations[3] >> 32)
+    case.read(m.ADDR_STATUS, 0, 3 << 3)
+    finish(case, result, [True] * 7)
+
+
+def case_odd_sizes():
+    case = Case("odd_sizes", 81)
+    geometries = [m.Geometry(101, 3, 3), m.Geometry(100, 2, 3), m.Geometry(17, 8, 2),
+                  m.Geometry(66, 5, 2), m.Geometry(540, 2, 2), m.Geometry(93, 1, 3)]
+    startup(case, geometries[0], ready=READY_IRREGULAR)
+    for index, geometry in enumerate(geometries):
+        if index:
+            hold = case.hold()
+            case.cmd("WAIT_HOLD", hold)
+            case.configure(hold, geometry, enable=False)
+            case.cmd("RELEASE", hold)
+        if index == 3:
+            # With the receivers disabled a frame is parsed and checked, but not received.
+            off = case.hold()
+            case.cmd("WAIT_HOLD", off)
+            case.write(m.ADDR_CTRL, 0, off)
+            case.cmd("RELEASE", off)
+            case.frame(0, geometry, errors={("crc", 0, 0): True})
+            case.frame(1, geometry, errors={("packet", 1, 0): (4,)})
+            on = case.hold()
+            case.cmd("WAIT_HOLD", on)
+            case.read(m.ADDR_CTRL, 0)
+            case.write(m.ADDR_CTRL, 1, on)
+            case.cmd("RELEASE", on)
+        case.both(geometry, layout=random_split, extras=True, gaps=True, bursts=True, vss_offset=index % 4)
+    scenario = case.lockstep()
+    for kind in ("vss", "hss", "compressed"):
+        for k in range(2):
+            offsets = case.links[k].offsets.get(kind, set())
+            assert offsets == {0, 1, 2, 3}, (kind, k, offsets)
+    assert case.header_gaps >= 4, case.header_gaps
+    result = m.evaluate(scenario)
+    assert result.counters[m.ADDR_CRC_ERROR[0]] == 1 and result.counters[m.ADDR_ECC_FIXED[1]] == 1
+    final_reads(case, result)
+    finish(case, result, [True] * len(geometries))
+
+
+def case_slots():
+    case = Case("slots", 91)
+    geometry = m.Geometry(64, 2, 2)
+    tiny = m.Geometry(32, 2, 2)
+    startup(case, geometry)
+    case.both(geometry, layout=random_split)
+    one = case.hold()
+    case.both(tiny, layout=random_split)
+    half = case.hold()
+    case.both(geometry, layout=random_split)
+    case.wait_frames(one, 6000)
+    case.cmd("WAIT_HOLD", one)
+    case.configure(one, tiny, slots=1, enable=False)
+    case.cmd("RELEASE", one)
+    case.wait_frames(half, 6000)
+    case.cmd("WAIT_HOLD", half)
+    # The allocation stays pending while the FEC takes no words.
+    case.cmd("READY", READY_LOW)
+    case.cmd("WAIT_CYCLES", 400)
+    case.configure(half, geometry, slots=(1 << 32) - 1, enable=False)
+    case.read(m.ADDR_STATUS, 1 << 4, 1 << 4)
+    case.cmd("READY", READY_HIGH)
+    case.cmd("WAIT_CYCLES", 300)
+    case.read(m.ADDR_STATUS, 0, 1 << 4)
+    case.cmd("RELEASE", half)
+    scenario = case.lockstep()
+    result = m.evaluate(scenario)
+    final_reads(case, result)
+    finish(case, result, [True] * 3)
+
+
+def main():
+    m.self_test()
+    cases = [
+        ("workload", case_workload),
+        ("uhbr_lag", lambda: lag_case("uhbr_lag", 21, 1, READY_UHBR)),
+        ("core_reset", case_core_reset),
+        ("reg_reset", case_reg_reset),
+        ("header_errors", case_header_errors),
+        ("overflow", case_overflow),
+        ("config", case_config),
+        ("odd_sizes", case_odd_sizes),
+        ("slots", case_slots),
+        ("lag_ready", lambda: lag_case("lag_ready", 101, 0, READY_HIGH)),
+    ]
+    for name, build in cases:
+        for offset in range(100):
+            SEED_OFFSET[name] = 1000 * offset
+            try:
+                build()
+                break
+            except FalseVss:
+                continue
+        else:
+            raise SystemExit("%s: no seed without chance VSS patterns" % name)
+
+
+if __name__ == "__main__":
+    main()
