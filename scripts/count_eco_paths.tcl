@@ -50,8 +50,8 @@ foreach path_end [find_timing_paths -path_delay max -scenes slow -slack_max $ste
     incr endpoints
     foreach point [get_property [get_property $path_end path] points] {
         set pin [get_property $point pin]
-        set inst [$block findInst [get_full_name [get_cells -of_objects $pin]]]
-        if {$inst eq "NULL" || [[$inst getMaster] isBlock]} {
+        set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+        if {$inst eq "NULL" || $inst eq "" || [[$inst getMaster] isBlock]} {
             continue
         }
         dict set cells [$inst getName] 1

@@ -22,6 +22,17 @@ foreach pin $sram_pins {
 }
 puts "CLOCK [llength $sram_pins] SRAM clock pins taken off clk_core"
 
+# SCAN ENABLE TREE
+# Case analysis holds scan_en and test_mode constant in the functional
+# constraints, so repair passes over their nets, and scan_en alone reaches
+# every scan flop. Both are repaired for slew and load with the case analysis
+# lifted, before the tree claims its places.
+unset_case_analysis [get_ports {scan_en test_mode}]
+estimate_parasitics -placement
+repair_design
+read_sdc [expr {[info exists ::env(FUNC_SDC)] ? $::env(FUNC_SDC) : "constraints/func.sdc"}]
+detailed_placement -max_displacement {60 60}
+
 # TREE
 # Clock wires are estimated on M5 (setup), where the tree is routed, and
 # every level uses the same strong buffer.
@@ -33,20 +44,18 @@ clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_L -buf_list BUFx12_ASAP7_75t_L \
 # Each SRAM clock pin joins the nearest leaf net of the ungated clk_core tree
 # that clocks flops, so the macro sees the latency of the registers that
 # drive and read it.
-proc gated {inst} {
-    set visited 0
-    while {$visited < 100} {
-        incr visited
+proc clock_root {inst} {
+    while {1} {
         if {[string match ICG* [[$inst getMaster] getName]]} {
-            return 1
+            return gated
         }
         set input [$inst findITerm A]
-        if {$input eq "NULL"} {
-            return 1
+        if {$input eq "NULL" || [$input getNet] eq "NULL"} {
+            return unknown
         }
         set net [$input getNet]
-        if {[llength [$net getBTerms]]} {
-            return 0
+        foreach bterm [$net getBTerms] {
+            return [$bterm getName]
         }
         set driver NULL
         foreach iterm [$net getITerms] {
@@ -55,11 +64,10 @@ proc gated {inst} {
             }
         }
         if {$driver eq "NULL"} {
-            return 1
+            return unknown
         }
         set inst $driver
     }
-    return 1
 }
 
 set leaves {}
@@ -78,7 +86,7 @@ foreach inst [$block getInsts] {
             incr flops
         }
     }
-    if {$flops == 0 || [gated $inst]} {
+    if {$flops == 0 || [clock_root $inst] ne "clk_core"} {
         continue
     }
     lassign [$inst getLocation] x y
@@ -111,9 +119,67 @@ foreach pin $sram_pins {
 # CONSTRAINTS ON THE BUILT TREE
 # Port budgets count from the mean arrival at the registers, which is known
 # only now, so the constraints are read again with the tree marked as built.
+# The tree builder leaves the platform's clock wire estimate behind, which
+# put 110 ps more insertion on the tree, so the M5 estimate is set again.
+set_wire_rc -clock -layer M5
 set ::clock_tree_built 1
 estimate_parasitics -placement
 read_sdc [expr {[info exists ::env(FUNC_SDC)] ? $::env(FUNC_SDC) : "constraints/func.sdc"}]
+
+# PORT REGISTER SKEW
+# Port budgets count from the mean arrival, and the tree is frozen for the
+# 909 ps revision, so every port register must stay within 45 ps of the mean.
+# The builder balances gated branches coarsely and the scan chains end on
+# flops anywhere, so a port register more than 35 ps off is moved: an early
+# one gets a buffer ahead of its clock pin, a late one is hung on the net
+# above its leaf buffer.
+proc port_clock_pins {} {
+    set pins {}
+    foreach path_end [find_timing_paths -from [get_ports {dsi* pcs_ready}] -path_delay max \
+            -group_path_count 100000 -endpoint_path_count 1] {
+        dict set pins [get_full_name [get_cells -of_objects [get_property $path_end endpoint]]]/CLK 1
+    }
+    foreach path_end [find_timing_paths -to [get_ports {pcs_data* pcs_valid stat_* scan_out*}] -path_delay max \
+            -group_path_count 100000 -endpoint_path_count 1] {
+        dict set pins [get_full_name [get_cells -of_objects [get_property $path_end startpoint]]]/CLK 1
+    }
+    return $pins
+}
+
+lassign [::clock_arrival::measure clk_core] name latencies means
+set port_clocks [port_clock_pins]
+set mean [dict get $means slow]
+set moved 0
+dict for {pin corners} $latencies {
+    set pin_name [sta::get_full_name $pin]
+    if {![dict exists $port_clocks $pin_name]} {
+        continue
+    }
+    set off [expr {([dict get $corners slow] - $mean) * 1e12}]
+    set clock_pin [sta::sta_to_db_pin $pin]
+    if {$off < -35.0} {
+        set buffers [expr {int(ceil((-$off - 20.0) / 15.0))}]
+        for {set i 0} {$i < $buffers} {incr i} {
+            insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -load_pins $pin -buffer_name skew_buffer_${moved}_$i
+        }
+        incr moved
+    } elseif {$off > 35.0} {
+        set leaf NULL
+        foreach iterm [[$clock_pin getNet] getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set leaf [$iterm getInst]
+            }
+        }
+        if {$leaf ne "NULL" && [string match BUF* [[$leaf getMaster] getName]]} {
+            set upper [[$leaf findITerm A] getNet]
+            $clock_pin disconnect
+            $clock_pin connect $upper
+            incr moved
+        }
+    }
+}
+puts "CLOCK $moved port registers moved toward the mean"
+estimate_parasitics -placement
 
 # REPAIR
 # Setup keeps the same 20 ps margin as placement. Hold is repaired at both
@@ -142,19 +208,8 @@ foreach scene {slow fast} {
     puts $report [format "hold_tns_%s_ps %.1f" $scene [sta::total_negative_slack -min -scene $scene]]
 }
 
-# Port registers are the flops that a clk_core port reaches or is reached
-# from; each one's latency is held against the mean of every register.
 lassign [::clock_arrival::measure clk_core] name latencies means
-set port_clocks {}
-set inputs [get_ports {dsi* pcs_ready}]
-foreach path_end [find_timing_paths -from $inputs -path_delay max -group_path_count 100000 -endpoint_path_count 1] {
-    set pin [get_property $path_end endpoint]
-    dict set port_clocks [get_full_name [get_cells -of_objects $pin]]/CLK 1
-}
-set outputs [get_ports {pcs_data* pcs_valid stat_* scan_out*}]
-foreach path_end [find_timing_paths -to $outputs -path_delay max -group_path_count 100000 -endpoint_path_count 1] {
-    dict set port_clocks [get_full_name [get_property $path_end startpoint]] 1
-}
+set port_clocks [port_clock_pins]
 foreach scene {slow fast} {
     set mean [dict get $means $scene]
     set worst 0.0
