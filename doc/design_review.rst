@@ -6,7 +6,8 @@ it and were given only the requirements and the plan. Each finding below
 was worked through as a concrete case. A second reading of the plan and the
 requirements gave the findings R2-1 to R2-5. The table keeps the failing
 case, its severity, what was changed, and the bench run or flow run that
-covers it. Bench runs are named by their ``+test`` argument.
+covers it. M-1 came from the protocol model and changed the plan's abort
+rule, so the changed rule was checked by the model again. Bench runs are named by their ``+test`` argument.
 
 .. list-table::
    :header-rows: 1
@@ -63,7 +64,7 @@ covers it. Bench runs are named by their ``+test`` argument.
      - serious
      - A chunk's last word is written at once, padded. Every chunk starts
        on a new word, and its descriptor is sent only after that write.
-     - ``+test=odd_chunks``
+     - ``+test=odd_sizes``
    * - DR-7
      - The catch-up rate ignored the PCS rate and the parity overhead, and
        a workload with ``pcs_ready`` always high can never build a backlog.
@@ -116,7 +117,7 @@ covers it. Bench runs are named by their ``+test`` argument.
      - serious
      - Each link drains into its reorder buffer from its own VSS. The merge
        pairs the frames and checks lines. A deskew overflow aborts.
-     - ``+test=lag_start``, ``+test=uhbr_lag``
+     - ``+test=lag_ready``, ``+test=uhbr_lag``
    * - R2-3
      - Packets in a burst are not word-aligned, so after a 4,096-byte
        packet a VSS straddles two words and a search at word boundaries
@@ -125,7 +126,7 @@ covers it. Bench runs are named by their ``+test`` argument.
      - The interface specification states that packets are back to back at
        any byte offset. The parser and the VSS search work at all four
        byte offsets.
-     - ``+test=header_errors``, ``+test=odd_chunks``
+     - ``+test=header_errors``, ``+test=odd_sizes``
    * - R2-4
      - The leading link processes the start of a frame with the previous
        geometry before the common frame start is known.
@@ -140,3 +141,14 @@ covers it. Bench runs are named by their ``+test`` argument.
      - Each set has a commit register. A set loads only after a commit, and
        writes after the commit wait for the next one.
      - ``+test=config``
+   * - M-1
+     - Found by the protocol model, not by a reviewer. An abort that falls
+       between the two links' VSS clears the pairing, so one link drops the
+       frame that the other takes, and from then on every pair holds frame
+       N + 1 of one link with frame N of the other, with no check that sees
+       it.
+     - serious
+     - An abort keeps the pairing. The partner of a dropped frame is refused
+       as a frame lag, and both links resume at their next VSS. This change
+       of the plan was checked again by the protocol model.
+     - ``make model`` (protocol model), ``+test=overflow``

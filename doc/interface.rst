@@ -162,7 +162,10 @@ A transfer is a four-phase handshake on levels:
    ``reg_ack`` is low.
 
 An access takes six ``clk_reg`` cycles from ``reg_req`` to ``reg_ack`` and
-four or five more to complete. Only one access is in flight, so requests never
+four or five more to complete. The access itself is made in ``clk_core`` at
+some point between the rise of ``reg_req`` and the rise of ``reg_ack``, so a
+commit can take effect, and a counter can be cleared, before ``reg_ack`` is
+seen. Only one access is in flight, so requests never
 meet inside the block. A register written and read by the master is also
 updated by the core in some cases, and those cases are given below.
 
