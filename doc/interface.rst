@@ -156,7 +156,8 @@ A transfer is a four-phase handshake on levels:
 1. The master sets ``reg_addr``, ``reg_we`` and ``reg_wdata`` and raises
    ``reg_req``. They must stay stable until ``reg_ack`` rises.
 2. The block performs the access in ``clk_core`` and raises ``reg_ack``.
-   After a read ``reg_rdata`` holds the value until ``reg_ack`` falls.
+   After a read ``reg_rdata`` takes the value in the ``clk_reg`` cycle in
+   which ``reg_ack`` rises, and at no other time.
 3. The master lowers ``reg_req``.
 4. The block lowers ``reg_ack``. The next request may be raised once
    ``reg_ack`` is low.

@@ -41,6 +41,8 @@ OP = {
     "WAIT_OUTPUT_DONE": 0x16,
     "READ_EITHER": 0x18,
     "BOTH_RESET": 0x19,
+    "TEST_MODE": 0x1A,
+    "REG_RESET_AFTER_READ": 0x1B,
     "END": 0xFF,
 }
 
@@ -209,7 +211,7 @@ class Case:
             length = 4 + (vss_offset - len(link.pending) - 6) % 4
             link.packet(m.long_packet(m.DT_NULL, self.payload(length)), "long")
         if not skip_vss:
-            link.packet(m.short_packet(m.DT_VSS), "vss")
+            link.packet(m.short_packet(m.DT_VSS, flip=errors.get("vss", ())), "vss")
             if extras:
                 self.extra_packets(link)
         for line in (lines if lines is not None else range(geometry.lines)):
@@ -418,11 +420,13 @@ def finish(case, result, expect_frames=None):
         len(result.frames), words, len(case.commands)))
 
 
-def startup(case, geometry, slots=(1 << 64) - 1, ready=READY_HIGH, watchdog_us=40):
+def startup(case, geometry, slots=(1 << 64) - 1, ready=READY_HIGH, watchdog_us=40, before=None):
     case.cmd("WATCHDOG", watchdog_us * 1000)
     case.cmd("READY", ready)
     start = case.hold()
     case.cmd("WAIT_HOLD", start)
+    if before is not None:
+        before(case)
     case.configure(start, geometry, slots)
     case.cmd("RELEASE", start)
     return start
@@ -578,10 +582,27 @@ def case_core_reset():
     finish(case, result, [True, False, True, True])
 
 
+def test_mode_phase(case):
+    # Both resets are asserted while test_mode changes. In test mode the
+    # pins reach the logic without the synchronizers, and the register port
+    # and its reset behave as in functional use. No DSI words are driven.
+    case.cmd("TEST_MODE", 1, 7000, 7300)
+    case.read(m.ADDR_ID, m.ID_VALUE)
+    case.write(m.ADDR_GEOM_CHUNK, 0x40)
+    case.read(m.ADDR_GEOM_CHUNK, 0x40)
+    case.read(m.ADDR_ID, m.ID_VALUE)
+    case.write(m.ADDR_GEOM_FRAME, 0x00030001)
+    case.cmd("REG_RESET_AFTER_READ", m.ADDR_GEOM_CHUNK, 0x40, 7300)
+    case.read(m.ADDR_GEOM_CHUNK, 0x40)
+    case.read(m.ADDR_GEOM_FRAME, 0x00030001)
+    case.cmd("TEST_MODE", 0, 7000, 7300)
+    case.read(m.ADDR_GEOM_CHUNK, m.GEOM_CHUNK_RESET)
+
+
 def case_reg_reset():
     case = Case("reg_reset", 41)
     geometry = m.Geometry(80, 3, 6)
-    startup(case, geometry)
+    startup(case, geometry, before=test_mode_phase)
     case.both(geometry, layout=random_split, bursts=True)
     during = case.mark()
     for _ in range(2):
@@ -620,10 +641,12 @@ def case_header_errors():
     startup(case, geometry)
     case.both(geometry, layout=random_split)
     # Frame 1: corrected headers on both links and a checksum error on link 1.
+    # Its frame starts are corrected VSS headers, one with a data type bit and
+    # one with a parity bit inverted.
     case.frame(0, geometry, layout=lambda rng, s, l: [1, 1],
-               errors={("packet", 1, 0): (9,), ("hss", 2): (26,)})
+               errors={"vss": (5,), ("packet", 1, 0): (9,), ("hss", 2): (26,)})
     case.frame(1, geometry, layout=lambda rng, s, l: [2],
-               errors={("hss", 1): (3,), ("crc", 3, 0): True})
+               errors={"vss": (28,), ("hss", 1): (3,), ("crc", 3, 0): True})
     # Link 0 loses framing in the blanking after frame 1. The payload looks
     # like headers, and the next VSS follows at byte offset 2.
     shaped = []
@@ -672,8 +695,8 @@ def case_header_errors():
     case.cmd("RELEASE", hold)
     scenario = case.lockstep()
     result = m.evaluate(scenario)
-    assert result.counters[m.ADDR_ECC_FATAL[0]] == 1 and result.counters[m.ADDR_ECC_FIXED[0]] == 2
-    assert result.counters[m.ADDR_ECC_FATAL[1]] == 1 and result.counters[m.ADDR_ECC_FIXED[1]] == 1
+    assert result.counters[m.ADDR_ECC_FATAL[0]] == 1 and result.counters[m.ADDR_ECC_FIXED[0]] == 3
+    assert result.counters[m.ADDR_ECC_FATAL[1]] == 1 and result.counters[m.ADDR_ECC_FIXED[1]] == 2
     assert result.counters[m.ADDR_CRC_ERROR[1]] == 1
     final_reads(case, result)
     for address, _ in COUNTER_NAMES:
@@ -802,12 +825,30 @@ def case_overflow():
     case.configure(gap, small, enable=False)
     case.cmd("RELEASE", gap)
 
+    # Link 0 leads by a line while the PCS takes nothing, so its buffer
+    # overflows.
+    rob0_start = case.hold()
+    for k in range(2):
+        case.frame(k, large, layout=random_split, lead_gap=(0 if k == 0 else 1100), lines=range(4))
+    rob0 = case.hold()
+    case.both(small, layout=random_split)
+    case.wait_frames(rob0_start, 8000)
+    case.cmd("WAIT_HOLD", rob0_start)
+    case.configure(rob0_start, large, enable=False)
+    case.cmd("READY", READY_LOW)
+    case.cmd("RELEASE", rob0_start)
+    abort_at(rob0, "rob_overflow_0")
+    case.cmd("READY", READY_HIGH)
+    case.cmd("WAIT_HOLD", rob0)
+    case.configure(rob0, small, enable=False)
+    case.cmd("RELEASE", rob0)
+
     scenario = case.lockstep()
     result = m.evaluate(scenario)
     assert result.aborts == aborts[0]
     final_reads(case, result)
     cause = result.counters[m.ADDR_ABORT_CAUSE]
-    case.write(m.ADDR_ABORT_CAUSE, CAUSE["frame_lag"] | CAUSE["rob_overflow_0"])
+    case.write(m.ADDR_ABORT_CAUSE, CAUSE["frame_lag"] | CAUSE["deskew_overflow_1"])
     case.read(m.ADDR_ABORT_CAUSE, cause & ~CAUSE["frame_lag"], 0x3FF)
     case.write(m.ADDR_FRAME_ABORTS, 0)
     case.read(m.ADDR_FRAME_ABORTS, 0)
