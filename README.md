@@ -1,0 +1,100 @@
+# Bassanite-CSM
+
+Bassanite-CSM is the dual-link DSI to DisplayPort compressed-stream merger of a
+phone-to-display bridge. It takes the two DSI links of a compressed picture
+(left half on link 0, right half on link 1), checks their packets, stores
+about three lines of chunks per link in SRAM, and sends the chunks in picture
+order as a DisplayPort 128b/132b stream in 64-slot MTPs with Reed-Solomon
+parity to the PCS. It is one flat ASAP7 partition, `csm`, with 16 SRAM
+macros, closed at 1.06 GHz and, by timing ECO on the routed database, at
+1.10 GHz.
+
+![Placed block](runs/place_943.png)
+
+Placed block at 943 ps (run `place_943_b`): link 0's six reorder banks along
+the north edge, link 1's along the south edge, deskew FIFOs west, FEC group
+buffers east, and the merge, packer and framer in the band between the rows.
+
+**The block is not signed off.** The whole sign-off has not yet passed at
+either clock rate, and the ECO revision has not been started. The open items
+are listed below and in `signoff/pending`.
+
+## Targets and results
+
+Figures come from the runs named, on the commit that this README is part of.
+Figures that rest on the SRAMs' typical-only views are estimates.
+
+| Target | Specification | Measured | Run |
+| --- | --- | --- | --- |
+| Input throughput, both links | at least 67.5 Gbps | 67.85 Gbps | bench `+test=workload` |
+| Output throughput | at least 135.0 Gbps | 135.74 Gbps | bench `+test=workload` |
+| Bench runs | all pass | 10 of 10 | `make ci-function` |
+| Coverage, lines and branches | 90% | 99.8%, 98.9% | `make ci-function` |
+| Mutants caught | 26 of 30, 14 of 20 in control | 29 of 30, 20 of 20 | `make ci-function` |
+| `clk_core` setup at SS, 943 ps | slack at least 0 | +29.9 ps (ideal clocks, estimate) | `place_943_b` |
+| Hold at FF | slack at least 0 | not judged before the clock tree | |
+| Macro area | 11,797 um2 or more | 11,798 um2 | `place_943_b` |
+| Starting utilization | 56% | 56.0% (58.4% after placement repair) | `place_943_b` |
+| Outline | about 3:2, long axis east-west | core 213.0 x 142.0 um, die 215.1 x 144.2 um | `place_943_b` |
+| Instances | about 50,000 (estimate) | 35,218 placed (31,621 cells without taps and macros) | `place_943_b` |
+| `DESC_ENTRIES` | 16 to 48 | 48 | `place_943_b` |
+| SLVT share | at most 32% (25% at base closure) | 0% | `place_943_b` |
+| Signal routing layers | M1 to M7 | M2 to M7 set | `make check-floorplan` |
+| Static IR drop per rail | 2% | 2.8% VDD, 1.5% VSS (placement estimate) | `make ir-estimate` |
+| Scan chains | 16, no domain crossing | 16 (85 `clk_reg` flops, about 635 `clk_core` each), shift simulation passes | `make check-scan-shift` |
+| Reset, four-state | no control output unknown | pass | `make check-reset-x` |
+| 1.10 GHz by ECO | 4% of instances touched at most | not started | |
+
+## Using the repository
+
+The test command is `make ci` (what `.ci/run` calls). It runs the function
+checks of the sign-off command (`--only lock,design,bench,coverage,mutants`),
+the flow from synthesis through global placement with its checks, the early
+sign-off on the placed database and the four-state reset check, in about
+seven minutes.
+
+| Target | What it does |
+| --- | --- |
+| `make synth`, `floorplan`, `pdn`, `global_place`, `place` | flow stages, each writing `build/csm/N_STAGE.odb` |
+| `make ci-flow` | synthesis through global placement and the flow checks, with their bad-input cases |
+| `make early` | early sign-off on the globally placed database |
+| `make check-scan-shift` | gate-level shift through all 16 chains of the placed netlist |
+| `make model` | the Murphi models of the merge protocol (outside CI) |
+
+A stage reruns when the contents of its inputs change. `build/` may be a link
+to a cache folder.
+
+Tools needed: the `signoff` command (the project's sign-off), Yosys with
+read_slang, OpenROAD, Verilator 5, Icarus Verilog, KLayout's Python module
+(`$PYTHON_EXE`), python3, and rumur (Debian package) for `make model`. The
+ASAP7 platform is read in place from `$FLOW_HOME/platforms/asap7`.
+
+## Layout of the repository
+
+| Folder | Contents |
+| --- | --- |
+| `rtl/` | SystemVerilog, one module per file; `rtl/models/` the register-file model written from its LEF and Liberty |
+| `tb/`, `tests/cases/` | the top-level testbench and its generated cases |
+| `model/` | Python reference model and case generator; `model/murphi/` protocol models |
+| `constraints/` | `func.sdc` and `shift.sdc` |
+| `flow/` | synthesis and the per-stage Tcl of the flow |
+| `scripts/` | the project's own checks |
+| `signoff/` | sign-off configuration, the locked limits and the pending list |
+| `doc/` | specification, interface, integration notes, design review, protocol check |
+| `runs/` | table of runs and records of the runs that decided something |
+
+## Open items
+
+- Clock tree, routing, GDS and the whole sign-off run (in progress).
+- The static drop estimate of 2.8% is over the 2% limit. It is a pessimistic
+  estimate (slow corner, uniform activity), and the sign-off figure from the
+  workload's activity has not been made yet.
+- `u_rob0/stopped_reg` reaches all six banks and the merge in one cycle and
+  misses 909 ps by about 4 ps at placement. It is the first path of the ECO.
+- The placed design has about 35,000 instances, under the hand-off sheet's
+  estimate of 50,000, at the largest accepted descriptor table. No logic was
+  added to reach a size.
+- One mutant survives (a write treated as a read inside `csm_regs`), because no
+  port shows it with `scan_en` low.
+- The FEC's field, generator and symbol order are stated in the specification
+  and have not been compared with the DisplayPort 2.x standard.
