@@ -194,3 +194,12 @@ check-scan-shift: $(BUILD)/5_place.odb
 ci: ci-function ci-flow ci-early check-reset-x
 
 include model/murphi/Makefile.inc
+
+include flow/csm/back_end.mk
+
+# WHOLE SIGN-OFF
+# Rebuilds every stage to the GDS and runs the sign-off command and the
+# project's own checks. It takes hours and runs outside CI.
+.PHONY: signoff
+signoff: gds eco-paths check-scan-shift check-reset-x
+	$(SIGNOFF) run signoff/csm.toml --out $(SIGNOFF_OUT)/csm

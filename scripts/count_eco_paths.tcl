@@ -22,14 +22,14 @@ if {$routed == 0} {
     error "$start has no routed wires"
 }
 
-set ::clock_tree_built 1
-read_sdc [expr {[info exists ::env(FUNC_SDC)] ? $::env(FUNC_SDC) : "constraints/func.sdc"}]
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 set spef [file join [file dirname $start] eco_paths.spef]
 write_spef $spef
 read_spef -corner slow $spef
 file delete $spef
+set ::clock_tree_built 1
+read_sdc [expr {[info exists ::env(FUNC_SDC)] ? $::env(FUNC_SDC) : "constraints/func.sdc"}]
 
 # ENDPOINTS UNDER THE ECO STEP
 # 34 ps is the part of the 943 ps period that the step to 909 ps takes away.
@@ -48,10 +48,13 @@ set cells {}
 foreach path_end [find_timing_paths -path_delay max -scenes slow -slack_max $step \
         -group_path_count 1000000 -endpoint_path_count 1] {
     incr endpoints
-    foreach point [get_property [get_property $path_end path] points] {
-        set pin [get_property $point pin]
-        set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
-        if {$inst eq "NULL" || $inst eq "" || [[$inst getMaster] isBlock]} {
+    foreach pin [[$path_end path] pins] {
+        if {[$pin is_top_level_port]} {
+            continue
+        }
+        set inst [sta::sta_to_db_inst [$pin instance]]
+        set net [[sta::sta_to_db_pin $pin] getNet]
+        if {[[$inst getMaster] isBlock] || ($net ne "NULL" && [$net getSigType] eq "CLOCK")} {
             continue
         }
         dict set cells [$inst getName] 1

@@ -21,8 +21,8 @@ model = ["rtl/models/fakeregfile_128x64.sv"]
 
 [files]
 synth = "build/csm/1_synth.v"
-odb = "build/csm/8_finish.odb"
-gds = "build/csm/8_finish.gds"
+odb = "build/csm/8_final.odb"
+gds = "build/csm/8_final.gds"
 
 [[inserted]]
 hold = { scan_en = 0 }

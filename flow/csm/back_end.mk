@@ -73,11 +73,12 @@ eco-paths: $(BUILD)/reports/eco_paths.txt
 
 # The placed database has no clock tree, so the count must refuse it.
 eco-paths-bad: $(BUILD)/5_place.odb
-	@rm -f $(BUILD)/logs/eco_paths_bad.log
-	@if ECO_DB=$(BUILD)/5_place.odb $(OPENROAD) -log $(BUILD)/logs/eco_paths_bad.log scripts/count_eco_paths.tcl >/dev/null 2>&1; then \
+	@rm -f $(BUILD)/logs/eco_paths_bad.log $(BUILD)/logs/eco_paths_bad.err
+	@if ECO_DB=$(BUILD)/5_place.odb $(OPENROAD) -log $(BUILD)/logs/eco_paths_bad.log scripts/count_eco_paths.tcl \
+	    >$(BUILD)/logs/eco_paths_bad.err 2>&1; then \
 	  echo "count_eco_paths counted a database without a clock tree"; exit 1; \
-	elif grep 'no clock tree' $(BUILD)/logs/eco_paths_bad.log; then \
+	elif grep 'no clock tree' $(BUILD)/logs/eco_paths_bad.err; then \
 	  echo "count_eco_paths refused the database without a clock tree, as it must"; \
 	else \
-	  echo "count_eco_paths failed the placed database for another reason"; tail -5 $(BUILD)/logs/eco_paths_bad.log; exit 1; \
+	  echo "count_eco_paths failed the placed database for another reason"; tail -5 $(BUILD)/logs/eco_paths_bad.err; exit 1; \
 	fi

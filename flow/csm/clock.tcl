@@ -96,7 +96,7 @@ if {![llength $leaves]} {
     error "no ungated leaf of the clk_core tree clocks flops"
 }
 
-set report_hang {}
+set sram_hangs {}
 foreach pin $sram_pins {
     lassign $pin name terminal
     set iterm [[$block findInst $name] findITerm $terminal]
@@ -113,16 +113,15 @@ foreach pin $sram_pins {
     }
     lassign $best net distance
     $iterm connect $net
-    lappend report_hang [format "%s/%s %s %.1f" $name $terminal [$net getName] [expr {double($distance) / $dbu}]]
+    lappend sram_hangs [format "%s/%s %s %.1f" $name $terminal [$net getName] [expr {double($distance) / $dbu}]]
 }
 
 # CONSTRAINTS ON THE BUILT TREE
 # Port budgets count from the mean arrival at the registers, which is known
 # only now, so the constraints are read again with the tree marked as built.
-# The tree builder leaves the platform's clock wire estimate behind, which
-# put 110 ps more insertion on the tree, so the M5 estimate is set again.
-set_wire_rc -clock -layer M5
+# Clock nets get wire estimates only once their clocks are propagated.
 set ::clock_tree_built 1
+set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 read_sdc [expr {[info exists ::env(FUNC_SDC)] ? $::env(FUNC_SDC) : "constraints/func.sdc"}]
 
@@ -130,9 +129,8 @@ read_sdc [expr {[info exists ::env(FUNC_SDC)] ? $::env(FUNC_SDC) : "constraints/
 # Port budgets count from the mean arrival, and the tree is frozen for the
 # 909 ps revision, so every port register must stay within 45 ps of the mean.
 # The builder balances gated branches coarsely and the scan chains end on
-# flops anywhere, so a port register more than 35 ps off is moved: an early
-# one gets a buffer ahead of its clock pin, a late one is hung on the net
-# above its leaf buffer.
+# flops anywhere. An early port register gets a buffer ahead of its clock
+# pin, and a late one is hung on the net above its leaf buffer.
 proc port_clock_pins {} {
     set pins {}
     foreach path_end [find_timing_paths -from [get_ports {dsi* pcs_ready}] -path_delay max \
@@ -146,53 +144,124 @@ proc port_clock_pins {} {
     return $pins
 }
 
-lassign [::clock_arrival::measure clk_core] name latencies means
-set port_clocks [port_clock_pins]
-set mean [dict get $means slow]
-set moved 0
-dict for {pin corners} $latencies {
-    set pin_name [sta::get_full_name $pin]
-    if {![dict exists $port_clocks $pin_name]} {
-        continue
-    }
-    set off [expr {([dict get $corners slow] - $mean) * 1e12}]
-    set clock_pin [sta::sta_to_db_pin $pin]
-    if {$off < -35.0} {
-        set buffers [expr {int(ceil((-$off - 20.0) / 15.0))}]
-        for {set i 0} {$i < $buffers} {incr i} {
-            insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -load_pins $pin -buffer_name skew_buffer_${moved}_$i
-        }
-        incr moved
-    } elseif {$off > 35.0} {
-        set leaf NULL
-        foreach iterm [[$clock_pin getNet] getITerms] {
-            if {[$iterm isOutputSignal]} {
-                set leaf [$iterm getInst]
+# Each pass moves a port register that is more than 30 ps from the mean at
+# the slow corner, or 18 ps at the fast one, one step toward it.
+proc balance_port_registers {} {
+    set moved 0
+    for {set pass 0} {$pass < 3} {incr pass} {
+        lassign [::clock_arrival::measure clk_core] name latencies means
+        set port_clocks [port_clock_pins]
+        set count 0
+        dict for {pin corners} $latencies {
+            if {![dict exists $port_clocks [sta::get_full_name $pin]]} {
+                continue
+            }
+            set slow [expr {([dict get $corners slow] - [dict get $means slow]) * 1e12}]
+            set fast [expr {([dict get $corners fast] - [dict get $means fast]) * 1e12 / 0.6}]
+            set off [expr {abs($slow) > abs($fast) ? $slow : $fast}]
+            set clock_pin [sta::sta_to_db_pin $pin]
+            if {$off < -30.0} {
+                set block [ord::get_db_block]
+                set name skew_buffer_[incr ::skew_buffers]
+                set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx2_ASAP7_75t_L] $name]
+                set net [odb::dbNet_create $block ${name}_clock]
+                $net setSigType CLOCK
+                set source [$clock_pin getNet]
+                $clock_pin disconnect
+                [$buffer findITerm A] connect $source
+                [$buffer findITerm Y] connect $net
+                $clock_pin connect $net
+                $buffer setLocation {*}[[$clock_pin getInst] getLocation]
+                $buffer setPlacementStatus PLACED
+                incr count
+            } elseif {$off > 30.0} {
+                set leaf NULL
+                foreach iterm [[$clock_pin getNet] getITerms] {
+                    if {[$iterm isOutputSignal]} {
+                        set leaf [$iterm getInst]
+                    }
+                }
+                if {$leaf ne "NULL" && [string match BUF* [[$leaf getMaster] getName]]} {
+                    set upper [[$leaf findITerm A] getNet]
+                    $clock_pin disconnect
+                    $clock_pin connect $upper
+                    incr count
+                }
             }
         }
-        if {$leaf ne "NULL" && [string match BUF* [[$leaf getMaster] getName]]} {
-            set upper [[$leaf findITerm A] getNet]
-            $clock_pin disconnect
-            $clock_pin connect $upper
-            incr moved
+        estimate_parasitics -placement
+        incr moved $count
+        if {$count == 0} {
+            break
         }
     }
+    puts "CLOCK $moved moves of port registers toward the mean"
 }
-puts "CLOCK $moved port registers moved toward the mean"
+
+set ::skew_buffers 0
+balance_port_registers
+
+# SRAM INPUT BRANCHES
+# The SRAM inputs need 50 ps of hold, several buffers at the fast corner, and
+# hold repair puts them on the driver's net, where they also delay the
+# logic that shares it (the FEC parity loop lost 26 ps so). Every SRAM input
+# whose net feeds other pins gets a buffer of its own first, so that hold
+# delay lands on the SRAM's branch only.
+set branches 0
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+        continue
+    }
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        set terminal [$iterm getMTerm]
+        if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || ![$iterm isInputSignal]
+                || [$terminal getSigType] eq "CLOCK" || [string match *clk [$terminal getName]]
+                || [llength [$net getITerms]] + [llength [$net getBTerms]] <= 2} {
+            continue
+        }
+        set name sram_branch_[incr branches]
+        set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx2_ASAP7_75t_L] $name]
+        set branch [odb::dbNet_create $block ${name}_net]
+        $iterm disconnect
+        [$buffer findITerm A] connect $net
+        [$buffer findITerm Y] connect $branch
+        $iterm connect $branch
+        set box [$iterm getBBox]
+        $buffer setLocation [$box xMin] [$box yMin]
+        $buffer setPlacementStatus PLACED
+    }
+}
+puts "CLOCK $branches SRAM inputs given a branch of their own"
 estimate_parasitics -placement
 
 # REPAIR
-# Setup keeps the same 20 ps margin as placement. Hold is repaired at both
-# corners with 10 ps to spare, because the flow's parasitic estimate is a few
-# picoseconds off the extracted figures that sign-off reads.
 # The tree's root and its delay buffers start below the clk_core pin, which
 # stands over the north reorder row, so legalization may carry them past it.
+# Setup keeps the same 20 ps margin as placement. Hold is repaired at both
+# corners with 5 ps to spare, because the flow's parasitic estimate is a few
+# picoseconds off the extracted figures that sign-off reads. The scan chains
+# are stitched by place, not by clock branch, so most scan inputs need a hold
+# buffer, far more than the repair's default share of new buffers.
 repair_design
 detailed_placement -max_displacement {60 60}
 estimate_parasitics -placement
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -repair_tns 100
-repair_timing -hold -hold_margin 10 -setup_margin $::env(SETUP_MARGIN)
+repair_timing -hold -hold_margin 5 -setup_margin $::env(SETUP_MARGIN) -max_buffer_percent 50
 
+detailed_placement -max_displacement {60 60}
+optimize_mirroring
+check_placement -verbose
+estimate_parasitics -placement
+
+# Legalization and hold buffers shift the arrivals again, so the port
+# registers are balanced once more on legal places.
+balance_port_registers
+detailed_placement -max_displacement {60 60}
+optimize_mirroring
+check_placement -verbose
+estimate_parasitics -placement
+repair_timing -hold -hold_margin 5 -setup_margin $::env(SETUP_MARGIN) -max_buffer_percent 50
 detailed_placement -max_displacement {60 60}
 optimize_mirroring
 check_placement -verbose
@@ -262,7 +331,7 @@ puts $report [format "utilization_pct %.1f" [expr {100.0 * ([dict get $counts ar
 foreach flavor {LVT RVT SLVT} {
     puts $report [format "share_%s_pct %.1f" $flavor [expr {100.0 * [dict get $counts $flavor] / [dict get $counts cells]}]]
 }
-foreach line $report_hang {
+foreach line $sram_hangs {
     puts $report "sram_clock $line"
 }
 close $report

@@ -2,10 +2,10 @@ set start $::env(BUILD)/6_clock.odb
 source flow/csm/setup.tcl
 
 set block [ord::get_db_block]
-set dbu [$block getDbUnitsPerMicron]
 
 # CONSTRAINTS ON THE BUILT TREE
 set ::clock_tree_built 1
+set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 read_sdc [expr {[info exists ::env(FUNC_SDC)] ? $::env(FUNC_SDC) : "constraints/func.sdc"}]
 
@@ -77,13 +77,13 @@ puts [format "ROUTE guide use %.1f%% of the block, %.1f%% of the middle band" $g
 # REPAIR ON GLOBAL ROUTES
 # Wire parasitics of the guides replace the placement estimate. Only real
 # misses are repaired here, because detailed routes have come out faster
-# than their guides on this kit; hold keeps the tree stage's 10 ps.
+# than their guides on this kit; hold keeps the tree stage's 5 ps.
 estimate_parasitics -global_routing
 set before [list [sta::worst_slack -max -scene slow] [sta::total_negative_slack -max -scene slow] \
     [sta::worst_slack -min -scene fast]]
 repair_design
 repair_timing -setup -setup_margin 0 -repair_tns 100
-repair_timing -hold -hold_margin 10
+repair_timing -hold -hold_margin 5 -max_buffer_percent 50
 global_route -start_incremental
 detailed_placement -max_displacement {60 60}
 global_route -end_incremental -congestion_report_file $build/reports/7_route_congestion_repair.rpt
@@ -98,7 +98,7 @@ set antennas_global [check_antennas]
 write_db $build/7_global_route.odb
 
 # DETAILED ROUTE
-detailed_route -output_drc $build/reports/7_route_drc.rpt -bottom_routing_layer M1 -top_routing_layer M7 \
+detailed_route -output_drc $build/reports/7_route_drc.rpt \
     -droute_end_iter 64 -verbose 1
 set antennas [check_antennas]
 set violations 0
@@ -124,6 +124,7 @@ write_spef $build/7_route.spef
 foreach scene {slow fast} {
     read_spef -corner $scene $build/7_route.spef
 }
+read_sdc [expr {[info exists ::env(FUNC_SDC)] ? $::env(FUNC_SDC) : "constraints/func.sdc"}]
 
 # REPORTS
 set report_file $build/reports/7_route.txt

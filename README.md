@@ -32,13 +32,18 @@ Figures that rest on the SRAMs' typical-only views are estimates.
 | Coverage, lines and branches | 90% | 99.8%, 98.9% | `make ci-function` |
 | Mutants caught | 26 of 30, 14 of 20 in control | 29 of 30, 20 of 20 | `make ci-function` |
 | `clk_core` setup at SS, 943 ps | slack at least 0 | +29.9 ps (ideal clocks, estimate) | `place_943_b` |
-| Hold at FF | slack at least 0 | not judged before the clock tree | |
+| `clk_core` setup at SS after the tree | slack at least 0 | -9.9 ps (estimated wires) | `clock_943_b` |
+| `clk_core` setup at SS on global-route wires | slack at least 0 | -12.6 ps, TNS -12.6 ps | `route_943_a` |
+| Hold at FF | slack at least 0 | +5.0 ps after the tree, -9.9 ps on global-route wires | `clock_943_b`, `route_943_a` |
+| Port-register skew | within 45 ps of the mean (built for 909 ps) | 28.1 ps at SS, 16.9 ps at FF | `clock_943_b` |
+| Global-route overflow | 0 | 0 (22.4% of resources) | `route_943_a` |
+| Endpoints under 34 ps at 943 ps | cells on their paths within 4% of instances | 128 endpoints, 717 cells, 1.50% (tree stage, estimated wires) | `clock_943_b` |
 | Macro area | 11,797 um2 or more | 11,798 um2 | `place_943_b` |
 | Starting utilization | 56% | 56.0% (58.4% after placement repair) | `place_943_b` |
 | Outline | about 3:2, long axis east-west | core 213.0 x 142.0 um, die 215.1 x 144.2 um | `place_943_b` |
-| Instances | about 50,000 (estimate) | 35,218 placed (31,621 cells without taps and macros) | `place_943_b` |
+| Instances | about 50,000 (estimate) | 35,218 placed, 47,887 after the tree and hold repair | `place_943_b`, `clock_943_b` |
 | `DESC_ENTRIES` | 16 to 48 | 48 | `place_943_b` |
-| SLVT share | at most 32% (25% at base closure) | 0% | `place_943_b` |
+| SLVT share | at most 32% (25% at base closure) | 0.8% | `clock_943_b` |
 | Signal routing layers | M1 to M7 | M2 to M7 set | `make check-floorplan` |
 | Static IR drop per rail | 2% | 2.8% VDD, 1.5% VSS (placement estimate) | `make ir-estimate` |
 | Scan chains | 16, no domain crossing | 16 (85 `clk_reg` flops, about 635 `clk_core` each), shift simulation passes | `make check-scan-shift` |
@@ -59,6 +64,9 @@ seven minutes.
 | `make ci-flow` | synthesis through global placement and the flow checks, with their bad-input cases |
 | `make early` | early sign-off on the globally placed database |
 | `make check-scan-shift` | gate-level shift through all 16 chains of the placed netlist |
+| `make clock`, `route`, `finish`, `gds` | clock tree, routing, fill and the final views |
+| `make eco-paths` | endpoints under 34 ps at 943 ps and the cells on their paths |
+| `make signoff` | every stage to the GDS, the whole sign-off run and the own checks (hours, outside CI) |
 | `make model` | the Murphi models of the merge protocol (outside CI) |
 
 A stage reruns when the contents of its inputs change. `build/` may be a link
@@ -85,7 +93,15 @@ ASAP7 platform is read in place from `$FLOW_HOME/platforms/asap7`.
 
 ## Open items
 
-- Clock tree, routing, GDS and the whole sign-off run (in progress).
+- Detailed routing of the first pass (`route_943_a`) had 3,500 violations
+  after its second iteration and had not finished, so there is no GDS and no
+  whole sign-off run yet, and the RTL is not frozen. `signoff/pending` lists
+  every check that needs the routed database.
+- The scan chains are stitched by place, not by clock branch, and cost about
+  9,400 hold buffers (about 20% of instances). Stitching by clock leaf after
+  the tree should remove most of them.
+- The placement stage repairs with `scan_en` under case analysis, so its
+  9,787-load net is buffered only at the tree stage.
 - The static drop estimate of 2.8% is over the 2% limit. It is a pessimistic
   estimate (slow corner, uniform activity), and the sign-off figure from the
   workload's activity has not been made yet.
