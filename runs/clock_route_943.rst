@@ -107,11 +107,14 @@ violations::
    [INFO DRT-0199]   Number of violations = 19120.
    [INFO DRT-0267] cpu time = 03:47:56, elapsed time = 00:29:24, memory = 18203.60 (MB)
 
-The second pass took 32 minutes and left 3,500, and the third had started
-when this record was written, so the routed figures, the fill, the GDS and
-the sign-off run are not in it yet. At this rate a clean route takes well
-over an hour on this block, most of it spent on the violations of the first
-pass.
+The second pass took 32 minutes and left 3,500. The run was stopped at
+07:02 UTC in its third pass, when the session that had started it ended, and
+it wrote no routed database. So the routed figures, the fill, the GDS and
+the sign-off run are not in this record. The router's log is buffered and
+ends inside the first pass's summary, so the 3,500 comes from the router's
+progress output, not from a line kept here. At this rate a clean route takes
+well over an hour on this block, most of it spent on the violations of the
+first pass, and the next run should start it with that time in hand.
 
 ECO paths
 ---------

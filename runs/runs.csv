@@ -4,3 +4,4 @@ place_943_b,detailed placement,943,29.9,0.0,-14.2,0,,5873.7,35218,place_943.rst
 clock_943_a,clock tree,943,-26.6,-233.8,2.6,,,7011.9,46965,clock_route_943.rst
 clock_943_b,clock tree,943,-9.9,-61.9,5.0,,,7078.9,47887,clock_route_943.rst
 route_943_a,global route,943,-12.6,-12.6,-9.9,0,,,48649,clock_route_943.rst
+route_943_a_detail,detailed route (stopped in pass 3),943,,,,0,3500,,48649,clock_route_943.rst

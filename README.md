@@ -94,8 +94,9 @@ ASAP7 platform is read in place from `$FLOW_HOME/platforms/asap7`.
 ## Open items
 
 - Detailed routing of the first pass (`route_943_a`) had 3,500 violations
-  after its second iteration and had not finished, so there is no GDS and no
-  whole sign-off run yet, and the RTL is not frozen. `signoff/pending` lists
+  after its second iteration and was stopped in its third, when the session
+  that ran it ended, so there is no routed database, no GDS and no whole
+  sign-off run yet, and the RTL is not frozen. `signoff/pending` lists
   every check that needs the routed database.
 - The scan chains are stitched by place, not by clock branch, and cost about
   9,400 hold buffers (about 20% of instances). Stitching by clock leaf after
