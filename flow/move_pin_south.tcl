@@ -9,4 +9,10 @@ set x [expr {([[$block getDieArea] xMin] + [[$block getDieArea] xMax]) / 2}]
 odb::dbBox_destroy $box
 odb::dbBox_create $pin $layer [expr {$x - 12}] 0 [expr {$x + 12}] 96
 
+# Widen the die by one track, so the outline differs from the frozen one.
+set die [$block getDieArea]
+set wider [odb::Rect]
+$wider init [$die xMin] [$die yMin] [expr {[$die xMax] + 48}] [$die yMax]
+$block setDieArea $wider
+
 write_db $::env(BUILD)/bad/south_pin.odb

@@ -47,6 +47,13 @@ set width [microns [$die dx]]
 set height [microns [$die dy]]
 figure aspect_ratio [format %.3f [expr {$width / $height}]] [expr {$width / $height >= 1.4 && $width / $height <= 1.6}] "1.4 to 1.6, long axis east-west"
 
+# OUTLINE
+# Frozen at RTL freeze, and kept by the 1.10 GHz revision.
+set outline [format "%.3f x %.3f" $width $height]
+set core_outline [format "%.3f x %.3f" [microns [$core dx]] [microns [$core dy]]]
+figure die_outline_um $outline [expr {$outline eq "215.136 x 144.180"}] "215.136 x 144.180"
+figure core_outline_um $core_outline [expr {$core_outline eq "212.976 x 142.020"}] "212.976 x 142.020"
+
 set macros {}
 set cells {}
 foreach inst [$block getInsts] {

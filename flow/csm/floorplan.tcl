@@ -5,10 +5,10 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
 # OUTLINE
-# The core holds the synthesized cells and the macros at the starting
-# utilization, 3:2 with the long axis east-west, and at least as wide as the
-# macro plan below needs. Height is a whole number of row pairs so the
-# followpin rails match at both edges.
+# The outline was frozen at RTL freeze: the core then held the synthesized
+# cells and the macros at 56% utilization, 3:2 with the long axis east-west,
+# and a whole number of row pairs high so the followpin rails match at both
+# edges. A later netlist keeps it and only changes the starting utilization.
 set cell_area 0.0
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
@@ -38,15 +38,16 @@ set deskew_gap 4.32
 set rob_span [expr {6 * $bank_width + 3 * $channel}]
 set plan_width [expr {$edge_band + $deskew_width + $deskew_gap + $rob_span + $inner_band + 2 * $buffer_width + $edge_band}]
 
-set core_area [expr {($cell_area + $::env(MACRO_AREA)) / $::env(UTILIZATION)}]
-set row_pair 0.54
-set track_x 0.432
-set core_width [expr {ceil(max(sqrt(1.5 * $core_area), $plan_width) / $track_x) * $track_x}]
-set core_height [expr {round($core_area / $core_width / $row_pair) * $row_pair}]
+set core_width 212.976
+set core_height 142.020
+if {$plan_width > $core_width} {
+    error [format "the macro plan needs %.3f um, more than the frozen core width" $plan_width]
+}
 set margin 1.08
 set die_width [expr {$core_width + 2 * $margin}]
 set die_height [expr {$core_height + 2 * $margin}]
-puts [format "FLOORPLAN cell area %.1f um2, core %.2f x %.2f um" $cell_area $core_width $core_height]
+puts [format "FLOORPLAN cell area %.1f um2, core %.3f x %.3f um, starting utilization %.3f" $cell_area $core_width $core_height \
+    [expr {($cell_area + $::env(MACRO_AREA)) / ($core_width * $core_height)}]]
 
 initialize_floorplan -site $site \
     -die_area [list 0 0 $die_width $die_height] \
