@@ -73,3 +73,26 @@ puts [format "eco_cells %d" [dict size $cells]]
 puts [format "instances %d" $instances]
 puts [format "eco_cells_pct %.2f" $share]
 puts [format "setup_slack_slow_ps %.1f" $worst]
+
+# SINGLE-CYCLE LOOPS
+# The packer's fill pointer and the FEC remainder registers feed back within
+# one cycle, so no pipeline stage can help them at 909 ps.
+foreach {name pattern} {fill_pointer u_pack/fill_reg* fec_parity u_fec/g_codeword*u_parity/remainder_reg*} {
+    set pins {}
+    foreach inst [$block getInsts] {
+        if {[string match $pattern [$inst getName]]} {
+            lappend pins [sta::find_pin [$inst getName]/D]
+        }
+    }
+    if {![llength $pins]} {
+        error "no register matches $pattern"
+    }
+    set loop_worst 1e9
+    foreach path_end [find_timing_paths -path_delay max -scenes slow -to $pins -group_path_count 1000 -endpoint_path_count 1] {
+        set loop_worst [expr {min($loop_worst, [$path_end slack] * 1e12)}]
+    }
+    if {$loop_worst > 1e6} {
+        error "no setup path ends at $pattern"
+    }
+    puts [format "loop_%s_setup_slack_slow_ps %.1f" $name $loop_worst]
+}

@@ -2,7 +2,7 @@
 ROUTE_THREADS ?= 8
 ROUTE_OPENROAD = openroad -no_init -no_splash -exit -threads $(ROUTE_THREADS)
 
-.PHONY: clock global_route route eco finish gds route-picture eco-paths eco-paths-bad
+.PHONY: clock global_route route repair eco finish gds route-picture eco-paths eco-paths-bad
 
 # STAGE FINGERPRINTS
 $(BUILD)/hash/clock.md5: $(BUILD)/hash/place.md5 FORCE
@@ -14,7 +14,10 @@ $(BUILD)/hash/global_route.md5: $(BUILD)/hash/clock.md5 FORCE
 $(BUILD)/hash/route.md5: $(BUILD)/hash/global_route.md5 FORCE
 	$(call fingerprint,$< $(SETUP) flow/csm/detail_route.tcl,$(CORE_PERIOD))
 
-$(BUILD)/hash/eco.md5: $(BUILD)/hash/route.md5 FORCE
+$(BUILD)/hash/repair.md5: $(BUILD)/hash/route.md5 FORCE
+	$(call fingerprint,$< $(SETUP) flow/csm/post_route.tcl,$(CORE_PERIOD))
+
+$(BUILD)/hash/eco.md5: $(BUILD)/hash/repair.md5 FORCE
 	$(call fingerprint,$< $(SETUP) flow/csm/eco.tcl,$(CORE_PERIOD) $(ECO_ROUNDS))
 
 $(BUILD)/hash/finish.md5: $(BUILD)/hash/eco.md5 FORCE
@@ -41,11 +44,19 @@ $(BUILD)/7_route.odb: $(BUILD)/hash/route.md5 $(BUILD)/7_global_route.odb
 	  || { tail -30 $(BUILD)/logs/7_route.log; exit 1; }
 	@head -20 $(BUILD)/reports/7_route.txt
 
+# Slew and load misses left on the routed wires are repaired on the
+# extraction, and only the touched nets are routed again.
+$(BUILD)/7_repair.odb: $(BUILD)/hash/repair.md5 $(BUILD)/7_route.odb
+	@rm -f $(BUILD)/logs/7_repair.log
+	THREADS=$(ROUTE_THREADS) $(TIMED) $(ROUTE_OPENROAD) -log $(BUILD)/logs/7_repair.log flow/csm/post_route.tcl >/dev/null \
+	  || { tail -30 $(BUILD)/logs/7_repair.log; exit 1; }
+	@cat $(BUILD)/reports/7_repair.txt
+
 # Timing ECO on the routed database: threshold swaps on the extracted
 # wires, which leave every wire in place, for at most ECO_ROUNDS rounds.
 ECO_ROUNDS ?= 8
 export ECO_ROUNDS
-$(BUILD)/7_eco.odb: $(BUILD)/hash/eco.md5 $(BUILD)/7_route.odb
+$(BUILD)/7_eco.odb: $(BUILD)/hash/eco.md5 $(BUILD)/7_repair.odb
 	@rm -f $(BUILD)/logs/7_eco.log
 	THREADS=$(ROUTE_THREADS) $(TIMED) $(ROUTE_OPENROAD) -log $(BUILD)/logs/7_eco.log flow/csm/eco.tcl >/dev/null \
 	  || { tail -30 $(BUILD)/logs/7_eco.log; exit 1; }
@@ -89,14 +100,15 @@ route-picture: $(BUILD)/reports/8_final.png
 clock: $(BUILD)/6_clock.odb
 global_route: $(BUILD)/7_global_route.odb
 route: $(BUILD)/7_route.odb
+repair: $(BUILD)/7_repair.odb
 eco: $(BUILD)/7_eco.odb
 finish: $(BUILD)/8_final.odb
 gds: $(BUILD)/8_final.gds
 
 # ECO PATHS
-# Endpoints under the ECO's step of slack at 943 ps on the first routed
+# Endpoints under the ECO's step of slack at 943 ps on the final
 # database, and the cells on their paths, against 4% of the instances.
-ECO_DB ?= $(BUILD)/7_route.odb
+ECO_DB ?= $(BUILD)/8_final.odb
 $(BUILD)/reports/eco_paths.txt: $(ECO_DB) scripts/count_eco_paths.tcl
 	@rm -f $(BUILD)/logs/eco_paths.log
 	ECO_DB=$(ECO_DB) $(OPENROAD) -log $(BUILD)/logs/eco_paths.log scripts/count_eco_paths.tcl >$@.new \

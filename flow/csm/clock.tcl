@@ -155,6 +155,69 @@ foreach pin $sram_pins {
     lappend sram_hangs [format "%s/%s %s %.1f" $name $terminal [$net getName] [expr {double($distance) / $dbu}]]
 }
 
+# LONG LEAVES
+# The builder clusters a gated branch's flops coarsely, and one leaf of the
+# u_rob0 funnel gate spread 11 flops over 95 um, which gave 68.6 ps of clock
+# slew at TT against 60 (route_943_f). Every leaf whose flops span more than
+# 40 um, half-perimeter, is cut in halves along its longer side until each
+# part is within it. The leaf buffer moves to its first part and each other
+# part gets a sibling buffer at its centroid.
+proc split_parts {members limit} {
+    set xs [lmap member $members { lindex $member 1 }]
+    set ys [lmap member $members { lindex $member 2 }]
+    set dx [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+    set dy [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    if {[llength $members] < 2 || $dx + $dy <= $limit} {
+        return [list $members]
+    }
+    set sorted [lsort -integer -index [expr {$dx >= $dy ? 1 : 2}] $members]
+    set half [expr {[llength $sorted] / 2}]
+    return [concat [split_parts [lrange $sorted 0 [expr {$half - 1}]] $limit] \
+        [split_parts [lrange $sorted $half end] $limit]]
+}
+
+set split_leaves 0
+set ::leaf_buffers 0
+foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} {
+        continue
+    }
+    set driver NULL
+    set members {}
+    set others 0
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {[$iterm isOutputSignal]} {
+            set driver $inst
+        } elseif {[string match SDFH* [[$inst getMaster] getName]] && [[$iterm getMTerm] getName] eq "CLK"} {
+            lassign [$inst getLocation] x y
+            lappend members [list $iterm $x $y]
+        } else {
+            incr others
+        }
+    }
+    if {$driver eq "NULL" || $others > 0 || ![string match BUF* [[$driver getMaster] getName]] || [llength $members] < 2} {
+        continue
+    }
+    set parts [split_parts $members [expr {40 * $dbu}]]
+    if {[llength $parts] < 2} {
+        continue
+    }
+    incr split_leaves
+    set first [lindex $parts 0]
+    set sum_x 0.0
+    set sum_y 0.0
+    foreach member $first {
+        set sum_x [expr {$sum_x + [lindex $member 1]}]
+        set sum_y [expr {$sum_y + [lindex $member 2]}]
+    }
+    $driver setLocation [expr {int($sum_x / [llength $first])}] [expr {int($sum_y / [llength $first])}]
+    foreach part [lrange $parts 1 end] {
+        sibling_buffer $net [lmap member $part { lindex $member 0 }] leaf_clock_[incr ::leaf_buffers]
+    }
+}
+puts "CLOCK $split_leaves long leaves cut into $::leaf_buffers more parts"
+
 # SCAN CHAINS BY CLOCK LEAF
 # Placement stitched each chain by location, so neighbours in a chain sit on
 # different leaves of the tree and most scan inputs then miss hold at FF
@@ -339,15 +402,25 @@ read_sdc [expr {[info exists ::env(FUNC_SDC)] ? $::env(FUNC_SDC) : "constraints/
 # The builder balances gated branches coarsely and the scan chains end on
 # flops anywhere. An early port register gets a buffer ahead of its clock
 # pin, and a late one is hung on the net above its leaf buffer.
+# Port registers are counted as sign-off counts them: the register at the
+# far end of each endpoint's worst path, setup or hold, that starts at an
+# input port or ends at an output port. The reset pins are asynchronous
+# inputs and start none. The scan ports count too, so the first and last
+# flop of every chain are port registers wherever the chain order put them.
 proc port_clock_pins {} {
     set pins {}
-    foreach path_end [find_timing_paths -from [get_ports {dsi* pcs_ready}] -path_delay max \
-            -group_path_count 100000 -endpoint_path_count 1] {
-        dict set pins [get_full_name [get_cells -of_objects [get_property $path_end endpoint]]]/CLK 1
-    }
-    foreach path_end [find_timing_paths -to [get_ports {pcs_data* pcs_valid stat_* scan_out*}] -path_delay max \
-            -group_path_count 100000 -endpoint_path_count 1] {
-        dict set pins [get_full_name [get_cells -of_objects [get_property $path_end startpoint]]]/CLK 1
+    foreach side {max min} {
+        foreach path_end [find_timing_paths -path_delay $side -group_path_count 10000000] {
+            set start [get_property $path_end startpoint]
+            set end [get_property $path_end endpoint]
+            if {[$end is_top_level_port]} {
+                if {![$start is_top_level_port]} {
+                    dict set pins [get_full_name [get_cells -of_objects $start]]/CLK 1
+                }
+            } elseif {[$start is_top_level_port] && [get_full_name $start] ni {rst_core_n rst_reg_n}} {
+                dict set pins [get_full_name [get_cells -of_objects $end]]/CLK 1
+            }
+        }
     }
     return $pins
 }
@@ -496,8 +569,10 @@ estimate_parasitics -placement
 # corners with 5 ps to spare, because the flow's parasitic estimate is a few
 # picoseconds off the extracted figures that sign-off reads. A scan input
 # where its chain passes from one leaf to the next may still need several
-# hold buffers, so the repair may add more than its default share.
-repair_design
+# hold buffers, so the repair may add more than its default share. Fanout
+# and wire length are held as at the global route.
+set_max_fanout 24 [current_design]
+repair_design -max_wire_length 60
 detailed_placement -max_displacement {60 60}
 estimate_parasitics -placement
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -repair_tns 100
@@ -555,7 +630,14 @@ foreach scene {slow fast} {
     puts $report [format "clock_latency_range_%s_ps %.1f %.1f" $scene [expr {$low * 1e12}] [expr {$high * 1e12}]]
     puts $report [format "port_skew_%s_ps %.1f %s" $scene [expr {$worst * 1e12}] $worst_pin]
 }
-puts $report "port_registers [dict size $port_clocks]"
+set counted 0
+dict for {pin corners} $latencies {
+    if {[dict exists $port_clocks [sta::get_full_name $pin]]} {
+        incr counted
+    }
+}
+puts $report "port_registers_clk_core $counted"
+puts $report "long_leaves_cut $split_leaves into $::leaf_buffers more parts"
 
 set counts {cells 0 area 0.0 LVT 0 RVT 0 SLVT 0 clock_buffers 0}
 foreach inst [$block getInsts] {

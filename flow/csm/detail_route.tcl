@@ -9,8 +9,9 @@ set_propagated_clock [all_clocks]
 read_sdc [expr {[info exists ::env(FUNC_SDC)] ? $::env(FUNC_SDC) : "constraints/func.sdc"}]
 
 # DETAILED ROUTE
-# The guides of the global stage are stored in its database.
-detailed_route -output_drc $build/reports/7_route_drc.rpt \
+# The guides of the global stage are stored in its database. Each
+# iteration's violations are kept, to show where the router spends its time.
+detailed_route -output_drc $build/reports/7_route_drc.rpt -drc_report_iter_step 1 \
     -droute_end_iter 64 -verbose 1
 set antennas [check_antennas]
 set violations 0

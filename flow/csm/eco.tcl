@@ -1,4 +1,4 @@
-set start $::env(BUILD)/7_route.odb
+set start $::env(BUILD)/7_repair.odb
 source flow/csm/setup.tcl
 
 # TIMING ECO ON THE ROUTED DATABASE
@@ -21,12 +21,12 @@ set hold_target 3.0
 set setup_target 3.0
 # A swap must leave this much slack at the other corner on the cell's paths.
 set guard 10.0
-# Swaps move no wire, so the route stage's extraction stands for the whole
+# Swaps move no wire, so the repair stage's extraction stands for the whole
 # stage. Extracting here would also drop the router's patches from the
 # database that this stage writes.
 set ::clock_tree_built 1
 set_propagated_clock [all_clocks]
-set spef $build/7_route.spef
+set spef $build/7_repair.spef
 foreach scene {slow fast} {
     read_spef -corner $scene $spef
 }

@@ -93,9 +93,14 @@ set before [list [sta::worst_slack -max -scene slow] [sta::total_negative_slack 
 # scan_en and test_mode constant in the functional constraints, so repair
 # passes over their nets; it now runs with the case analysis lifted, and
 # with 20% of margin on slew and load for the step from guides to routed
-# wires.
+# wires. Sign-off of route_943_f still found 76 pins over the limit: 60 on
+# one placement buffer driving 82 loads over 46 um, and the rest on nets of
+# 88 to 191 um from a weak driver to SRAM input branches and reset loads.
+# The guides' estimate misses the resistance of such wires, so fanout is
+# held to 24 and wires to 60 um, in the flow only.
 unset_case_analysis [get_ports {scan_en test_mode}]
-repair_design -slew_margin 20 -cap_margin 20
+set_max_fanout 24 [current_design]
+repair_design -slew_margin 20 -cap_margin 20 -max_wire_length 60
 read_sdc [expr {[info exists ::env(FUNC_SDC)] ? $::env(FUNC_SDC) : "constraints/func.sdc"}]
 repair_timing -setup -setup_margin 0 -repair_tns 100
 # Hold: route_943_d missed hold by 8.4 ps at FF after detailed routing on 14
@@ -111,8 +116,15 @@ estimate_parasitics -global_routing
 
 # Setup repaired to +1.9 ps fell to -40.1 ps after the hold buffers, their
 # legalization and the incremental route (route_943_c), so setup is repaired
-# once more on the new routes.
+# once more on the new routes. The hold buffers also load their drivers'
+# nets, so slew is repaired first. Run route_943_i repaired slew after the
+# last hold repair instead, with no setup repair behind it, and ended at
+# -104.5 ps.
 set after_hold [sta::worst_slack -max -scene slow]
+unset_case_analysis [get_ports {scan_en test_mode}]
+set_max_fanout 24 [current_design]
+repair_design -slew_margin 20 -cap_margin 20 -max_wire_length 60
+read_sdc [expr {[info exists ::env(FUNC_SDC)] ? $::env(FUNC_SDC) : "constraints/func.sdc"}]
 repair_timing -setup -setup_margin 0 -repair_tns 100
 global_route -start_incremental
 detailed_placement -max_displacement {60 60}
@@ -154,6 +166,10 @@ foreach scene {slow fast} {
 puts $report [format "guide_use_pct %.1f" $global_use]
 puts $report [format "guide_use_middle_band_pct %.1f" $band_use]
 puts $report "antenna_violations_global $antennas_global"
+unset_case_analysis [get_ports {scan_en test_mode}]
+puts $report "slew_violations [sta::max_slew_violation_count]"
+puts $report "capacitance_violations [sta::max_capacitance_violation_count]"
+read_sdc [expr {[info exists ::env(FUNC_SDC)] ? $::env(FUNC_SDC) : "constraints/func.sdc"}]
 puts $report "instances [llength [$block getInsts]]"
 close $report
 

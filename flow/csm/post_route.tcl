@@ -1,0 +1,134 @@
+set start $::env(BUILD)/7_route.odb
+source flow/csm/setup.tcl
+
+set block [ord::get_db_block]
+set sdc [expr {[info exists ::env(FUNC_SDC)] ? $::env(FUNC_SDC) : "constraints/func.sdc"}]
+set spef_in [expr {[info exists ::env(REPAIR_SPEF)] ? $::env(REPAIR_SPEF) : "$build/7_route.spef"}]
+set out [expr {[info exists ::env(REPAIR_OUT)] ? $::env(REPAIR_OUT) : $build}]
+
+# CONSTRAINTS ON THE EXTRACTED WIRES
+set ::clock_tree_built 1
+set_propagated_clock [all_clocks]
+foreach scene {slow fast} {
+    read_spef -corner $scene $spef_in
+}
+read_sdc $sdc
+
+# ELECTRICAL MISSES
+# Slew and load are judged with the test case analysis lifted, as
+# at the global route, because scan_en and test_mode switch in shift mode.
+proc electrical {} {
+    unset_case_analysis [get_ports {scan_en test_mode}]
+    set counts [list [sta::max_slew_violation_count] [sta::max_capacitance_violation_count]]
+    read_sdc $::sdc
+    return $counts
+}
+set before [electrical]
+set timing_before [list [sta::worst_slack -max -scene slow] [sta::worst_slack -min -scene fast]]
+puts "REPAIR before: slew [lindex $before 0], capacitance [lindex $before 1]"
+
+set masters {}
+foreach inst [$block getInsts] {
+    dict set masters [$inst getName] [[$inst getMaster] getName]
+}
+
+set touched_nets {}
+set added {}
+set resized {}
+set drc_violations 0
+if {[tcl::mathop::+ {*}$before] > 0} {
+    # ROUTING SETTINGS OF THE GLOBAL STAGE
+    set_routing_layers -signal M2-M7 -clock M4-M7
+    set_global_routing_layer_adjustment M2 0.5
+    set_global_routing_layer_adjustment M3 0.4
+    set_global_routing_layer_adjustment M4-M7 0.25
+
+    # REPAIR
+    # The resizer works on the extracted wires. Only its new and resized
+    # cells are legalized, and only their nets lose their wires and are
+    # routed again; every other cell and wire stays where it was.
+    # Fanout is left to the global stage's limit: held to 24 here as well,
+    # it added 866 buffers on 399 nets of route_943_f, whose detailed route
+    # had not ended after an hour.
+    global_route -start_incremental
+    unset_case_analysis [get_ports {scan_en test_mode}]
+    repair_design -slew_margin 10 -cap_margin 10
+    read_sdc $sdc
+
+    set locked {}
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {![dict exists $masters $name]} {
+            lappend added $inst
+        } elseif {[dict get $masters $name] ne [[$inst getMaster] getName]} {
+            lappend resized $inst
+        } elseif {[$inst getPlacementStatus] eq "PLACED"} {
+            $inst setPlacementStatus LOCKED
+            lappend locked $inst
+        }
+    }
+    detailed_placement
+    foreach inst $locked {
+        $inst setPlacementStatus PLACED
+    }
+    check_placement -verbose
+
+    foreach inst [concat $added $resized] {
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+                dict set touched_nets [$net getName] $net
+            }
+        }
+    }
+    dict for {name net} $touched_nets {
+        if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
+    }
+    global_route -end_incremental -congestion_report_file $out/reports/7_repair_congestion.rpt
+
+    # DETAILED ROUTE OF THE TOUCHED NETS
+    detailed_route -output_drc $out/reports/7_repair_drc.rpt -droute_end_iter 64 -verbose 1
+    set drc [open $out/reports/7_repair_drc.rpt]
+    while {[gets $drc line] >= 0} {
+        if {[string match "violation type:*" $line]} {
+            incr drc_violations
+        }
+    }
+    close $drc
+    if {$drc_violations > 0} {
+        write_db $out/7_repair_failed.odb
+        error "the post-route repair left $drc_violations routing violations"
+    }
+}
+
+write_db $out/7_repair.odb
+
+# EXTRACTION
+# Extraction drops the router's patches, so it follows the database write.
+if {[dict size $touched_nets] > 0} {
+    define_process_corner -ext_model_index 0 X
+    extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+    write_spef $out/7_repair.spef
+    foreach scene {slow fast} {
+        read_spef -corner $scene $out/7_repair.spef
+    }
+    read_sdc $sdc
+} else {
+    file copy -force $spef_in $out/7_repair.spef
+}
+set after [electrical]
+
+# REPORT
+set report [open $out/reports/7_repair.txt w]
+puts $report "slew_violations [lindex $before 0] [lindex $after 0]"
+puts $report "capacitance_violations [lindex $before 1] [lindex $after 1]"
+puts $report "cells_added [llength $added]"
+puts $report "cells_resized [llength $resized]"
+puts $report "nets_rerouted [dict size $touched_nets]"
+puts $report "drc_violations $drc_violations"
+puts $report [format "setup_slack_slow_ps %.1f %.1f" [lindex $timing_before 0] [sta::worst_slack -max -scene slow]]
+puts $report [format "hold_slack_fast_ps %.1f %.1f" [lindex $timing_before 1] [sta::worst_slack -min -scene fast]]
+puts $report "instances [llength [$block getInsts]]"
+close $report
