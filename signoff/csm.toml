@@ -57,189 +57,208 @@ from = ["u_regif/request_write_reg", "u_regif/request_address_reg*", "u_regif/re
 reason = "command and read data are held while their request or acknowledge level crosses, and sampled only once the synchronized level arrives"
 
 [power]
-# Bumps on a 50 um grid over the block, VDD and VSS 25 um apart; each bump
-# feeds the M9 straps under its 16 um pad (make power-sources).
+# Bumps on a 50 um grid over the block, VDD columns at 8 um plus a multiple
+# of 50 and VSS 25 um east of them; each bump feeds the M9 straps under its
+# 16 um pad (make power-sources).
 sources.VDD = [
-    ["M9", 27.380, 19.000],
-    ["M9", 27.380, 25.000],
-    ["M9", 27.380, 31.000],
-    ["M9", 21.980, 19.000],
-    ["M9", 21.980, 25.000],
-    ["M9", 21.980, 31.000],
-    ["M9", 27.380, 69.000],
-    ["M9", 27.380, 75.000],
-    ["M9", 27.380, 81.000],
-    ["M9", 21.980, 69.000],
-    ["M9", 21.980, 75.000],
-    ["M9", 21.980, 81.000],
-    ["M9", 27.380, 119.000],
-    ["M9", 27.380, 125.000],
-    ["M9", 27.380, 131.000],
-    ["M9", 21.980, 119.000],
-    ["M9", 21.980, 125.000],
-    ["M9", 21.980, 131.000],
-    ["M9", 81.380, 19.000],
-    ["M9", 81.380, 25.000],
-    ["M9", 81.380, 31.000],
-    ["M9", 75.980, 19.000],
-    ["M9", 75.980, 25.000],
-    ["M9", 75.980, 31.000],
-    ["M9", 70.580, 19.000],
-    ["M9", 70.580, 25.000],
-    ["M9", 70.580, 31.000],
-    ["M9", 81.380, 69.000],
-    ["M9", 81.380, 75.000],
-    ["M9", 81.380, 81.000],
-    ["M9", 75.980, 69.000],
-    ["M9", 75.980, 75.000],
-    ["M9", 75.980, 81.000],
-    ["M9", 70.580, 69.000],
-    ["M9", 70.580, 75.000],
-    ["M9", 70.580, 81.000],
-    ["M9", 81.380, 119.000],
-    ["M9", 81.380, 125.000],
-    ["M9", 81.380, 131.000],
-    ["M9", 75.980, 119.000],
-    ["M9", 75.980, 125.000],
-    ["M9", 75.980, 131.000],
-    ["M9", 70.580, 119.000],
-    ["M9", 70.580, 125.000],
-    ["M9", 70.580, 131.000],
-    ["M9", 129.980, 19.000],
-    ["M9", 129.980, 25.000],
-    ["M9", 129.980, 31.000],
-    ["M9", 124.580, 19.000],
-    ["M9", 124.580, 25.000],
-    ["M9", 124.580, 31.000],
-    ["M9", 119.180, 19.000],
-    ["M9", 119.180, 25.000],
-    ["M9", 119.180, 31.000],
-    ["M9", 129.980, 69.000],
-    ["M9", 129.980, 75.000],
-    ["M9", 129.980, 81.000],
-    ["M9", 124.580, 69.000],
-    ["M9", 124.580, 75.000],
-    ["M9", 124.580, 81.000],
-    ["M9", 119.180, 69.000],
-    ["M9", 119.180, 75.000],
-    ["M9", 119.180, 81.000],
-    ["M9", 129.980, 119.000],
-    ["M9", 129.980, 125.000],
-    ["M9", 129.980, 131.000],
-    ["M9", 124.580, 119.000],
-    ["M9", 124.580, 125.000],
-    ["M9", 124.580, 131.000],
-    ["M9", 119.180, 119.000],
-    ["M9", 119.180, 125.000],
-    ["M9", 119.180, 131.000],
-    ["M9", 178.580, 19.000],
-    ["M9", 178.580, 25.000],
-    ["M9", 178.580, 31.000],
-    ["M9", 173.180, 19.000],
-    ["M9", 173.180, 25.000],
-    ["M9", 173.180, 31.000],
-    ["M9", 178.580, 69.000],
-    ["M9", 178.580, 75.000],
-    ["M9", 178.580, 81.000],
-    ["M9", 173.180, 69.000],
-    ["M9", 173.180, 75.000],
-    ["M9", 173.180, 81.000],
-    ["M9", 178.580, 119.000],
-    ["M9", 178.580, 125.000],
-    ["M9", 178.580, 131.000],
-    ["M9", 173.180, 119.000],
-    ["M9", 173.180, 125.000],
-    ["M9", 173.180, 131.000],
+    ["M9", 11.180, 19.000],
+    ["M9", 11.180, 25.000],
+    ["M9", 11.180, 31.000],
+    ["M9", 5.780, 19.000],
+    ["M9", 5.780, 25.000],
+    ["M9", 5.780, 31.000],
+    ["M9", 11.180, 69.000],
+    ["M9", 11.180, 75.000],
+    ["M9", 11.180, 81.000],
+    ["M9", 5.780, 69.000],
+    ["M9", 5.780, 75.000],
+    ["M9", 5.780, 81.000],
+    ["M9", 11.180, 119.000],
+    ["M9", 11.180, 125.000],
+    ["M9", 11.180, 131.000],
+    ["M9", 5.780, 119.000],
+    ["M9", 5.780, 125.000],
+    ["M9", 5.780, 131.000],
+    ["M9", 59.780, 19.000],
+    ["M9", 59.780, 25.000],
+    ["M9", 59.780, 31.000],
+    ["M9", 54.380, 19.000],
+    ["M9", 54.380, 25.000],
+    ["M9", 54.380, 31.000],
+    ["M9", 59.780, 69.000],
+    ["M9", 59.780, 75.000],
+    ["M9", 59.780, 81.000],
+    ["M9", 54.380, 69.000],
+    ["M9", 54.380, 75.000],
+    ["M9", 54.380, 81.000],
+    ["M9", 59.780, 119.000],
+    ["M9", 59.780, 125.000],
+    ["M9", 59.780, 131.000],
+    ["M9", 54.380, 119.000],
+    ["M9", 54.380, 125.000],
+    ["M9", 54.380, 131.000],
+    ["M9", 113.780, 19.000],
+    ["M9", 113.780, 25.000],
+    ["M9", 113.780, 31.000],
+    ["M9", 108.380, 19.000],
+    ["M9", 108.380, 25.000],
+    ["M9", 108.380, 31.000],
+    ["M9", 102.980, 19.000],
+    ["M9", 102.980, 25.000],
+    ["M9", 102.980, 31.000],
+    ["M9", 113.780, 69.000],
+    ["M9", 113.780, 75.000],
+    ["M9", 113.780, 81.000],
+    ["M9", 108.380, 69.000],
+    ["M9", 108.380, 75.000],
+    ["M9", 108.380, 81.000],
+    ["M9", 102.980, 69.000],
+    ["M9", 102.980, 75.000],
+    ["M9", 102.980, 81.000],
+    ["M9", 113.780, 119.000],
+    ["M9", 113.780, 125.000],
+    ["M9", 113.780, 131.000],
+    ["M9", 108.380, 119.000],
+    ["M9", 108.380, 125.000],
+    ["M9", 108.380, 131.000],
+    ["M9", 102.980, 119.000],
+    ["M9", 102.980, 125.000],
+    ["M9", 102.980, 131.000],
+    ["M9", 162.380, 19.000],
+    ["M9", 162.380, 25.000],
+    ["M9", 162.380, 31.000],
+    ["M9", 156.980, 19.000],
+    ["M9", 156.980, 25.000],
+    ["M9", 156.980, 31.000],
+    ["M9", 151.580, 19.000],
+    ["M9", 151.580, 25.000],
+    ["M9", 151.580, 31.000],
+    ["M9", 162.380, 69.000],
+    ["M9", 162.380, 75.000],
+    ["M9", 162.380, 81.000],
+    ["M9", 156.980, 69.000],
+    ["M9", 156.980, 75.000],
+    ["M9", 156.980, 81.000],
+    ["M9", 151.580, 69.000],
+    ["M9", 151.580, 75.000],
+    ["M9", 151.580, 81.000],
+    ["M9", 162.380, 119.000],
+    ["M9", 162.380, 125.000],
+    ["M9", 162.380, 131.000],
+    ["M9", 156.980, 119.000],
+    ["M9", 156.980, 125.000],
+    ["M9", 156.980, 131.000],
+    ["M9", 151.580, 119.000],
+    ["M9", 151.580, 125.000],
+    ["M9", 151.580, 131.000],
+    ["M9", 210.980, 19.000],
+    ["M9", 210.980, 25.000],
+    ["M9", 210.980, 31.000],
+    ["M9", 205.580, 19.000],
+    ["M9", 205.580, 25.000],
+    ["M9", 205.580, 31.000],
+    ["M9", 210.980, 69.000],
+    ["M9", 210.980, 75.000],
+    ["M9", 210.980, 81.000],
+    ["M9", 205.580, 69.000],
+    ["M9", 205.580, 75.000],
+    ["M9", 205.580, 81.000],
+    ["M9", 210.980, 119.000],
+    ["M9", 210.980, 125.000],
+    ["M9", 210.980, 131.000],
+    ["M9", 205.580, 119.000],
+    ["M9", 205.580, 125.000],
+    ["M9", 205.580, 131.000],
 ]
 sources.VSS = [
-    ["M9", 51.680, 19.000],
-    ["M9", 51.680, 25.000],
-    ["M9", 51.680, 31.000],
-    ["M9", 46.280, 19.000],
-    ["M9", 46.280, 25.000],
-    ["M9", 46.280, 31.000],
-    ["M9", 51.680, 69.000],
-    ["M9", 51.680, 75.000],
-    ["M9", 51.680, 81.000],
-    ["M9", 46.280, 69.000],
-    ["M9", 46.280, 75.000],
-    ["M9", 46.280, 81.000],
-    ["M9", 51.680, 119.000],
-    ["M9", 51.680, 125.000],
-    ["M9", 51.680, 131.000],
-    ["M9", 46.280, 119.000],
-    ["M9", 46.280, 125.000],
-    ["M9", 46.280, 131.000],
-    ["M9", 105.680, 19.000],
-    ["M9", 105.680, 25.000],
-    ["M9", 105.680, 31.000],
-    ["M9", 100.280, 19.000],
-    ["M9", 100.280, 25.000],
-    ["M9", 100.280, 31.000],
-    ["M9", 94.880, 19.000],
-    ["M9", 94.880, 25.000],
-    ["M9", 94.880, 31.000],
-    ["M9", 105.680, 69.000],
-    ["M9", 105.680, 75.000],
-    ["M9", 105.680, 81.000],
-    ["M9", 100.280, 69.000],
-    ["M9", 100.280, 75.000],
-    ["M9", 100.280, 81.000],
-    ["M9", 94.880, 69.000],
-    ["M9", 94.880, 75.000],
-    ["M9", 94.880, 81.000],
-    ["M9", 105.680, 119.000],
-    ["M9", 105.680, 125.000],
-    ["M9", 105.680, 131.000],
-    ["M9", 100.280, 119.000],
-    ["M9", 100.280, 125.000],
-    ["M9", 100.280, 131.000],
-    ["M9", 94.880, 119.000],
-    ["M9", 94.880, 125.000],
-    ["M9", 94.880, 131.000],
-    ["M9", 154.280, 19.000],
-    ["M9", 154.280, 25.000],
-    ["M9", 154.280, 31.000],
-    ["M9", 148.880, 19.000],
-    ["M9", 148.880, 25.000],
-    ["M9", 148.880, 31.000],
-    ["M9", 143.480, 19.000],
-    ["M9", 143.480, 25.000],
-    ["M9", 143.480, 31.000],
-    ["M9", 154.280, 69.000],
-    ["M9", 154.280, 75.000],
-    ["M9", 154.280, 81.000],
-    ["M9", 148.880, 69.000],
-    ["M9", 148.880, 75.000],
-    ["M9", 148.880, 81.000],
-    ["M9", 143.480, 69.000],
-    ["M9", 143.480, 75.000],
-    ["M9", 143.480, 81.000],
-    ["M9", 154.280, 119.000],
-    ["M9", 154.280, 125.000],
-    ["M9", 154.280, 131.000],
-    ["M9", 148.880, 119.000],
-    ["M9", 148.880, 125.000],
-    ["M9", 148.880, 131.000],
-    ["M9", 143.480, 119.000],
-    ["M9", 143.480, 125.000],
-    ["M9", 143.480, 131.000],
-    ["M9", 202.880, 19.000],
-    ["M9", 202.880, 25.000],
-    ["M9", 202.880, 31.000],
-    ["M9", 197.480, 19.000],
-    ["M9", 197.480, 25.000],
-    ["M9", 197.480, 31.000],
-    ["M9", 202.880, 69.000],
-    ["M9", 202.880, 75.000],
-    ["M9", 202.880, 81.000],
-    ["M9", 197.480, 69.000],
-    ["M9", 197.480, 75.000],
-    ["M9", 197.480, 81.000],
-    ["M9", 202.880, 119.000],
-    ["M9", 202.880, 125.000],
-    ["M9", 202.880, 131.000],
-    ["M9", 197.480, 119.000],
-    ["M9", 197.480, 125.000],
-    ["M9", 197.480, 131.000],
+    ["M9", 35.480, 19.000],
+    ["M9", 35.480, 25.000],
+    ["M9", 35.480, 31.000],
+    ["M9", 30.080, 19.000],
+    ["M9", 30.080, 25.000],
+    ["M9", 30.080, 31.000],
+    ["M9", 35.480, 69.000],
+    ["M9", 35.480, 75.000],
+    ["M9", 35.480, 81.000],
+    ["M9", 30.080, 69.000],
+    ["M9", 30.080, 75.000],
+    ["M9", 30.080, 81.000],
+    ["M9", 35.480, 119.000],
+    ["M9", 35.480, 125.000],
+    ["M9", 35.480, 131.000],
+    ["M9", 30.080, 119.000],
+    ["M9", 30.080, 125.000],
+    ["M9", 30.080, 131.000],
+    ["M9", 89.480, 19.000],
+    ["M9", 89.480, 25.000],
+    ["M9", 89.480, 31.000],
+    ["M9", 84.080, 19.000],
+    ["M9", 84.080, 25.000],
+    ["M9", 84.080, 31.000],
+    ["M9", 78.680, 19.000],
+    ["M9", 78.680, 25.000],
+    ["M9", 78.680, 31.000],
+    ["M9", 89.480, 69.000],
+    ["M9", 89.480, 75.000],
+    ["M9", 89.480, 81.000],
+    ["M9", 84.080, 69.000],
+    ["M9", 84.080, 75.000],
+    ["M9", 84.080, 81.000],
+    ["M9", 78.680, 69.000],
+    ["M9", 78.680, 75.000],
+    ["M9", 78.680, 81.000],
+    ["M9", 89.480, 119.000],
+    ["M9", 89.480, 125.000],
+    ["M9", 89.480, 131.000],
+    ["M9", 84.080, 119.000],
+    ["M9", 84.080, 125.000],
+    ["M9", 84.080, 131.000],
+    ["M9", 78.680, 119.000],
+    ["M9", 78.680, 125.000],
+    ["M9", 78.680, 131.000],
+    ["M9", 138.080, 19.000],
+    ["M9", 138.080, 25.000],
+    ["M9", 138.080, 31.000],
+    ["M9", 132.680, 19.000],
+    ["M9", 132.680, 25.000],
+    ["M9", 132.680, 31.000],
+    ["M9", 127.280, 19.000],
+    ["M9", 127.280, 25.000],
+    ["M9", 127.280, 31.000],
+    ["M9", 138.080, 69.000],
+    ["M9", 138.080, 75.000],
+    ["M9", 138.080, 81.000],
+    ["M9", 132.680, 69.000],
+    ["M9", 132.680, 75.000],
+    ["M9", 132.680, 81.000],
+    ["M9", 127.280, 69.000],
+    ["M9", 127.280, 75.000],
+    ["M9", 127.280, 81.000],
+    ["M9", 138.080, 119.000],
+    ["M9", 138.080, 125.000],
+    ["M9", 138.080, 131.000],
+    ["M9", 132.680, 119.000],
+    ["M9", 132.680, 125.000],
+    ["M9", 132.680, 131.000],
+    ["M9", 127.280, 119.000],
+    ["M9", 127.280, 125.000],
+    ["M9", 127.280, 131.000],
+    ["M9", 186.680, 19.000],
+    ["M9", 186.680, 25.000],
+    ["M9", 186.680, 31.000],
+    ["M9", 181.280, 19.000],
+    ["M9", 181.280, 25.000],
+    ["M9", 181.280, 31.000],
+    ["M9", 186.680, 69.000],
+    ["M9", 186.680, 75.000],
+    ["M9", 186.680, 81.000],
+    ["M9", 181.280, 69.000],
+    ["M9", 181.280, 75.000],
+    ["M9", 181.280, 81.000],
+    ["M9", 186.680, 119.000],
+    ["M9", 186.680, 125.000],
+    ["M9", 186.680, 131.000],
+    ["M9", 181.280, 119.000],
+    ["M9", 181.280, 125.000],
+    ["M9", 181.280, 131.000],
 ]

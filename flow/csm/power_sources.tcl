@@ -1,8 +1,13 @@
 read_db $::env(BUILD)/3_pdn.odb
 
-# Bumps stand on a 50 um grid over the block, VDD at odd multiples of 25 um
-# in both axes and VSS 25 um east of each. Every bump feeds the M9 straps of
-# its net that lie under its 16 um pad, at three points along each strap.
+# Bumps stand on a 50 um grid over the block, VDD columns at 8 um plus a
+# multiple of 50 and VSS 25 um east of each, rows at odd multiples of 25 um.
+# Every bump feeds the M9 straps of its net that lie under its 16 um pad, at
+# three points along each strap.
+# The two deskew FIFOs in the west band draw 28 uW/um2, three times a reorder
+# bank. With the columns at 25 and 50 um, VSS reached them only from 27 um
+# east and peaked at 1.90% over them (route_943_f), 1.97% at 909 ps. Shifted
+# 17 um west, the FIFOs lie between a VDD and a VSS column (1.34% and 1.38%).
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set die [$block getDieArea]
@@ -22,7 +27,7 @@ proc straps {net} {
 }
 
 set table [open $::env(BUILD)/reports/power_sources.toml w]
-foreach name {VDD VSS} offset {25.0 50.0} {
+foreach name {VDD VSS} offset {8.0 33.0} {
     set lines {}
     set net [$block findNet $name]
     for {set x $offset} {$x * $dbu < [$die xMax]} {set x [expr {$x + $pitch}]} {
