@@ -1,9 +1,128 @@
 Integration notes
 =================
 
-Bassanite-CSM is delivered as one hardened ASAP7 block, ``csm``, with its
-GDS, LEF, Liberty, netlist, SPEF and SDC. This note lists what the chip
-level must provide and what it can rely on.
+Bassanite-CSM is delivered as one hardened ASAP7 block, ``csm``, with a die
+of 215.136 x 144.180 um and 16 SRAM macros inside it. We hand over its GDS,
+LEF abstract, Liberty timing models, netlist, parasitics and constraints for
+each revision. This note lists what the chip level must provide and what it
+can rely on.
+
+The figures below come from the base revision's routed database of run
+``route_943_f`` (views and STA by ``make views``) and from its sign-off run,
+``route_943_f_signoff``. That sign-off ends open, so the block is not signed
+off yet (the README lists the misses). Figures that rest on the SRAMs'
+typical-only models are marked as estimates.
+
+Revisions
+---------
+
+Both revisions ship, because the next stepping clocks the block from the DSI
+side's 1.10 GHz clock.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Revision
+     - ``clk_core``
+     - Built from
+   * - Base
+     - 943 ps (1.06 GHz)
+     - the flow from RTL to GDS (``flow/csm``)
+   * - ECO
+     - 909 ps (1.10 GHz)
+     - timing-ECO rounds on the base's routed database (scripts in ``eco/``)
+
+The ECO revision keeps the base's function, outline, pins, macro placement
+and clock tree, so the pin table and the bump assumption below hold for both.
+Its rounds may only resize cells, swap thresholds within the SLVT cap,
+buffer and move cells, and touch at most 4% of the instances. Its timing
+views differ from the base's and must be taken from its own view folder.
+
+``make signoff`` rebuilds the base from a clean checkout, runs the ECO
+rounds, builds the views of both revisions and runs both sign-offs. It takes
+hours. ``make views`` builds the views alone from a final database. Its
+inputs are variables, so the ECO revision is built by the same target:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Variable
+     - Default
+     - Meaning
+   * - ``VIEW_DB``
+     - ``$(BUILD)/8_final.odb``
+     - final database
+   * - ``VIEW_GDS``
+     - ``$(BUILD)/8_final.gds``
+     - final GDS
+   * - ``VIEW_OUT``
+     - ``$(BUILD)/views``
+     - view folder
+   * - ``VIEW_PERIOD``
+     - ``$(CORE_PERIOD)`` (943)
+     - ``clk_core`` period in ps, 909 for the ECO revision
+
+When ``VIEW_DB`` and ``VIEW_GDS`` name existing files outside the build
+folder, the target never rebuilds a flow stage. The target ends with a check
+that every view exists, is not empty and is of ``csm``, that no constraint
+drives a clock port and that the clock-to-output delay grows from FF to SS
+(``scripts/check_views.tcl``). ``make views-bad`` runs the check on a folder
+without the FF model, which must fail. On ``route_943_f`` the target ran in
+348 s at two threads.
+
+Views
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Contents
+   * - ``csm.gds``
+     - copy of the final GDS stream, standard cells merged in
+   * - ``csm.lef``
+     - abstract (``write_abstract_lef``): 322 signal pins, ``VDD`` and
+       ``VSS`` as the M9 straps, and the exact obstruction of every layer up
+       to M9
+   * - ``csm.v``
+     - netlist, without fillers and well taps
+   * - ``csm_SS.lib``, ``csm_TT.lib``, ``csm_FF.lib``
+     - timing models (``write_timing_model``) of cell ``csm`` in the
+       functional mode, one session per corner with only that corner's cells
+       loaded: SS 0.63 V 100 C, TT 0.70 V 25 C, FF 0.77 V 0 C
+   * - ``csm_SS.spef``, ``csm_TT.spef``, ``csm_FF.spef``
+     - parasitics of one extraction (see below)
+   * - ``csm_func.sdc``, ``csm_shift.sdc``
+     - constraints of the functional and scan-shift modes
+   * - ``pins.rst``
+     - the pin table of this note, from the revision's own database
+
+The netlist leaves out 310,434 fillers and 3,581 well taps (on
+``route_943_f``). Tie cells stay, because they drive logic inputs. It has no
+supply pins.
+
+ASAP7 has one extraction rule set, ``rcx_patterns.rules`` of the platform, so
+the three SPEF files are the same extraction under three names. The via
+resistances are those of the platform.
+
+The constraint files are written by ``write_sdc`` from a session that reads
+the project's constraints on the final database with the clock tree marked
+built. They run without the sign-off's procedures. Times are in ps and
+capacitances in fF, the units of the kit's Liberty. The port delays appear as
+numbers against ``-reference_pin``, the clock pin of the register nearest the
+mean clock arrival at the slow corner. The exceptions keep their values, but
+their written reasons stand only in ``constraints/func.sdc`` and
+``constraints/shift.sdc``.
+
+The project's constraints drive every input with a ``BUFx4_ASAP7_75t_L``.
+The views drive the clock ports with no cell, because ``write_timing_model``
+would add that driver's delay to every arc from the clock, and the chip's own
+clock driver takes its place. At TT this takes 21.8 ps off the ``clk_core``
+insertion delay and 22.7 ps off the clock-to-output delay of ``pcs_valid``.
+The netlist, the SS parasitics and ``csm_func.sdc`` read into OpenSTA alone
+give the slacks of the project's constraints on the database with undriven
+clock ports (setup +10.0 ps, hold +22.0 ps at SS). The sign-off, with the
+driven clock ports, found +5.1 ps and +16.0 ps.
 
 Clocks
 ------
@@ -25,10 +144,123 @@ Clocks
      - any
      - Asynchronous to ``clk_core``. It serves only the register port.
 
-In scan shift both clocks run at 100 MHz. The block's clock tree starts at
-the ``clk_core`` pin at the north edge. Port timing is given from the mean
-clock arrival at the port registers, and the block's Liberty view carries
-the insertion delay.
+In scan shift both clocks run at 100 MHz. The ``clk_core`` tree starts at its
+pin at the middle of the north edge, and the ``clk_reg`` tree at its pin in
+the register-port group.
+
+The insertion delay below is taken from the clock pin with no driver, on the
+rising edge. The earliest and latest figures are the timing models'
+clock-tree arcs, without OCV derates. The mean is that of every register's
+clock pin, SRAMs left out, midway between early and late arrival with the 5%
+derates, and is the arrival that the port budgets count from. The latest
+``clk_core`` pin is an SRAM clock pin (``u_rob0/u_bank_4/u_macro``), whose
+load comes from the typical-only model, so that figure is an estimate.
+
+.. list-table:: Insertion delay in ps, ``route_943_f``
+   :header-rows: 1
+
+   * - Clock
+     - Corner
+     - Earliest
+     - Mean of registers
+     - Latest
+   * - ``clk_core``
+     - SS
+     - 232.8
+     - 299.3
+     - 426.4
+   * - ``clk_core``
+     - TT
+     - 175.3
+     - 225.1
+     - 330.7
+   * - ``clk_core``
+     - FF
+     - 142.3
+     - 182.7
+     - 276.4
+   * - ``clk_reg``
+     - SS
+     - 110.1
+     - 121.5
+     - 128.9
+   * - ``clk_reg``
+     - TT
+     - 82.6
+     - 90.6
+     - 96.1
+   * - ``clk_reg``
+     - FF
+     - 67.0
+     - 73.1
+     - 77.5
+
+The sign-off reports a ``clk_core`` mean of 334.1, 247.2 and 197.4 ps at SS,
+TT and FF, because it counts the port's ``BUFx4_ASAP7_75t_L`` driver.
+
+Port timing
+-----------
+
+Port budgets: the DSI inputs and ``pcs_ready`` may arrive up to 400 ps
+after the clock, and ``pcs_data``, ``pcs_valid`` and ``stat_*`` leave at
+most 450 ps before the next edge, at both clock rates. Register-port signals
+have 8 ns in and out of the 20 ns ``clk_reg`` period. The budgets count from
+the mean clock arrival at the registers inside the block, so the chip must
+clock the DSI receivers and the PCS near that arrival, not at the block's
+clock pin. Each input is driven by the equivalent of a
+``BUFx4_ASAP7_75t_L`` and each output sees 4 fF.
+
+Seen from the clock pin, the timing models give the figures below. Setup and
+hold are the largest of any bit, and output delays are read at 4 fF. A
+negative setup means that the data may arrive after the edge at the pin,
+because the capturing registers are clocked one insertion delay later. The
+hold figures show the same shift, and they are the reason the sending
+registers must be clocked near the block's mean arrival.
+
+.. list-table:: Port timing from the clock pin in ps, ``route_943_f``
+   :header-rows: 1
+
+   * - Ports
+     - Arc
+     - SS
+     - TT
+     - FF
+   * - ``dsi0_*``, ``dsi1_*``
+     - setup / hold to ``clk_core``
+     - -13.5 / 128.6
+     - -45.4 / 122.1
+     - -58.9 / 118.9
+   * - ``pcs_ready``
+     - setup / hold to ``clk_core``
+     - 93.3 / 151.9
+     - 49.0 / 132.6
+     - 25.1 / 125.0
+   * - ``reg_req``, ``reg_we``, ``reg_addr``, ``reg_wdata``
+     - setup / hold to ``clk_reg``
+     - 103.2 / 49.1
+     - 69.0 / 39.1
+     - 49.6 / 37.7
+   * - ``pcs_data``, ``pcs_valid``
+     - ``clk_core`` to output
+     - 396.1 to 474.2
+     - 292.1 to 355.5
+     - 231.5 to 286.9
+   * - ``stat_*``
+     - ``clk_core`` to output
+     - 443.3 to 698.3
+     - 337.3 to 537.5
+     - 275.0 to 440.0
+   * - ``reg_ack``, ``reg_rdata``
+     - ``clk_reg`` to output
+     - 244.2 to 292.2
+     - 176.5 to 207.3
+     - 136.7 to 158.8
+
+No port path starts or ends at an SRAM, so the table rests on no SRAM
+model. The models hold the functional mode only. ``test_mode`` and
+``scan_en`` are held low there and have no arcs, and the reset pins carry
+only the one-period bound of the constraints. Shift timing is checked on the
+netlist with its parasitics and ``csm_shift.sdc``.
 
 Resets
 ------
@@ -44,49 +276,175 @@ inputs, bounded to one shift period, with no hold or removal check.
 Pins
 ----
 
+The DSI pins lie on the west edge either side of the middle, ``dsi0`` above
+on M6 and ``dsi1`` below on M4. The PCS pins face them on the east edge on
+M4, and every other pin is on the north edge on M5. No pin is on the south
+edge or above M6. Positions are measured along the edge from the die's
+south-west corner. The table is generated by ``flow/csm/views_pins.tcl``
+from the final database of ``route_943_f`` (``make views`` writes it as
+``pins.rst``).
+
 .. list-table::
    :header-rows: 1
 
    * - Edge
      - Ports
      - Layers
-   * - West, north half
-     - ``dsi0_data``, ``dsi0_valid``
-     - M4, M6
-   * - West, south half
-     - ``dsi1_data``, ``dsi1_valid``
-     - M4, M6
+     - Position (um)
+   * - West
+     - ``dsi0_valid``
+     - M6
+     - 77.06
+   * - West
+     - ``dsi0_data[31:0]``
+     - M6
+     - 75.01 to 76.99
+   * - West
+     - ``dsi1_valid``
+     - M4
+     - 70.03
+   * - West
+     - ``dsi1_data[31:0]``
+     - M4
+     - 68.50 to 69.98
    * - East
-     - ``pcs_data``, ``pcs_valid``, ``pcs_ready``
-     - M4, M6
-   * - North, west part
-     - ``reg_*``, ``clk_reg``, ``rst_reg_n``
-     - M5, M7
+     - ``pcs_ready``
+     - M4
+     - 70.90
+   * - East
+     - ``pcs_valid``
+     - M4
+     - 70.85
+   * - East
+     - ``pcs_data[127:0]``
+     - M4
+     - 64.70 to 70.80
    * - North
-     - ``clk_core``, ``rst_core_n``, ``stat_*``, ``test_mode``, ``scan_*``
-     - M5, M7
-   * - South
-     - none
-     -
-
-Port budgets: the DSI inputs and ``pcs_ready`` may arrive up to 400 ps
-after the clock, and ``pcs_data``, ``pcs_valid`` and ``stat_*`` leave at
-most 450 ps before the next edge, at both clock rates. Register-port signals
-have 8 ns in and out of the 20 ns ``clk_reg`` period. Each input is driven by
-the equivalent of a ``BUFx4_ASAP7_75t_L`` and each output sees 4 fF.
+     - ``clk_reg``
+     - M5
+     - 24.34
+   * - North
+     - ``rst_reg_n``
+     - M5
+     - 24.38
+   * - North
+     - ``reg_req``
+     - M5
+     - 24.43
+   * - North
+     - ``reg_we``
+     - M5
+     - 24.48
+   * - North
+     - ``reg_addr[15:0]``
+     - M5
+     - 24.53 to 25.25
+   * - North
+     - ``reg_wdata[31:0]``
+     - M5
+     - 25.30 to 26.78
+   * - North
+     - ``reg_ack``
+     - M5
+     - 26.83
+   * - North
+     - ``reg_rdata[31:0]``
+     - M5
+     - 26.88 to 28.37
+   * - North
+     - ``clk_core``
+     - M5
+     - 107.47
+   * - North
+     - ``rst_core_n``
+     - M5
+     - 107.52
+   * - North
+     - ``test_mode``
+     - M5
+     - 148.85
+   * - North
+     - ``scan_en``
+     - M5
+     - 148.90
+   * - North
+     - ``scan_in[15:0]``
+     - M5
+     - 148.94 to 149.66
+   * - North
+     - ``scan_out[15:0]``
+     - M5
+     - 149.71 to 150.43
+   * - North
+     - ``stat_frame_active``
+     - M5
+     - 150.48
+   * - North
+     - ``stat_link_sync[1:0]``
+     - M5
+     - 150.53 to 150.58
+   * - North
+     - ``stat_abort``
+     - M5
+     - 150.62
+   * - North
+     - ``stat_error``
+     - M5
+     - 150.67
 
 Power
 -----
 
 The block has one supply pair, VDD and VSS. Its supply pins are the M9
 straps of the block's own M8 and M9 mesh, and M8 and M9 carry no signals.
-The static IR-drop figure of the block is computed with each rail fed at
-bump sites on a 50 um grid over the block, VDD and VSS offset by 25 um from
-each other, and each site taken as points on the M9 straps under a 16 um
-pad. The chip's bump plan must be at least this dense over the block, because
-the block keeps the whole 2% static-drop budget and leaves none for the
-package. The SRAM powers used are 3 mW for each ``fakeram_256x64``, 2 mW for
-each ``fakeregfile_128x64`` and 5 mW for each ``fakeram_256x128``.
+
+The static IR-drop figure assumes supply bumps on a 50 um grid over the
+block, VDD and VSS 25 um apart, each bump feeding the M9 straps under its
+16 um pad. Measured from the die's south-west corner, the VDD bumps sit at x
+= 8, 58, 108 and 158 um and the VSS bumps at x = 33, 83, 133 and 183 um,
+both at y = 25, 75 and 125 um. The chip's bump plan must be at least this
+dense over the block and must place the block on this phase, because the
+block keeps the whole 2% static-drop budget per rail and leaves none for
+the package. The phase matters because the two deskew FIFOs on the west
+edge draw three times the current density of a reorder bank: with the VDD
+columns at 25 um and the VSS columns at 50 um, the VSS drop over the FIFOs
+read 1.90% at 943 ps and about 1.97% at 909 ps, and with the first VDD
+column anywhere from 3 to 10 um the worst rail stays between 1.30% and
+1.38% (estimates on route_943_f).
+
+On the testbench's sustained workload at 943 ps (7.25 us of activity on the
+final netlist, TT, extracted parasitics), sign-off run
+``route_943_f_signoff`` gives the following. All of them are estimates,
+because the SRAM models are typical only.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - Total power
+     - 117.0 mW
+   * - SRAM macros
+     - 103.6 mW
+   * - Clock network
+     - 5.4 mW
+   * - Registers
+     - 4.2 mW
+   * - Other logic
+     - 3.8 mW
+   * - Static drop, VDD
+     - 1.34% at 0.70 V (``ir_f_bumps``)
+   * - Static drop, VSS
+     - 1.38% (``ir_f_bumps``)
+
+The SRAM figure is the macros' typical Liberty power on the workload
+(53.7 mW) plus the specification's allowance per macro: 3 mW for each
+``fakeram_256x64``, 2 mW for each ``fakeregfile_128x64`` and 5 mW for each
+``fakeram_256x128`` (50 mW in all). The drop figures come from the sign-off's
+``ir`` check on the same database with the bump map above (run
+``ir_f_bumps``). The worst drop is at the deskew FIFOs on the west edge. A sign-off run writes its power and IR reports into the ``power``
+and ``ir`` folders of its output (``build/signoff/csm`` for ``make
+signoff``).
 
 Test
 ----
@@ -95,3 +453,19 @@ Sixteen scan chains run from ``scan_in[i]`` to ``scan_out[i]``. Chain 0
 holds the ``clk_reg`` flops and chains 1 to 15 the ``clk_core`` flops.
 ``scan_en`` selects shift and is also the test enable of every clock gate.
 The SRAMs are not in the chains.
+
+What the views leave out
+------------------------
+
+- The GDS has no SRAM layout. The kit's SRAMs are abstracts only, so the
+  chip must merge the real macros' layout at the same placements.
+- SRAM timing and power are typical only, at every corner. The block's
+  paths through the SRAMs carry a 10% derate in the constraints, but the
+  timing models hold no derate.
+- There is one extraction rule set, so no RC corner spread is in the
+  parasitics.
+- There are no noise, power or electromigration views, no antenna data in
+  the abstract (ASAP7 has no antenna rules) and no power intent file.
+- The timing models cover the functional mode only, without OCV derates and
+  without a driver at the clock pins.
+- The netlist has no fillers, well taps or supply pins.
