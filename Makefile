@@ -133,17 +133,17 @@ check-floorplan: $(BUILD)/4_global_place.odb
 	$(OPENROAD) -log $(BUILD)/logs/check_floorplan.log scripts/check_floorplan.tcl \
 	  || { tail -5 $(BUILD)/logs/check_floorplan.log; exit 1; }
 
-# A copy of the placed database with one DSI pin moved to the south edge must
-# fail the floorplan check.
+# A copy of the placed database with one DSI pin moved to the south edge and
+# the die one track wider must fail the floorplan check.
 check-floorplan-bad: $(BUILD)/4_global_place.odb
 	@mkdir -p $(BUILD)/bad
 	@rm -f $(BUILD)/logs/bad_pin.log $(BUILD)/logs/check_floorplan_bad.log
 	$(OPENROAD) -log $(BUILD)/logs/bad_pin.log flow/move_pin_south.tcl >/dev/null
 	@if CHECK_DB=$(BUILD)/bad/south_pin.odb $(OPENROAD) -log $(BUILD)/logs/check_floorplan_bad.log \
 	    scripts/check_floorplan.tcl >/dev/null; then \
-	  echo "check_floorplan passed a database with a pin on the south edge"; exit 1; \
-	elif grep 'FAIL pins_on_south_edge' $(BUILD)/logs/check_floorplan_bad.log; then \
-	  echo "check_floorplan failed the database with a pin on the south edge, as it must"; \
+	  echo "check_floorplan passed a database with a pin on the south edge and a wider die"; exit 1; \
+	elif grep 'FAIL pins_on_south_edge' $(BUILD)/logs/check_floorplan_bad.log && grep 'FAIL die_outline_um' $(BUILD)/logs/check_floorplan_bad.log; then \
+	  echo "check_floorplan failed the database with a pin on the south edge and a wider die, as it must"; \
 	else \
 	  echo "check_floorplan failed the bad database for another reason"; tail -5 $(BUILD)/logs/check_floorplan_bad.log; exit 1; \
 	fi
@@ -221,10 +221,21 @@ ci: ci-function ci-flow ci-early check-reset-x
 include model/murphi/Makefile.inc
 
 include flow/csm/back_end.mk
+include flow/csm/views.mk
+include eco/eco.mk
 
 # WHOLE SIGN-OFF
-# Rebuilds every stage to the GDS and runs the sign-off command and the
-# project's own checks. It takes hours and runs outside CI.
-.PHONY: signoff
-signoff: gds route-picture eco-paths check-scan-shift check-reset-x check-final
+# Rebuilds the base revision to the GDS, then the 909 ps ECO revision by its
+# rounds on a copy of the base's final database, builds the views of both,
+# and runs the sign-off command and the project's own checks on each. It
+# takes hours and runs outside CI.
+.PHONY: signoff signoff-base
+signoff-base: gds route-picture eco-paths check-scan-shift check-reset-x check-final views
 	$(SIGNOFF) run signoff/csm.toml -D build=$(BUILD) --out $(SIGNOFF_OUT)/csm -j $(THREADS)
+
+signoff: signoff-base
+	$(MAKE) eco-revision eco-touch eco-touch-bad eco-check-final eco-check-scan-shift \
+	  eco-check-paths eco-check-paths-bad
+	$(MAKE) views VIEW_DB=$(ECO_BUILD)/8_final.odb VIEW_GDS=$(ECO_BUILD)/8_final.gds \
+	  VIEW_OUT=$(ECO_BUILD)/views VIEW_PERIOD=$(ECO_PERIOD)
+	$(MAKE) signoff-eco

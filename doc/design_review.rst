@@ -78,7 +78,9 @@ rule, so the changed rule was checked by the model again. Bench runs are named b
      - serious
      - Sign-off feeds each rail at bump sites on a 50 um grid as points
        under a 16 um pad. The integration notes state the assumption.
-     - sign-off ``ir`` check (not run yet)
+     - sign-off ``ir`` check: 1.29% VDD, 1.90% VSS on ``route_943_f``
+       with bumps at 25 and 50 um, then 1.34% and 1.38% with the map moved
+       17 um west (``ir_f_bumps``, ``runs/ir_943.rst``)
    * - DR-9
      - Closing the base at exactly 943 ps leaves repaired paths at zero
        slack, and the wide funnel and slot paths spend the ECO's 4% budget.
@@ -86,14 +88,17 @@ rule, so the changed rule was checked by the model again. Bench runs are named b
      - Synthesis at 909 ps, placement, tree and repair at 943 ps with a
        20 ps margin. Each routed run counts endpoints under 34 ps of slack
        and the cells on their paths.
-     - placement runs (synthesis and margin), routed runs (count, not run
-       yet)
+     - placement runs (synthesis and margin); ``make eco-paths`` on each
+       final database: 40 endpoints, 343 cells, 0.73% on ``route_943_f``
    * - DR-10
      - The port-register skew limit is 5% of the period, 47 ps at 943 ps
        but 45 ps at 909 ps, and the tree is frozen for the ECO.
      - minor
-     - The tree is built for 45 ps.
-     - sign-off ``clocks`` check of the ECO revision (not run yet)
+     - The tree stage takes the port registers as sign-off counts them
+       (231) and balances them to within 30 ps of the mean at SS.
+     - sign-off ``clocks`` check of ``route_943_f`` (missed, 101.1 ps on a
+       scan chain's first flop, which the tree stage did not count) and of
+       run ``i``
    * - DR-11
      - The shift SDC's 2 ns port delays seem to undercut the 8 ns
        register-port budget.
