@@ -1,23 +1,33 @@
-run,stage,clock_ps,setup_slack_ps,setup_tns_ps,hold_slack_ps,overflow,drc,cell_area_um2,instances,record
-place_943_a,detailed placement,943,-38.1,-157.8,-14.2,0,,5861.5,35168,place_943.rst
-place_943_b,detailed placement,943,29.9,0.0,-14.2,0,,5873.7,35218,place_943.rst
-clock_943_a,clock tree,943,-26.6,-233.8,2.6,,,7011.9,46965,clock_route_943.rst
-clock_943_b,clock tree,943,-9.9,-61.9,5.0,,,7078.9,47887,clock_route_943.rst
-route_943_a,global route,943,-12.6,-12.6,-9.9,0,,,48649,clock_route_943.rst
-route_943_a_detail,detailed route (stopped in pass 3),943,,,,0,3500,,48649,clock_route_943.rst
-place_943_c,detailed placement,943,30.2,0.0,-14.2,0,,5937.1,35369,route_943.rst
-clock_943_c,clock tree,943,-12.7,-78.6,4.1,,,6791.6,43937,route_943.rst
-route_943_c,global route,943,-40.1,,-3.3,0,,,44298,route_943.rst
-route_943_d,global route,943,0.4,,-2.8,0,,,44300,route_943.rst
-route_943_c_detail,detailed route,943,-6.4,-9.8,-9.6,0,0,,44298,route_943.rst
-route_943_c_eco,ECO round 1 (failed in detailed route),943,,,,,,,,route_943.rst
-route_943_d_detail,detailed route,943,2.2,0.0,-8.4,0,0,,44300,route_943.rst
-clock_943_e,clock tree,943,-12.7,-78.6,4.1,,,6791.3,43934,first_pass_943.rst
-route_943_e,global route,943,2.7,,-23.2,0,,,46483,first_pass_943.rst
-clock_943_f,clock tree,943,2.9,0.0,2.5,,,6766.1,43535,first_pass_943.rst
-route_943_f,global route,943,0.5,,8.2,0,,,47131,first_pass_943.rst
-clock_943_g,clock tree (rejected),943,-23.4,-105.0,4.9,,,6800.0,43980,first_pass_943.rst
-clock_943_h,clock tree (rejected),943,4.7,0.0,5.0,,,6793.3,43877,first_pass_943.rst
-route_943_f_detail,detailed route,943,-9.9,-9.9,1.2,0,0,,47131,first_pass_943.rst
-route_943_f_eco,ECO (5 threshold swaps),943,5.1,0.0,3.3,0,0,7035.3,47131,first_pass_943.rst
-route_943_f_signoff,whole sign-off (SIGNOFF OPEN; clocks and electrical open),943,5.1,0.0,3.1,0,0,7035.3,47131,first_pass_943.rst
+run,stage,clock_ps,setup_slack_ps,setup_tns_ps,hold_slack_ps,overflow,drc,cell_area_um2,instances,route_min,record
+place_943_a,detailed placement,943,-38.1,-157.8,-14.2,0,,5861.5,35168,,place_943.rst
+place_943_b,detailed placement,943,29.9,0.0,-14.2,0,,5873.7,35218,,place_943.rst
+clock_943_a,clock tree,943,-26.6,-233.8,2.6,,,7011.9,46965,,clock_route_943.rst
+clock_943_b,clock tree,943,-9.9,-61.9,5.0,,,7078.9,47887,,clock_route_943.rst
+route_943_a,global route,943,-12.6,-12.6,-9.9,0,,,48649,,clock_route_943.rst
+route_943_a_detail,detailed route (stopped in pass 3),943,,,,0,3500,,48649,,clock_route_943.rst
+place_943_c,detailed placement,943,30.2,0.0,-14.2,0,,5937.1,35369,,route_943.rst
+clock_943_c,clock tree,943,-12.7,-78.6,4.1,,,6791.6,43937,,route_943.rst
+route_943_c,global route,943,-40.1,,-3.3,0,,,44298,,route_943.rst
+route_943_d,global route,943,0.4,,-2.8,0,,,44300,,route_943.rst
+route_943_c_detail,detailed route,943,-6.4,-9.8,-9.6,0,0,,44298,140,route_943.rst
+route_943_c_eco,ECO round 1 (failed in detailed route),943,,,,,,,,,route_943.rst
+route_943_d_detail,detailed route,943,2.2,0.0,-8.4,0,0,,44300,160,route_943.rst
+clock_943_e,clock tree,943,-12.7,-78.6,4.1,,,6791.3,43934,,first_pass_943.rst
+route_943_e,global route,943,2.7,,-23.2,0,,,46483,,first_pass_943.rst
+clock_943_f,clock tree,943,2.9,0.0,2.5,,,6766.1,43535,,first_pass_943.rst
+route_943_f,global route,943,0.5,,8.2,0,,,47131,,first_pass_943.rst
+clock_943_g,clock tree (rejected),943,-23.4,-105.0,4.9,,,6800.0,43980,,first_pass_943.rst
+clock_943_h,clock tree (rejected),943,4.7,0.0,5.0,,,6793.3,43877,,first_pass_943.rst
+route_943_f_detail,detailed route,943,-9.9,-9.9,1.2,0,0,,47131,169,first_pass_943.rst
+route_943_f_eco,ECO (5 threshold swaps),943,5.1,0.0,3.3,0,0,7035.3,47131,,first_pass_943.rst
+route_943_f_signoff,whole sign-off (SIGNOFF OPEN; clocks and electrical open),943,5.1,0.0,3.1,0,0,7035.3,47131,,first_pass_943.rst
+clock_943_i,"clock tree (231 port registers, 27 leaves cut)",943,0.8,0.0,3.7,,,6941.2,45105,,closure_943.rst
+route_943_i_try1,global route (slew repair after last hold; rejected),943,-104.5,,-11.0,0,,,49656,,closure_943.rst
+route_943_i,global route,943,-8.3,,10.2,0,,,49459,,closure_943.rst
+ir_f_bumps,"sign-off ir only, route_943_f with the bump map moved 17 um west",943,,,,,,,,,ir_943.rst
+route_943_i_detail,detailed route,943,-6.1,-6.1,3.8,0,0,,49459,201,closure_943.rst
+route_943_i_repair,post-route slew and load repair (nothing to repair),943,-6.1,,3.8,0,0,,49459,,closure_943.rst
+route_943_i_eco,ECO (4 threshold swaps),943,3.3,0.0,3.8,0,0,7355.5,49459,,closure_943.rst
+route_943_i_signoff,"whole sign-off, SIGNOFF OPEN (clocks: port skew at SS, one leaf's clock slew)",943,3.3,0.0,3.8,0,0,7355.5,49459,,closure_943.rst
+eco909_i,"ECO revision, 1 round of 118 threshold swaps on route_943_i",909,6.8,0.0,3.8,0,0,7355.5,49459,,eco_909.rst
+eco909_i_signoff,"whole sign-off of the ECO revision, SIGNOFF OPEN (clocks, frozen tree)",909,6.8,0.0,3.8,0,0,7355.5,49459,,eco_909.rst

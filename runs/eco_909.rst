@@ -1,0 +1,65 @@
+ECO revision at 909 ps
+======================
+
+The 1.10 GHz stepping is closed by timing-ECO rounds on a copy of the
+base's final database. ``make eco-revision`` copies ``8_final.odb`` and its
+extraction to ``$(BUILD)/eco909/round_0``, and each round reads the previous
+round's extraction at 909 ps, repairs, and writes the next database with a
+report of both modes at SS and FF, its edits and its touch check. The
+rounds run threshold swaps only (``ECO_MOVES=vt_swap``): a swap leaves every
+pin and wire in place, so no net is routed again. Registers, clock gates and
+clock nets are held.
+
+Development run (``eco_dev``)
+-----------------------------
+
+The scripts were first run on a copy of ``route_943_f``. One round of 69
+LVT to SLVT swaps took setup at SS from -28.9 to +8.4 ps on the flow's
+extraction. Its sign-off passed timing, ``frozen``, ``equiv`` and ``rtl``,
+and failed only on the clock and slew misses of that base. The resizing
+path of the round script (``ECO_MOVES=vt_swap,sizeup,swap``) reached +8.0 ps
+on the estimate with 10 resizes and 37 swaps, but its detailed route of the
+touched nets visited the whole die and stopped with DRT-1231 on a net it had
+not touched, at 16.8 GB. That path has never finished a run and is not used.
+
+Run ``eco909_i`` on ``route_943_i``
+-----------------------------------
+
+Figures of the flow's extraction (``reports/round_N.txt``), in ps:
+
+==================================  ========  ========  ========
+Figure                              round 0   round 1   round 2
+==================================  ========  ========  ========
+func setup at SS (TNS)              -30.7     +6.8      +6.8
+                                    (-780.9)  (0)       (0)
+func hold at FF                     +3.8      +3.8      +3.8
+shift setup at SS                   +7366.6   same      same
+shift hold at FF                    +3.8      +3.8      +3.8
+packer fill pointer, setup at SS    +204.7    +204.7    +204.7
+FEC remainder, setup at SS          -30.1     +13.0     +13.0
+cells swapped, round / total                  118 / 118 0 / 118
+instances touched                             0.24%     0.24%
+SLVT share of cells                 1.5%      1.72%     1.72%
+==================================  ========  ========  ========
+
+The touch check counts against the base's 49,459 instances without
+fillers, so 4% allows 1,978. No cell was added, moved or resized and no net
+was routed again. Round 2 found nothing left to repair.
+
+The sign-off of the ECO database (``eco909_i_signoff``, run with
+``--record``, ``build/signoff/run_i_eco_record``) gave SIGNOFF OPEN: 28
+checks passed and ``clocks`` open. Setup at SS is +6.8 ps at 909 ps, hold
+at FF +3.8 ps, ``frozen`` finds 0 changes to ports, logic, pins, outline and
+tree, ``equiv`` and ``rtl`` prove the netlist, and the goal ``period_ns``
+reads 0.909. Static drop is 1.37% on VDD and 1.42% on VSS with 119.8 mW on
+the workload at 0.909 ns (estimates). The own checks passed on the ECO
+database: touch (118 instances, 0.24%, and its bad case), scan shift
+through 16 chains, final utilization and SLVT share, and the path count
+(0 endpoints under 34 ps at 943 ps, against 75 on the base, which its bad
+case must find). The FEC remainder loop has +47.0 ps at 943 ps after the
+swaps and +13.0 ps at 909 ps.
+
+``clocks`` stays open for the frozen tree of the base: port-register skew
+at SS is 51.6 ps against 45.45 ps (37 of 231 over), and clock-pin slew at
+TT is 64.0 ps on the ``u_rob0`` funnel leaf. Neither can move without a
+new tree, which the ECO may not build.
