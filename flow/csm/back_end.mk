@@ -1,21 +1,23 @@
-# Detailed routing runs at eight threads, the rest of the flow at THREADS; both counts are fixed so that runs repeat exactly.
-ROUTE_THREADS ?= 8
+# Detailed routing and the post-route repair run at fourteen threads, since
+# nothing else runs beside them, the rest of the flow at THREADS; both counts
+# are fixed so that runs repeat exactly.
+ROUTE_THREADS ?= 14
 ROUTE_OPENROAD = openroad -no_init -no_splash -exit -threads $(ROUTE_THREADS)
 
 .PHONY: clock global_route route repair eco finish gds route-picture eco-paths eco-paths-bad
 
 # STAGE FINGERPRINTS
 $(BUILD)/hash/clock.md5: $(BUILD)/hash/place.md5 FORCE
-	$(call fingerprint,$< $(SETUP) flow/csm/clock.tcl,$(CORE_PERIOD) $(SETUP_MARGIN))
+	$(call fingerprint,$< $(SETUP) flow/csm/clock.tcl flow/csm/port_registers.tcl,$(CORE_PERIOD) $(SETUP_MARGIN))
 
 $(BUILD)/hash/global_route.md5: $(BUILD)/hash/clock.md5 FORCE
-	$(call fingerprint,$< $(SETUP) flow/csm/global_route.tcl,$(CORE_PERIOD) $(SETUP_MARGIN))
+	$(call fingerprint,$< $(SETUP) flow/csm/global_route.tcl flow/csm/port_registers.tcl,$(CORE_PERIOD) $(SETUP_MARGIN))
 
 $(BUILD)/hash/route.md5: $(BUILD)/hash/global_route.md5 FORCE
-	$(call fingerprint,$< $(SETUP) flow/csm/detail_route.tcl,$(CORE_PERIOD))
+	$(call fingerprint,$< $(SETUP) flow/csm/detail_route.tcl,$(CORE_PERIOD) $(ROUTE_THREADS))
 
 $(BUILD)/hash/repair.md5: $(BUILD)/hash/route.md5 FORCE
-	$(call fingerprint,$< $(SETUP) flow/csm/post_route.tcl,$(CORE_PERIOD))
+	$(call fingerprint,$< $(SETUP) flow/csm/post_route.tcl,$(CORE_PERIOD) $(ROUTE_THREADS))
 
 $(BUILD)/hash/eco.md5: $(BUILD)/hash/repair.md5 FORCE
 	$(call fingerprint,$< $(SETUP) flow/csm/eco.tcl,$(CORE_PERIOD) $(ECO_ROUNDS))
@@ -36,8 +38,8 @@ $(BUILD)/7_global_route.odb: $(BUILD)/hash/global_route.md5 $(BUILD)/6_clock.odb
 	  || { tail -30 $(BUILD)/logs/7_global_route.log; exit 1; }
 	@cat $(BUILD)/reports/7_global_route.txt
 
-# Detailed routing is the longest stage (about an hour at eight threads);
-# it starts only from a global route without overflow.
+# Detailed routing is the longest stage (3 h 21 min at eight threads in
+# route_943_i); it starts only from a global route without overflow.
 $(BUILD)/7_route.odb: $(BUILD)/hash/route.md5 $(BUILD)/7_global_route.odb
 	@rm -f $(BUILD)/logs/7_route.log
 	THREADS=$(ROUTE_THREADS) $(TIMED) $(ROUTE_OPENROAD) -log $(BUILD)/logs/7_route.log flow/csm/detail_route.tcl >/dev/null \

@@ -1,5 +1,6 @@
 set start $::env(BUILD)/5_place.odb
 source flow/csm/setup.tcl
+source flow/csm/port_registers.tcl
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -218,6 +219,91 @@ foreach net [$block getNets] {
 }
 puts "CLOCK $split_leaves long leaves cut into $::leaf_buffers more parts"
 
+# LEAF BUFFERS AT THEIR SINKS
+# The leaf cut judges the flops' own span, but a leaf buffer may stand far
+# from compact flops: in route_943_i the u_rob0 funnel leaf buffer stood
+# 36 um from the centroid of its ten flops and 81 um from the farthest,
+# which gave 64.0 ps of clock slew at TT against 60, and four east leaves of
+# u_rob0 stage, u_fec word and u_frame out stood 41 to 49 um from theirs.
+# Every leaf buffer, a buffer whose sinks are all register clock pins, that
+# stands more than 12 um from its sinks' centroid moves to it; the net
+# above it, driven by a buffer with a few loads, takes the wire instead.
+proc leaf_nets {} {
+    set leaves {}
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net getSigType] ne "CLOCK"} {
+            continue
+        }
+        set driver NULL
+        set sinks {}
+        set leaf 1
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            if {[$iterm isOutputSignal]} {
+                set driver $inst
+            } elseif {[string match SDFH* [[$inst getMaster] getName]] && [[$iterm getMTerm] getName] eq "CLK"} {
+                lappend sinks $iterm
+            } else {
+                set leaf 0
+            }
+        }
+        if {$leaf && $driver ne "NULL" && [llength $sinks] > 0 && [string match BUF* [[$driver getMaster] getName]]} {
+            lappend leaves [list $net $driver $sinks]
+        }
+    }
+    return $leaves
+}
+
+# The distance in um from a leaf buffer's centre to its sinks' centroid, and
+# the centroid in database units.
+proc leaf_offset {driver sinks} {
+    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+    set sum_x 0.0
+    set sum_y 0.0
+    foreach iterm $sinks {
+        set box [$iterm getBBox]
+        set sum_x [expr {$sum_x + ([$box xMin] + [$box xMax]) / 2.0}]
+        set sum_y [expr {$sum_y + ([$box yMin] + [$box yMax]) / 2.0}]
+    }
+    set cx [expr {$sum_x / [llength $sinks]}]
+    set cy [expr {$sum_y / [llength $sinks]}]
+    set box [$driver getBBox]
+    set dx [expr {([$box xMin] + [$box xMax]) / 2.0}]
+    set dy [expr {([$box yMin] + [$box yMax]) / 2.0}]
+    return [list [expr {(abs($cx - $dx) + abs($cy - $dy)) / $dbu}] $cx $cy]
+}
+
+proc leaf_offsets {} {
+    set over 0
+    set worst 0.0
+    set worst_net ""
+    foreach leaf [leaf_nets] {
+        lassign $leaf net driver sinks
+        set distance [lindex [leaf_offset $driver $sinks] 0]
+        if {$distance > 15.0} {
+            incr over
+        }
+        if {$distance > $worst} {
+            set worst $distance
+            set worst_net [$net getName]
+        }
+    }
+    return [list $over $worst $worst_net]
+}
+
+set centred 0
+foreach leaf [leaf_nets] {
+    lassign $leaf net driver sinks
+    lassign [leaf_offset $driver $sinks] distance cx cy
+    if {$distance > 12.0} {
+        set master [$driver getMaster]
+        $driver setLocation [expr {int($cx - [$master getWidth] / 2.0)}] [expr {int($cy - [$master getHeight] / 2.0)}]
+        $driver setPlacementStatus PLACED
+        incr centred
+    }
+}
+puts "CLOCK $centred leaf buffers moved to their sinks' centroid"
+
 # SCAN CHAINS BY CLOCK LEAF
 # Placement stitched each chain by location, so neighbours in a chain sit on
 # different leaves of the tree and most scan inputs then miss hold at FF
@@ -398,51 +484,103 @@ read_sdc [expr {[info exists ::env(FUNC_SDC)] ? $::env(FUNC_SDC) : "constraints/
 
 # PORT REGISTER SKEW
 # Port budgets count from the mean arrival, and the tree is frozen for the
-# 909 ps revision, so every port register must stay within 45 ps of the mean.
-# The builder balances gated branches coarsely and the scan chains end on
-# flops anywhere. An early port register gets a buffer ahead of its clock
-# pin, and a late one is hung on the net above its leaf buffer.
-# Port registers are counted as sign-off counts them: the register at the
-# far end of each endpoint's worst path, setup or hold, that starts at an
-# input port or ends at an output port. The reset pins are asynchronous
-# inputs and start none. The scan ports count too, so the first and last
-# flop of every chain are port registers wherever the chain order put them.
-proc port_clock_pins {} {
-    set pins {}
-    foreach side {max min} {
-        foreach path_end [find_timing_paths -path_delay $side -group_path_count 10000000] {
-            set start [get_property $path_end startpoint]
-            set end [get_property $path_end endpoint]
-            if {[$end is_top_level_port]} {
-                if {![$start is_top_level_port]} {
-                    dict set pins [get_full_name [get_cells -of_objects $start]]/CLK 1
-                }
-            } elseif {[$start is_top_level_port] && [get_full_name $start] ni {rst_core_n rst_reg_n}} {
-                dict set pins [get_full_name [get_cells -of_objects $end]]/CLK 1
-            }
+# 909 ps revision, so every port register must stay within 45.45 ps of the
+# mean (flow/csm/port_registers.tcl). The builder balances gated branches
+# coarsely and the scan chains end on flops anywhere.
+# Run route_943_i held the port registers within 37.2 ps of the mean at SS
+# on placement wires, and its routed wires took them up to 14.5 ps further
+# (51.6 ps): 37 DSI input registers that had been late were hung one level
+# up in one step, which overshot to 37 ps early, and the loop judged them
+# before they were moved to the siblings that carried them. Each pass now
+# makes its moves in full and judges again on the new tree. A register more
+# than 20 ps from the mean at either corner, and not beyond it the other way
+# at the other, moves one step toward it, so that the routed drift still
+# leaves margin to 45.45 ps:
+# - an early register gets a BUFx2 ahead of its clock pin, at most three,
+#   and a late one that has such a buffer loses it;
+# - a late register moves to a sibling of its leaf buffer placed at it,
+#   which spares it the leaf's long wire and load; one already on such a
+#   sibling moves one level up, to a sibling of the buffer above, once.
+# Late registers of one net share a sibling, at most 16 to one, grouped by
+# place, since one net of 39 hung registers saw 148 ps of clock slew at SS
+# (clock_943_e). The steps are bounded: a first version let siblings climb
+# to the trunk, whose load then made 72 port registers late at every pass
+# (clock_943_j).
+proc net_driver {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return [$iterm getInst]
         }
     }
-    return $pins
+    return NULL
 }
 
-# Each pass moves a port register that is more than 30 ps from the mean at
-# the slow corner, or 18 ps at the fast one, one step toward it.
-proc balance_port_registers {} {
+proc move_late_group {net iterms} {
+    set driver [net_driver $net]
+    if {$driver ne "NULL" && [string match skew_buffer_* [$driver getName]]} {
+        # A register that an earlier pass delayed and that legalization and
+        # repair have since made late loses its delay buffer again.
+        set source [[$driver findITerm A] getNet]
+        foreach iterm $iterms {
+            $iterm disconnect
+            $iterm connect $source
+            dict incr ::delayed [[$iterm getInst] getName] -1
+        }
+        if {[llength [$net getITerms]] == 1} {
+            odb::dbInst_destroy $driver
+            odb::dbNet_destroy $net
+        }
+        incr ::skew_buffers_removed
+        return [llength $iterms]
+    }
+    if {$driver eq "NULL" || ![string match BUF* [[$driver getMaster] getName]]
+            || [string match port_clock_* [$driver getName]]} {
+        return 0
+    }
+    if {[string match port_leaf_* [$driver getName]]} {
+        # One level up: the pins join the net above the sibling, and a
+        # sibling of that net's driver takes them over.
+        set upper [[$driver findITerm A] getNet]
+        set parent [net_driver $upper]
+        if {$parent eq "NULL" || ![string match BUF* [[$parent getMaster] getName]]} {
+            return 0
+        }
+        foreach iterm $iterms {
+            $iterm disconnect
+            $iterm connect $upper
+        }
+        sibling_buffer $upper $iterms port_clock_[incr ::port_clock_buffers]
+        set left [[$driver findITerm Y] getNet]
+        if {[llength [$left getITerms]] == 1} {
+            odb::dbInst_destroy $driver
+            odb::dbNet_destroy $left
+        }
+    } else {
+        sibling_buffer $net $iterms port_leaf_[incr ::port_leaf_buffers]
+    }
+    return [llength $iterms]
+}
+
+proc balance_port_registers {port_clocks} {
+    set block [ord::get_db_block]
     set moved 0
-    for {set pass 0} {$pass < 3} {incr pass} {
+    for {set pass 0} {$pass < 6} {incr pass} {
         lassign [::clock_arrival::measure clk_core] name latencies means
-        set port_clocks [port_clock_pins]
-        set count 0
+        set early 0
+        set late {}
         dict for {pin corners} $latencies {
             if {![dict exists $port_clocks [sta::get_full_name $pin]]} {
                 continue
             }
             set slow [expr {([dict get $corners slow] - [dict get $means slow]) * 1e12}]
-            set fast [expr {([dict get $corners fast] - [dict get $means fast]) * 1e12 / 0.6}]
-            set off [expr {abs($slow) > abs($fast) ? $slow : $fast}]
+            set fast [expr {([dict get $corners fast] - [dict get $means fast]) * 1e12}]
             set clock_pin [sta::sta_to_db_pin $pin]
-            if {$off < -30.0} {
-                set block [ord::get_db_block]
+            set flop [[$clock_pin getInst] getName]
+            if {($slow < -20.0 || $fast < -20.0) && $slow < 20.0 && $fast < 20.0} {
+                if {[dict exists $::delayed $flop] && [dict get $::delayed $flop] >= 3} {
+                    continue
+                }
+                dict incr ::delayed $flop
                 set name skew_buffer_[incr ::skew_buffers]
                 set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx2_ASAP7_75t_L] $name]
                 set net [odb::dbNet_create $block ${name}_clock]
@@ -454,79 +592,39 @@ proc balance_port_registers {} {
                 $clock_pin connect $net
                 $buffer setLocation {*}[[$clock_pin getInst] getLocation]
                 $buffer setPlacementStatus PLACED
-                incr count
-            } elseif {$off > 30.0} {
-                set leaf NULL
-                foreach iterm [[$clock_pin getNet] getITerms] {
-                    if {[$iterm isOutputSignal]} {
-                        set leaf [$iterm getInst]
-                    }
-                }
-                if {$leaf ne "NULL" && [string match BUF* [[$leaf getMaster] getName]]} {
-                    set upper [[$leaf findITerm A] getNet]
-                    $clock_pin disconnect
-                    $clock_pin connect $upper
-                    dict set ::hung_registers [[$clock_pin getInst] getName] 1
-                    incr count
-                }
+                incr early
+            } elseif {($slow > 20.0 || $fast > 20.0) && $slow > -20.0 && $fast > -20.0} {
+                lassign [[$clock_pin getInst] getLocation] x y
+                dict lappend late [$clock_pin getNet] [list $clock_pin $x $y]
+            }
+        }
+        set count $early
+        dict for {net members} $late {
+            set members [lsort -integer -index 2 [lsort -integer -index 1 $members]]
+            set groups [expr {([llength $members] + 15) / 16}]
+            set size [expr {([llength $members] + $groups - 1) / $groups}]
+            for {set first 0} {$first < [llength $members]} {incr first $size} {
+                set group [lmap member [lrange $members $first [expr {$first + $size - 1}]] { lindex $member 0 }]
+                incr count [move_late_group $net $group]
             }
         }
         estimate_parasitics -placement
+        puts "CLOCK pass $pass: $early early port registers delayed, [expr {$count - $early}] late ones moved up"
         incr moved $count
         if {$count == 0} {
             break
         }
     }
     puts "CLOCK $moved moves of port registers toward the mean"
-
-    # Registers hung on a net above their leaf share it with the next
-    # level's buffers and its long wires: 39 DSI input registers on one such
-    # net saw 148 ps of clock slew at SS (clock_943_e). They move to
-    # siblings of the net's driver, at most 16 registers to a sibling,
-    # grouped by place.
-    set siblings 0
-    set block [ord::get_db_block]
-    foreach net [$block getNets] {
-        if {[$net getSigType] ne "CLOCK"} {
-            continue
-        }
-        set flops {}
-        set buffers 0
-        set driver NULL
-        foreach iterm [$net getITerms] {
-            set master [[$iterm getInst] getMaster]
-            if {[$iterm isOutputSignal]} {
-                set driver [$iterm getInst]
-            } elseif {[string match BUF* [$master getName]]} {
-                incr buffers
-            } elseif {[dict exists $::hung_registers [[$iterm getInst] getName]] && [[$iterm getMTerm] getName] eq "CLK"} {
-                lassign [[$iterm getInst] getLocation] x y
-                lappend flops [list $iterm $x $y]
-            }
-        }
-        if {$buffers == 0 || [llength $flops] == 0 || $driver eq "NULL"
-                || ![string match BUF* [[$driver getMaster] getName]]} {
-            continue
-        }
-        set flops [lsort -integer -index 2 [lsort -integer -index 1 $flops]]
-        set groups [expr {([llength $flops] + 15) / 16}]
-        set size [expr {([llength $flops] + $groups - 1) / $groups}]
-        for {set first 0} {$first < [llength $flops]} {incr first $size} {
-            set group [lmap member [lrange $flops $first [expr {$first + $size - 1}]] { lindex $member 0 }]
-            sibling_buffer $net $group port_clock_[incr ::port_clock_buffers]
-            incr siblings
-        }
-    }
-    if {$siblings > 0} {
-        estimate_parasitics -placement
-    }
-    puts "CLOCK $siblings sibling buffers for port registers above their leaves"
 }
 
 set ::skew_buffers 0
+set ::skew_buffers_removed 0
 set ::port_clock_buffers 0
-set ::hung_registers {}
-balance_port_registers
+set ::port_leaf_buffers 0
+set ::delayed {}
+set port_clocks [port_clock_pins]
+balance_port_registers $port_clocks
 
 # SRAM INPUT BRANCHES
 # The SRAM inputs need 50 ps of hold, several buffers at the fast corner, and
@@ -585,7 +683,7 @@ estimate_parasitics -placement
 
 # Legalization and hold buffers shift the arrivals again, so the port
 # registers are balanced once more on legal places.
-balance_port_registers
+balance_port_registers $port_clocks
 detailed_placement -max_displacement {60 60}
 optimize_mirroring
 check_placement -verbose
@@ -606,30 +704,10 @@ foreach scene {slow fast} {
     puts $report [format "hold_tns_%s_ps %.1f" $scene [sta::total_negative_slack -min -scene $scene]]
 }
 
-lassign [::clock_arrival::measure clk_core] name latencies means
-set port_clocks [port_clock_pins]
-foreach scene {slow fast} {
-    set mean [dict get $means $scene]
-    set worst 0.0
-    set worst_pin ""
-    set low 1e9
-    set high -1e9
-    dict for {pin corners} $latencies {
-        set latency [dict get $corners $scene]
-        set low [expr {min($low, $latency)}]
-        set high [expr {max($high, $latency)}]
-        if {[dict exists $port_clocks [sta::get_full_name $pin]]} {
-            set off [expr {abs($latency - $mean)}]
-            if {$off > $worst} {
-                set worst $off
-                set worst_pin [sta::get_full_name $pin]
-            }
-        }
-    }
-    puts $report [format "clock_latency_mean_%s_ps %.1f" $scene [expr {$mean * 1e12}]]
-    puts $report [format "clock_latency_range_%s_ps %.1f %.1f" $scene [expr {$low * 1e12}] [expr {$high * 1e12}]]
-    puts $report [format "port_skew_%s_ps %.1f %s" $scene [expr {$worst * 1e12}] $worst_pin]
+foreach line [port_skew_lines $port_clocks 30.0] {
+    puts $report $line
 }
+lassign [::clock_arrival::measure clk_core] name latencies means
 set counted 0
 dict for {pin corners} $latencies {
     if {[dict exists $port_clocks [sta::get_full_name $pin]]} {
@@ -638,6 +716,10 @@ dict for {pin corners} $latencies {
 }
 puts $report "port_registers_clk_core $counted"
 puts $report "long_leaves_cut $split_leaves into $::leaf_buffers more parts"
+puts $report "leaf_buffers_centred $centred"
+lassign [leaf_offsets] over worst worst_net
+puts $report [format "leaf_buffers_off_centroid_over_15_um %d worst %.1f %s" $over $worst $worst_net]
+puts $report "port_register_moves early $::skew_buffers undone $::skew_buffers_removed leaf_siblings $::port_leaf_buffers level_up $::port_clock_buffers"
 
 set counts {cells 0 area 0.0 LVT 0 RVT 0 SLVT 0 clock_buffers 0}
 foreach inst [$block getInsts] {

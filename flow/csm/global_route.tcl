@@ -1,5 +1,6 @@
 set start $::env(BUILD)/6_clock.odb
 source flow/csm/setup.tcl
+source flow/csm/port_registers.tcl
 
 set block [ord::get_db_block]
 
@@ -171,6 +172,12 @@ puts $report "slew_violations [sta::max_slew_violation_count]"
 puts $report "capacitance_violations [sta::max_capacitance_violation_count]"
 read_sdc [expr {[info exists ::env(FUNC_SDC)] ? $::env(FUNC_SDC) : "constraints/func.sdc"}]
 puts $report "instances [llength [$block getInsts]]"
+# Port-register skew on the guides' parasitics, to judge the tree before
+# detailed routing: route_943_i read 45.2 ps here at SS, 37.2 ps at the tree
+# stage and 51.6 ps in sign-off.
+foreach line [port_skew_lines [port_clock_pins] 40.0] {
+    puts $report $line
+}
 close $report
 
 # The final guides, after the repairs' incremental routes, are kept beside
