@@ -171,6 +171,8 @@ clean-flow:
 
 # FUNCTION AND OWN CHECKS
 SIGNOFF_OUT ?= build/signoff
+# Extra words for the whole sign-off runs, such as --record or --release.
+SIGNOFF_ARGS ?=
 
 .PHONY: ci ci-function ci-early check-reset-x check-scan-shift check-final
 
@@ -231,7 +233,7 @@ include eco/eco.mk
 # takes hours and runs outside CI.
 .PHONY: signoff signoff-base
 signoff-base: gds route-picture eco-paths check-scan-shift check-reset-x check-final views
-	$(SIGNOFF) run signoff/csm.toml -D build=$(BUILD) --out $(SIGNOFF_OUT)/csm -j $(THREADS)
+	$(SIGNOFF) run signoff/csm.toml -D build=$(BUILD) --out $(SIGNOFF_OUT)/csm -j $(THREADS) $(SIGNOFF_ARGS)
 
 signoff: signoff-base
 	$(MAKE) eco-revision eco-touch eco-touch-bad eco-check-final eco-check-scan-shift \

@@ -80,7 +80,8 @@ rule, so the changed rule was checked by the model again. Bench runs are named b
        under a 16 um pad. The integration notes state the assumption.
      - sign-off ``ir`` check: 1.29% VDD, 1.90% VSS on ``route_943_f``
        with bumps at 25 and 50 um, then 1.34% and 1.38% with the map moved
-       17 um west (``ir_f_bumps``, ``runs/ir_943.rst``)
+       17 um west (``ir_f_bumps``, ``runs/ir_943.rst``); 1.34% and 1.39%
+       on ``route_943_j``
    * - DR-9
      - Closing the base at exactly 943 ps leaves repaired paths at zero
        slack, and the wide funnel and slot paths spend the ECO's 4% budget.
@@ -89,16 +90,21 @@ rule, so the changed rule was checked by the model again. Bench runs are named b
        20 ps margin. Each routed run counts endpoints under 34 ps of slack
        and the cells on their paths.
      - placement runs (synthesis and margin); ``make eco-paths`` on each
-       final database: 40 endpoints, 343 cells, 0.73% on ``route_943_f``
+       final database: 40 endpoints, 343 cells, 0.73% on ``route_943_f``;
+       75, 592, 1.20% on ``route_943_i``; 155, 668, 1.36% on
+       ``route_943_j``
    * - DR-10
      - The port-register skew limit is 5% of the period, 47 ps at 943 ps
        but 45 ps at 909 ps, and the tree is frozen for the ECO.
      - minor
      - The tree stage takes the port registers as sign-off counts them
-       (231) and balances them to within 30 ps of the mean at SS.
+       (231) and balances them to within 20 ps of the mean at both
+       corners.
      - sign-off ``clocks`` check of ``route_943_f`` (missed, 101.1 ps on a
-       scan chain's first flop, which the tree stage did not count) and of
-       run ``i``
+       scan chain's first flop, which the tree stage did not count), of
+       ``route_943_i`` (missed, 51.6 ps at SS on DSI input registers) and
+       of ``route_943_j`` (met: 25.5 ps at SS, 23.1 ps at FF, after a
+       balance judged pass by pass at 20 ps, ``runs/closure_943_j.rst``)
    * - DR-11
      - The shift SDC's 2 ns port delays seem to undercut the 8 ns
        register-port budget.

@@ -166,4 +166,4 @@ eco-check-paths-bad: $(ECO_BUILD)/round_0.odb
 
 # SIGN-OFF
 signoff-eco: $(ECO_BUILD)/8_final.gds
-	$(SIGNOFF) run signoff/csm_eco.toml -D build=$(ECO_BUILD) --out $(SIGNOFF_OUT)/csm_eco -j $(THREADS)
+	$(SIGNOFF) run signoff/csm_eco.toml -D build=$(ECO_BUILD) --out $(SIGNOFF_OUT)/csm_eco -j $(THREADS) $(SIGNOFF_ARGS)

@@ -190,8 +190,10 @@ iterations::
    minutes          34.9    55.3   39.1   26.7  12.2  4 to 20, then under 1 each
 
 The first three iterations hold 2 h 9 min of the run. The violations of
-each iteration were to be kept by ``-drc_report_iter_step 1``, but this
-build of the router wrote no such report, so where they lie was not found.
+each iteration were to be kept by ``-drc_report_iter_step 1``, and this
+record said that the router wrote no such report. That was wrong: the files
+``7_route_drc.rpt-N.rpt`` were written and not read. Run ``j`` reads them
+(``runs/closure_943_j.rst``).
 The aim of 90 minutes is not met, and the cause stays open. Global routing
 used 26.7% of the resources (41.5% on M2 and M3), the middle band 34.3% of
 its guides, without overflow.

@@ -31,3 +31,13 @@ route_943_i_eco,ECO (4 threshold swaps),943,3.3,0.0,3.8,0,0,7355.5,49459,,closur
 route_943_i_signoff,"whole sign-off, SIGNOFF OPEN (clocks: port skew at SS, one leaf's clock slew)",943,3.3,0.0,3.8,0,0,7355.5,49459,,closure_943.rst
 eco909_i,"ECO revision, 1 round of 118 threshold swaps on route_943_i",909,6.8,0.0,3.8,0,0,7355.5,49459,,eco_909.rst
 eco909_i_signoff,"whole sign-off of the ECO revision, SIGNOFF OPEN (clocks, frozen tree)",909,6.8,0.0,3.8,0,0,7355.5,49459,,eco_909.rst
+clock_943_j,"clock tree, first bounded balance (late steps unbounded, climbed to the trunk; rejected)",943,-111.4,-27958.2,3.6,,,,48370,,closure_943_j.rst
+clock_943_jb,"clock tree, bounded balance steps, no undo of a delay (rejected)",943,18.1,0.0,4.9,,,6932.8,44955,,closure_943_j.rst
+route_943_j_clock,"clock tree (14 leaf buffers centred, port registers within 19.9 ps at SS)",943,18.1,0.0,4.9,,,6932.4,44949,,closure_943_j.rst
+route_943_j,global route,943,-6.7,,10.0,0,,,49185,,closure_943_j.rst
+route_943_j_detail,detailed route (14 threads),943,-11.9,-90.8,0.2,0,0,,49185,163,closure_943_j.rst
+route_943_j_eco,ECO (36 threshold swaps),943,3.7,0.0,0.2,0,0,7329.6,49185,,closure_943_j.rst
+route_943_j_signoff,"whole sign-off, SIGNOFF OPEN (clocks: one leaf's clock slew)",943,3.7,0.0,0.2,0,0,7329.6,49185,,closure_943_j.rst
+eco909_j,"ECO revision, 1 round of 105 threshold swaps on route_943_j",909,8.3,0.0,0.2,0,0,,49185,,eco_909.rst
+route_943_j2,"post-route cut of 33 long clock leaves on a copy of route_943_j, two tries (DRT-1231 in detailed route; rejected)",943,,,,,,,,,closure_943_j.rst
+clock_943_k,"clock tree with dummy loads passed over in the leaf cut and move (stopped before its report)",943,,,,,,,,,closure_943_j.rst
