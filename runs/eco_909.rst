@@ -63,3 +63,48 @@ swaps and +13.0 ps at 909 ps.
 at SS is 51.6 ps against 45.45 ps (37 of 231 over), and clock-pin slew at
 TT is 64.0 ps on the ``u_rob0`` funnel leaf. Neither can move without a
 new tree, which the ECO may not build.
+
+Run ``eco909_j`` on ``route_943_j``
+-----------------------------------
+
+The same scripts on a copy of ``route_943_j``'s final database
+(``make BUILD=build/run_j ECO_BASE=build/run_j_base/8_final.odb
+eco-revision`` and the own checks, the base given through a folder of links
+so that no rule reached the base's stage chain). Figures of the flow's
+extraction (``reports/round_N.txt``), in ps:
+
+==================================  ========  ========  ========
+Figure                              round 0   round 1   round 2
+==================================  ========  ========  ========
+func setup at SS (TNS)              -30.3     +8.3      +8.3
+                                    (-1452.3) (0)       (0)
+func hold at FF                     +0.2      +0.2      +0.2
+shift setup at SS                   +7357.2   same      same
+shift hold at FF                    +0.2      +0.2      +0.2
+packer fill pointer, setup at SS    +198.6    +198.6    +198.6
+FEC remainder, setup at SS          +1.9      +8.5      +8.5
+cells swapped, round / total                  105 / 105 0 / 105
+instances touched                             0.21%     0.21%
+SLVT share of cells                 1.4%      1.67%     1.67%
+==================================  ========  ========  ========
+
+The touch check counts against the base's 49,185 instances, so 4% allows
+1,967. No cell was added, moved or resized and no net was routed again;
+its bad case (2,000 cells moved by one site) failed, as it must. The final
+check (utilization 63.6%, SLVT 1.7%, and its bad case), the scan shift
+through 16 chains and the path count (0 endpoints under 34 ps at 943 ps;
+fill-pointer loop +274.0 ps and FEC remainder loop +42.5 ps at 943 ps)
+passed on the ECO database, and ``make views`` built and checked its views
+at 909 ps.
+
+The sign-off of the ECO database (``eco909_j_signoff``, run with
+``--record``, ``build/signoff/run_j_eco_record``) gave SIGNOFF OPEN: 28
+checks passed and ``clocks`` open on clock-pin slew alone. Setup at SS is
++8.3 ps at 909 ps and hold at FF +0.2 ps in both modes; ``frozen`` finds 0
+changes to ports, logic, pins, pin order, outline and tree; ``equiv`` and
+``rtl`` prove the netlist; the goal ``period_ns`` reads 0.909. Port-register
+skew is 25.5 ps at SS against the 45.45 ps bar, 0 of 231 over. Static drop
+is 1.37% on VDD and 1.42% on VSS with 119.8 mW on the workload at 0.909 ns
+(estimates). Clock-pin slew at TT stays at 63.7 ps on the ``u_rob0``
+funnel leaf of the frozen tree, which the ECO may not rebuild.
+

@@ -41,3 +41,4 @@ route_943_j_signoff,"whole sign-off, SIGNOFF OPEN (clocks: one leaf's clock slew
 eco909_j,"ECO revision, 1 round of 105 threshold swaps on route_943_j",909,8.3,0.0,0.2,0,0,,49185,,eco_909.rst
 route_943_j2,"post-route cut of 33 long clock leaves on a copy of route_943_j, two tries (DRT-1231 in detailed route; rejected)",943,,,,,,,,,closure_943_j.rst
 clock_943_k,"clock tree with dummy loads passed over in the leaf cut and move (stopped before its report)",943,,,,,,,,,closure_943_j.rst
+eco909_j_signoff,"whole sign-off of the ECO revision, SIGNOFF OPEN (clocks: frozen tree's one leaf's clock slew)",909,8.3,0.0,0.2,0,0,7329.6,49185,,eco_909.rst
