@@ -162,7 +162,11 @@ foreach pin $sram_pins {
 # slew at TT against 60 (route_943_f). Every leaf whose flops span more than
 # 40 um, half-perimeter, is cut in halves along its longer side until each
 # part is within it. The leaf buffer moves to its first part and each other
-# part gets a sibling buffer at its centroid.
+# part gets a sibling buffer at its centroid. The builder's dummy loads
+# (clkload*, inverters that only add load for balance) stay on the leaf and
+# do not count: in route_943_j one of them kept the u_rob0 funnel leaf, nine
+# flops in two groups 60 um apart, out of both the cut and the move below,
+# and its five east flops read 63.7 ps of clock slew at TT.
 proc split_parts {members limit} {
     set xs [lmap member $members { lindex $member 1 }]
     set ys [lmap member $members { lindex $member 2 }]
@@ -177,6 +181,25 @@ proc split_parts {members limit} {
         [split_parts [lrange $sorted $half end] $limit]]
 }
 
+# A leaf buffer that moves takes its net's dummy loads with it, to stand
+# beside it, so that their load stays where the builder balanced it and adds
+# no wire.
+proc move_with_dummy_loads {net driver x y} {
+    $driver setLocation $x $y
+    $driver setPlacementStatus PLACED
+    set step [[$driver getMaster] getWidth]
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {[string match clkload* [$inst getName]]} {
+            $inst setLocation [expr {$x + $step}] $y
+            $inst setPlacementStatus PLACED
+            set step [expr {$step + [[$inst getMaster] getWidth]}]
+            incr ::dummy_loads_moved
+        }
+    }
+}
+
+set ::dummy_loads_moved 0
 set split_leaves 0
 set ::leaf_buffers 0
 foreach net [$block getNets] {
@@ -193,7 +216,7 @@ foreach net [$block getNets] {
         } elseif {[string match SDFH* [[$inst getMaster] getName]] && [[$iterm getMTerm] getName] eq "CLK"} {
             lassign [$inst getLocation] x y
             lappend members [list $iterm $x $y]
-        } else {
+        } elseif {![string match clkload* [$inst getName]]} {
             incr others
         }
     }
@@ -212,7 +235,7 @@ foreach net [$block getNets] {
         set sum_x [expr {$sum_x + [lindex $member 1]}]
         set sum_y [expr {$sum_y + [lindex $member 2]}]
     }
-    $driver setLocation [expr {int($sum_x / [llength $first])}] [expr {int($sum_y / [llength $first])}]
+    move_with_dummy_loads $net $driver [expr {int($sum_x / [llength $first])}] [expr {int($sum_y / [llength $first])}]
     foreach part [lrange $parts 1 end] {
         sibling_buffer $net [lmap member $part { lindex $member 0 }] leaf_clock_[incr ::leaf_buffers]
     }
@@ -225,9 +248,10 @@ puts "CLOCK $split_leaves long leaves cut into $::leaf_buffers more parts"
 # 36 um from the centroid of its ten flops and 81 um from the farthest,
 # which gave 64.0 ps of clock slew at TT against 60, and four east leaves of
 # u_rob0 stage, u_fec word and u_frame out stood 41 to 49 um from theirs.
-# Every leaf buffer, a buffer whose sinks are all register clock pins, that
-# stands more than 12 um from its sinks' centroid moves to it; the net
-# above it, driven by a buffer with a few loads, takes the wire instead.
+# Every leaf buffer, a buffer whose sinks are all register clock pins (the
+# builder's dummy loads aside), that stands more than 12 um from its sinks'
+# centroid moves to it; the net above it, driven by a buffer with a few
+# loads, takes the wire instead.
 proc leaf_nets {} {
     set leaves {}
     foreach net [[ord::get_db_block] getNets] {
@@ -243,7 +267,7 @@ proc leaf_nets {} {
                 set driver $inst
             } elseif {[string match SDFH* [[$inst getMaster] getName]] && [[$iterm getMTerm] getName] eq "CLK"} {
                 lappend sinks $iterm
-            } else {
+            } elseif {![string match clkload* [$inst getName]]} {
                 set leaf 0
             }
         }
@@ -297,12 +321,12 @@ foreach leaf [leaf_nets] {
     lassign [leaf_offset $driver $sinks] distance cx cy
     if {$distance > 12.0} {
         set master [$driver getMaster]
-        $driver setLocation [expr {int($cx - [$master getWidth] / 2.0)}] [expr {int($cy - [$master getHeight] / 2.0)}]
-        $driver setPlacementStatus PLACED
+        move_with_dummy_loads $net $driver [expr {int($cx - [$master getWidth] / 2.0)}] [expr {int($cy - [$master getHeight] / 2.0)}]
         incr centred
     }
 }
 puts "CLOCK $centred leaf buffers moved to their sinks' centroid"
+puts "CLOCK $::dummy_loads_moved dummy loads moved beside their leaf buffers"
 
 # SCAN CHAINS BY CLOCK LEAF
 # Placement stitched each chain by location, so neighbours in a chain sit on
