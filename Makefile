@@ -174,7 +174,7 @@ SIGNOFF_OUT ?= build/signoff
 # Extra words for the whole sign-off runs, such as --record or --release.
 SIGNOFF_ARGS ?=
 
-.PHONY: ci ci-function ci-early check-reset-x check-scan-shift check-final
+.PHONY: ci ci-function ci-early check-reset-x check-scan-shift check-scan-capture check-final
 
 ci-function:
 	$(SIGNOFF) run signoff/csm.toml -D build=$(BUILD) --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/ci-function
@@ -200,6 +200,22 @@ check-scan-shift: $(BUILD)/8_final.odb
 	  echo "the scan shift check passed with chain 5 broken"; exit 1; \
 	else \
 	  echo "the scan shift check failed with chain 5 broken, as it must"; \
+	fi
+
+# Capture of a held register-port write on the final netlist, and once more
+# with the read-data clock gate enabled on every access, which must fail.
+# CAPTURE_BUILD names the folder of the revision under test.
+CAPTURE_BUILD ?= $(BUILD)
+check-scan-capture: $(CAPTURE_BUILD)/8_final.odb
+	scripts/check_scan_capture.sh --out $(CAPTURE_BUILD)/scan_capture --chains $(CAPTURE_BUILD)/reports/scan_chains_tree.txt \
+	  $(CAPTURE_BUILD)/8_final.odb
+	@if scripts/check_scan_capture.sh --bad --out $(CAPTURE_BUILD)/scan_capture_bad --chains $(CAPTURE_BUILD)/reports/scan_chains_tree.txt \
+	    $(CAPTURE_BUILD)/8_final.odb >$(CAPTURE_BUILD)/logs/scan_capture_bad.log 2>&1; then \
+	  echo "the scan capture check passed with read data loaded on every access"; exit 1; \
+	elif grep -q "^wrong after the capture: .*acknowledge_rdata" $(CAPTURE_BUILD)/logs/scan_capture_bad.log; then \
+	  echo "the scan capture check failed on acknowledge_rdata with read data loaded on every access, as it must"; \
+	else \
+	  tail -3 $(CAPTURE_BUILD)/logs/scan_capture_bad.log; echo "the scan capture check failed, but not on acknowledge_rdata"; exit 1; \
 	fi
 
 # Final utilization and SLVT share of the final database, and once more with
@@ -232,12 +248,13 @@ include eco/eco.mk
 # and runs the sign-off command and the project's own checks on each. It
 # takes hours and runs outside CI.
 .PHONY: signoff signoff-base
-signoff-base: gds route-picture eco-paths check-scan-shift check-reset-x check-final views
+signoff-base: gds route-picture eco-paths check-scan-shift check-scan-capture check-reset-x check-final views
 	$(SIGNOFF) run signoff/csm.toml -D build=$(BUILD) --out $(SIGNOFF_OUT)/csm -j $(THREADS) $(SIGNOFF_ARGS)
 
 signoff: signoff-base
 	$(MAKE) eco-revision eco-touch eco-touch-bad eco-check-final eco-check-scan-shift \
 	  eco-check-paths eco-check-paths-bad
+	$(MAKE) check-scan-capture CAPTURE_BUILD=$(ECO_BUILD)
 	$(MAKE) views VIEW_DB=$(ECO_BUILD)/8_final.odb VIEW_GDS=$(ECO_BUILD)/8_final.gds \
 	  VIEW_OUT=$(ECO_BUILD)/views VIEW_PERIOD=$(ECO_PERIOD)
 	$(MAKE) signoff-eco

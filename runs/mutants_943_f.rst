@@ -14,10 +14,11 @@ same result::
            in '!request_write', in the logic of u_regs.read_access
 
 With the mutant every write access also loads ``acknowledge_rdata``, with the
-value that the written address held before the write. We looked for a bench
-run that shows it and found none. The argument below shows that with the
-specification's clocks no input sequence can show it at a port while
-``scan_en`` is low, so we added no test.
+value that the written address held before the write. We looked for an RTL
+bench run that shows it and found none. The argument below shows that with
+the specification's clocks no input sequence can show it at a port in
+functional mode. The stitched netlist shows it in a scan capture, and the
+test of that is described under "Scan capture test".
 
 Why no port shows it
 --------------------
@@ -116,11 +117,57 @@ the samples (4,783 to 5,539 of about 25,000 per run), while the ports never
 did. The differences at 15 ns and 30 ns show that the harness sees the
 mutant once the clock condition is broken.
 
+Scan capture test
+-----------------
+
+In the stitched netlist the mutant is a capture fault, and
+``make check-scan-capture`` (``scripts/check_scan_capture.sh``) tests it
+there on the final database. The netlist is written from the database and
+its chains are traced against the flow's listing. The flops of ``u_regs``
+and ``u_regif`` are found by name, and their chain positions come from the
+trace, so a new chain order needs no change.
+
+The shift-in leaves a write to ``SLOT_LOW`` (0x0020, data 0x0FF0F00F) held
+in the port with ``request_level`` high. ``acknowledge_level``, ``reset_q``
+and ``handshake_reset_q`` are low. ``acknowledge_rdata`` holds 0xC35AA53C
+and ``slot_staged_low`` holds its complement. The request synchronizer is
+not on a chain, so ``request_level`` is also held high in the last two
+shift cycles, which fill it. ``test_mode`` is 1 and both reset pins are
+high, so no reset is asserted. One ``clk_core`` edge follows with
+``scan_en`` low and ``clk_reg`` stopped, and then a shift-out.
+
+The test passes when ``acknowledge_level`` has risen, ``slot_staged_low``
+holds the written word and ``acknowledge_rdata`` still holds 0xC35AA53C.
+The first two show that the write access took place. In the bad case the
+testbench forces the enable of the read-data clock gate
+(``u_regs/u_read_gate/u_icg``) to ``access``, formed from the netlist's own
+flops, which is the mutant's enable. Verilator applies a forced value only
+when the force statement runs, so the testbench repeats the force on every
+change of ``access``.
+
+Both cases ran on the final database of ``route_943_j`` with 2 threads.
+
+========  ================================  ===========  ========
+Case      ``acknowledge_rdata`` afterwards  Result       Run time
+========  ================================  ===========  ========
+Good      0xC35AA53C                        PASS         76 s
+Bad       0x3CA55AC3 (32 bits differ)       FAIL         78 s
+========  ================================  ===========  ========
+
+The bad case loads the old value of ``SLOT_LOW``, as the mutant does, and
+fails with ``wrong after the capture: acknowledge_rdata``.
+
+The test does not remove the survivor. It runs on the netlist, while the
+sign-off command's mutant check runs on the RTL, so that check still lists
+survivor 29. The test is one pattern for one address, in a zero-delay
+simulation with the SRAM outputs held low. It checks no timing in the
+capture cycle and no capture on ``clk_reg``.
+
 Not done
 --------
 
-- No bench run was added, because none can catch the mutant with the
+- No RTL bench run was added, because none can catch the mutant with the
   specification's clocks.
-- No capture pattern was written for the stitched netlist, and the mutant
-  check runs on the RTL only.
+- The capture test covers one pattern on the netlist, and the mutant check
+  runs on the RTL only.
 - The scratch comparison is not part of the repository.
