@@ -81,7 +81,7 @@ rule, so the changed rule was checked by the model again. Bench runs are named b
      - sign-off ``ir`` check: 1.29% VDD, 1.90% VSS on ``route_943_f``
        with bumps at 25 and 50 um, then 1.34% and 1.38% with the map moved
        17 um west (``ir_f_bumps``, ``runs/ir_943.rst``); 1.34% and 1.39%
-       on ``route_943_j``
+       on ``route_943_j`` and ``route_943_k``
    * - DR-9
      - Closing the base at exactly 943 ps leaves repaired paths at zero
        slack, and the wide funnel and slot paths spend the ECO's 4% budget.
@@ -92,7 +92,8 @@ rule, so the changed rule was checked by the model again. Bench runs are named b
      - placement runs (synthesis and margin); ``make eco-paths`` on each
        final database: 40 endpoints, 343 cells, 0.73% on ``route_943_f``;
        75, 592, 1.20% on ``route_943_i``; 155, 668, 1.36% on
-       ``route_943_j``
+       ``route_943_j``; 156, 690, 1.41% on ``route_943_k``, and 0
+       endpoints after the ECO rounds of ``eco909_k``
    * - DR-10
      - The port-register skew limit is 5% of the period, 47 ps at 943 ps
        but 45 ps at 909 ps, and the tree is frozen for the ECO.
@@ -105,6 +106,8 @@ rule, so the changed rule was checked by the model again. Bench runs are named b
        ``route_943_i`` (missed, 51.6 ps at SS on DSI input registers) and
        of ``route_943_j`` (met: 25.5 ps at SS, 23.1 ps at FF, after a
        balance judged pass by pass at 20 ps, ``runs/closure_943_j.rst``)
+       and of ``route_943_k`` (met: 29.4 ps at SS, 16.8 ps at FF,
+       ``runs/closure_943_k.rst``)
    * - DR-11
      - The shift SDC's 2 ns port delays seem to undercut the 8 ns
        register-port budget.

@@ -108,3 +108,53 @@ is 1.37% on VDD and 1.42% on VSS with 119.8 mW on the workload at 0.909 ns
 (estimates). Clock-pin slew at TT stays at 63.7 ps on the ``u_rob0``
 funnel leaf of the frozen tree, which the ECO may not rebuild.
 
+
+Run ``eco909_k`` on ``route_943_k``
+-----------------------------------
+
+The same scripts on a copy of the signed-off ``route_943_k``, run by
+``make signoff`` in the clean checkout after the base's sign-off (commit
+46ca4e0, whose ECO scripts equal those of ``eco909_j``). Figures of the
+flow's extraction (``reports/round_N_func.txt``, ``round_N_shift.txt``), in
+ps:
+
+==================================  ========  ========  ========
+Figure                              round 0   round 1   round 2
+==================================  ========  ========  ========
+func setup at SS (TNS)              -30.9     +8.2      +8.2
+                                    (-1428.9) (0)       (0)
+func hold at FF                     +3.1      +3.1      +3.1
+shift setup at SS                   +7372.2   same      same
+shift hold at FF                    +3.1      +3.1      +3.1
+packer fill pointer, setup at SS    +201.5    +201.5    +201.5
+FEC remainder, setup at SS          +27.8     +27.8     +27.8
+cells swapped, round / total                  94 / 94   0 / 94
+instances touched                             0.19%     0.19%
+SLVT share of cells                 1.4%      1.65%     1.65%
+==================================  ========  ========  ========
+
+The touch check counts against the base's 48,980 instances, so 4% allows
+1,959. No cell was added, moved or resized and no net was routed again; its
+bad case (2,000 cells moved by one site, 2,089 touched) failed, as it must.
+The base's tree left the two loops more slack at 909 ps than on
+``route_943_j`` (FEC remainder +27.8 against +1.9 ps before the swaps), and
+no swap was needed on either loop.
+
+The final check (utilization 63.6%, SLVT 1.65%, and its bad case), the
+scan shift through 16 chains, the scan capture check and the path count (0
+endpoints under 34 ps at 943 ps), each with its bad case, passed on the ECO
+database, and ``make views`` built and checked its views at 909 ps.
+
+The sign-off of the ECO database (``eco909_k_signoff``, with ``--record``,
+in ``build/signoff/csm_eco`` of the clean checkout) gave::
+
+   SIGNOFF PASS csm_eco: 28 passed; not applicable: lock, antenna, rebuilt, levels, faults, record
+
+Setup at SS is +8.2 ps at 909 ps and hold at FF +3.1 ps in both modes.
+``frozen`` finds 0 changes to ports, logic, pins, pin order, outline and
+tree, ``equiv`` and ``rtl`` prove the netlist, and the goal ``period_ns``
+reads 0.909. The frozen tree meets its 909 ps bars: port-register skew 29.4
+ps at SS against 45.45, 0 of 231 over, and clock-pin slew 47.7 ps at TT
+against 60. Static drop is 1.37% on VDD and 1.42% on VSS with 119.8 mW on
+the workload at 0.909 ns (estimates). The release run of the same database
+is recorded in ``runs/release_1.0.rst``.

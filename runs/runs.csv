@@ -42,3 +42,11 @@ eco909_j,"ECO revision, 1 round of 105 threshold swaps on route_943_j",909,8.3,0
 route_943_j2,"post-route cut of 33 long clock leaves on a copy of route_943_j, two tries (DRT-1231 in detailed route; rejected)",943,,,,,,,,,closure_943_j.rst
 clock_943_k,"clock tree with dummy loads passed over in the leaf cut and move (stopped before its report)",943,,,,,,,,,closure_943_j.rst
 eco909_j_signoff,"whole sign-off of the ECO revision, SIGNOFF OPEN (clocks: frozen tree's one leaf's clock slew)",909,8.3,0.0,0.2,0,0,7329.6,49185,,eco_909.rst
+route_943_k,global route (clean checkout),943,-2.3,,10.0,0,,,48980,,closure_943_k.rst
+route_943_k_detail,detailed route (14 threads),943,-16.3,-20.5,-0.4,0,0,,48980,158,closure_943_k.rst
+route_943_k_eco,ECO (11 threshold swaps),943,3.1,0.0,3.1,0,0,7324.1,48980,,closure_943_k.rst
+route_943_k_signoff,"whole sign-off with --record, SIGNOFF PASS",943,3.1,0.0,3.1,0,0,7324.1,48980,,closure_943_k.rst
+route_943_k_release,"sign-off with --release, SIGNOFF PASS",943,3.1,0.0,3.1,0,0,7324.1,48980,,release_1.0.rst
+eco909_k,"ECO revision, 1 round of 94 threshold swaps on route_943_k",909,8.2,0.0,3.1,0,0,,48980,,eco_909.rst
+eco909_k_signoff,"whole sign-off of the ECO revision with --record, SIGNOFF PASS",909,8.2,0.0,3.1,0,0,7324.1,48980,,eco_909.rst
+eco909_k_release,"sign-off of the ECO revision with --release, SIGNOFF PASS",909,8.2,0.0,3.1,0,0,7324.1,48980,,release_1.0.rst
