@@ -8,10 +8,13 @@ each revision. This note lists what the chip level must provide and what it
 can rely on.
 
 The figures below come from the base revision's routed database of run
-``route_943_f`` (views and STA by ``make views``) and from its sign-off run,
-``route_943_f_signoff``. That sign-off ends open, so the block is not signed
-off yet (the README lists the misses). Figures that rest on the SRAMs'
-typical-only models are marked as estimates.
+``route_943_k``, rebuilt by ``make signoff`` from a clean checkout (views and
+STA by ``make views``), and from its sign-off run, ``route_943_k_signoff``.
+That sign-off ends with SIGNOFF PASS for ``csm`` at 943 ps, so the base
+revision is signed off. The ECO revision comes from run ``eco909_k`` on the
+same database, and its sign-off, ``eco909_k_signoff``, ends with SIGNOFF PASS
+for ``csm_eco`` at 909 ps. Figures that rest on the SRAMs' typical-only
+models are marked as estimates.
 
 Revisions
 ---------
@@ -37,6 +40,54 @@ and clock tree, so the pin table and the bump assumption below hold for both.
 Its rounds may only resize cells, swap thresholds within the SLVT cap,
 buffer and move cells, and touch at most 4% of the instances. Its timing
 views differ from the base's and must be taken from its own view folder.
+
+On ``eco909_k`` the difference is small, because the clock tree is frozen.
+Its views give the same clock-tree arcs and mean register arrivals as
+``route_943_k`` at every corner, so the insertion-delay table below holds
+for both revisions. Its netlist leaves out the same 300,633 fillers and
+3,581 well taps, and its ``make views`` ran in 239 s at eight threads,
+measured as for the base. Of the port timing at 909 ps, only the latest
+``stat_*`` output moves:
+
+.. list-table:: Latest ``stat_*`` clock-to-output delay in ps
+   :header-rows: 1
+
+   * - Run
+     - SS
+     - TT
+     - FF
+   * - ``route_943_k`` (943 ps)
+     - 733.6
+     - 545.9
+     - 438.2
+   * - ``eco909_k`` (909 ps)
+     - 700.3
+     - 525.4
+     - 426.3
+
+Every other entry of the port timing table below is the same in both
+revisions. Read into OpenSTA alone as for the base, the ECO views give setup
++8.8 ps and hold +15.0 ps at SS, and ``eco909_k_signoff`` found the figures
+below. Its clock arrivals are those of the base sign-off. The power and drop
+are estimates, because the SRAM models are typical only.
+
+.. list-table:: Sign-off figures of ``eco909_k_signoff`` at 909 ps
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - Setup slack, SS
+     - +8.2 ps
+   * - Hold slack, SS
+     - +12.2 ps
+   * - Total power
+     - 119.8 mW
+   * - SRAM macros
+     - 105.5 mW
+   * - Static drop, VDD
+     - 1.37% (9.61 mV)
+   * - Static drop, VSS
+     - 1.42% (9.96 mV)
 
 ``make signoff`` rebuilds the base from a clean checkout, runs the ECO
 rounds, builds the views of both revisions and runs both sign-offs. It takes
@@ -67,8 +118,9 @@ folder, the target never rebuilds a flow stage. The target ends with a check
 that every view exists, is not empty and is of ``csm``, that no constraint
 drives a clock port and that the clock-to-output delay grows from FF to SS
 (``scripts/check_views.tcl``). ``make views-bad`` runs the check on a folder
-without the FF model, which must fail. On ``route_943_f`` the target ran in
-348 s at two threads.
+without the FF model, which must fail. On ``route_943_k`` the target ran in
+234 s at eight threads, measured from the time of ``views.md5``, which the
+target writes first, to that of ``logs/sdc_shift.log``, the last view log.
 
 Views
 -----
@@ -97,8 +149,8 @@ Views
    * - ``pins.rst``
      - the pin table of this note, from the revision's own database
 
-The netlist leaves out 310,434 fillers and 3,581 well taps (on
-``route_943_f``). Tie cells stay, because they drive logic inputs. It has no
+The netlist leaves out 300,633 fillers and 3,581 well taps (on
+``route_943_k``). Tie cells stay, because they drive logic inputs. It has no
 supply pins.
 
 ASAP7 has one extraction rule set, ``rcx_patterns.rules`` of the platform, so
@@ -117,12 +169,14 @@ their written reasons stand only in ``constraints/func.sdc`` and
 The project's constraints drive every input with a ``BUFx4_ASAP7_75t_L``.
 The views drive the clock ports with no cell, because ``write_timing_model``
 would add that driver's delay to every arc from the clock, and the chip's own
-clock driver takes its place. At TT this takes 21.8 ps off the ``clk_core``
-insertion delay and 22.7 ps off the clock-to-output delay of ``pcs_valid``.
-The netlist, the SS parasitics and ``csm_func.sdc`` read into OpenSTA alone
-give the slacks of the project's constraints on the database with undriven
-clock ports (setup +10.0 ps, hold +22.0 ps at SS). The sign-off, with the
-driven clock ports, found +5.1 ps and +16.0 ps.
+clock driver takes its place. On ``route_943_k`` at TT this takes 19.0 ps
+off the mean ``clk_core`` arrival at the registers and 21.2 ps off the
+clock-to-output delay of ``pcs_valid``. The netlist, the SS parasitics and
+``csm_func.sdc`` read into OpenSTA alone, with the SS cell and SRAM Liberty
+that the view sessions load, give the slacks of the project's constraints on
+the database with undriven clock ports. On ``route_943_k`` they are setup
++3.5 ps and hold +15.0 ps at SS. The sign-off ``route_943_k_signoff``, with
+the driven clock ports, found +3.1 ps and +12.2 ps.
 
 Clocks
 ------
@@ -153,10 +207,10 @@ rising edge. The earliest and latest figures are the timing models'
 clock-tree arcs, without OCV derates. The mean is that of every register's
 clock pin, SRAMs left out, midway between early and late arrival with the 5%
 derates, and is the arrival that the port budgets count from. The latest
-``clk_core`` pin is an SRAM clock pin (``u_rob0/u_bank_4/u_macro``), whose
+``clk_core`` pin is an SRAM clock pin (``u_rob1/u_bank_1/u_macro``), whose
 load comes from the typical-only model, so that figure is an estimate.
 
-.. list-table:: Insertion delay in ps, ``route_943_f``
+.. list-table:: Insertion delay in ps, ``route_943_k``
    :header-rows: 1
 
    * - Clock
@@ -166,37 +220,38 @@ load comes from the typical-only model, so that figure is an estimate.
      - Latest
    * - ``clk_core``
      - SS
-     - 232.8
-     - 299.3
-     - 426.4
+     - 237.8
+     - 301.0
+     - 400.3
    * - ``clk_core``
      - TT
-     - 175.3
-     - 225.1
-     - 330.7
+     - 180.0
+     - 226.4
+     - 310.9
    * - ``clk_core``
      - FF
-     - 142.3
-     - 182.7
-     - 276.4
+     - 146.6
+     - 183.7
+     - 260.9
    * - ``clk_reg``
      - SS
-     - 110.1
-     - 121.5
-     - 128.9
+     - 110.0
+     - 121.7
+     - 129.1
    * - ``clk_reg``
      - TT
-     - 82.6
-     - 90.6
-     - 96.1
+     - 82.5
+     - 90.7
+     - 96.2
    * - ``clk_reg``
      - FF
      - 67.0
-     - 73.1
-     - 77.5
+     - 73.2
+     - 77.6
 
-The sign-off reports a ``clk_core`` mean of 334.1, 247.2 and 197.4 ps at SS,
-TT and FF, because it counts the port's ``BUFx4_ASAP7_75t_L`` driver.
+The sign-off ``route_943_k_signoff`` reports a ``clk_core`` mean of 331.7,
+245.4 and 196.1 ps at SS, TT and FF, because it counts the port's
+``BUFx4_ASAP7_75t_L`` driver.
 
 Port timing
 -----------
@@ -217,7 +272,7 @@ because the capturing registers are clocked one insertion delay later. The
 hold figures show the same shift, and they are the reason the sending
 registers must be clocked near the block's mean arrival.
 
-.. list-table:: Port timing from the clock pin in ps, ``route_943_f``
+.. list-table:: Port timing from the clock pin in ps, ``route_943_k``
    :header-rows: 1
 
    * - Ports
@@ -227,34 +282,34 @@ registers must be clocked near the block's mean arrival.
      - FF
    * - ``dsi0_*``, ``dsi1_*``
      - setup / hold to ``clk_core``
-     - -13.5 / 128.6
-     - -45.4 / 122.1
-     - -58.9 / 118.9
+     - -23.4 / 123.4
+     - -44.9 / 109.0
+     - -52.4 / 104.1
    * - ``pcs_ready``
      - setup / hold to ``clk_core``
-     - 93.3 / 151.9
-     - 49.0 / 132.6
-     - 25.1 / 125.0
+     - 51.5 / 171.1
+     - 20.0 / 140.0
+     - 3.0 / 126.1
    * - ``reg_req``, ``reg_we``, ``reg_addr``, ``reg_wdata``
      - setup / hold to ``clk_reg``
-     - 103.2 / 49.1
-     - 69.0 / 39.1
-     - 49.6 / 37.7
+     - 103.9 / 47.9
+     - 69.5 / 38.2
+     - 50.0 / 37.3
    * - ``pcs_data``, ``pcs_valid``
      - ``clk_core`` to output
-     - 396.1 to 474.2
-     - 292.1 to 355.5
-     - 231.5 to 286.9
+     - 398.2 to 468.6
+     - 293.9 to 338.9
+     - 233.0 to 267.4
    * - ``stat_*``
      - ``clk_core`` to output
-     - 443.3 to 698.3
-     - 337.3 to 537.5
-     - 275.0 to 440.0
+     - 414.1 to 733.6
+     - 309.4 to 545.9
+     - 248.8 to 438.2
    * - ``reg_ack``, ``reg_rdata``
      - ``clk_reg`` to output
-     - 244.2 to 292.2
-     - 176.5 to 207.3
-     - 136.7 to 158.8
+     - 245.9 to 297.3
+     - 178.0 to 211.1
+     - 138.0 to 161.9
 
 No port path starts or ends at an SRAM, so the table rests on no SRAM
 model. The models hold the functional mode only. ``test_mode`` and
@@ -281,7 +336,7 @@ on M6 and ``dsi1`` below on M4. The PCS pins face them on the east edge on
 M4, and every other pin is on the north edge on M5. No pin is on the south
 edge or above M6. Positions are measured along the edge from the die's
 south-west corner. The table is generated by ``flow/csm/views_pins.tcl``
-from the final database of ``route_943_f`` (``make views`` writes it as
+from the final database of ``route_943_k`` (``make views`` writes it as
 ``pins.rst``).
 
 .. list-table::
@@ -406,15 +461,16 @@ both at y = 25, 75 and 125 um. The chip's bump plan must be at least this
 dense over the block and must place the block on this phase, because the
 block keeps the whole 2% static-drop budget per rail and leaves none for
 the package. The phase matters because the two deskew FIFOs on the west
-edge draw three times the current density of a reorder bank: with the VDD
-columns at 25 um and the VSS columns at 50 um, the VSS drop over the FIFOs
-read 1.90% at 943 ps and about 1.97% at 909 ps, and with the first VDD
-column anywhere from 3 to 10 um the worst rail stays between 1.30% and
-1.38% (estimates on route_943_f).
+edge draw three times the current density of a reorder bank. In an earlier
+study, measured on ``route_943_f`` and not repeated on ``route_943_k``, the
+VSS drop over the FIFOs read 1.90% at 943 ps and about 1.97% at 909 ps with
+the VDD columns at 25 um and the VSS columns at 50 um. With the first VDD
+column anywhere from 3 to 10 um the worst rail stayed between 1.30% and
+1.38%. These study figures are estimates.
 
 On the testbench's sustained workload at 943 ps (7.25 us of activity on the
 final netlist, TT, extracted parasitics), sign-off run
-``route_943_f_signoff`` gives the following. All of them are estimates,
+``route_943_k_signoff`` gives the following. All of them are estimates,
 because the SRAM models are typical only.
 
 .. list-table::
@@ -423,28 +479,29 @@ because the SRAM models are typical only.
    * - Figure
      - Value
    * - Total power
-     - 117.0 mW
+     - 117.5 mW
    * - SRAM macros
      - 103.6 mW
    * - Clock network
-     - 5.4 mW
+     - 5.6 mW
    * - Registers
      - 4.2 mW
    * - Other logic
-     - 3.8 mW
+     - 4.1 mW
    * - Static drop, VDD
-     - 1.34% at 0.70 V (``ir_f_bumps``)
+     - 1.34% at 0.70 V (9.36 mV)
    * - Static drop, VSS
-     - 1.38% (``ir_f_bumps``)
+     - 1.39% (9.7 mV)
 
 The SRAM figure is the macros' typical Liberty power on the workload
-(53.7 mW) plus the specification's allowance per macro: 3 mW for each
+(53.6 mW) plus the specification's allowance per macro: 3 mW for each
 ``fakeram_256x64``, 2 mW for each ``fakeregfile_128x64`` and 5 mW for each
-``fakeram_256x128`` (50 mW in all). The drop figures come from the sign-off's
-``ir`` check on the same database with the bump map above (run
-``ir_f_bumps``). The worst drop is at the deskew FIFOs on the west edge. A sign-off run writes its power and IR reports into the ``power``
-and ``ir`` folders of its output (``build/signoff/csm`` for ``make
-signoff``).
+``fakeram_256x128`` (50 mW in all). The drop figures come from the ``ir``
+check of ``route_943_k_signoff`` itself, which feeds the grid from the bump
+map above. The worst drop of each rail is at a deskew FIFO on the west edge
+(``u_dsk1`` for VDD, ``u_dsk0`` for VSS). A sign-off run writes its power
+and IR reports into the ``power`` and ``ir`` folders of its output
+(``build/signoff/csm`` for ``make signoff``).
 
 Test
 ----
