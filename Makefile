@@ -232,6 +232,34 @@ check-final: $(BUILD)/8_final.odb
 	  echo "the final check failed the bad database for another reason"; tail -5 $(BUILD)/logs/check_final_bad.log; exit 1; \
 	fi
 
+# CELL ROLES
+# Cells, area and hold buffers by role and cause, the SRAM clock pins against
+# their writers at FF, and the sign-off's power on the workload summed by
+# role, on the final database and the flow's extraction; and once more on the
+# placed database, which has no clock tree and must be refused.
+ROLES_DB ?= $(BUILD)/8_final.odb
+ROLES_SPEF ?= $(patsubst %.odb,%.spef,$(ROLES_DB))
+POWER_TABLE ?= $(SIGNOFF_OUT)/csm/power/instances.tsv
+ROLES_REPORT ?= $(BUILD)/reports/cell_roles.txt
+.PHONY: cell-roles cell-roles-bad
+cell-roles: $(ROLES_DB) scripts/count_cell_roles.tcl
+	@rm -f $(BUILD)/logs/cell_roles.log
+	CHECK_DB=$(ROLES_DB) SPEF=$(ROLES_SPEF) POWER_TABLE=$(POWER_TABLE) REPORT=$(ROLES_REPORT) \
+	  $(OPENROAD) -log $(BUILD)/logs/cell_roles.log scripts/count_cell_roles.tcl >/dev/null \
+	  || { tail -5 $(BUILD)/logs/cell_roles.log; exit 1; }
+	@cat $(ROLES_REPORT)
+
+cell-roles-bad: $(BUILD)/5_place.odb
+	@rm -f $(BUILD)/logs/cell_roles_bad.log $(BUILD)/logs/cell_roles_bad.err
+	@if CHECK_DB=$(BUILD)/5_place.odb NO_POWER=1 REPORT=$(BUILD)/reports/cell_roles_bad.txt \
+	    $(OPENROAD) -log $(BUILD)/logs/cell_roles_bad.log scripts/count_cell_roles.tcl >$(BUILD)/logs/cell_roles_bad.err 2>&1; then \
+	  echo "count_cell_roles counted a database without a clock tree"; exit 1; \
+	elif grep 'has no clock tree' $(BUILD)/logs/cell_roles_bad.err; then \
+	  echo "count_cell_roles refused the database without a clock tree, as it must"; \
+	else \
+	  echo "count_cell_roles failed the placed database for another reason"; tail -5 $(BUILD)/logs/cell_roles_bad.err; exit 1; \
+	fi
+
 # The test command of CI: function, the flow through global placement with its
 # checks, the early sign-off of the placed database and the reset check.
 ci: ci-function ci-flow ci-early check-reset-x
