@@ -4,14 +4,38 @@
 ROUTE_THREADS ?= 14
 ROUTE_OPENROAD = openroad -no_init -no_splash -exit -threads $(ROUTE_THREADS)
 
+# HOLD REPAIR SETTINGS
+# HOLD_CELLS=delay lets hold repair take the kit's hold buffers. The margins
+# are in ps over the constraints' hold uncertainty: the tree stage's on the
+# placement estimate, the global stage's first and last repairs on the
+# guides' estimate.
+HOLD_CELLS ?= buffers
+HOLD_MARGIN_TREE ?= 5
+HOLD_MARGIN_GLOBAL ?= 15
+HOLD_MARGIN_LAST ?= 10
+export HOLD_CELLS HOLD_MARGIN_TREE HOLD_MARGIN_GLOBAL HOLD_MARGIN_LAST
+
+# SRAM CLOCK
+# SRAM_CLOCK=tap drives each SRAM clock pin from a tap chosen by its
+# writers' arrival (flow/csm/sram_taps.tcl); the default hangs it on a
+# sibling of the nearest ungated leaf buffer.
+SRAM_CLOCK ?= sibling
+export SRAM_CLOCK
+
+# ROUTING SETTINGS
+# CLOCK_NDR=trunk keeps the tree builder's double spacing on the ungated
+# trunks only (flow/csm/global_route.tcl).
+CLOCK_NDR ?= all
+export CLOCK_NDR
+
 .PHONY: clock global_route route repair eco finish gds route-picture eco-paths eco-paths-bad
 
 # STAGE FINGERPRINTS
 $(BUILD)/hash/clock.md5: $(BUILD)/hash/place.md5 FORCE
-	$(call fingerprint,$< $(SETUP) flow/csm/clock.tcl flow/csm/port_registers.tcl,$(CORE_PERIOD) $(SETUP_MARGIN))
+	$(call fingerprint,$< $(SETUP) flow/csm/clock.tcl flow/csm/port_registers.tcl flow/csm/repair_hold.tcl flow/csm/sram_taps.tcl,$(CORE_PERIOD) $(SETUP_MARGIN) $(HOLD_CELLS) $(HOLD_MARGIN_TREE) $(SRAM_CLOCK))
 
 $(BUILD)/hash/global_route.md5: $(BUILD)/hash/clock.md5 FORCE
-	$(call fingerprint,$< $(SETUP) flow/csm/global_route.tcl flow/csm/port_registers.tcl,$(CORE_PERIOD) $(SETUP_MARGIN))
+	$(call fingerprint,$< $(SETUP) flow/csm/global_route.tcl flow/csm/port_registers.tcl flow/csm/repair_hold.tcl,$(CORE_PERIOD) $(SETUP_MARGIN) $(HOLD_CELLS) $(HOLD_MARGIN_GLOBAL) $(HOLD_MARGIN_LAST) $(CLOCK_NDR))
 
 $(BUILD)/hash/route.md5: $(BUILD)/hash/global_route.md5 FORCE
 	$(call fingerprint,$< $(SETUP) flow/csm/detail_route.tcl,$(CORE_PERIOD) $(ROUTE_THREADS))
@@ -38,8 +62,8 @@ $(BUILD)/7_global_route.odb: $(BUILD)/hash/global_route.md5 $(BUILD)/6_clock.odb
 	  || { tail -30 $(BUILD)/logs/7_global_route.log; exit 1; }
 	@cat $(BUILD)/reports/7_global_route.txt
 
-# Detailed routing is the longest stage (3 h 21 min at eight threads in
-# route_943_i); it starts only from a global route without overflow.
+# Detailed routing is the longest stage; it starts only from a global route
+# without overflow.
 $(BUILD)/7_route.odb: $(BUILD)/hash/route.md5 $(BUILD)/7_global_route.odb
 	@rm -f $(BUILD)/logs/7_route.log
 	THREADS=$(ROUTE_THREADS) $(TIMED) $(ROUTE_OPENROAD) -log $(BUILD)/logs/7_route.log flow/csm/detail_route.tcl >/dev/null \

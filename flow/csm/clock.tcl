@@ -1,6 +1,7 @@
 set start $::env(BUILD)/5_place.odb
 source flow/csm/setup.tcl
 source flow/csm/port_registers.tcl
+source flow/csm/repair_hold.tcl
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -148,25 +149,22 @@ foreach pin $sram_pins {
         }
     }
     lassign $best net distance
-    # The pin hangs on a sibling of the leaf buffer: hung on the leaf net
-    # itself, up to 56 um of wire and the macro's pin slowed the leaf's
-    # flops to 104 ps of clock slew at SS (clock_943_e).
+    # The pin hangs on a sibling of the leaf buffer, since the long wire to
+    # the macro and its pin would slow the leaf's own flops.
     $iterm connect $net
     sibling_buffer $net [list $iterm] sram_clock_[incr ::sram_clock_buffers]
     lappend sram_hangs [format "%s/%s %s %.1f" $name $terminal [$net getName] [expr {double($distance) / $dbu}]]
 }
 
 # LONG LEAVES
-# The builder clusters a gated branch's flops coarsely, and one leaf of the
-# u_rob0 funnel gate spread 11 flops over 95 um, which gave 68.6 ps of clock
-# slew at TT against 60 (route_943_f). Every leaf whose flops span more than
-# 40 um, half-perimeter, is cut in halves along its longer side until each
-# part is within it. The leaf buffer moves to its first part and each other
-# part gets a sibling buffer at its centroid. The builder's dummy loads
-# (clkload*, inverters that only add load for balance) stay on the leaf and
-# do not count: in route_943_j one of them kept the u_rob0 funnel leaf, nine
-# flops in two groups 60 um apart, out of both the cut and the move below,
-# and its five east flops read 63.7 ps of clock slew at TT.
+# The builder clusters a gated branch's flops coarsely, and a leaf spread
+# over 90 um breaks the clock slew limit at TT. Every leaf whose flops span
+# more than 40 um, half-perimeter, is cut in halves along its longer side
+# until each part is within it. The leaf buffer moves to its first part and
+# each other part gets a sibling buffer at its centroid. The builder's dummy
+# loads (clkload*, inverters that only add load for balance) stay on the
+# leaf and do not count, or they would keep a leaf out of the cut and the
+# move below.
 proc split_parts {members limit} {
     set xs [lmap member $members { lindex $member 1 }]
     set ys [lmap member $members { lindex $member 2 }]
@@ -243,12 +241,9 @@ foreach net [$block getNets] {
 puts "CLOCK $split_leaves long leaves cut into $::leaf_buffers more parts"
 
 # LEAF BUFFERS AT THEIR SINKS
-# The leaf cut judges the flops' own span, but a leaf buffer may stand far
-# from compact flops: in route_943_i the u_rob0 funnel leaf buffer stood
-# 36 um from the centroid of its ten flops and 81 um from the farthest,
-# which gave 64.0 ps of clock slew at TT against 60, and four east leaves of
-# u_rob0 stage, u_fec word and u_frame out stood 41 to 49 um from theirs.
-# Every leaf buffer, a buffer whose sinks are all register clock pins (the
+# The leaf cut judges the flops' own span, but a leaf buffer may stand tens
+# of um from compact flops, which also breaks the slew limit. Every leaf
+# buffer, a buffer whose sinks are all register clock pins (the
 # builder's dummy loads aside), that stands more than 12 um from its sinks'
 # centroid moves to it; the net above it, driven by a buffer with a few
 # loads, takes the wire instead.
@@ -330,8 +325,8 @@ puts "CLOCK $::dummy_loads_moved dummy loads moved beside their leaf buffers"
 
 # SCAN CHAINS BY CLOCK LEAF
 # Placement stitched each chain by location, so neighbours in a chain sit on
-# different leaves of the tree and most scan inputs then miss hold at FF
-# (8,589 hold buffers in clock_943_b). Each chain keeps its flops, but is now
+# different leaves of the tree and most scan inputs then miss hold at FF.
+# Each chain keeps its flops, but is now
 # ordered leaf by leaf: the leaves' groups follow the placement's path (south
 # on the chain's west half, north on its east half) and the flops of one
 # leaf follow the same direction, so a skewed hop is left only where the
@@ -506,17 +501,22 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 read_sdc [expr {[info exists ::env(FUNC_SDC)] ? $::env(FUNC_SDC) : "constraints/func.sdc"}]
 
+# SRAM CLOCK TAPS
+# With SRAM_CLOCK=tap each SRAM clock pin leaves its sibling buffer for a
+# tap chosen by arrival (flow/csm/sram_taps.tcl).
+set tap_lines {}
+if {[info exists ::env(SRAM_CLOCK)] && $::env(SRAM_CLOCK) eq "tap"} {
+    source flow/csm/sram_taps.tcl
+}
+
 # PORT REGISTER SKEW
 # Port budgets count from the mean arrival, and the tree is frozen for the
 # 909 ps revision, so every port register must stay within 45.45 ps of the
 # mean (flow/csm/port_registers.tcl). The builder balances gated branches
-# coarsely and the scan chains end on flops anywhere.
-# Run route_943_i held the port registers within 37.2 ps of the mean at SS
-# on placement wires, and its routed wires took them up to 14.5 ps further
-# (51.6 ps): 37 DSI input registers that had been late were hung one level
-# up in one step, which overshot to 37 ps early, and the loop judged them
-# before they were moved to the siblings that carried them. Each pass now
-# makes its moves in full and judges again on the new tree. A register more
+# coarsely and the scan chains end on flops anywhere. Routed wires move the
+# registers up to 15 ps further than the placement estimate shows, and a
+# group moved in one step can overshoot, so each pass makes its moves in
+# full and judges again on the new tree. A register more
 # than 20 ps from the mean at either corner, and not beyond it the other way
 # at the other, moves one step toward it, so that the routed drift still
 # leaves margin to 45.45 ps:
@@ -526,10 +526,9 @@ read_sdc [expr {[info exists ::env(FUNC_SDC)] ? $::env(FUNC_SDC) : "constraints/
 #   which spares it the leaf's long wire and load; one already on such a
 #   sibling moves one level up, to a sibling of the buffer above, once.
 # Late registers of one net share a sibling, at most 16 to one, grouped by
-# place, since one net of 39 hung registers saw 148 ps of clock slew at SS
-# (clock_943_e). The steps are bounded: a first version let siblings climb
-# to the trunk, whose load then made 72 port registers late at every pass
-# (clock_943_j).
+# place, since a sibling with dozens of registers breaks the clock slew
+# limit. The steps are bounded, because siblings that climb to the trunk
+# load it and make other port registers late.
 proc net_driver {net} {
     foreach iterm [$net getITerms] {
         if {[$iterm isOutputSignal]} {
@@ -653,7 +652,7 @@ balance_port_registers $port_clocks
 # SRAM INPUT BRANCHES
 # The SRAM inputs need 50 ps of hold, several buffers at the fast corner, and
 # hold repair puts them on the driver's net, where they also delay the
-# logic that shares it (the FEC parity loop lost 26 ps so). Every SRAM input
+# logic that shares it, such as the FEC parity loop. Every SRAM input
 # whose net feeds other pins gets a buffer of its own first, so that hold
 # delay lands on the SRAM's branch only.
 set branches 0
@@ -698,7 +697,7 @@ repair_design -max_wire_length 60
 detailed_placement -max_displacement {60 60}
 estimate_parasitics -placement
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -repair_tns 100
-repair_timing -hold -hold_margin 5 -setup_margin $::env(SETUP_MARGIN) -max_buffer_percent 50
+repair_hold -hold_margin $::env(HOLD_MARGIN_TREE) -setup_margin $::env(SETUP_MARGIN) -max_buffer_percent 50
 
 detailed_placement -max_displacement {60 60}
 optimize_mirroring
@@ -712,7 +711,7 @@ detailed_placement -max_displacement {60 60}
 optimize_mirroring
 check_placement -verbose
 estimate_parasitics -placement
-repair_timing -hold -hold_margin 5 -setup_margin $::env(SETUP_MARGIN) -max_buffer_percent 50
+repair_hold -hold_margin $::env(HOLD_MARGIN_TREE) -setup_margin $::env(SETUP_MARGIN) -max_buffer_percent 50
 detailed_placement -max_displacement {60 60}
 optimize_mirroring
 check_placement -verbose
@@ -775,6 +774,9 @@ foreach flavor {LVT RVT SLVT} {
 }
 foreach line $sram_hangs {
     puts $report "sram_clock $line"
+}
+foreach line $tap_lines {
+    puts $report $line
 }
 close $report
 

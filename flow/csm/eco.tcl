@@ -6,9 +6,8 @@ source flow/csm/setup.tcl
 # misses that remain are repaired by threshold swaps alone: the LVT, RVT and
 # SLVT masters of a cell differ only in their implant layers, so a swap
 # leaves every pin, wire and via where it was and needs no routing.
-# The first version of this stage inserted buffers and rerouted their nets;
-# its detailed route did not stay incremental and left 465 broken nets on
-# route_943_c.
+# Inserted buffers would need a detailed route, which does not stay
+# incremental on this block.
 # Each round repairs hold at FF, then setup at SS, each swap checked against
 # the other corner; the stage runs at most ECO_ROUNDS rounds and stops once
 # both corners are met or a round changes nothing.

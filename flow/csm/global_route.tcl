@@ -1,6 +1,7 @@
 set start $::env(BUILD)/6_clock.odb
 source flow/csm/setup.tcl
 source flow/csm/port_registers.tcl
+source flow/csm/repair_hold.tcl
 
 set block [ord::get_db_block]
 
@@ -10,15 +11,33 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 read_sdc [expr {[info exists ::env(FUNC_SDC)] ? $::env(FUNC_SDC) : "constraints/func.sdc"}]
 
+# CLOCK ROOT SPACING
+# The tree builder gives the root of every gated branch a double-spaced
+# rule, and the descriptor table alone holds 96 such roots,
+# in the densest tiles of the block. With CLOCK_NDR=trunk only the nets of
+# the two ungated trees above their first branch keep the rule.
+if {[info exists ::env(CLOCK_NDR)] && $::env(CLOCK_NDR) eq "trunk"} {
+    set spaced 0
+    foreach net [$block getNets] {
+        if {[$net getNonDefaultRule] eq "NULL"} {
+            continue
+        }
+        if {[regexp {^(clk_core|clk_reg)(_regs)?$|^clknet_[0-9_]+_clk_(core|reg)(_regs)?$} [$net getName]]} {
+            incr spaced
+            continue
+        }
+        $net setNonDefaultRule NULL
+    }
+    puts "ROUTE $spaced clock nets keep the double-spaced rule"
+}
+
 # GLOBAL ROUTE
 # Signals use M2 to M7 above the cells' M1 pins, and the tree stays on M4
 # to M7. M8 and M9 carry power only. The router stops when overflow remains,
 # so detailed routing never starts on a congested guide.
 set_routing_layers -signal M2-M7 -clock M4-M7
-# Detailed routing of route_943_a left 80% of its violations on M2 and M3
-# (end-of-line keep-out, spacing and shorts at the cells' pins) while the
-# guides used 35% and 33% of those layers and 14% and 2% of M5 and M7. The
-# lower layers therefore keep more room for pin access.
+# The cells' pins crowd M2 and M3, where most detailed-route violations
+# arise, so those layers keep more room for pin access.
 set_global_routing_layer_adjustment M2 0.5
 set_global_routing_layer_adjustment M3 0.4
 set_global_routing_layer_adjustment M4-M7 0.25
@@ -88,39 +107,28 @@ puts [format "ROUTE guide use %.1f%% of the block, %.1f%% of the middle band" $g
 estimate_parasitics -global_routing
 set before [list [sta::worst_slack -max -scene slow] [sta::total_negative_slack -max -scene slow] \
     [sta::worst_slack -min -scene fast]]
-# Slew and load: sign-off of route_943_d found 29 pins over Liberty's 320 ps
-# at SS after detailed routing, up to 561 ps on a buffer that placement's
-# repair had added and 502 ps on SRAM input branches. Case analysis holds
-# scan_en and test_mode constant in the functional constraints, so repair
-# passes over their nets; it now runs with the case analysis lifted, and
-# with 20% of margin on slew and load for the step from guides to routed
-# wires. Sign-off of route_943_f still found 76 pins over the limit: 60 on
-# one placement buffer driving 82 loads over 46 um, and the rest on nets of
-# 88 to 191 um from a weak driver to SRAM input branches and reset loads.
-# The guides' estimate misses the resistance of such wires, so fanout is
-# held to 24 and wires to 60 um, in the flow only.
+# Slew and load are repaired with the test case analysis lifted, since it
+# hides the scan_en and test_mode nets, and with 20% of margin for the step
+# from guides to routed wires. The guides' estimate misses the resistance of
+# long nets with many loads, so fanout is held to 24 and wires to 60 um, in
+# the flow only.
 unset_case_analysis [get_ports {scan_en test_mode}]
 set_max_fanout 24 [current_design]
 repair_design -slew_margin 20 -cap_margin 20 -max_wire_length 60
 read_sdc [expr {[info exists ::env(FUNC_SDC)] ? $::env(FUNC_SDC) : "constraints/func.sdc"}]
 repair_timing -setup -setup_margin 0 -repair_tns 100
-# Hold: route_943_d missed hold by 8.4 ps at FF after detailed routing on 14
-# SRAM address pins, which this stage had repaired to +5 ps on the guides'
-# parasitics, so the routed wires took about 13 ps. Hold is repaired with
-# 15 ps to spare.
-repair_timing -hold -hold_margin 15 -max_buffer_percent 50
+# Routed wires can take more hold slack than the guides show on long SRAM
+# address nets, so hold is repaired with HOLD_MARGIN_GLOBAL to spare.
+repair_hold -hold_margin $::env(HOLD_MARGIN_GLOBAL) -max_buffer_percent 50
 global_route -start_incremental
 detailed_placement -max_displacement {60 60}
 global_route -end_incremental -congestion_report_file $build/reports/7_route_congestion_repair.rpt
 check_placement -verbose
 estimate_parasitics -global_routing
 
-# Setup repaired to +1.9 ps fell to -40.1 ps after the hold buffers, their
-# legalization and the incremental route (route_943_c), so setup is repaired
-# once more on the new routes. The hold buffers also load their drivers'
-# nets, so slew is repaired first. Run route_943_i repaired slew after the
-# last hold repair instead, with no setup repair behind it, and ended at
-# -104.5 ps.
+# The hold buffers, their legalization and the incremental route cost setup,
+# so setup is repaired once more on the new routes. The hold buffers also
+# load their drivers' nets, so slew is repaired first.
 set after_hold [sta::worst_slack -max -scene slow]
 unset_case_analysis [get_ports {scan_en test_mode}]
 set_max_fanout 24 [current_design]
@@ -133,13 +141,13 @@ global_route -end_incremental -congestion_report_file $build/reports/7_route_con
 check_placement -verbose
 estimate_parasitics -global_routing
 
-# Hold repaired with 15 ps to spare read -23.2 ps at FF after the second
-# setup repair and its incremental route (route_943_e), so hold is repaired
-# once more on the final guides, with setup held at its margin.
+# The second setup repair and its incremental route cost hold again, so
+# hold is repaired once more on the final guides, with setup held at its
+# margin.
 set before_last_hold [sta::worst_slack -min -scene fast]
 report_checks -path_delay min -scenes fast -group_path_count 5 -format end
 report_checks -path_delay min -scenes fast -fields {slew capacitance fanout}
-repair_timing -hold -hold_margin 10 -setup_margin 0 -max_buffer_percent 50
+repair_hold -hold_margin $::env(HOLD_MARGIN_LAST) -setup_margin 0 -max_buffer_percent 50
 global_route -start_incremental
 detailed_placement -max_displacement {60 60}
 global_route -end_incremental -congestion_report_file $build/reports/7_route_congestion_repair3.rpt
@@ -173,8 +181,7 @@ puts $report "capacitance_violations [sta::max_capacitance_violation_count]"
 read_sdc [expr {[info exists ::env(FUNC_SDC)] ? $::env(FUNC_SDC) : "constraints/func.sdc"}]
 puts $report "instances [llength [$block getInsts]]"
 # Port-register skew on the guides' parasitics, to judge the tree before
-# detailed routing: route_943_i read 45.2 ps here at SS, 37.2 ps at the tree
-# stage and 51.6 ps in sign-off.
+# detailed routing. Routed wires move it further than the tree stage shows.
 foreach line [port_skew_lines [port_clock_pins] 40.0] {
     puts $report $line
 }

@@ -47,9 +47,8 @@ if {[tcl::mathop::+ {*}$before] > 0} {
     # The resizer works on the extracted wires. Only its new and resized
     # cells are legalized, and only their nets lose their wires and are
     # routed again; every other cell and wire stays where it was.
-    # Fanout is left to the global stage's limit: held to 24 here as well,
-    # it added 866 buffers on 399 nets of route_943_f, whose detailed route
-    # had not ended after an hour.
+    # Fanout is left to the global stage's limit, since holding it here as
+    # well adds hundreds of buffers whose nets the detailed route must visit.
     global_route -start_incremental
     unset_case_analysis [get_ports {scan_en test_mode}]
     repair_design -slew_margin 10 -cap_margin 10

@@ -4,10 +4,9 @@ read_db $::env(BUILD)/3_pdn.odb
 # multiple of 50 and VSS 25 um east of each, rows at odd multiples of 25 um.
 # Every bump feeds the M9 straps of its net that lie under its 16 um pad, at
 # three points along each strap.
-# The two deskew FIFOs in the west band draw 28 uW/um2, three times a reorder
-# bank. With the columns at 25 and 50 um, VSS reached them only from 27 um
-# east and peaked at 1.90% over them (route_943_f), 1.97% at 909 ps. Shifted
-# 17 um west, the FIFOs lie between a VDD and a VSS column (1.34% and 1.38%).
+# The two deskew FIFOs in the west band draw three times a reorder bank's
+# power density, so the columns are shifted 17 um west to put the FIFOs
+# between a VDD and a VSS column.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set die [$block getDieArea]
