@@ -286,3 +286,14 @@ signoff: signoff-base
 	$(MAKE) views VIEW_DB=$(ECO_BUILD)/8_final.odb VIEW_GDS=$(ECO_BUILD)/8_final.gds \
 	  VIEW_OUT=$(ECO_BUILD)/views VIEW_PERIOD=$(ECO_PERIOD)
 	$(MAKE) signoff-eco
+
+# RELEASE
+# The release bars compare each revision's figures with the record, so they
+# run after 'make signoff SIGNOFF_ARGS=--record' in the same checkout, and in
+# runs of their own. Both read the databases that run left and build nothing.
+.PHONY: release
+release:
+	@test -f $(BUILD)/8_final.odb -a -f $(ECO_BUILD)/8_final.odb \
+	  || { echo "release: no signed-off databases in $(BUILD); run make signoff SIGNOFF_ARGS=--record first"; exit 1; }
+	$(SIGNOFF) run signoff/csm.toml -D build=$(BUILD) --out $(SIGNOFF_OUT)/csm_release -j $(THREADS) --release
+	$(SIGNOFF) run signoff/csm_eco.toml -D build=$(ECO_BUILD) --out $(SIGNOFF_OUT)/csm_eco_release -j $(THREADS) --release
