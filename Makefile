@@ -260,6 +260,30 @@ cell-roles-bad: $(BUILD)/5_place.odb
 	  echo "count_cell_roles failed the placed database for another reason"; tail -5 $(BUILD)/logs/cell_roles_bad.err; exit 1; \
 	fi
 
+# HOLD MARGIN
+# Hold slack at FF of the endpoints near a miss, on the flow's placement
+# estimate and on the sign-off's extraction of the fast corner, on the final
+# database; the estimate's optimism sets the tree stage's hold margin. Once
+# more without the extraction, which must be refused.
+HOLD_SPEF ?= $(firstword $(wildcard $(SIGNOFF_OUT)/csm/parasitics/*ff*.spef $(SIGNOFF_OUT)/csm/parasitics/*fast*.spef))
+.PHONY: hold-margin hold-margin-bad
+hold-margin: $(BUILD)/8_final.odb scripts/compare_hold_estimate.tcl
+	@rm -f $(BUILD)/logs/hold_margin.log
+	CHECK_DB=$(BUILD)/8_final.odb SPEF=$(HOLD_SPEF) REPORT=$(BUILD)/reports/hold_margin.txt \
+	  $(OPENROAD) -log $(BUILD)/logs/hold_margin.log scripts/compare_hold_estimate.tcl >/dev/null \
+	  || { tail -5 $(BUILD)/logs/hold_margin.log; exit 1; }
+	@cat $(BUILD)/reports/hold_margin.txt
+
+hold-margin-bad: $(BUILD)/8_final.odb
+	@if CHECK_DB=$(BUILD)/8_final.odb SPEF=$(BUILD)/no_such.spef REPORT=$(BUILD)/reports/hold_margin_bad.txt \
+	    $(OPENROAD) -log $(BUILD)/logs/hold_margin_bad.log scripts/compare_hold_estimate.tcl >$(BUILD)/logs/hold_margin_bad.err 2>&1; then \
+	  echo "compare_hold_estimate ran without an extraction"; exit 1; \
+	elif grep 'no extracted SPEF' $(BUILD)/logs/hold_margin_bad.err; then \
+	  echo "compare_hold_estimate refused to run without an extraction, as it must"; \
+	else \
+	  echo "compare_hold_estimate failed for another reason"; tail -5 $(BUILD)/logs/hold_margin_bad.err; exit 1; \
+	fi
+
 # The test command of CI: function, the flow through global placement with its
 # checks, the early sign-off of the placed database and the reset check.
 ci: ci-function ci-flow ci-early check-reset-x

@@ -13,7 +13,9 @@ HOLD_CELLS ?= buffers
 HOLD_MARGIN_TREE ?= 5
 HOLD_MARGIN_GLOBAL ?= 15
 HOLD_MARGIN_LAST ?= 10
-export HOLD_CELLS HOLD_MARGIN_TREE HOLD_MARGIN_GLOBAL HOLD_MARGIN_LAST
+# TREE_SETUP_PASSES=2 repairs setup once more at the end of the tree stage.
+TREE_SETUP_PASSES ?= 1
+export HOLD_CELLS HOLD_MARGIN_TREE HOLD_MARGIN_GLOBAL HOLD_MARGIN_LAST TREE_SETUP_PASSES
 
 # SRAM CLOCK
 # SRAM_CLOCK=tap drives each SRAM clock pin from a tap chosen by its
@@ -32,7 +34,7 @@ export CLOCK_NDR
 
 # STAGE FINGERPRINTS
 $(BUILD)/hash/clock.md5: $(BUILD)/hash/place.md5 FORCE
-	$(call fingerprint,$< $(SETUP) flow/csm/clock.tcl flow/csm/port_registers.tcl flow/csm/repair_hold.tcl flow/csm/sram_taps.tcl,$(CORE_PERIOD) $(SETUP_MARGIN) $(HOLD_CELLS) $(HOLD_MARGIN_TREE) $(SRAM_CLOCK))
+	$(call fingerprint,$< $(SETUP) flow/csm/clock.tcl flow/csm/port_registers.tcl flow/csm/repair_hold.tcl flow/csm/sram_taps.tcl,$(CORE_PERIOD) $(SETUP_MARGIN) $(HOLD_CELLS) $(HOLD_MARGIN_TREE) $(SRAM_CLOCK) $(TREE_SETUP_PASSES))
 
 $(BUILD)/hash/global_route.md5: $(BUILD)/hash/clock.md5 FORCE
 	$(call fingerprint,$< $(SETUP) flow/csm/global_route.tcl flow/csm/port_registers.tcl flow/csm/repair_hold.tcl,$(CORE_PERIOD) $(SETUP_MARGIN) $(HOLD_CELLS) $(HOLD_MARGIN_GLOBAL) $(HOLD_MARGIN_LAST) $(CLOCK_NDR))

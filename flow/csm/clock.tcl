@@ -717,6 +717,19 @@ optimize_mirroring
 check_placement -verbose
 estimate_parasitics -placement
 
+# SETUP AFTER HOLD
+# The hold buffers, their legalization and the second port-register balance
+# can cost setup on a few paths after the setup repair above. With
+# TREE_SETUP_PASSES=2, setup is repaired once more, keeping every hold
+# buffer, and the resized cells are legalized.
+if {[info exists ::env(TREE_SETUP_PASSES)] && $::env(TREE_SETUP_PASSES) >= 2} {
+    repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -repair_tns 100 -skip_buffer_removal
+    detailed_placement -max_displacement {60 60}
+    optimize_mirroring
+    check_placement -verbose
+    estimate_parasitics -placement
+}
+
 # REPORTS
 set report_file $build/reports/6_clock.txt
 set report [open $report_file w]

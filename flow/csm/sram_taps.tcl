@@ -166,9 +166,13 @@ for {set pass 0} {$pass < 3} {incr pass} {
         set now [pin_arrival $inst $terminal]
         # A sibling stands at the pin, where legalization will move it out
         # of the pin channel and add tens of ps, so its arrival now is no
-        # guide: a pin on a sibling always moves to its best tap.
-        if {![string match sram_clock_* [$current getName]]
-                && (abs($now - $target) <= 10.0 || $error >= abs($now - $target))} {
+        # guide: a pin on a sibling moves to its best tap unless that tap is
+        # predicted more than 20 ps late.
+        if {[string match sram_clock_* [$current getName]]} {
+            if {$predicted > $target + 20.0} {
+                continue
+            }
+        } elseif {abs($now - $target) <= 10.0 || $error >= abs($now - $target)} {
             continue
         }
         if {[string match sram_tap_* [$current getName]] && [[[$current findITerm A] getNet] getName] eq [$net getName]} {
