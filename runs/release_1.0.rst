@@ -5,9 +5,10 @@ Release 1.0 holds both revisions of ``csm``: the base at 943 ps
 (``route_943_k``) and the ECO revision at 909 ps (``eco909_k``, threshold
 swaps on a copy of the base's routed database). Both pass the sign-off
 command's release bars with the locked limits, and ``signoff/pending`` is
-empty. The repository is tagged ``v1.0``. The runs were made from commit
-46ca4e0; the tagged commit adds only these records, the README and the
-integration notes.
+empty. The runs were made from commit 46ca4e0, the release commit. Commit
+bfb42e9 adds only these records, the README and the integration notes. A
+tag ``v1.0`` was named here but never reached the repository, so the
+release is known by those two commits.
 
 How it was built
 ----------------

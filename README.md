@@ -16,19 +16,25 @@ six reorder banks along the north edge, link 1's along the south edge,
 deskew FIFOs west, FEC group buffers east, and the merge, packer and framer in
 the band between the rows.
 
-**Release 1.0 (tag `v1.0`) signs off both revisions.** The base at 943 ps
+**Release 1.0 signs off both revisions.** The base at 943 ps
 (run `route_943_k`) and the 909 ps ECO revision (`eco909_k`, one round of
 94 threshold swaps on a copy of the base's routed database, with the
 outline, pins, macros and clock tree frozen) both end in SIGNOFF PASS under
 the sign-off command's release bars (`route_943_k_release`,
 `eco909_k_release`), and `signoff/pending` is empty. Both were rebuilt by
-`make signoff` from a clean checkout; the release commit for the design and
-scripts is 46ca4e0, and the tag adds only the records of its runs
+`make signoff` from a clean checkout. The release commit for the design and
+scripts is 46ca4e0, and commit bfb42e9 adds only the records of its runs
 (`runs/release_1.0.rst`). The closure runs are recorded in
 `runs/closure_943.rst` (run `i`), `runs/closure_943_j.rst` (run `j`) and
 `runs/closure_943_k.rst` (run `k`), the ECO revision in `runs/eco_909.rst`,
 the first pass in `runs/first_pass_943.rst` and the supply study in
-`runs/ir_943.rst`. The RTL is frozen at commit 0bfa4db with a core of
+`runs/ir_943.rst`.
+
+Release 1.1, which is to recover hold buffers and cell area and cut the
+detailed-routing time, is in progress and not built. Its trial settings
+run behind make variables, each defaulting to the release 1.0 flow, and
+its baseline and trials so far (tree stage and global route only) are in
+`runs/recovery_1.1.rst`. The RTL is frozen at commit 0bfa4db with a core of
 212.976 x 142.020 um and a die of 215.136 x 144.180 um
 (`runs/rtl_freeze.rst`).
 
@@ -94,6 +100,9 @@ seven minutes.
 | `make eco-revision` | the 909 ps revision: ECO rounds on a copy of the base's final database in `$(BUILD)/eco909`, each with its touch check |
 | `make eco-touch-bad`, `eco-check-final`, `eco-check-scan-shift`, `eco-check-paths` | the own checks on the ECO database, each with its bad case |
 | `make signoff` | the base to the GDS with its views, own checks and sign-off, then the ECO revision with its views, own checks and sign-off (hours, outside CI) |
+| `make release` | the sign-off command's release bars on both revisions, after `make signoff SIGNOFF_ARGS=--record` in the same checkout; run it in a checkout beside the locked limits, so that the lock is compared |
+| `make cell-roles` | cells, area and hold buffers by role, endpoint and cause, the SRAM clock pins against their writers at FF, and the sign-off's power by role, on the final database; `make cell-roles-bad` feeds it the placed database, which it must refuse |
+| `make hold-margin` | each near-miss endpoint's hold slack at FF on the flow's estimate against the sign-off's extraction, on the final database; `make hold-margin-bad` runs it without an extraction, which it must refuse |
 | `make model` | the Murphi models of the merge protocol (outside CI) |
 
 The design has one level, `csm`, so there is no flat-timing script across a
@@ -107,8 +116,16 @@ passes words to both sign-off runs. A release run (`signoff run
 signoff/csm.toml -D build=build/csm --release`, and likewise
 `signoff/csm_eco.toml` with `-D build=build/csm/eco909`) compares its
 figures with the record, so it must be a run of its own after the
-recording one. `build/` may be a link
+recording one; `make release` makes both. `build/` may be a link
 to a cache folder.
+
+Trial settings of release 1.1, each off by default: `HOLD_CELLS=delay`
+(the kit's HB cells for hold repair), `HOLD_MARGIN_TREE`,
+`HOLD_MARGIN_GLOBAL` and `HOLD_MARGIN_LAST` (5, 15 and 10 ps by default),
+`SRAM_CLOCK=tap` (SRAM clock pins driven from taps chosen by their writers'
+arrival) and `CLOCK_NDR=trunk` (double spacing on the ungated clock trunks
+only). A setting becomes the default only after a run with it has passed
+sign-off for both revisions.
 
 Tools needed: the `signoff` command (the project's sign-off), Yosys with
 read_slang, OpenROAD, Verilator 5, Icarus Verilog, KLayout's Python module
@@ -131,21 +148,33 @@ ASAP7 platform is read in place from `$FLOW_HOME/platforms/asap7`.
 
 ## Open items
 
-- The SRAMs are clocked after the registers that write them, and 635 hold
-  buffers serve SRAM inputs on `route_943_k` (549 on `route_943_f`); the
-  aim of halving them is not met. Two attempts to clock them earlier
-  (`clock_943_g`, `clock_943_h`) broke port-register skew, and no third
-  was made. Hold at FF is met with +3.1 ps, on an SRAM address input.
+- The SRAMs are clocked after the registers that write them. A third
+  attempt, taps chosen by the writers' arrival (`SRAM_CLOCK=tap`), brought
+  10 of 18 SRAM clock pins within 15 ps of their writers at the global
+  route and, with the kit's hold cells, cut the hold buffers on SRAM
+  inputs from 3,133 to 554 there (`runs/recovery_1.1.rst`), but cost the
+  tree stage 30 ps of setup for a cause not yet found, and it has not been
+  routed. In release 1.0, hold at FF is met with +3.1 ps, on an SRAM
+  address input.
 - Detailed routing takes 2 h 38 min at 14 threads (`route_943_k`) against
   the aim of 90 minutes. The per-iteration reports put 37% of the
   violations left after the second iteration in two tiles of the `u_merge`
   descriptor table, around a double-spaced clock root
-  (`runs/closure_943_k.rst`); nothing was changed for it.
+  (`runs/closure_943_k.rst`). The trial `CLOCK_NDR=trunk` takes the
+  double spacing off the 98 gated roots in the table; it has not been
+  routed in detail.
 - The first `make signoff` from the clean checkout passed `--record` and
   `--release` together, which the sign-off command refuses; the base's
   sign-off stopped there, and the same checkout then ran `make signoff
   SIGNOFF_ARGS=--record`, which rebuilt nothing. The release runs were made
-  with the sign-off command directly (`runs/release_1.0.rst`).
+  with the sign-off command directly (`runs/release_1.0.rst`). `make
+  release` now makes those two runs; it has not yet been used for a
+  release.
+- The hold margins of the tree and global stages (5, 15 and 10 ps) are not
+  yet derived from a measurement. `make hold-margin` is written for it and
+  has run only on its bad case, since no final database was rebuilt on the
+  current machine, which routes about 2.5 to 3 times slower than the one of
+  release 1.0.
 - One mutant survives the sign-off command's RTL mutant check (a write
   treated as a read inside `csm_regs`). With the specified clocks no port
   shows it in functional mode (`runs/mutants_943_f.rst`). In the stitched
