@@ -15,7 +15,7 @@ one of release 1.0: the tree stage of the same placement took 960 s (377 s
 for ``route_943_k``), the global stage 2,926 s (17 min). A detailed route,
 2 h 38 min at 14 threads for ``route_943_k``, would take most of a session
 here, so every trial below was judged at the tree stage and at the global
-route, as planned, and none went further.
+route, and none went further.
 
 Baseline
 --------
@@ -65,11 +65,12 @@ through logic)
 logic only                               46
 =======================================  =======
 
-The issue's figures (3,819 hold buffers, 2,542 on scan inputs, 640 on flop
-data inputs, 635 on SRAM inputs) came from an earlier probe of the final
-database. Its scan class matches this count, but its total is about half:
-most hold buffers on SRAM inputs stand ahead of the address and write-enable
-logic, not at the SRAM pin, and that probe did not follow them there. The
+The figures given for ``route_943_k`` before this count (3,819 hold
+buffers, 2,542 on scan inputs, 640 on flop data inputs, 635 on SRAM inputs)
+came from an earlier probe of its final database. Its scan class matches
+this count, but its total is about half. Most hold buffers on SRAM and data
+inputs stand ahead of logic, not at the pin, and from its figures that
+probe did not follow them there. The
 aims below are read against the new count. The final database of
 ``route_943_k`` was not rebuilt here, so its count, its area by role and
 its power by role (which needs the sign-off's power table) are still to be
@@ -83,7 +84,7 @@ the global route, 2,479 serve hops from one clock leaf to another, with the
 capturing flop a median 4.2 ps later at FF than the launching one, and 30
 serve hops within one leaf. From the kit's Liberty at FF, an
 SDFHx1 gives QN 29 to 37 ps after its clock (0.7 to 2.9 fF) and its SI
-needs 1 to 12 ps of hold, so a hop without skew has about 10 to 20 ps of
+needs up to 12 ps of hold, so a hop without skew has about 10 to 25 ps of
 slack over the 8 ps uncertainty. The tree stage repairs to 5 ps over it
 and placed 1,037 buffers on hops whose median skew was 15.7 ps. The
 global stage repairs to 15 ps over it and placed 1,442 more, on hops of a
@@ -98,7 +99,7 @@ nearest ungated leaf buffer, and on ``u_rob1/u_bank_0`` the path reads a
 24.7 ps wire into the sibling from its level-3 net, 28.1 ps of sibling
 with a 28 fF load, and 14.1 ps of wire to the pin. Many writers sit on
 gated branches that arrive early (``u_fec/word_reg[3]`` at 158 ps, its SRAM
-at 285 ps, six hold buffers on one data input).
+at 285 ps, seven hold buffers on one data input).
 
 Flop data inputs. Of the 333 hold buffers that stand directly at a D pin,
 194 delay paths from input ports and 139 paths through logic. The other
@@ -153,7 +154,8 @@ port skew SS / FF, ps              19.9 /  19.9 /  38.7 /     19.9 /
 
 (1) not counted. (2) the second version of the taps, which also moves every
 pin off its sibling and shares a tap between pins on one net. ``l3`` is the
-tap with the kit's BUFx2 for hold (3,284 hold buffers, setup -13.1 ps).
+tap with the kit's BUFx2 for hold (3,284 hold buffers, setup -13.1 ps; at
+the global route -12.3 ps and 47,325 instances).
 
 Global route, placement estimate for the counts, the guides' estimate for
 timing:
@@ -179,52 +181,119 @@ margins. Their global stages read different setup from the same tree
 (-56.8, -5.6 and -15.0 ps), which says more about the repair's order than
 about the settings.
 
+Second round
+------------
+
+The second round put the settings together and added ``TREE_SETUP_PASSES=2``,
+a setup repair at the end of the tree stage that keeps every hold buffer.
+Run on the ``l2`` tree alone, it took setup at SS from -13.4 to +23.5 ps
+with 31 resizes and hold unchanged, so the tree stage's setup loss with the
+taps arises after its first setup repair (which had met its margin in
+``l6``, at
++21.3 ps) and a second sizing pass recovers it. Which later step costs it
+was not found. ``m1`` and ``m3`` share the tree of the third
+tap version, ``n1`` adds the setup pass to it, and ``m2`` is ``l1``'s tree
+with the 5 ps global margins.
+
+=================================  ======  ======  ======  =======
+Figure                             k2      m2      m3      n1
+=================================  ======  ======  ======  =======
+hold cells                         no      yes     yes     yes
+SRAM taps                          no      no      third   third
+global hold margins, ps            15, 10  5, 5    5, 5    5, 5
+clock-root spacing                 all     all     trunk   trunk
+tree setup pass                    no      no      no      yes
+tree stage setup at SS, ps         +17.4   +17.4   -13.1   +20.2
+hold buffers                       7,352   2,411   2,017   2,036
+on scan inputs                     2,534   755     765     764
+on SRAM inputs                     3,133   1,066   679     679
+on flop data inputs                1,639   590     573     593
+hold buffer area, um2              536.0   245.7   205.8   207.8
+instances                          48,984  43,958  43,367  43,374
+standard-cell area, um2            7,328.6 7,028.2 6,959.7 6,959.5
+setup at SS, ps                    -7.8    -15.9   -4.2    -16.4
+hold at FF, ps                     +10.0   -2.9    +5.0    +5.1
+port skew SS / FF, ps              21.4 /  19.1 /  21.7 /  27.3 /
+                                   15.1    20.0    27.1    27.4
+guide demand, M2 to M7             765,181 734,762 707,946 708,449
+densest tiles, cell area           71.2%,  n/a     69.2%,  69.2%,
+                                   67.0%           64.9%   65.1%
+=================================  ======  ======  ======  =======
+
+The third tap version moved 14, 10 and 5 pins in its three passes, so its
+per-pin correction does not settle, and it put ``u_rob0/u_bank_3`` at
+285.2 ps, later than its sibling had been. ``m2`` ends with hold at -2.9 ps
+on the guides, since its last hold repair at 5 ps stopped short. ``m1``,
+the ``m3`` tree at the released margins and spacing, ends with 3,684 hold
+buffers, 45,471 instances, setup -2.7 ps and hold +10.1 ps, but port skew
+on the guides of 36.2 and 42.9 ps at SS and FF (``u_rx0/pin_data_reg[24]``).
+
 What the trials show
 --------------------
 
 - The kit's hold cells halve the hold buffers at the global route (7,352 to
-  3,880) and their area (536.0 to 395.7 um2) with no setup cost at the
-  tree stage.
-- The taps bring 10 of 18 SRAM clock pins to within 15 ps of their
-  writers' median at FF, and the SRAM-input hold buffers fall from 1,149
-  to 554 with the hold cells. Eight pins (both of ``u_dsk0``, ``u_rob0``
-  banks 2 and 3, ``u_rob1`` banks 2 to 5) kept their siblings, whose
-  arrival before legalization looked near enough, and stay at 233 to
-  255 ps. The second version (``l6``) moves every pin off its sibling, but
-  taps on ungated leaf nets came out far later than predicted, and
-  ``u_rob1`` banks 2 and 3 reached 280 to 284 ps, 82 to 85 ps after their
-  writers. The third version keeps a sibling where the best tap is
-  predicted more than 20 ps late (``m1``, below). With both,
-  the tree stage loses 30 ps of setup, on the framer's slot select
-  (``u_frame/slot_reg[1]`` to ``out_data``) and on ``u_dsk0``'s read data
-  into ``u_rob0/stage_data``. The setup repair of the tree stage had met
-  its 20 ps margin (+21.3 ps) before the hold repair, so the loss comes
-  after it; its cause is not yet found. Port skew at the global route rose
-  to 33 to 52 ps in every trial with the hold cells, against 21.4 ps. On
-  the placement estimate the same ``l1`` database reads 19.3 ps, so the
-  rise is in the guides' estimate of a few leaf nets; sign-off's reading on
-  routed wires is what counts, and no trial has reached it.
-- The global margins are the larger half of the scan and data hold
-  buffers: at 5 ps in place of 15 and 10, scan inputs take 757 buffers
-  (1,655 at the released margins) and the whole count falls to 1,881.
-  Hold then reads +5.0 ps on the guides.
-- The clock-root rule takes 3.4% off the guides' demand, most of it on M4
-  to M7. Its effect on the detailed route is not measured.
+  3,880 in ``l1``) and cut their area from 536.0 to 395.7 um2, with no
+  setup cost at the tree stage.
+- The global stage's margins are the larger part of the scan and data hold
+  buffers. At 5 ps in place of 15 and 10, with the hold cells, scan inputs
+  take 755 to 765 buffers against 2,534, under the aim of 1,271, and flop
+  data inputs 573 to 593 against 1,639. Hold then reads +5.0 ps on the
+  guides in ``m3`` and ``n1``, and -2.9 ps in ``m2``. Whether 5 ps is
+  enough on routed wires is what the margin derivation must show.
+- The taps (third attempt) bring the clock pins of 5 of 16 SRAMs within
+  15 ps of their writers' median at FF on the ``m3`` global route (9 with
+  the first version, ``l2``) and 3 more within 25 ps, and the SRAM-input
+  hold buffers fall to 679 against 3,133 (1,066 with the hold cells alone,
+  ``m2``). Eight stay 35 to 86 ps late, where no tap within 60 um is early
+  enough or the prediction missed. The second version (``l6``) moved every
+  pin off its sibling and put ``u_rob1`` banks 2 and 3 at 280 to 284 ps,
+  so the third keeps a sibling where the best tap is predicted more than
+  20 ps late. The write paths
+  keep 48 ps or more of setup at SS. The aim of 317 was set against the
+  earlier count of 635; against the new count of 3,133 the SRAM class is
+  down by 78%, and against either the aim is not shown on a routed
+  database.
+- With everything together (``m3``, ``n1``) the global route has about
+  43,370 instances against 48,984, standard-cell area 6,960 um2 against
+  7,329 (-5.0%), 2,017 to 2,036 hold buffers against 7,352, 7.4% less guide
+  demand, and the two densest tiles 2 points lighter. Setup on the guides
+  reads -4.2 and -16.4 ps from two trees that differ only in the last
+  setup pass, so the global stage's repairs are too noisy to rank the two.
+  The base rebuild reads -7.8 ps there, and ``route_943_k`` reached +3.1 ps
+  after routing and ECO.
+- Port skew on the guides stays within the 45.45 ps bar in ``m3`` and
+  ``n1`` (27.4 ps at most), but went to 36 to 52 ps in ``l1``, ``l4`` and
+  ``m1``. On the placement estimate ``l1`` reads 19.3 ps, so the rise is
+  in the guides' estimate of a few leaf nets. Only sign-off on routed
+  wires decides it.
+- The clock-root rule takes 3.4% off the guides' demand (``l4`` against
+  ``l2``), most of it on M4 to M7. Its effect on the detailed route is not
+  measured.
 
 Still open
 ----------
 
 - Hold margin. ``make hold-margin`` (``scripts/compare_hold_estimate.tcl``)
   compares each near-miss endpoint's hold slack at FF on the flow's
-  placement estimate with sign-off's extraction on a final database. It
+  placement estimate with the sign-off's extraction on a final database. It
   refuses to run without an extraction (seen), but it has not run on a
   final database, so no margin is derived yet and the released margins
   stay the defaults.
-- Detailed-routing time: no trial was routed in detail.
+- Detailed-routing time: no trial was routed in detail, so the minutes and
+  violations of each iteration before and after are not recorded.
 - Both revisions: no trial reached the detailed route, the ECO revision or
   sign-off, so nothing is signed off at 1.1 and no setting has become the
   default.
-- The tree-stage setup loss with the taps, and the port skew on the guides
-  with the hold cells, are to be explained before a routed trial.
-- Power by role and the before-and-after table against ``eco909_k`` need
-  final databases.
+- The baseline on ``route_943_k``'s final database, power by role (which
+  needs the sign-off's power table) and the before-and-after table against
+  ``eco909_k`` need final databases.
+- The taps' per-pin correction does not settle, and several SRAM clock pins
+  stay late.
+- Flop data-input hold by cause: 1,306 of the baseline's buffers stand
+  ahead of logic and are not yet traced to their launching flop.
+
+The next run takes the ``n1`` settings (``HOLD_CELLS=delay SRAM_CLOCK=tap
+TREE_SETUP_PASSES=2 HOLD_MARGIN_GLOBAL=5 HOLD_MARGIN_LAST=5
+CLOCK_NDR=trunk``) through detailed routing, the ECO and sign-off, and
+measures the hold margin on its final database before any of the settings
+becomes the default.

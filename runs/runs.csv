@@ -50,3 +50,20 @@ route_943_k_release,"sign-off with --release, SIGNOFF PASS",943,3.1,0.0,3.1,0,0,
 eco909_k,"ECO revision, 1 round of 94 threshold swaps on route_943_k",909,8.2,0.0,3.1,0,0,,48980,,eco_909.rst
 eco909_k_signoff,"whole sign-off of the ECO revision with --record, SIGNOFF PASS",909,8.2,0.0,3.1,0,0,7324.1,48980,,eco_909.rst
 eco909_k_release,"sign-off of the ECO revision with --release, SIGNOFF PASS",909,8.2,0.0,3.1,0,0,7324.1,48980,,release_1.0.rst
+clock_943_k2,"tree stage, release 1.0 flow rebuilt on a new machine",943,17.4,0.0,4.8,,,6941.2,44976,,recovery_1.1.rst
+route_943_k2,"global route of the rebuild, 8 threads (differs from route_943_k)",943,-7.8,,10.0,0,,7328.6,48984,,recovery_1.1.rst
+clock_943_l1,"tree stage, HOLD_CELLS=delay",943,17.4,0.0,5.0,,,6790.6,42069,,recovery_1.1.rst
+global_943_l1,"global route of clock_943_l1, 3 threads",943,-11.1,,10.1,0,,7183.2,45469,,recovery_1.1.rst
+clock_943_l2,"tree stage, HOLD_CELLS=delay SRAM_CLOCK=tap (first version)",943,-13.4,-329.8,3.5,,,6737.9,41554,,recovery_1.1.rst
+global_943_l2,"global route of clock_943_l2, 3 threads",943,-56.8,,10.1,0,,7115.3,44823,,recovery_1.1.rst
+clock_943_l3,"tree stage, SRAM_CLOCK=tap (first version)",943,-13.1,-313.1,4.9,,,6814.7,43245,,recovery_1.1.rst
+global_943_l3,"global route of clock_943_l3, 3 threads",943,-12.3,,10.0,0,,,47325,,recovery_1.1.rst
+global_943_l4,"global route of clock_943_l2 with CLOCK_NDR=trunk, 3 threads",943,-5.6,,9.9,0,,7120.8,44921,,recovery_1.1.rst
+global_943_l5,"global route of clock_943_l2 with global hold margins 5 and 5 ps, 3 threads",943,-15.0,,5.0,0,,6974.6,43433,,recovery_1.1.rst
+clock_943_l6,"tree stage, HOLD_CELLS=delay SRAM_CLOCK=tap (second version)",943,-13.1,-339.5,4.8,,,6761.5,41791,,recovery_1.1.rst
+clock_943_m1,"tree stage, HOLD_CELLS=delay SRAM_CLOCK=tap (third version)",943,-13.1,-338.9,4.9,,,6750.8,41685,,recovery_1.1.rst
+global_943_m2,"global route of clock_943_l1 with global hold margins 5 and 5 ps, 4 threads",943,-15.9,,-2.9,0,,7028.2,43958,,recovery_1.1.rst
+global_943_m3,"global route of clock_943_m1 with margins 5 and 5 ps and CLOCK_NDR=trunk, 4 threads",943,-4.2,,5.0,0,,6959.7,43367,,recovery_1.1.rst
+clock_943_n1,"tree stage, as clock_943_m1 with TREE_SETUP_PASSES=2",943,20.2,0.0,4.9,,,6751.2,41686,,recovery_1.1.rst
+global_943_m1,"global route of clock_943_m1 at the released margins, 4 threads",943,-2.7,,10.1,0,,7189.7,45471,,recovery_1.1.rst
+global_943_n1,"global route of clock_943_n1 with margins 5 and 5 ps and CLOCK_NDR=trunk, 8 threads",943,-16.4,,5.1,0,,6959.5,43374,,recovery_1.1.rst

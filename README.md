@@ -150,11 +150,11 @@ ASAP7 platform is read in place from `$FLOW_HOME/platforms/asap7`.
 
 - The SRAMs are clocked after the registers that write them. A third
   attempt, taps chosen by the writers' arrival (`SRAM_CLOCK=tap`), brought
-  10 of 18 SRAM clock pins within 15 ps of their writers at the global
-  route and, with the kit's hold cells, cut the hold buffers on SRAM
-  inputs from 3,133 to 554 there (`runs/recovery_1.1.rst`), but cost the
-  tree stage 30 ps of setup for a cause not yet found, and it has not been
-  routed. In release 1.0, hold at FF is met with +3.1 ps, on an SRAM
+  the clock pins of 9 of 16 SRAMs within 15 ps of their writers at the
+  global route and, with the kit's hold cells, cut the hold buffers on
+  SRAM inputs from 3,133 to 554 there (`runs/recovery_1.1.rst`), but cost the
+  tree stage 30 ps of setup, which a second setup pass
+  (`TREE_SETUP_PASSES=2`) recovers, and it has not been routed. In release 1.0, hold at FF is met with +3.1 ps, on an SRAM
   address input.
 - Detailed routing takes 2 h 38 min at 14 threads (`route_943_k`) against
   the aim of 90 minutes. The per-iteration reports put 37% of the
