@@ -102,9 +102,14 @@ gated branches that arrive early (``u_fec/word_reg[3]`` at 158 ps, its SRAM
 at 285 ps, seven hold buffers on one data input).
 
 Flop data inputs. Of the 333 hold buffers that stand directly at a D pin,
-194 delay paths from input ports and 139 paths through logic. The other
-1,306 stand ahead of logic, and the script does not yet trace those back to
-a launching flop, so their cause by clock leaf is not known.
+194 delay paths from input ports and 139 paths through logic. For the 1,590
+that stand ahead of logic feeding flop data inputs, the worst hold path
+through each names the cause: 1,298 serve paths between two clock leaves,
+with the capturing flop a median 20.7 ps later at FF than the launching one
+(988 with both arrivals known), 290 serve paths from input ports and 2
+paths within one leaf. So the data class, too, is bought by skew between
+leaves and by the margins, and the skew arises in the tree's balance of
+gated against ungated branches, which no trial changed.
 
 Trials
 ------
@@ -188,9 +193,8 @@ The second round put the settings together and added ``TREE_SETUP_PASSES=2``,
 a setup repair at the end of the tree stage that keeps every hold buffer.
 Run on the ``l2`` tree alone, it took setup at SS from -13.4 to +23.5 ps
 with 31 resizes and hold unchanged, so the tree stage's setup loss with the
-taps arises after its first setup repair (which had met its margin in
-``l6``, at
-+21.3 ps) and a second sizing pass recovers it. Which later step costs it
+taps arises after its first setup repair (which had met its margin,
+at +21.3 ps in ``l6``) and a second sizing pass recovers it. Which later step costs it
 was not found. ``m1`` and ``m3`` share the tree of the third
 tap version, ``n1`` adds the setup pass to it, and ``m2`` is ``l1``'s tree
 with the 5 ps global margins.
@@ -219,6 +223,11 @@ guide demand, M2 to M7             765,181 734,762 707,946 708,449
 densest tiles, cell area           71.2%,  n/a     69.2%,  69.2%,
                                    67.0%           64.9%   65.1%
 =================================  ======  ======  ======  =======
+
+On ``n1`` the data buffers ahead of logic fall to 638: 522 between two
+leaves (capture a median 24.5 ps later at FF) and 116 from input ports. The
+fewer buffers come from the hold cells and the margins; the skew between
+leaves is as large as before.
 
 The third tap version moved 14, 10 and 5 pins in its three passes, so its
 per-pin correction does not settle, and it put ``u_rob0/u_bank_3`` at
@@ -289,8 +298,8 @@ Still open
   ``eco909_k`` need final databases.
 - The taps' per-pin correction does not settle, and several SRAM clock pins
   stay late.
-- Flop data-input hold by cause: 1,306 of the baseline's buffers stand
-  ahead of logic and are not yet traced to their launching flop.
+- Flop data-input hold: the cause is known (skew between leaves, a median
+  20.7 ps), but no trial fixes it where it arises, in the tree's balance.
 
 The next run takes the ``n1`` settings (``HOLD_CELLS=delay SRAM_CLOCK=tap
 TREE_SETUP_PASSES=2 HOLD_MARGIN_GLOBAL=5 HOLD_MARGIN_LAST=5

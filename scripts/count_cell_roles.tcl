@@ -246,6 +246,30 @@ foreach inst [$block getInsts] {
     }
     dict incr classes $class
 
+    # A buffer ahead of logic that feeds flop data inputs gets its cause
+    # from the worst hold path through it.
+    if {![llength $direct] && "data" in $kinds} {
+        set cause "no hold path"
+        foreach path_end [find_timing_paths -through [get_pins [$inst getName]/Y] -path_delay min \
+                -scenes fast -group_path_count 1] {
+            set start [get_property $path_end startpoint]
+            set end [get_property $path_end endpoint]
+            if {[$start is_top_level_port]} {
+                set cause "from a port"
+            } elseif {[$end is_top_level_port]} {
+                set cause "to a port"
+            } else {
+                set launch [[sta::sta_to_db_pin $start] getInst]
+                set capture [[sta::sta_to_db_pin $end] getInst]
+                set cause [expr {[clock_net $launch] eq [clock_net $capture] ? "within one leaf" : "between two leaves"}]
+                if {[dict exists $arrival $capture] && [dict exists $arrival $launch]} {
+                    dict lappend skews "data through logic $cause" [expr {[dict get $arrival $capture] - [dict get $arrival $launch]}]
+                }
+            }
+        }
+        dict incr causes "data through logic $cause"
+    }
+
     # Cause of a scan or data input's miss: the launching flop's clock leaf
     # against the capturing one's, and their skew at FF.
     foreach pin $direct {
