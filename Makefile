@@ -312,11 +312,17 @@ signoff: signoff-base
 	$(MAKE) signoff-eco
 
 # RELEASE
-# The release bars compare each revision's figures with the record, so they
-# run after 'make signoff SIGNOFF_ARGS=--record' in the same checkout, and in
-# runs of their own. Both read the databases that run left and build nothing.
-.PHONY: release
+# One target builds both revisions and signs them off with --record, then
+# applies the release bars, which compare each revision's figures with that
+# record, in runs of their own. Run it in a clean checkout of one commit
+# beside the locked files, with an empty build folder; release-bars applies
+# the bars alone to databases that make signoff SIGNOFF_ARGS=--record left.
+.PHONY: release release-bars
 release:
+	$(MAKE) signoff SIGNOFF_ARGS=--record
+	$(MAKE) release-bars
+
+release-bars:
 	@test -f $(BUILD)/8_final.odb -a -f $(ECO_BUILD)/8_final.odb \
 	  || { echo "release: no signed-off databases in $(BUILD); run make signoff SIGNOFF_ARGS=--record first"; exit 1; }
 	$(SIGNOFF) run signoff/csm.toml -D build=$(BUILD) --out $(SIGNOFF_OUT)/csm_release -j $(THREADS) --release

@@ -5,16 +5,20 @@ ROUTE_THREADS ?= 14
 ROUTE_OPENROAD = openroad -no_init -no_splash -exit -threads $(ROUTE_THREADS)
 
 # HOLD REPAIR SETTINGS
-# HOLD_CELLS=delay lets hold repair take the kit's hold buffers. The margins
-# are in ps over the constraints' hold uncertainty: the tree stage's on the
-# placement estimate, the global stage's first and last repairs on the
-# guides' estimate.
-HOLD_CELLS ?= buffers
+# Hold repair takes the kit's hold buffers (HB1xp67 to HB4xp67), which give
+# about twice a BUFx2's delay at FF; HOLD_CELLS=buffers bars them, as the
+# platform's dont-use list does. The margins are in ps over the
+# constraints' hold uncertainty: the tree stage's on the placement estimate,
+# the global stage's first and last repairs on the guides' estimate. Larger
+# global margins buy scan and data hold buffers that sign-off's hold at FF
+# does not need.
+HOLD_CELLS ?= delay
 HOLD_MARGIN_TREE ?= 5
-HOLD_MARGIN_GLOBAL ?= 15
-HOLD_MARGIN_LAST ?= 10
-# TREE_SETUP_PASSES=2 repairs setup once more at the end of the tree stage.
-TREE_SETUP_PASSES ?= 1
+HOLD_MARGIN_GLOBAL ?= 5
+HOLD_MARGIN_LAST ?= 5
+# The tree stage repairs setup once more after its hold repair, keeping every
+# hold buffer (TREE_SETUP_PASSES=1 leaves that pass out).
+TREE_SETUP_PASSES ?= 2
 export HOLD_CELLS HOLD_MARGIN_TREE HOLD_MARGIN_GLOBAL HOLD_MARGIN_LAST TREE_SETUP_PASSES
 
 # SRAM CLOCK
@@ -24,16 +28,18 @@ export HOLD_CELLS HOLD_MARGIN_TREE HOLD_MARGIN_GLOBAL HOLD_MARGIN_LAST TREE_SETU
 SRAM_CLOCK ?= sibling
 export SRAM_CLOCK
 
-# CLOCK_BALANCE=median takes the tree builder's delay buffers off the
-# ungated flops' tree while those flops arrive later at FF than the gated
-# ones (flow/csm/clock.tcl); builder keeps the builder's chain.
-CLOCK_BALANCE ?= builder
+# The tree builder's delay buffers ahead of the ungated flops' tree are
+# taken off while those flops arrive later at FF than the gated ones
+# (flow/csm/clock.tcl); CLOCK_BALANCE=builder keeps the builder's chain.
+CLOCK_BALANCE ?= median
 export CLOCK_BALANCE
 
 # ROUTING SETTINGS
-# CLOCK_NDR=trunk keeps the tree builder's double spacing on the ungated
-# trunks only (flow/csm/global_route.tcl).
-CLOCK_NDR ?= all
+# The tree builder's double spacing stays on the ungated trunks only
+# (flow/csm/global_route.tcl), since on the gated roots of the descriptor
+# table it crowds the block's densest tiles; CLOCK_NDR=all keeps it on every
+# root.
+CLOCK_NDR ?= trunk
 export CLOCK_NDR
 
 .PHONY: clock global_route route repair eco finish gds route-picture eco-paths eco-paths-bad

@@ -112,7 +112,7 @@ seven minutes.
 | `make eco-revision` | the 909 ps revision: ECO rounds on a copy of the base's final database in `$(BUILD)/eco909`, each with its touch check |
 | `make eco-touch-bad`, `eco-check-final`, `eco-check-scan-shift`, `eco-check-paths` | the own checks on the ECO database, each with its bad case |
 | `make signoff` | the base to the GDS with its views, own checks and sign-off, then the ECO revision with its views, own checks and sign-off (hours, outside CI) |
-| `make release` | the sign-off command's release bars on both revisions, after `make signoff SIGNOFF_ARGS=--record` in the same checkout; run it in a checkout beside the locked limits, so that the lock is compared |
+| `make release` | both revisions built and signed off with `--record` (`make signoff SIGNOFF_ARGS=--record`), then the sign-off command's release bars on each in runs of their own (`make release-bars`, which builds nothing); run it in a clean checkout beside the locked limits, so that the lock is compared |
 | `make cell-roles` | cells, area and hold buffers by role, endpoint and cause, the SRAM clock pins against their writers at FF, and the sign-off's power by role, on the final database; `make cell-roles-bad` feeds it the placed database, which it must refuse |
 | `make route-iterations` | violations, minutes and memory of each detailed-routing iteration, with the densest tiles of its violation report; `make route-iterations-bad` feeds it the global route's log, which it must refuse |
 | `make hold-margin` | each near-miss endpoint's hold slack at FF on the flow's estimate against the sign-off's extraction, on the final database; `make hold-margin-bad` runs it without an extraction, which it must refuse |
@@ -132,15 +132,18 @@ figures with the record, so it must be a run of its own after the
 recording one; `make release` makes both. `build/` may be a link
 to a cache folder.
 
-Trial settings of release 1.1, each off by default: `HOLD_CELLS=delay`
-(the kit's HB cells for hold repair), `HOLD_MARGIN_TREE`,
-`HOLD_MARGIN_GLOBAL` and `HOLD_MARGIN_LAST` (5, 15 and 10 ps by default),
+Flow settings of release 1.1, each the default since `route_943_p4` passed
+sign-off for both revisions with them: `HOLD_CELLS=delay` (the kit's HB
+cells for hold repair), hold margins `HOLD_MARGIN_TREE`,
+`HOLD_MARGIN_GLOBAL` and `HOLD_MARGIN_LAST` of 5 ps each,
 `TREE_SETUP_PASSES=2` (a setup pass after the tree stage's hold repair),
-`SRAM_CLOCK=tap` (SRAM clock pins driven from taps chosen by their writers'
-arrival), `CLOCK_BALANCE=median` (delay buffers taken off the ungated
-flops' tree until it meets the gated branches at FF) and `CLOCK_NDR=trunk`
-(double spacing on the ungated clock trunks only). A setting becomes the
-default only after a run with it has passed sign-off for both revisions.
+`CLOCK_BALANCE=median` (delay buffers taken off the ungated flops' tree
+until it meets the gated branches at FF) and `CLOCK_NDR=trunk` (double
+spacing on the ungated clock trunks only). Release 1.0's settings stay
+selectable: `HOLD_CELLS=buffers HOLD_MARGIN_GLOBAL=15 HOLD_MARGIN_LAST=10
+TREE_SETUP_PASSES=1 CLOCK_BALANCE=builder CLOCK_NDR=all`. `SRAM_CLOCK=tap`
+(SRAM clock pins driven from taps chosen by their writers' arrival) stays a
+trial setting, off by default.
 
 Tools needed: the `signoff` command (the project's sign-off), Yosys with
 read_slang, OpenROAD, Verilator 5, Icarus Verilog, KLayout's Python module
