@@ -5,10 +5,12 @@ Release 1.1 is to recover the cells of ``route_943_k`` that do no logic,
 above all its hold buffers, and to cut its detailed-routing time, at the
 same locked limits. This record holds the baseline, the trials at the tree
 stage and the global route, the first trial routed in detail and signed off
-(``route_943_n1``, the base only) and the trials of the ungated tree's delay
-(``clock_943_p1`` to ``p4``). No setting has become the flow's default,
-since no run has yet passed sign-off in both revisions, and release 1.1 has
-not been built.
+(``route_943_n1``, the base only), the trials of the ungated tree's delay
+(``clock_943_p1`` to ``p4``) and ``route_943_p4``, which passed sign-off in
+both revisions. Its settings became the flow's defaults at commit 3dd930e,
+and ``make release`` from a clean clone of that commit rebuilt both
+revisions with the same figures and passed the release bars
+(``route_943_r``, ``eco909_r``; ``runs/release_1.1.rst``).
 
 The machine
 -----------
@@ -531,31 +533,86 @@ from a snapshot whose ``clock.tcl`` held five extra arrival reports
 different run; the settings stay behind their variables until such a run
 (the release) passes both revisions.
 
+Final database of ``route_943_p4`` by role and class, from ``make
+cell-roles`` on its final database and its base sign-off's per-instance
+power table (workload at TT)::
+
+   role                      cells    area, um2   internal, switching, leakage, mW
+   logic                     29,806   5,696.2     4.79   1.38   0.048
+   clock tree                2,257    410.8       3.12   2.36   0.013
+   hold buffers              1,870    190.8       0.05   0.09   0.000
+   SRAM input branches       1,048    76.4        0.09   0.36   0.001
+   fanout and wire repair    4,359    547.9       0.35   0.57   0.012
+   port buffers              318      23.2        0.02   0.03   0.000
+
+Its hold buffers serve scan inputs (731: 724 on hops between two clock
+leaves, the capture a median 7.5 ps later at FF), SRAM inputs (718) and
+flop data inputs (421: 429 worst paths between two leaves with the
+capture a median 18.3 ps later at FF, 116 from input ports). The ungated
+trim took the data class from 593 (``route_943_n1``) to 421 and the
+between-leaf skew of its paths from 24.5 to 18.3 ps. With the SRAM clock on
+siblings, every SRAM clock pin stands within 39 ps of its writers' median
+at FF (``u_fec`` buffers 33 and 39 ps late, the rest -2 to +26 ps), yet the
+SRAM class (718) is no smaller than with the taps (679 on ``route_943_n1``):
+most of those buffers (497) stand ahead of logic that also feeds the SRAM's
+other inputs, and 221 at the pins.
+
+Before and after
+----------------
+
+Release 1.0 (``route_943_k``, ``eco909_k``) against release 1.1
+(``route_943_r``, ``eco909_r``, which repeat ``route_943_p4`` line for
+line). Hold buffers of release 1.0 are those of its rebuild at the global
+route (``route_943_k2``); its power by role was not taken. Power and drop
+rest on the SRAMs' typical-only views and are estimates.
+
+==========================================  ================  ================
+Figure                                      release 1.0       release 1.1
+==========================================  ================  ================
+instances                                   48,980            43,255
+standard-cell area, um2                     7,324.1           6,945.2 (-5.2%)
+logic / clock tree area, um2                n/a               5,696.2 / 410.8
+hold / SRAM branch area, um2                536.0 (k2)        190.8 / 76.4
+fanout and wire repair area, um2            n/a               547.9
+hold buffers                                7,352 (k2)        1,870
+on scan inputs                              2,534             731
+on SRAM inputs                              3,133             718
+on flop data inputs                         1,639             421
+SRAM input branches                         1,048             1,048
+clock tree cells                            2,237 (k2)        2,257
+logic power: internal, switching, leakage   n/a               4.79, 1.38, 0.048 mW
+power, workload at TT (base)                117.5 mW          116.9 mW
+static drop VDD / VSS (base)                1.34 / 1.39%      1.33 / 1.38%
+detailed route, 14 threads                  2 h 38 min        44.8 min
+violations after iteration 0                18,934            14,641
+setup at SS, func: base, 909 ps             +3.1, +8.2 ps     +3.6, +7.5 ps
+hold at FF, both modes                      +3.1 ps           +1.3 ps
+port-register skew at SS                    29.4 ps           42.2 ps
+clock-pin slew at TT                        47.7 ps           48.9 ps
+final utilization                           63.6%             62.3%
+SLVT share: base, 909 ps                    1.4%, 1.65%       1.6%, 1.7%
+instances touched at 909 ps                 94 (0.19%)        46 (0.11%)
+==========================================  ================  ================
+
+Against the aims: scan-input hold 731 (aim at most 1,271, met); SRAM-input
+hold 718 (aim at most 317, not met after three attempts, best 679 on
+``route_943_n1``); flop data-input hold 421, cut at its cause, the late
+ungated tree; detailed route 44.8 minutes (aim under 90, met); the hold
+margin of 5 ps derived on ``route_943_n1``; both revisions signed off under
+the release bars. Port-register skew rose from 29.4 to 42.2 ps at SS, inside
+both bars (47.15 and 45.45 ps).
+
 Still open
 ----------
 
-- Both revisions: ``route_943_n1`` signs off the base at 943 ps, but its
-  909 ps revision stops at -22.6 ps on a clock-gate enable that threshold
-  swaps cannot reach. No setting has become the default, and release 1.1
-  is not built; ``make release`` has not been used.
-- Baseline on ``route_943_k``'s final database: not rebuilt here. Its hold
-  count is taken from the rebuild at the global route, and its power by
-  role is not known; the margin was derived on ``route_943_n1`` instead.
-- SRAM-input hold: 679 buffers on ``route_943_n1`` against the aim of 317
-  (and 3,133 on the rebuild of release 1.0). The taps' per-pin correction
-  does not settle, and 8 of 16 clock pins stay 28 to 63 ps late. This was
-  the third attempt.
-- Flop data-input hold: 593 buffers on ``route_943_n1``; the cause is the
-  late ungated tree. ``CLOCK_BALANCE=median`` cuts it at its source and is
-  not yet routed.
-- Scan-input hold: 764 buffers on ``route_943_n1``, under the aim of 1,271.
-  The hops that keep them are between leaves (751, capture a median 9.5 ps
-  later at FF), against SDFHx1's clock-to-QN of 29 to 37 ps and SI hold of
-  up to 12 ps at FF from the Liberty.
-- Detailed-routing time: 52.1 minutes at 14 threads on ``route_943_n1``,
-  under the aim; with the settings not yet default, ``make route`` still
-  routes the release 1.0 flow.
-
-The next run routes the ``p4`` tree (``CLOCK_BALANCE=median`` with the
-hold cells, the setup pass, the 5 ps global margins and trunk-only
-spacing), with or without the taps, through both revisions.
+- SRAM-input hold: 718 buffers in release 1.1 (679 at best, on
+  ``route_943_n1`` with the taps) against the aim of 317. This class has had
+  its three attempts (``clock_943_g``, ``clock_943_h``, the taps). The SRAM
+  clock pins now stand within 39 ps of their writers' median at FF, yet most
+  of these buffers stand ahead of logic that feeds the SRAM's other inputs,
+  whose cause was not separated further.
+- Baseline on ``route_943_k``'s own final database, and its power by role:
+  not rebuilt on this machine. Its hold count is taken from the rebuild at
+  the global route, and the margin was derived on ``route_943_n1``.
+- The last router iterations clear two north-edge pin pairs, which were not
+  moved.

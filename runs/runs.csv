@@ -77,3 +77,9 @@ eco909_n1,"909 ps revision of route_943_n1, two rounds of 105 swaps, flow's extr
 route_943_p4,"detailed route of global_943_p4 at 14 threads, flow's extraction",943,-28.2,-48.9,0.6,0,0,6945.2,43255,54.2,recovery_1.1.rst
 route_943_p4_signoff,"base of route_943_p4 after 14 ECO swaps, sign-off with --record (SIGNOFF PASS)",943,3.6,0.0,1.3,0,0,6945.2,43255,,recovery_1.1.rst
 eco909_p4,"909 ps revision of route_943_p4, one round of 46 swaps, sign-off with --record (SIGNOFF PASS)",909,7.5,0.0,1.3,,,6945.2,43255,,recovery_1.1.rst
+route_943_r,"release 1.1 by make release from a clean clone of 3dd930e: detailed route at 14 threads, flow's extraction",943,-28.2,-48.9,0.6,0,0,6945.2,43255,44.8,release_1.1.rst
+route_943_r_signoff,"base after 14 ECO swaps, sign-off with --record, SIGNOFF PASS",943,3.6,0.0,1.3,0,0,6945.2,43255,,release_1.1.rst
+route_943_r_release,"sign-off with --release, SIGNOFF PASS",943,3.6,0.0,1.3,0,0,6945.2,43255,,release_1.1.rst
+eco909_r,"ECO revision, 1 round of 46 threshold swaps on route_943_r",909,8.1,0.0,1.3,,,6945.2,43255,,release_1.1.rst
+eco909_r_signoff,"whole sign-off of the ECO revision with --record, SIGNOFF PASS",909,7.5,0.0,1.3,0,0,6945.2,43255,,release_1.1.rst
+eco909_r_release,"sign-off of the ECO revision with --release, SIGNOFF PASS",909,7.5,0.0,1.3,0,0,6945.2,43255,,release_1.1.rst

@@ -8,19 +8,19 @@ csm,bench_peak_rob_0,570
 csm,bench_peak_rob_1,291
 csm,bench_workload_end_ns,5073.3
 csm,bench_workload_start_ns,1735.1
-csm,cell_area_um2,7324.1
+csm,cell_area_um2,6945.24
 csm,core_area_um2,30246.9
 csm,die_area_um2,31018.3
 csm,excepted_endpoints,1342
 csm,exceptions,16
-csm,hold_slack_ns,0.003109
+csm,hold_slack_ns,0.001331
 csm,max_delays_ns,10.943
 csm,period_ns,0.943
-csm,power_mw,117.541
-csm,setup_slack_ns,0.003131
+csm,power_mw,116.891
+csm,setup_slack_ns,0.003568
 csm,synth_cells,31609
 csm,timed_endpoints,41763
-csm,wire_length_um,446933
+csm,wire_length_um,420960
 csm_eco,bench_cycles,7692
 csm_eco,bench_in_gbps,67.85
 csm_eco,bench_out_gbps,135.74
@@ -30,16 +30,16 @@ csm_eco,bench_peak_rob_0,570
 csm_eco,bench_peak_rob_1,291
 csm_eco,bench_workload_end_ns,5073.3
 csm_eco,bench_workload_start_ns,1735.1
-csm_eco,cell_area_um2,7324.1
+csm_eco,cell_area_um2,6945.24
 csm_eco,core_area_um2,30246.9
 csm_eco,die_area_um2,31018.3
 csm_eco,excepted_endpoints,1342
 csm_eco,exceptions,16
-csm_eco,hold_slack_ns,0.003109
+csm_eco,hold_slack_ns,0.001331
 csm_eco,max_delays_ns,10.909
 csm_eco,period_ns,0.909
-csm_eco,power_mw,119.828
-csm_eco,setup_slack_ns,0.008171
+csm_eco,power_mw,119.166
+csm_eco,setup_slack_ns,0.007547
 csm_eco,synth_cells,31609
 csm_eco,timed_endpoints,41763
-csm_eco,wire_length_um,446933
+csm_eco,wire_length_um,420960
