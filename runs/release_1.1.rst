@@ -39,15 +39,15 @@ Stage times
 Clock times from the stage logs' timers and the files' times; 8 threads
 except where stated.
 
-=========================================  ==========  ======================
-Stage                                      Time        Note
-=========================================  ==========  ======================
+=========================================  ============  ======================
+Stage                                      Time          Note
+=========================================  ============  ======================
 synthesis, floorplan, grid                 1 min 45 s
 global placement, detailed placement       8 min 6 s
 clock tree                                 13 min 39 s
 global route and its repair                18 min 22 s
-detailed route                             44 min 47 s  14 threads
-post-route repair, ECO swaps               10 min 23 s  14 threads
+detailed route                             44 min 47 s   14 threads
+post-route repair, ECO swaps               10 min 23 s   14 threads
 finish, GDS                                3 min 28 s
 picture, own checks, views of the base     25 min
 base sign-off, ``--record``                28 min
@@ -56,7 +56,7 @@ ECO own checks, scan capture, views        28 min
 ECO sign-off, ``--record``                 28 min
 base sign-off, ``--release``               22 min
 ECO sign-off, ``--release``                24 min
-=========================================  ==========  ======================
+=========================================  ============  ======================
 
 From the clean checkout to the base's GDS took 1 h 41 min (release 1.0:
 3 h 12 min on a faster machine).
