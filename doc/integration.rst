@@ -455,10 +455,10 @@ straps of the block's own M8 and M9 mesh, and M8 and M9 carry no signals.
 
 The static IR-drop figure assumes supply bumps on a 50 um grid over the
 block, VDD and VSS 25 um apart, each bump feeding the M9 straps under its
-16 um pad. Measured from the die's south-west corner, the VDD bumps sit at x
-= 8, 58, 108 and 158 um and the VSS bumps at x = 33, 83, 133 and 183 um,
-both at y = 25, 75 and 125 um. The chip's bump plan must be at least this
-dense over the block and must place the block on this phase, because the
+16 um pad. Measured from the die's south-west corner, the VDD bumps sit at
+x = 8, 58, 108, 158 and 208 um and the VSS bumps at x = 33, 83, 133 and
+183 um, both at y = 25, 75 and 125 um. The chip's bump plan must be at least
+this dense over the block and must place the block on this phase, because the
 block keeps the whole 2% static-drop budget per rail and leaves none for
 the package. The phase matters because the two deskew FIFOs on the west
 edge draw three times the current density of a reorder bank. In an earlier

@@ -51,7 +51,9 @@ Ports
      - out
      - 128
      - ``clk_core``
-     - Output word, lane l in bits 32 l + 31 to 32 l
+     - Output word. Stream byte b of the word (b = 0 first) is in bits
+       8 b + 7 to 8 b, so lane l (bits 32 l + 31 to 32 l) carries bytes 4 l
+       to 4 l + 3.
    * - ``pcs_valid``
      - out
      - 1
@@ -106,7 +108,9 @@ Ports
      - out
      - 1
      - ``clk_core``
-     - Some error counter or ``ABORT_CAUSE`` bit is not zero
+     - ``ECC_FIXED``, ``ECC_FATAL``, ``CRC_ERROR`` or ``FRAME_ABORTS`` is not
+       zero, or an ``ABORT_CAUSE`` bit is set. ``FRAMES_SENT`` and the
+       ``PEAK_*`` registers have no effect on it.
    * - ``test_mode``
      - in
      - 1
@@ -135,18 +139,20 @@ ignored. The packets of a burst follow each other with no padding. After the
 last packet of a burst the DSI receiver fills the word with 0x00 bytes.
 
 The link is never stalled. A frame is received when its VSS arrives while
-``CTRL.enable`` is 1. Words are dropped, and not counted, while the
-receiver searches for a VSS, between frames, after an abort until the next
-VSS, and while the core is in reset.
+``CTRL.enable`` is 1. Between frames, and after an abort until the next
+VSS, no chunk is taken, but headers and checksums are checked and their
+errors counted as within a frame. Words are dropped and nothing is counted
+while the receiver searches for a VSS and while the core is in reset.
 
 PCS output
 ----------
 
-``pcs_valid`` is low while the core is in reset and until the first parity
-group is complete, about 64 cycles later. From then on it stays high, and
-the word on ``pcs_data`` is held until the PCS takes it. Every word is a
-stream word, a stuffing word (all zero) or a parity word, in the order given
-by the MTP slots and the FEC groups of the specification.
+``pcs_valid`` is low while the core reset acts (see Resets) and until the
+first parity group is complete, about 64 cycles after the reset ends. From
+then on it stays high, and the word on ``pcs_data`` is held until the PCS
+takes it. Every word is a stream word, a stuffing word (all zero) or a
+parity word, in the order given by the MTP slots and the FEC groups of the
+specification.
 
 Register port
 -------------
@@ -162,13 +168,18 @@ A transfer is a four-phase handshake on levels:
 4. The block lowers ``reg_ack``. The next request may be raised once
    ``reg_ack`` is low.
 
-An access takes six ``clk_reg`` cycles from ``reg_req`` to ``reg_ack`` and
-four or five more to complete. The access itself is made in ``clk_core`` at
-some point between the rise of ``reg_req`` and the rise of ``reg_ack``, so a
-commit can take effect, and a counter can be cleared, before ``reg_ack`` is
-seen. Only one access is in flight, so requests never
-meet inside the block. A register written and read by the master is also
-updated by the core in some cases, and those cases are given below.
+Access times are counted in rising ``clk_reg`` edges from the last edge
+before ``reg_req`` rises. ``reg_ack`` rises at the fifth edge, so a master
+that samples on rising edges first sees it high at the sixth. If the master
+then lowers ``reg_req``, it sees ``reg_ack`` low five edges later (it falls
+at the fourth). An access therefore takes eleven edges in all.
+
+The access itself is made in ``clk_core`` at some point between the rise of
+``reg_req`` and the rise of ``reg_ack``, so a commit can take effect, and a
+counter can be cleared, before ``reg_ack`` is seen. Only one access is in
+flight, so requests never meet inside the block. A register written and
+read by the master is also updated by the core in some cases, and those
+cases are given below.
 
 Registers
 ---------
@@ -209,7 +220,11 @@ Addresses not listed read 0 and ignore writes.
      - read, write
      - 0x001F0001
      - Bits 2:0 ``last_slice`` (slices per link minus one), bits 27:16
-       ``last_line`` (active lines per frame minus one), staged
+       ``last_line`` (active lines per frame minus one), staged. A line of
+       one link, ``chunk_bytes`` x (``last_slice`` + 1) bytes, must not
+       exceed 4096, the line that the reorder buffers are sized for. The
+       registers accept larger values, and the behaviour with them is not
+       defined.
    * - 0x0018
      - ``GEOM_COMMIT``
      - write
@@ -339,20 +354,29 @@ Resets
      - While asserted
      - After release
    * - ``rst_core_n`` alone
-     - Every core register returns to its reset value. DSI input is
-       dropped, ``pcs_valid`` is low, and a register request waits
-       unacknowledged. A request already acknowledged completes its
-       handshake.
+     - The reset reaches the outputs at the second ``clk_core`` edge after
+       the pin falls. Up to that edge ``pcs_valid``, ``pcs_data`` and the
+       status outputs work as before, so the PCS can take a word at each of
+       the first two edges. From then on every core register is at its
+       reset value, DSI input is dropped, ``pcs_valid`` is low, and a
+       register request waits unacknowledged. A request already
+       acknowledged completes its handshake.
      - DSI words in the first two ``clk_core`` cycles after ``rst_core_n``
        rises are dropped, and words from the sixth cycle on are taken.
        Between, either can happen, because the release passes a two-flop
        synchronizer. Receivers start in Search. A waiting register request
        is performed on the reset values.
    * - ``rst_reg_n`` alone
-     - ``reg_ack`` is low and the handshake returns to idle. The stream is
-       not disturbed.
-     - A request raised in the first ``clk_reg`` cycle after release is
-       performed normally.
+     - The reset reaches ``reg_ack`` at the second ``clk_reg`` edge after
+       the pin falls, so a master still sees its old level at the first two
+       edges. From then on ``reg_ack`` is low and the handshake returns to
+       idle. The stream is not disturbed.
+     - A request is performed normally, also one raised during the reset,
+       but ``reg_ack`` is not seen high before the ninth rising ``clk_reg``
+       edge after release (the tenth if the release falls close to an edge,
+       because it passes a two-flop synchronizer). A request raised after
+       the first edge therefore takes eight edges, one raised after the
+       second takes seven, and from the third edge on the usual six apply.
    * - Both
      - As both rows above.
      - As both rows above.

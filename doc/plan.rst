@@ -143,8 +143,10 @@ A chunk error is raised, and the frame is aborted, when a compressed
 packet's word count is not 0 or 1 to 8 times ``chunk_bytes``, when a line
 carries more than the frame's slices per link, or when compressed payload
 comes before the frame's first HSS. The check of the word count is made at
-the header. The receiver goes to Idle at once. A line with fewer chunks is
-found by the merge. A compressed packet with no payload is never an error.
+the header. An excess slice is found at the first word that carries a byte
+of it, not at its packet's header. The receiver goes to Idle at once. A line
+with fewer chunks is found by the merge. A compressed packet with no payload
+is never an error.
 
 Receiver states
 ~~~~~~~~~~~~~~~
@@ -158,12 +160,13 @@ Receiver states
    * - Search
      - Looks at each of the four byte offsets of every word for a VSS header
        with a zero syndrome (no correction). Nothing is passed on.
-       ``stat_link_sync`` is low.
+       ``stat_link_sync`` is low. An abort does not end the search.
      - To Frame at such a header, if ``CTRL.enable`` is set; otherwise to
        Idle at that header.
    * - Idle
      - Parses packets and checks them, passes nothing on.
-     - To Frame at a VSS while ``CTRL.enable`` is set.
+     - To Frame at a VSS while ``CTRL.enable`` is set. To Search on an
+       uncorrectable header.
    * - Frame
      - Parses packets and passes chunks on.
      - To Idle on an abort. To Search on an uncorrectable header.
@@ -172,8 +175,9 @@ After a reset the receiver is in Search, and it never uses bytes from
 before the reset. A VSS in Frame state with ``CTRL.enable`` low ends the
 frame and goes to Idle. Where two clean VSS headers fit in one search window,
 the lower byte offset is taken. An abort in the cycle of a VSS drops that
-frame. An uncorrectable header leaves the
-packet length unknown, so the receiver drops input and searches again. A
+frame. An uncorrectable header leaves the packet length unknown, so the
+receiver drops input and searches again. The search includes the windows
+that start in the last three bytes of the word in which that header ends. A
 VSS that the receiver sees in Frame state ends the previous frame and starts
 the next. The frame's geometry is taken at its VSS (see Frame pairing).
 

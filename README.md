@@ -65,7 +65,7 @@ typical-only views are estimates.
 | Signal slew and load | Liberty's 320 ps | 294.9 ps at SS, 0 over | 294.9 ps at SS, 0 over | 273.4 ps at SS |
 | Routing, DRC, LVS, antenna | clean | 0 opens, shorts, DRC or antenna violations | 0 violations | 0 violations |
 | Global-route overflow | 0 | 0 | no new guides | 0 |
-| Static IR drop per rail | 2% | 1.33% VDD, 1.38% VSS (estimate) | 1.37% VDD, 1.42% VSS (estimate) | 1.34%, 1.39% (estimate) |
+| Static IR drop per rail, with the bump map and phase of the integration notes (Power) | 2% | 1.33% VDD, 1.38% VSS (estimate) | 1.37% VDD, 1.42% VSS (estimate) | 1.34%, 1.39% (estimate) |
 | Power, workload at TT | reported | 116.9 mW, 103.6 mW of it in macros (estimate) | 119.2 mW, 105.5 mW of it in macros (estimate) | 117.5 mW (estimate) |
 | Instances touched by the ECO | 4% of the base's at most | | 46 of 43,255 (0.11%), threshold swaps only | |
 | SLVT share | at most 32% (25% at the base) | 1.6% | 1.7% | 1.4% |
