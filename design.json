@@ -68,7 +68,9 @@
       "+test=config",
       "+test=odd_sizes",
       "+test=slots",
-      "+test=lag_ready"
+      "+test=lag_ready",
+      "+test=rate_17,rate_18,rate_24,rate_33,rate_40,rate_48,rate_64",
+      "+test=abort_vss_wait,abort_vss_next,lost_vss,lost_vss_long,enable_late,next_abort,next_abort_stall"
     ]
   },
   "spec": "doc/plan.rst",

@@ -43,8 +43,13 @@ OP = {
     "BOTH_RESET": 0x19,
     "TEST_MODE": 0x1A,
     "REG_RESET_AFTER_READ": 0x1B,
+    "READ_BENCH_COUNT": 0x1C,
+    "EXPECT_ABORT_RANGE": 0x1D,
     "END": 0xFF,
 }
+
+# Sizes of the bench's case memories.
+DEPTH = {"drive": 65536, "words": 32768, "frames": 256, "commands": 1024}
 
 READY_LOW = 0
 READY_HIGH = 1
@@ -119,6 +124,14 @@ class LinkStream:
     def sync(self, kind, ident):
         assert not self.pending, "sync inside a word"
         self.items.append(("sync", kind, ident))
+
+    def cycles_since_sync(self):
+        cycles = 0
+        for item in reversed(self.items):
+            if item[0] == "sync":
+                break
+            cycles += item[1] if item[0] == "gap" else 1
+        return cycles
 
 
 class FalseVss(Exception):
@@ -277,6 +290,42 @@ class Case:
                         for key, value in options.items()}
             self.frame(k, geometry, **per_link)
 
+    # PICTURES
+    def picture(self, link_index, geometry, number, idle=None, lead_gap=0, vss=True, vss_flip=(), layout=None):
+        """One link's half of a picture. The first four bytes of every chunk
+        give the picture, link, line and slice, so that a frame that joins two
+        pictures shows at once. Returns the chunks of each line."""
+        link = self.links[link_index]
+        link.gap(lead_gap)
+        if vss:
+            link.packet(m.short_packet(m.DT_VSS, flip=vss_flip), None if vss_flip else "vss")
+        lines = []
+        for line in range(geometry.lines):
+            link.packet(m.short_packet(m.DT_HSS), "hss")
+            chunks = []
+            for count in (layout or random_split)(self.rng, geometry.slices, line):
+                while True:
+                    packed = [self.tagged_chunk(geometry, number, link_index, line, len(chunks) + k)
+                              for k in range(count)]
+                    packet = m.long_packet(m.DT_COMPRESSED, [b for chunk in packed for b in chunk])
+                    if no_vss(packet):
+                        break
+                link.packet(packet, "compressed")
+                chunks.extend(packed)
+            lines.append(chunks)
+            if idle:
+                link.gap(idle[line])
+        return lines
+
+    def tagged_chunk(self, geometry, number, link_index, line, slice_index):
+        tag = [2 + number, 0x10 + link_index, 2 + line, 2 + slice_index]
+        return tag + self.payload(geometry.chunk_bytes - len(tag))
+
+    def chunk_error(self, link_index, geometry, number):
+        """A compressed packet of one chunk before the first HSS of a frame."""
+        chunk = self.tagged_chunk(geometry, number, link_index, 0, 0)
+        self.links[link_index].packet(m.long_packet(m.DT_COMPRESSED, chunk), "compressed")
+
     # LOCK-STEP DRIVE
     def lockstep(self):
         segments = []
@@ -391,6 +440,7 @@ class Case:
         return sum(len(w) for w, _ in result.frames)
 
     def save(self, kind, header, lines):
+        assert len(lines) <= DEPTH[kind], "%s: %d %s entries" % (self.name, len(lines), kind)
         path = os.path.join(OUT_DIR, "%s_%s.hex" % (self.name, kind))
         with open(path, "w") as handle:
             handle.write(header)
@@ -420,14 +470,14 @@ def finish(case, result, expect_frames=None):
         len(result.frames), words, len(case.commands)))
 
 
-def startup(case, geometry, slots=(1 << 64) - 1, ready=READY_HIGH, watchdog_us=40, before=None):
+def startup(case, geometry, slots=(1 << 64) - 1, ready=READY_HIGH, watchdog_us=40, before=None, enable=True):
     case.cmd("WATCHDOG", watchdog_us * 1000)
     case.cmd("READY", ready)
     start = case.hold()
     case.cmd("WAIT_HOLD", start)
     if before is not None:
         before(case)
-    case.configure(start, geometry, slots)
+    case.configure(start, geometry, slots, enable)
     case.cmd("RELEASE", start)
     return start
 
@@ -1019,6 +1069,221 @@ def case_slots():
     finish(case, result, [True] * 3)
 
 
+def rate_case(chunk_bytes, ready):
+    case = Case("rate_%d" % chunk_bytes, 111 + chunk_bytes)
+    geometry = m.Geometry(chunk_bytes, 8, 8)
+    startup(case, geometry, ready=ready)
+    for _ in range(6):
+        case.both(geometry, layout=lambda rng, s, l: [8])
+    scenario = case.lockstep()
+    result = m.evaluate(scenario)
+    final_reads(case, result)
+    finish(case, result, [True] * 6)
+
+
+# PICTURE CASES
+# Each picture is one expected frame, either required whole or allowed to be
+# lost (sent in part or not at all). A picture that the rules exclude gets no
+# frame, so any word of it fails the run, as does a frame that joins two
+# pictures.
+class Outcome:
+    def __init__(self):
+        self.frames = []
+        self.frame_times = []
+
+    def expect(self, sides, required):
+        stream = []
+        for left, right in zip(*sides):
+            for chunk in left + right:
+                stream.extend(chunk)
+        self.frames.append((m.stream_words(stream), required))
+
+
+def quiet(case, cycles=200):
+    """Both links idle long enough for the previous picture to leave the merge."""
+    case.mark()
+    for link in case.links:
+        link.gap(cycles)
+    case.mark()
+
+
+def line_idle(case, geometry):
+    return [case.rng.randrange(100, 1001) for _ in range(geometry.lines)]
+
+
+def both_pictures(case, geometry, number, skew=0, idle=None, vss_flip=((), ())):
+    """Both halves of a picture, link 1 skew cycles behind link 0."""
+    case.mark()
+    return [case.picture(k, geometry, number, idle=idle, lead_gap=skew if k == 1 else 0, vss_flip=vss_flip[k])
+            for k in range(2)]
+
+
+def picture_reads(case, aborts, cause_set=None, cause_free=0):
+    """Counters at the end of a picture case. Header counters come from the
+    receiver model; FRAMES_SENT and FRAME_ABORTS must match what the bench saw."""
+    # Twice the drive time and 20 us for the setup and the output.
+    holds = len([k for k in case.sync_kind.values() if k == KIND_HOLD])
+    drive_ns = (case.total_cycles - 1000 * holds) * 0.943
+    case.commands[0] = (OP["WATCHDOG"], int(2 * drive_ns) + 20000, 0, 0)
+    case.cmd("WAIT_OUTPUT_DONE", 60000)
+    case.cmd("WAIT_CYCLES", 64)
+    receivers = [m.Link(k, case.scenario.words[k], case.scenario.events) for k in range(2)]
+    for k, receiver in enumerate(receivers):
+        receiver.run()
+        case.read(m.ADDR_ECC_FIXED[k], receiver.counters["fixed"])
+        case.read(m.ADDR_ECC_FATAL[k], receiver.counters["fatal"])
+        case.read(m.ADDR_CRC_ERROR[k], receiver.counters["crc"])
+    case.cmd("READ_BENCH_COUNT", m.ADDR_FRAMES_SENT, 0)
+    case.cmd("READ_BENCH_COUNT", m.ADDR_FRAME_ABORTS, 1)
+    case.cmd("EXPECT_ABORT_RANGE", aborts[0], aborts[1])
+    if cause_set is not None:
+        case.read(m.ADDR_ABORT_CAUSE, cause_set, 0x3FF & ~cause_free)
+    return receivers
+
+
+def case_abort_vss_wait():
+    # Link 0 aborts its frame with a chunk error while link 1's VSS of the
+    # same picture reaches the pairing, a few cycles either side of the abort.
+    # Either order is allowed: both halves are dropped together, or link 1's
+    # VSS is refused as a frame lag. The next picture must be merged.
+    case = Case("abort_vss_wait", 121)
+    geometry = m.Geometry(32, 2, 2)
+    outcome = Outcome()
+    startup(case, geometry)
+    number = 0
+    outcome.expect(both_pictures(case, geometry, number), True)
+    for delay in (2, 3, 4, 5):
+        number += 1
+        quiet(case)
+        case.links[0].packet(m.short_packet(m.DT_VSS), "vss")
+        case.chunk_error(0, geometry, number)
+        case.picture(0, geometry, number, vss=False)
+        case.picture(1, geometry, number, lead_gap=delay)
+        for _ in range(2):
+            number += 1
+            case.mark()
+            for link in case.links:
+                link.gap(100)
+            outcome.expect([case.picture(k, geometry, number) for k in range(2)], True)
+    case.lockstep()
+    picture_reads(case, (4, 8), CAUSE["chunk_length"], CAUSE["frame_lag"])
+    finish(case, outcome)
+
+
+def case_abort_vss_next():
+    # Both links start a picture, link 0 aborts it at once, and link 1 sends
+    # an empty picture and the VSS of the next one around the abort. Link 0's
+    # VSS of that picture follows about 110 cycles later. That picture is
+    # merged or refused, and the one after it must be merged.
+    case = Case("abort_vss_next", 131)
+    geometry = m.Geometry(32, 2, 2)
+    outcome = Outcome()
+    startup(case, geometry)
+    number = 0
+    outcome.expect(both_pictures(case, geometry, number), True)
+    for delay in (2, 3, 4, 5):
+        number += 2
+        quiet(case)
+        for link in case.links:
+            link.packet(m.short_packet(m.DT_VSS), "vss")
+        case.chunk_error(0, geometry, number - 1)
+        case.links[0].pad()
+        left = case.picture(0, geometry, number, lead_gap=110 - case.links[0].cycles_since_sync())
+        right = case.picture(1, geometry, number, lead_gap=delay - 1)
+        outcome.expect([left, right], False)
+        for _ in range(2):
+            number += 1
+            case.mark()
+            for link in case.links:
+                link.gap(100)
+            outcome.expect([case.picture(k, geometry, number) for k in range(2)], True)
+    case.lockstep()
+    picture_reads(case, (4, 8), CAUSE["chunk_length"], CAUSE["frame_lag"])
+    finish(case, outcome)
+
+
+def lost_vss_case(name, seed, geometry, pictures):
+    # Link 0 loses the VSS of picture 1 to a two-bit header error, and link 0
+    # runs 20 to 60 cycles ahead of link 1 in every picture. Picture 1 is
+    # lost, picture 2 may be, and every later one must be merged.
+    case = Case(name, seed)
+    outcome = Outcome()
+    startup(case, geometry)
+    for number in range(pictures):
+        flip = ((6, 19), ()) if number == 1 else ((), ())
+        sides = both_pictures(case, geometry, number, skew=case.rng.randrange(20, 61),
+                              idle=line_idle(case, geometry), vss_flip=flip)
+        if number != 1:
+            outcome.expect(sides, number != 2)
+    case.lockstep()
+    receivers = picture_reads(case, (0, 0xFFFF))
+    assert receivers[0].counters["fatal"] == 1
+    finish(case, outcome)
+
+
+def case_enable_late():
+    # CTRL.enable is written after link 0's VSS of picture 1 and lands before
+    # link 1's, 300 cycles later. Picture 1 is lost, picture 2 may be, and
+    # every later one must be merged.
+    case = Case("enable_late", 141)
+    geometry = m.Geometry(64, 2, 4)
+    outcome = Outcome()
+    startup(case, geometry, enable=False)
+    both_pictures(case, geometry, 0, skew=300, idle=line_idle(case, geometry))
+    start = case.hold()
+    case.cmd("WAIT_HOLD", start)
+    case.cmd("RELEASE", start)
+    case.cmd("WAIT_CYCLES", 30)
+    case.write(m.ADDR_CTRL, 1)
+    for number in range(1, 8):
+        idle = line_idle(case, geometry)
+        if number == 1:
+            sides = [case.picture(k, geometry, number, idle=idle, lead_gap=300 if k == 1 else 0) for k in range(2)]
+        else:
+            sides = both_pictures(case, geometry, number, skew=300, idle=idle)
+        if number >= 2:
+            outcome.expect(sides, number != 2)
+    case.lockstep()
+    picture_reads(case, (0, 0xFFFF))
+    finish(case, outcome)
+
+
+def whole_line(rng, slices, line):
+    return [slices]
+
+
+def next_abort_case(name, seed, stalled):
+    # Link 0's VSS of picture 2 follows its last chunk of picture 1 at once,
+    # and a chunk error follows in the next word. Link 1 sends both pictures
+    # whole, in step. Picture 1 is complete and must reach the PCS whole,
+    # also while the PCS takes nothing around the abort. Only picture 2 is lost.
+    case = Case(name, seed)
+    geometry = m.Geometry(64, 4, 2)
+    outcome = Outcome()
+    startup(case, geometry)
+    outcome.expect(both_pictures(case, geometry, 0), True)
+    whole = case.mark()
+    outcome.expect([case.picture(k, geometry, 1, layout=whole_line) for k in range(2)], True)
+    case.links[0].packet(m.short_packet(m.DT_VSS), "vss")
+    case.chunk_error(0, geometry, 2)
+    case.picture(0, geometry, 2, vss=False, layout=whole_line)
+    case.picture(1, geometry, 2, layout=whole_line)
+    for number in (3, 4):
+        case.mark()
+        for link in case.links:
+            link.gap(100)
+        outcome.expect([case.picture(k, geometry, number) for k in range(2)], True)
+    if stalled:
+        case.cmd("WAIT_MARK", whole)
+        case.cmd("READY", READY_LOW)
+        case.cmd("WAIT_ABORT", 6000, 1)
+        case.cmd("WAIT_CYCLES", 20)
+        case.cmd("READY", READY_HIGH)
+    case.lockstep()
+    picture_reads(case, (1, 1), CAUSE["chunk_length"])
+    finish(case, outcome)
+
+
 def main():
     m.self_test()
     cases = [
@@ -1032,6 +1297,18 @@ def main():
         ("odd_sizes", case_odd_sizes),
         ("slots", case_slots),
         ("lag_ready", lambda: lag_case("lag_ready", 101, 0, READY_HIGH)),
+    ]
+    for chunk_bytes, ready in ((17, READY_HIGH), (18, READY_HIGH), (24, READY_UHBR), (33, READY_UHBR),
+                               (40, READY_UHBR), (48, READY_UHBR), (64, READY_UHBR)):
+        cases.append(("rate_%d" % chunk_bytes, lambda c=chunk_bytes, r=ready: rate_case(c, r)))
+    cases += [
+        ("abort_vss_wait", case_abort_vss_wait),
+        ("abort_vss_next", case_abort_vss_next),
+        ("lost_vss", lambda: lost_vss_case("lost_vss", 151, m.Geometry(32, 2, 3), 8)),
+        ("lost_vss_long", lambda: lost_vss_case("lost_vss_long", 161, m.Geometry(512, 2, 16), 7)),
+        ("enable_late", case_enable_late),
+        ("next_abort", lambda: next_abort_case("next_abort", 171, False)),
+        ("next_abort_stall", lambda: next_abort_case("next_abort_stall", 181, True)),
     ]
     for name, build in cases:
         for offset in range(100):
