@@ -308,6 +308,15 @@ Addresses not listed read 0 and ignore writes.
      - Chunk length (word count not a multiple of ``chunk_bytes``, too many
        slices in a line, or compressed payload before the first HSS)
 
+An abort drops the frame that its cause belongs to, as set out under Frame
+abort in the Bassanite-CSM specification, and both links resume at their
+next VSS. A prefix of the dropped frame's stream words may already have been
+sent. The frame being merged when the cause of a later frame arrives is sent
+whole, and the abort then waits until that frame's last chunk has been read,
+however long ``pcs_ready`` holds this back. A frame whose VSS arrives during
+the wait is dropped as well, and causes that arrive meanwhile join the same
+abort, which counts once in ``FRAME_ABORTS``.
+
 Staged settings
 ~~~~~~~~~~~~~~~
 

@@ -264,7 +264,8 @@ The merge holds a descriptor table per link in flops, ``DESC_ENTRIES``
 entries each (48 as built, 16 to 48 accepted), as a queue in arrival order.
 A descriptor arriving at a full table is an overflow and aborts the frame.
 
-A frame starts when both tables have a frame descriptor at their heads. The
+A frame starts when both tables have a frame descriptor at their heads and
+the previous frame has left the packer's input queue (see Frame abort). The
 merge takes the geometry from link 0's (both are the same snapshot) and
 removes both. Then, for each of the frame's ``last_line + 1`` active lines,
 it reads ``last_slice + 1`` chunks of link 0 and then as many of link 1. The
@@ -283,16 +284,52 @@ returns. The last read of the frame carries ``frame_end``.
 Frame abort
 -----------
 
-An abort is raised by any of the causes in ``ABORT_CAUSE``. Within two
-cycles of the cause, the merge asserts ``abort`` for one cycle. It clears both
-descriptor tables, both reorder buffers' pointers, both deskew FIFOs, the
-packer's input queue and fill state. The frame pairing is kept, as described
-under Frame pairing. Both receivers go to Idle and resume at their next
-VSS. In the abort cycle no unit passes anything on: the merge offers no
-read, the packer neither takes an entry nor returns a credit, and a
-descriptor due in that cycle or the next is dropped. The framer sends stuffing in the
-stream's slots while the packer is empty. ``FRAME_ABORTS`` counts aborts, and
-``ABORT_CAUSE`` records every cause seen.
+An abort drops the frame that its cause belongs to. It is raised by any of
+the causes in ``ABORT_CAUSE``, and the merge asserts ``abort`` for one cycle.
+Both descriptor tables, both reorder buffers' pointers and both deskew FIFOs
+are cleared. A receiver in Frame goes to Idle and resumes at its next VSS,
+and one that is searching keeps searching. The frame pairing is kept, as described under Frame pairing. In the abort cycle
+the merge offers no read, and a descriptor due in that cycle or the next is
+dropped. ``FRAME_ABORTS`` counts aborts, and ``ABORT_CAUSE`` records every
+cause seen.
+
+The frame being read is the merge's frame from its start until its last
+read's data has gone to the packer. A cause belongs to a later frame in
+these cases:
+
+- Every cause, once all chunks of the frame being read have been taken.
+- A reorder buffer or table overflow of a link, once that link's table has
+  received a frame descriptor after the one of the frame being read.
+- A deskew overflow or chunk error of a link, once a frame mark after that
+  frame has been written into, or lost at, that link's deskew FIFO.
+- A frame lag, because the merge only starts frames that are paired.
+
+The merge counts each link's frame marks and frame descriptors against its
+frame starts to tell. A lost chunk or a line mismatch belongs to the frame
+being read.
+
+A cause of the frame being read gives ``abort`` within two cycles, together
+with a flush of the packer (``pack_flush``). The flush empties the packer's
+input queue, fill stage and pending padding word, and the merge gets every
+credit back. In the flush cycle the packer neither takes an entry nor
+returns a credit. Whole words that have left the fill stage are still sent,
+as part of the aborted frame's prefix. A cause that comes while the merge
+holds no frame also gives ``abort`` within two cycles, but no flush.
+
+A cause of a later frame is held, and the merge starts no frame while it
+waits. Later causes join it. The abort comes in the cycle after the last
+read of the frame being read has passed its data to the packer, so that
+frame is sent whole. It does not flush the packer, which then holds bytes of
+complete frames only. Note that the wait lasts as long as ``pcs_ready``
+holds back the last read. The links are never stalled, so a frame whose VSS
+arrives during the wait is dropped with the held one, and its overflows join
+the held abort.
+
+A frame starts only when the previous frame's reads are done and the
+packer's input queue and fill stage hold none of its bytes, so a flush never
+drops bytes of another frame. The first read of a frame therefore comes 9 to
+11 cycles after the last read of the frame before it. The framer sends
+stuffing in the stream's slots while the packer is empty.
 
 An overflow stops writes to the overflowing buffer in the cycle it occurs,
 so no stored chunk is overwritten before the abort clears it.

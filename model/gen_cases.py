@@ -1276,9 +1276,9 @@ def next_abort_case(name, seed, stalled):
     if stalled:
         case.cmd("WAIT_MARK", whole)
         case.cmd("READY", READY_LOW)
-        case.cmd("WAIT_ABORT", 6000, 1)
-        case.cmd("WAIT_CYCLES", 20)
+        case.cmd("WAIT_CYCLES", 250)
         case.cmd("READY", READY_HIGH)
+        case.cmd("WAIT_ABORT", 6000, 1)
     case.lockstep()
     picture_reads(case, (1, 1), CAUSE["chunk_length"])
     finish(case, outcome)

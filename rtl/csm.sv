@@ -97,6 +97,7 @@ module csm
   logic                deskew_ready [2];
   deskew_entry_t       deskew_entry [2];
   logic [1:0]          deskew_overflow;
+  logic [1:0]          deskew_mark;
   logic [1:0]          desc_valid;
   descriptor_t         desc [2];
   logic [1:0]          read_valid;
@@ -176,7 +177,8 @@ module csm
     .read_valid  (deskew_valid[0]),
     .read_ready  (deskew_ready[0]),
     .read_entry  (deskew_entry[0]),
-    .overflow    (deskew_overflow[0])
+    .overflow    (deskew_overflow[0]),
+    .mark        (deskew_mark[0])
   );
 
   csm_deskew u_dsk1 (
@@ -189,7 +191,8 @@ module csm
     .read_valid  (deskew_valid[1]),
     .read_ready  (deskew_ready[1]),
     .read_entry  (deskew_entry[1]),
-    .overflow    (deskew_overflow[1])
+    .overflow    (deskew_overflow[1]),
+    .mark        (deskew_mark[1])
   );
 
   csm_reorder u_rob0 (
@@ -237,6 +240,8 @@ module csm
   logic [127:0] pack_data;
   pack_side_t   pack_side;
   logic         pack_credit;
+  logic         pack_empty;
+  logic         pack_flush;
   logic [CAUSE_W-1:0] abort_request;
 
   always_comb begin
@@ -246,7 +251,6 @@ module csm
     abort_request[CAUSE_DESKEW_OVERFLOW_0] = deskew_overflow[0];
     abort_request[CAUSE_DESKEW_OVERFLOW_1] = deskew_overflow[1];
     abort_request[CAUSE_FRAME_LAG] = frame_lag;
-    abort_request[CAUSE_CHUNK_LENGTH] = |chunk_error;
   end
 
   csm_merge #(
@@ -271,7 +275,11 @@ module csm
     .pack_data     (pack_data),
     .pack_side     (pack_side),
     .pack_credit   (pack_credit),
+    .pack_empty    (pack_empty),
+    .pack_flush    (pack_flush),
     .abort_request (abort_request),
+    .chunk_error   (chunk_error),
+    .deskew_mark   (deskew_mark),
     .abort         (abort),
     .abort_cause   (abort_cause),
     .frame_done    (frame_done),
@@ -295,11 +303,12 @@ module csm
     .clk       (clk_core),
     .reset     (core_reset),
     .scan_en   (scan_en),
-    .abort     (abort),
+    .flush     (pack_flush),
     .in_valid  (pack_valid),
     .in_data   (pack_data),
     .in_side   (pack_side),
     .credit    (pack_credit),
+    .empty     (pack_empty),
     .out_valid (packed_valid),
     .out_ready (packed_ready),
     .out_data  (packed_data)

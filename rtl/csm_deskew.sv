@@ -14,7 +14,8 @@ module csm_deskew
   input  logic          read_ready,
   output deskew_entry_t read_entry,
 
-  output logic          overflow
+  output logic          overflow,
+  output logic          mark                  // a frame mark was offered, kept or lost
 );
 
   logic reset_q;
@@ -57,12 +58,16 @@ module csm_deskew
     end
   end
 
-  // OVERFLOW
+  // OVERFLOW AND FRAME MARKS
+  // Both are registered alike, so the merge sees a lost mark no later than
+  // the overflow that lost it.
   always_ff @(posedge clk) begin
     if (reset_q) begin
       overflow <= 1'b0;
+      mark <= 1'b0;
     end else begin
       overflow <= write_valid && full && !abort;
+      mark <= write_valid && write_entry.side.frame && !abort;
     end
   end
 

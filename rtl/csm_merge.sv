@@ -27,8 +27,12 @@ module csm_merge
   output logic [127:0]       pack_data,
   output pack_side_t         pack_side,
   input  logic               pack_credit,
+  input  logic               pack_empty,
+  output logic               pack_flush,
 
   input  logic [CAUSE_W-1:0] abort_request,
+  input  logic [1:0]         chunk_error,
+  input  logic [1:0]         deskew_mark,
   output logic               abort,
   output logic [CAUSE_W-1:0] abort_cause,
   output logic               frame_done,
@@ -53,35 +57,142 @@ module csm_merge
 
   // ABORT
   logic [CAUSE_W-1:0] cause_next;
+  logic [CAUSE_W-1:0] cause_later;        // cause of a frame after the one being read
+  logic [CAUSE_W-1:0] cause_now;
+  logic [CAUSE_W-1:0] cause_report;
+  logic [CAUSE_W-1:0] held;               // causes waiting for the frame's last read
+  logic               held_any;           // held is not zero
+  logic               release_held;
   logic               abort_next;
+  logic               flush_next;
   logic [1:0]         desc_overflow;
+  logic [1:0]         desc_overflow_q;
   logic               lost_chunk;
   logic               line_mismatch;
+  logic               in_frame;
+  logic               frame_start;
+  logic               reading;            // the frame has chunks left to read
+  logic               clear;
+  logic [1:0]         link_later;         // the receiver has passed a later frame mark
+  logic [1:0]         table_later;        // the table has seen a later frame descriptor
+
+  // A table overflow joins the causes one cycle late, once an overflowing
+  // frame descriptor has been counted, which keeps the descriptor's wide
+  // fan-out out of the abort decision. An abort in that cycle has already
+  // cleared the lost descriptor, so the late copy is dropped then.
+  always_ff @(posedge clk) begin
+    if (reset_q) begin
+      desc_overflow_q <= '0;
+    end else begin
+      desc_overflow_q <= desc_overflow;
+    end
+  end
 
   always_comb begin
     cause_next = abort_request;
-    cause_next[CAUSE_DESC_OVERFLOW_0] = abort_request[CAUSE_DESC_OVERFLOW_0] | desc_overflow[0];
-    cause_next[CAUSE_DESC_OVERFLOW_1] = abort_request[CAUSE_DESC_OVERFLOW_1] | desc_overflow[1];
+    cause_next[CAUSE_DESC_OVERFLOW_0] = abort_request[CAUSE_DESC_OVERFLOW_0] | (desc_overflow_q[0] & ~abort);
+    cause_next[CAUSE_DESC_OVERFLOW_1] = abort_request[CAUSE_DESC_OVERFLOW_1] | (desc_overflow_q[1] & ~abort);
     cause_next[CAUSE_LOST_CHUNK] = abort_request[CAUSE_LOST_CHUNK] | lost_chunk;
     cause_next[CAUSE_LINE_MISMATCH] = abort_request[CAUSE_LINE_MISMATCH] | line_mismatch;
+    cause_next[CAUSE_CHUNK_LENGTH] = abort_request[CAUSE_CHUNK_LENGTH] | (|chunk_error);
   end
 
-  assign abort_next = |cause_next;
+  // cause frames
+  // Once all chunks of the frame are taken, every cause is a later frame's.
+  // Before that, an overflow or chunk error of a link is a later frame's when
+  // that link has passed a frame mark beyond the frame. Writer causes are
+  // judged by the table's frame descriptors and receiver causes by the
+  // deskew FIFO's frame marks.
+  always_comb begin
+    cause_later = '0;
+    if (~abort & reading & ~in_frame) begin
+      cause_later = '1;
+    end else if (~abort & in_frame) begin
+      cause_later[CAUSE_ROB_OVERFLOW_0] = table_later[0];
+      cause_later[CAUSE_ROB_OVERFLOW_1] = table_later[1];
+      cause_later[CAUSE_DESC_OVERFLOW_0] = table_later[0];
+      cause_later[CAUSE_DESC_OVERFLOW_1] = table_later[1];
+      cause_later[CAUSE_DESKEW_OVERFLOW_0] = link_later[0];
+      cause_later[CAUSE_DESKEW_OVERFLOW_1] = link_later[1];
+      cause_later[CAUSE_FRAME_LAG] = 1'b1;
+      cause_later[CAUSE_CHUNK_LENGTH] = ~(|(chunk_error & ~link_later));
+    end
+  end
+
+  // decision
+  // A held abort is taken once the last read's data has gone to the packer.
+  // It leaves the packer alone, which then holds bytes of complete frames
+  // only. An abort of the frame being read also flushes the packer.
+  assign cause_now = cause_next & ~cause_later;
+  assign release_held = held_any & ~reading & ~abort;
+  assign abort_next = (|cause_now) | release_held;
+  assign flush_next = (|cause_now) & in_frame & ~abort;
+
+  always_comb begin
+    cause_report = held | cause_next;
+    cause_report[CAUSE_DESC_OVERFLOW_0] = cause_report[CAUSE_DESC_OVERFLOW_0] | desc_overflow[0];
+    cause_report[CAUSE_DESC_OVERFLOW_1] = cause_report[CAUSE_DESC_OVERFLOW_1] | desc_overflow[1];
+  end
 
   always_ff @(posedge clk) begin
     if (reset_q) begin
       abort <= 1'b0;
+      pack_flush <= 1'b0;
       abort_cause <= '0;
     end else begin
       abort <= abort_next;
-      abort_cause <= cause_next;
+      pack_flush <= flush_next;
+      abort_cause <= cause_report;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (clear) begin
+      held <= '0;
+      held_any <= 1'b0;
+    end else begin
+      held <= held | (cause_next & cause_later);
+      held_any <= held_any | (|(cause_next & cause_later));
+    end
+  end
+
+  // frames ahead
+  // Frame marks seen at each deskew FIFO and frame descriptors seen at each
+  // table, less the frame starts. A count that saturates reads low, which
+  // only turns a later cause into an immediate abort.
+  logic [2:0] marks_ahead [2];
+  logic [2:0] frames_ahead [2];
+  logic [1:0] frame_seen;
+
+  function automatic logic [2:0] ahead_next(input logic [2:0] count, input logic up, input logic down);
+    if (up & ~down & (count != 3'd7)) begin
+      return count + 3'd1;
+    end else if (down & ~up & (count != 3'd0)) begin
+      return count - 3'd1;
+    end
+    return count;
+  endfunction
+
+  assign frame_seen[0] = desc_valid[0] & desc_0.frame;
+  assign frame_seen[1] = desc_valid[1] & desc_1.frame;
+
+  for (genvar l = 0; l < 2; l++) begin : g_ahead
+    assign link_later[l] = (marks_ahead[l] != 3'd0) | deskew_mark[l];
+    assign table_later[l] = frames_ahead[l] != 3'd0;
+
+    always_ff @(posedge clk) begin
+      if (clear) begin
+        marks_ahead[l] <= '0;
+        frames_ahead[l] <= '0;
+      end else begin
+        marks_ahead[l] <= ahead_next(marks_ahead[l], deskew_mark[l], frame_start);
+        frames_ahead[l] <= ahead_next(frames_ahead[l], frame_seen[l], frame_start);
+      end
     end
   end
 
   // clear equals reset_q | abort. It is a register of its own so that the
   // clearing of the control state and the gating by abort share no net.
-  logic clear;
-
   always_ff @(posedge clk) begin
     clear <= reset | (abort_next & ~reset_q);
   end
@@ -222,7 +333,6 @@ module csm_merge
   // Frame start takes both frame descriptors. Then each active line takes
   // last_slice + 1 chunks of link 0 and as many of link 1. Both heads are
   // checked at once and the expected link picks the result.
-  logic                in_frame;
   logic [LINE_W-1:0]   last_line;
   logic [SLICE_W-1:0]  last_slice;
   logic [LINE_W-1:0]   line_count;
@@ -236,8 +346,8 @@ module csm_merge
   logic [1:0]          expected;         // order_link one-hot, for the checks alone
   logic [1:0]          take_link;
   logic                take;
-  logic                frame_start;
   logic                staged_room;
+  logic                start_ready;      // the previous frame has left the reads and the packer queue
 
   assign line_start = expected[0] & (order_slice == '0);
   assign frame_last = expected[1] & (order_slice == last_slice) & (line_count == last_line);
@@ -255,7 +365,7 @@ module csm_merge
     lost_chunk = 1'b0;
     line_mismatch = 1'b0;
     if (~abort & ~in_frame) begin
-      frame_start = (&head_valid) & head[0].frame & head[1].frame;
+      frame_start = start_ready & (&head_valid) & head[0].frame & head[1].frame;
       lost_chunk = (head_valid[0] & ~head[0].frame) | (head_valid[1] & ~head[1].frame);
     end else if (~abort) begin
       lost_chunk = (expected[0] & head_valid[0] & (slice_wrong[0] | (line_wrong[0] & ~line_start)))
@@ -435,10 +545,10 @@ module csm_merge
   end
 
   // credits
-  // An abort empties the packer queue, so every credit is back.
+  // A flush empties the packer queue, so every credit is back.
   always_comb begin
     credits_next = credits;
-    if (abort) begin
+    if (pack_flush) begin
       credits_next = CREDITS_FULL;
     end else if (accept & ~pack_credit) begin
       credits_next = credits - 1'b1;
@@ -504,6 +614,9 @@ module csm_merge
   assign free_addr_1 = free_addr;
 
   // FRAME STATUS
+  assign reading = in_frame | (|staged_valid) | current_valid;
+  assign start_ready = ~(|staged_valid) & ~current_valid & ~pack_valid & pack_empty & ~held_any;
+
   always_ff @(posedge clk) begin
     if (reset_q) begin
       frame_active <= 1'b0;

@@ -5,12 +5,13 @@ module csm_packer
   input  logic         clk,
   input  logic         reset,
   input  logic         scan_en,
-  input  logic         abort,
+  input  logic         flush,
 
   input  logic         in_valid,
   input  logic [127:0] in_data,
   input  pack_side_t   in_side,
   output logic         credit,
+  output logic         empty,
 
   output logic         out_valid,
   input  logic         out_ready,
@@ -42,7 +43,7 @@ module csm_packer
     pack_side_t   side;
     logic         entry_clk;
 
-    assign entry_write[i] = in_valid && write_select[i] && !abort;
+    assign entry_write[i] = in_valid && write_select[i] && !flush;
 
     csm_clock_gate u_entry_gate (
       .clk         (clk),
@@ -99,10 +100,10 @@ module csm_packer
   assign below_sum = fill_sum[4] ? 16'hFFFF : ~(16'hFFFF << fill_sum[3:0]);
   assign wrap_bytes = fill_sum[4] ? ~(16'hFFFF << fill_sum[3:0]) : 16'h0000;
 
-  assign stage_load = head_valid && (!stage_valid || stage_consume) && !abort;
+  assign stage_load = head_valid && (!stage_valid || stage_consume) && !flush;
 
   always_ff @(posedge clk) begin
-    if (reset_q || abort) begin
+    if (reset_q || flush) begin
       fill <= '0;
     end else if (stage_load) begin
       if (head_side.frame_end) begin
@@ -115,7 +116,7 @@ module csm_packer
 
   // Queue pointers and credits
   always_ff @(posedge clk) begin
-    if (reset_q || abort) begin
+    if (reset_q || flush) begin
       write_select <= PACK_QUEUE'(1);
       read_select <= PACK_QUEUE'(1);
       read_pointer <= '0;
@@ -168,7 +169,7 @@ module csm_packer
   end
 
   always_ff @(posedge clk) begin
-    if (reset_q || abort) begin
+    if (reset_q || flush) begin
       stage_valid <= 1'b0;
     end else if (stage_load) begin
       stage_valid <= 1'b1;
@@ -232,12 +233,23 @@ module csm_packer
   assign push = (stage_consume && stage_emit) || pad_send;
 
   always_ff @(posedge clk) begin
-    if (reset_q || abort) begin
+    if (reset_q || flush) begin
       pad_pending <= 1'b0;
     end else if (stage_consume) begin
       pad_pending <= stage_pad;
     end else if (pad_send) begin
       pad_pending <= 1'b0;
+    end
+  end
+
+  // Empty flag
+  // The flag is one cycle old, so it also counts that cycle's input. The
+  // skid buffer is left out because a flush keeps its whole words.
+  always_ff @(posedge clk) begin
+    if (reset_q) begin
+      empty <= 1'b1;
+    end else begin
+      empty <= !in_valid && entry_full == '0 && !stage_valid && !pad_pending;
     end
   end
 
@@ -279,7 +291,7 @@ module csm_packer
   end
 
   always_ff @(posedge clk) begin
-    if (reset_q || abort) begin
+    if (reset_q) begin
       out_valid <= 1'b0;
       spare_full <= 1'b0;
       funnel_room <= 1'b1;
