@@ -7,7 +7,10 @@ was worked through as a concrete case. A second reading of the plan and the
 requirements gave the findings R2-1 to R2-5. The table keeps the failing
 case, its severity, what was changed, and the bench run or flow run that
 covers it. M-1 came from the protocol model and changed the plan's abort
-rule, so the changed rule was checked by the model again. Bench runs are named by their ``+test`` argument.
+rule, so the changed rule was checked by the model again. M-2 and M-3 came
+from legal input at the ports and changed the plan's pairing rules, which the
+protocol model checked again with a lost and a refused VSS. Bench runs are
+named by their ``+test`` argument.
 
 .. list-table::
    :header-rows: 1
@@ -166,3 +169,30 @@ rule, so the changed rule was checked by the model again. Bench runs are named b
        as a frame lag, and both links resume at their next VSS. This change
        of the plan was checked again by the protocol model.
      - ``make model`` (protocol model), ``+test=overflow``
+   * - M-2
+     - A chunk error aborts link 0's frame, and link 1's VSS of the same
+       picture reaches the pairing in the abort cycle. Its receiver drops
+       the frame, but the pairing ignores the VSS, so link 0 is marked
+       dropped and the next clean picture is refused as a frame lag. With
+       both links paired and link 1's next VSS in the abort cycle, link 0's
+       next VSS starts a pair that no picture completes.
+     - serious
+     - A VSS in the abort cycle is paired as in any other cycle, and
+       whatever is still unpaired after the abort is marked dropped. The
+       order of a VSS and an abort a few cycles apart is free.
+     - ``make model`` (protocol model), ``+test=abort_vss_wait``,
+       ``+test=abort_vss_next``
+   * - M-3
+     - Link 0 loses a VSS to a two-bit header error, or ``CTRL.enable`` is
+       set between the two VSS of a picture. The pairing counts VSS alone,
+       so every later pair joins two pictures and no error shows it. With
+       pictures longer than a reorder buffer, the waiting link overflows,
+       its dropped mark refuses the other link's next VSS, and no picture is
+       merged again.
+     - serious
+     - A skew bound of two lines, set by the reorder buffer. An unpaired VSS
+       expires at its link's third line start, or at the last chunk of a
+       frame of one or two lines, and its frame is aborted as a frame lag.
+       A dropped mark expires at the same bound without a frame lag.
+     - ``make model`` (protocol model), ``+test=lost_vss``,
+       ``+test=lost_vss_long``, ``+test=enable_late``

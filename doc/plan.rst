@@ -210,26 +210,88 @@ Frame pairing
 
 Each link drains into its own reorder buffer from its own VSS, so a link
 that runs ahead is held in its reorder buffer and not in its FIFO.
-``u_align`` pairs the frames of the two links:
+``u_align`` pairs the VSS of the two links in the order of their arrival,
+within a bound on their skew:
 
-- When a VSS arrives on one link and the other link has no unpaired VSS, the
-  frame geometry is snapshot: the pending geometry if one was committed, else
-  the current one. The pending set is then taken. The link is unpaired until
-  the other link's VSS arrives, and both use the same snapshot.
-- A second VSS on a link that is still unpaired is a frame lag: the frame is
-  aborted.
-- VSS on both links in the same cycle takes one snapshot for both.
-- An abort keeps the pairing. A link that is waiting for its partner has had
-  its frame dropped, and the partner's VSS is then refused as a frame lag, so
-  both links resume at their next VSS with the same picture. Clearing the
-  pairing would leave every later pair with two different pictures, because
-  one link would drop a frame that the other takes (found by the protocol
-  model, see the protocol check notes).
+- When a VSS arrives while neither link has an unpaired VSS, the frame
+  geometry is snapshot: the pending geometry if one was committed, else the
+  current one. The pending set is then taken. The link is unpaired until the
+  other link's VSS arrives, and both frames use the same snapshot.
+- VSS on both links in the same cycle pair with each other and take one
+  snapshot.
 
 The merge starts a frame only when both links' frame descriptors are at the
 heads of their tables. A link whose partner is late fills its reorder buffer
 and descriptor table, and overflows into an abort if the lag is longer than
 they can hold.
+
+Skew bound
+~~~~~~~~~~
+
+The later VSS of a picture must arrive before the earlier link's third line
+start, that is its third HSS after the VSS. In a frame of one or two lines it
+must also arrive before the earlier link's last chunk. Each link's next VSS
+must come after the other link has passed that point in the current picture.
+Line starts are counted in Frame and in Idle, where headers are parsed, but
+not in Search. The geometry of the unpaired frame gives its line count.
+
+We take the count from the reorder buffer. A waiting link keeps every chunk
+from its VSS on, so at its third line start it already holds two lines. With
+lines of 4096 bytes the buffer holds 2.9 lines, and it would overflow during
+the third line unless the merge freed the first in time. Two lines is thus
+about the largest skew that the buffers absorb at the longest lines, and the
+bound uses it for every geometry. A descriptor table of 16 entries holds
+under two lines of eight slices and overflows first, which the abort rules
+below cover. The bound counts lines and not cycles, so pictures of short
+lines with long gaps keep a skew of many cycles. For example, a 300-cycle
+skew pairs when the earlier link's first two lines take more than 300
+cycles.
+
+An unpaired VSS that reaches the bound expires. Its frame has no partner, so
+it is aborted as a frame lag (``ABORT_CAUSE`` bit 8). This brings the links
+back into step after a VSS that one receiver takes and the other does not,
+such as a VSS lost to an uncorrectable header or a VSS refused because
+``CTRL.enable`` changed between the two VSS of a picture. Within the bound,
+only the pictures that such a disturbance touches are lost.
+
+.. list-table:: A VSS on link l, with k the other link
+   :header-rows: 1
+
+   * - Pairing state
+     - Result
+   * - Nothing unpaired
+     - Link l is unpaired, with a new snapshot
+   * - Link k unpaired
+     - The two VSS pair
+   * - Link k unpaired and marked dropped
+     - The two VSS pair, and link l's frame is refused as a frame lag
+   * - Link l unpaired
+     - The older VSS expires, and the new one is unpaired with the current
+       geometry
+   * - Link l unpaired, with a VSS on link k in the same cycle
+     - The older VSS expires, and the two new VSS pair
+
+Abort
+~~~~~
+
+An abort keeps the pairing. It drops every frame whose VSS has arrived and
+that the merge has not finished. A VSS in the abort cycle itself is paired
+as in any other cycle, and its receiver drops that frame. Whatever is still
+unpaired after the abort cycle is marked dropped. The other link's VSS of
+that picture is then refused as a frame lag, so both halves are lost and
+both links resume at their next VSS with the same picture.
+
+The abort comes some cycles after its cause, so the order of a VSS and an
+abort that come within a few cycles of each other is free. The VSS is taken
+either before the abort, and its frame is then dropped with its partner's, or
+after it, and its frame starts normally.
+
+A dropped mark expires at the same bound but raises no frame lag, because its
+frame is already gone. A dropped link is in Idle and passes no chunks, so in a
+frame of one or two lines the mark expires at the start of the last line
+instead of at the last chunk. A frame lag leaves unpaired only the newer VSS
+of a link whose older VSS it expired, and any VSS that arrives between its
+cause and its abort. The abort marks such a VSS dropped.
 
 Reorder buffer
 --------------

@@ -18,7 +18,7 @@ within 300 s, fails the target.
 Properties
 ----------
 
-Both models check the same four properties:
+Both models check these four properties:
 
 - Ownership: no reorder-buffer word is written while a descriptor in a table,
   a descriptor on its way, a chunk being read or a read on its way still
@@ -31,6 +31,14 @@ Both models check the same four properties:
 - Deadlock freedom: every state that cannot move is a rest state, in which
   the stimulus is used up, nothing is on its way and the merge waits for a
   table that is empty.
+
+The protocol model also checks the frame pairing:
+
+- Pairing: no frame of two pictures reaches the packer, and after at most one
+  disturbance (a lost chunk, a lost or refused VSS, an overflow or an abort
+  request) every frame pair that the merge starts holds one picture.
+- Recovery: when nothing disturbs the last picture and at most one
+  disturbance came before it, the last picture is merged whole.
 
 Idle fields are undefined in both models (``undefine``), so that states
 differ only in what is in use.
@@ -55,6 +63,25 @@ both buffers' pointers, the reads on their way, the descriptors on their way
 and the order check. Each receiver then goes to Idle and resumes at its own
 next VSS.
 
+The sources keep the skew bound of the specification. A link passes its
+bound (the start of its third line, or its last chunk) only after the other
+link has sent the VSS of the same picture, and it sends its next VSS only
+after the other link has passed its bound. The HSS of a line is sent with the
+last chunk of the line before it, and the first with the VSS. The alignment
+unit counts the line starts of an unpaired link in Frame and in Idle and lets
+an unpaired VSS or a dropped mark expire at the bound. A VSS can be lost to an
+uncorrectable header, after which the receiver searches and counts no line
+starts until its next VSS. It can also be refused while ``CTRL.enable`` is
+low, after which the receiver is in Idle and still counts line starts. The
+abort of a cause that comes before the last picture is taken before that
+picture's first VSS.
+
+Three switches turn pairing rules off, to show that the checks find the
+faults that the rules prevent: ``KEEP_PAIRING`` (an abort clears the
+pairing), ``PAIR_IN_ABORT`` (a VSS in the abort cycle is dropped by its
+receiver and ignored by the pairing) and ``EXPIRY`` (VSS are paired by count
+alone).
+
 Messages that a state does not expect are errors: a release of a chunk that
 is not the oldest in its buffer, a release of more words than are in use,
 and a read of a word that was never written.
@@ -69,23 +96,37 @@ and a read of a word that was never written.
    * - Frames
      - 2 frames per link, 2 lines of 1 slice, chunks of 1 or 2 words
    * - Faults
-     - 1 lost chunk on either link, 1 abort request at any time
+     - 1 lost chunk, 1 lost or refused VSS, each on either link, and 1 abort
+       request at any time
    * - Links
-     - independent, except that a link sends its VSS of frame k + 1 only
-       after the other link's VSS of frame k
+     - independent within the skew bound
    * - States (``make model``)
-     - 1,190,817 states, 4,509,353 rules fired, 8 s with 2 threads
+     - 2,145,066 states, 8,259,845 rules fired, 14 s with 2 threads
 
-With ``SLICES`` set to 2 the model also covers the slice order within a line.
-That run has 55,850,800 states and takes 676 s on one thread (340 s on two),
-so it is not part of ``make model``. It found no error.
+Three larger runs are not part of ``make model``, and none found an error:
+
+.. list-table:: Larger protocol runs
+   :header-rows: 1
+
+   * - Setting
+     - Covers
+     - States, time with 2 threads
+   * - ``LINES`` 3
+     - expiry at the third line start
+     - 20,853,305, 150 s
+   * - ``FRAMES`` 3
+     - recovery when the disturbance is in the second picture
+     - 20,719,765, 142 s
+   * - ``SLICES`` 2
+     - slice order within a line
+     - 75,664,727, 540 s
 
 The model leaves out the deskew FIFOs (a receiver writes straight into its
 buffer, so a deskew overflow appears only as an abort request), the geometry
-(fixed in the model), the CRC and ECC checks, a VSS lost to an uncorrectable
-header, and the packer's credits, which are in the pipeline model. Because the
-links are at most one frame apart, a frame lag arises only from the pairing
-rule below.
+(fixed in the model), the CRC and ECC checks, and the packer's credits, which
+are in the pipeline model. VSS on both links in one cycle is not one step in
+the model. Both orders are explored, and the specification's rule for that
+cycle is the order in which the unpaired link's VSS comes first.
 
 Pipeline model
 --------------
@@ -146,13 +187,37 @@ Each finding below has a concrete stimulus for the testbench.
        two links, one link drops its frame and resumes at the next VSS, while
        the other takes the frame whose VSS came after the abort. The next
        frame pair then holds two pictures, and every later pair does too.
-       The model shows it with ``KEEP_PAIRING`` set to false.
+       The model shows it with ``KEEP_PAIRING`` and ``EXPIRY`` set to false
+       and ``VSS_FAULTS`` at 0.
      - Link 0 sends VSS 1, an abort request follows, link 1 sends VSS 1,
        link 0 drops the rest of frame 1 and sends VSS 2. The merge starts a
        frame with link 0's frame 2 and link 1's frame 1.
      - An abort does not clear the frame pairing. A VSS still unpaired at the
        abort is marked dropped, and the VSS that pairs with a dropped one
        raises a frame lag, so both halves of that picture are dropped.
+   * - A VSS in the abort cycle. Its receiver drops the frame, and a
+       pairing that ignores the VSS leaves the other link waiting. The abort
+       marks that link dropped, and the next picture is refused. The model
+       shows it with ``PAIR_IN_ABORT`` set to false.
+     - Link 0 sends VSS 1 and the chunk of line 0, an abort request follows,
+       link 1's VSS 1 arrives in the abort cycle, link 1 sends frame 1 and
+       the abort follows. Link 0 sends the rest of frame 1, and link 1's VSS
+       2 is refused as a frame lag, so picture 2 is lost.
+     - A VSS in the abort cycle is paired as in any other cycle. Whatever is
+       still unpaired after the abort cycle is marked dropped.
+   * - A VSS that one receiver loses. With pairing by count, a VSS that one
+       receiver takes and the other loses or refuses shifts every later pair
+       by one picture, and no check sees it. The model shows it with
+       ``EXPIRY`` set to false.
+     - Link 0 sends VSS 1, link 1's VSS 1 is lost to an uncorrectable header
+       (or refused while ``CTRL.enable`` is low), and both links send frame
+       1 whole. Link 1's VSS 2 pairs with link 0's VSS 1, and the merge
+       starts a frame with link 0's frame 1 and link 1's frame 2.
+     - The skew bound. An unpaired VSS expires at the third line start of
+       its link or, in a frame of one or two lines, at its last chunk, and
+       its frame is aborted as a frame lag. A dropped mark expires at the
+       same bound, or at the last line start in a frame of one or two lines,
+       without a frame lag.
    * - A credit for a pop in the abort cycle. The merge sets its credits to
        ``PACK_QUEUE`` in the abort cycle, so a credit pulse in the next cycle
        gives it one credit too many and the packer queue can overflow.
@@ -213,3 +278,8 @@ the merge.
   the next cycle. The merge's own checks are off in the abort cycle.
 - ``frame_active`` is high from the cycle after the frame start through the
   cycle of ``frame_done``, and low in the cycle after an abort.
+- The skew bound counts line starts, not cycles, because real lines take
+  very different times. The last chunk bounds frames of one or two lines
+  only, where the third line start never comes.
+- A partner VSS in the cycle of the third line start or of the last chunk
+  still pairs.

@@ -77,6 +77,8 @@ module csm
   logic               slot_take;
   geometry_t          frame_geometry [2];
   logic [1:0]         vss;
+  logic [1:0]         line_start;
+  logic [1:0]         line_end;
   logic [1:0]         ecc_fixed;
   logic [1:0]         ecc_fatal;
   logic [1:0]         crc_error;
@@ -124,6 +126,8 @@ module csm
     .enable         (enable),
     .abort          (abort),
     .vss            (vss[0]),
+    .line_start     (line_start[0]),
+    .line_end       (line_end[0]),
     .frame_geometry (frame_geometry[0]),
     .out_valid      (rx_valid[0]),
     .out_entry      (rx_entry[0]),
@@ -143,6 +147,8 @@ module csm
     .enable         (enable),
     .abort          (abort),
     .vss            (vss[1]),
+    .line_start     (line_start[1]),
+    .line_end       (line_end[1]),
     .frame_geometry (frame_geometry[1]),
     .out_valid      (rx_valid[1]),
     .out_entry      (rx_entry[1]),
@@ -159,6 +165,8 @@ module csm
     .scan_en                (scan_en),
     .abort                  (abort),
     .vss                    (vss),
+    .line_start             (line_start),
+    .line_end               (line_end),
     .geometry_pending       (geometry_pending),
     .geometry_pending_valid (geometry_pending_valid),
     .geometry_take          (geometry_take),

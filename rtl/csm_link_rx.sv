@@ -12,6 +12,8 @@ module csm_link_rx
   input  logic          enable,
   input  logic          abort,
   output logic          vss,
+  output logic          line_start,
+  output logic          line_end,
   input  geometry_t     frame_geometry,
 
   output logic          out_valid,
@@ -489,6 +491,7 @@ module csm_link_rx
   end
 
   assign vss = role_start;
+  assign line_start = role_hss;
 
   // FRAME GEOMETRY
   // The geometry is valid only in the cycle of vss, which is the cycle in
@@ -663,6 +666,7 @@ module csm_link_rx
       crc_check <= 1'b0;
       crc_error <= 1'b0;
       chunk_error <= 1'b0;
+      line_end <= 1'b0;
     end else begin
       framing <= framing_next;
       if (role_start) begin
@@ -681,6 +685,7 @@ module csm_link_rx
       crc_check <= role_high != 4'd0 && checked_word;
       crc_error <= crc_check && crc != received;
       chunk_error <= error;
+      line_end <= emit && chunk_ends && slice == last_slice;
     end
   end
 

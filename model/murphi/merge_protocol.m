@@ -9,8 +9,13 @@ const
   FRAMES: 2;                -- frames sent on each link
   DROPS: 1;                 -- chunks lost on the links
   REQUESTS: 1;              -- abort requests of the other units
+  VSS_FAULTS: 1;            -- VSS lost to an uncorrectable header, or refused while CTRL.enable is low
+  LINE_BOUND: 3;            -- line start of the waiting link at which an unpaired VSS expires
   KEEP_PAIRING: true;       -- an abort keeps the frame pairing
+  PAIR_IN_ABORT: true;      -- a VSS in the abort cycle is paired as in any other cycle
+  EXPIRY: true;             -- an unpaired VSS or a dropped mark expires at the skew bound
   CHECK_PICTURE: true;      -- a frame pair holds one picture
+  CHECK_RECOVERY: true;     -- the last picture is merged after a single disturbance before it
 
 type
   link_t: 0..1;
@@ -79,11 +84,15 @@ type
 
   cause_t: enum { ROB_OVERFLOW, DESC_OVERFLOW, LINE_MISMATCH, LOST_CHUNK, FRAME_LAG, REQUEST };
 
+  vss_t: enum { CLEAN, LOST, REFUSED };
+
 var
   source: array [link_t] of source_t;
   receiving: array [link_t] of boolean;
+  searching: array [link_t] of boolean;          -- after an uncorrectable header, until a clean VSS
   drops_left: 0..DROPS;
   requests_left: 0..REQUESTS;
+  faults_left: 0..VSS_FAULTS;
 
   writer: array [link_t] of writer_t;
   memory: array [link_t] of array [word_t] of tag_t;
@@ -91,6 +100,8 @@ var
 
   unpaired: array [link_t] of boolean;
   dropped: array [link_t] of boolean;            -- the unpaired VSS lost its frame to an abort
+  lines: array [link_t] of 0..LINE_BOUND;        -- line starts since the unpaired VSS
+  waiting_picture: array [link_t] of picture_t;  -- picture of the unpaired VSS, not in the hardware
   paired_with: array [picture_t] of picture_t;   -- link 1 picture paired with link 0 picture, not in the hardware
 
   table: array [link_t] of table_t;
@@ -113,6 +124,10 @@ var
   expect_line: line_t;                           -- line of the last link 0 chunk
   expect_picture: array [link_t] of picture_t;
   started: array [link_t] of picture_t;          -- pair of the last frame start
+
+  disturbances: 0..3;                            -- faults and aborts other than frame lags, not in the hardware
+  last_disturbed: boolean;                       -- one of them came during the last picture
+  last_merged: boolean;                          -- the last picture was merged whole
 
 -- HELPERS
 
@@ -158,10 +173,31 @@ begin
   return false;
 end;
 
+function last_picture(): boolean;
+begin
+  return source[0].sent = FRAMES | source[1].sent = FRAMES;
+end;
+
+-- A fault or an abort that the pairing did not cause
+procedure disturb();
+begin
+  if disturbances < 3 then
+    disturbances := disturbances + 1;
+  endif;
+  if last_picture() then
+    last_disturbed := true;
+  endif;
+end;
+
 procedure raise(cause: cause_t);
 begin
   causes[cause] := true;
   pending := true;
+  if cause = ROB_OVERFLOW | cause = DESC_OVERFLOW then
+    disturb();
+  elsif cause != FRAME_LAG & last_picture() then
+    last_disturbed := true;
+  endif;
 end;
 
 procedure pop(l: link_t);
@@ -173,37 +209,111 @@ begin
   table[l].count := table[l].count - 1;
 end;
 
+-- SKEW BOUND
+-- The sources keep the two VSS of a picture within the bound: a link passes
+-- its bound (the start of line LINE_BOUND - 1, or its last chunk) only after
+-- the other link has sent the VSS of the same picture, and sends its next VSS
+-- only after the other link has passed its bound.
+
+function passed(l: link_t): boolean;
+begin
+  return !source[l].in_frame | source[l].line >= LINE_BOUND - 1;
+end;
+
+function vss_allowed(l: link_t): boolean;
+begin
+  return !source[l].in_frame & source[l].sent < FRAMES
+    & (source[1 - l].sent > source[l].sent | (source[1 - l].sent = source[l].sent & passed(1 - l)))
+    & (source[l].sent + 1 < FRAMES | !pending)
+    & isundefined(arriving[l].frame);
+end;
+
+-- PAIRING
+
+procedure expire(l: link_t);
+begin
+  if !dropped[l] then
+    raise(FRAME_LAG);
+  endif;
+  unpaired[l] := false;
+  dropped[l] := false;
+  undefine lines[l];
+  undefine waiting_picture[l];
+end;
+
+procedure pair_vss(l: link_t);
+begin
+  if unpaired[1 - l] then
+    unpaired[1 - l] := false;
+    if l = 0 then
+      paired_with[source[0].sent] := waiting_picture[1];
+    else
+      paired_with[waiting_picture[0]] := source[1].sent;
+    endif;
+    undefine waiting_picture[1 - l];
+    if dropped[1 - l] then
+      raise(FRAME_LAG);
+    endif;
+    dropped[1 - l] := false;
+    undefine lines[1 - l];
+  elsif unpaired[l] & !EXPIRY then
+    dropped[l] := true;
+    raise(FRAME_LAG);
+  else
+    if unpaired[l] then
+      expire(l);
+    endif;
+    unpaired[l] := true;
+    dropped[l] := false;
+    lines[l] := 0;
+    waiting_picture[l] := source[l].sent;
+  endif;
+end;
+
+-- Line starts are counted in Frame and in Idle, where headers are parsed.
+procedure line_start(l: link_t);
+begin
+  if unpaired[l] & !searching[l] & EXPIRY then
+    lines[l] := lines[l] + 1;
+    if lines[l] >= LINE_BOUND | (dropped[l] & lines[l] >= LINES) then
+      expire(l);
+    endif;
+  endif;
+end;
+
+procedure frame_end(l: link_t);
+begin
+  if unpaired[l] & !dropped[l] & EXPIRY then
+    expire(l);
+  endif;
+end;
+
 -- LINKS AND WRITERS
+
+procedure send_vss(l: link_t);
+begin
+  source[l].sent := source[l].sent + 1;
+  source[l].in_frame := true;
+  source[l].line := 0;
+  source[l].slice := 0;
+  source[l].offset := 0;
+  if writer[l].busy then
+    writer[l].busy := false;
+    writer[l].words := 0;
+    undefine writer[l].start;
+  endif;
+end;
 
 ruleset l: link_t do
 
   rule "VSS"
-    !source[l].in_frame & source[l].sent < FRAMES & source[l].sent <= source[1 - l].sent
-    & isundefined(arriving[l].frame)
+    vss_allowed(l)
   ==>
   var frame: descriptor_t;
   begin
-    source[l].sent := source[l].sent + 1;
-    source[l].in_frame := true;
-    source[l].line := 0;
-    source[l].slice := 0;
-    source[l].offset := 0;
-
-    -- pairing
-    if unpaired[1 - l] then
-      unpaired[1 - l] := false;
-      paired_with[source[0].sent] := source[1].sent;
-      if dropped[1 - l] then
-        dropped[1 - l] := false;
-        raise(FRAME_LAG);
-      endif;
-    elsif unpaired[l] then
-      dropped[l] := true;
-      raise(FRAME_LAG);
-    else
-      unpaired[l] := true;
-      dropped[l] := false;
-    endif;
+    send_vss(l);
+    pair_vss(l);
+    searching[l] := false;
 
     -- frame mark
     receiving[l] := true;
@@ -214,12 +324,37 @@ ruleset l: link_t do
     frame.line := LINES - 1;
     frame.slice := SLICES - 1;
     frame.picture := source[l].sent;
-    if writer[l].busy then
-      writer[l].busy := false;
-      writer[l].words := 0;
-    endif;
     arriving[l] := frame;
+    line_start(l);
   end;
+
+  -- The receiver drops the frame of a VSS in the abort cycle. Without
+  -- PAIR_IN_ABORT the pairing ignores that VSS.
+  rule "VSS in the abort cycle"
+    vss_allowed(l) & pending & !PAIR_IN_ABORT
+  ==>
+  begin
+    send_vss(l);
+    searching[l] := false;
+    receiving[l] := false;
+    line_start(l);
+  end;
+
+  ruleset kind: vss_t do
+    rule "VSS fault"
+      kind != CLEAN & faults_left > 0 & vss_allowed(l)
+    ==>
+    begin
+      faults_left := faults_left - 1;
+      send_vss(l);
+      disturb();
+      receiving[l] := false;
+      if kind = LOST then
+        searching[l] := true;
+      endif;
+      line_start(l);
+    end;
+  endruleset;
 
   ruleset length: length_t; lose: boolean do
     rule "chunk word"
@@ -227,20 +362,26 @@ ruleset l: link_t do
       & (source[l].offset = 0 | (length = source[l].length & lose = source[l].lost))
       & (!lose | source[l].offset > 0 | drops_left > 0)
       & (source[l].offset + 1 < length | isundefined(arriving[l].frame))
+      & (source[l].offset + 1 < length | source[l].slice < SLICES - 1
+         | (source[l].line + 1 != LINE_BOUND - 1 & source[l].line + 1 != LINES)
+         | source[1 - l].sent >= source[l].sent)
     ==>
     var tag: tag_t;
     var chunk: descriptor_t;
+    var received: boolean;
     begin
       if source[l].offset = 0 then
         source[l].length := length;
         source[l].lost := lose;
         if lose then
           drops_left := drops_left - 1;
+          disturb();
         endif;
       endif;
+      received := receiving[l] & !lose;
 
       -- write
-      if receiving[l] & !lose & !writer[l].stopped then
+      if received & !writer[l].stopped then
         if writer[l].used = WORDS then
           writer[l].stopped := true;
           raise(ROB_OVERFLOW);
@@ -274,7 +415,7 @@ ruleset l: link_t do
         endif;
       endif;
 
-      -- next word
+      -- next word, and the HSS of the next line right after a line's last chunk
       if source[l].offset + 1 < length then
         source[l].offset := source[l].offset + 1;
       else
@@ -286,10 +427,14 @@ ruleset l: link_t do
         elsif source[l].line < LINES - 1 then
           source[l].slice := 0;
           source[l].line := source[l].line + 1;
+          line_start(l);
         else
           source[l].in_frame := false;
           undefine source[l].line;
           undefine source[l].slice;
+          if received then
+            frame_end(l);
+          endif;
         endif;
       endif;
     end;
@@ -318,7 +463,8 @@ rule "frame start"
 ==>
 begin
   assert paired_with[table[0].entry[0].picture] = table[1].entry[0].picture "frames not paired by the alignment";
-  assert !CHECK_PICTURE | table[0].entry[0].picture = table[1].entry[0].picture "frame pair of two pictures";
+  assert !CHECK_PICTURE | disturbances > 1 | table[0].entry[0].picture = table[1].entry[0].picture
+    "frame pair of two pictures after a single disturbance";
   started[0] := table[0].entry[0].picture;
   started[1] := table[1].entry[0].picture;
   pop(0);
@@ -450,6 +596,10 @@ begin
   endif;
   if returning.frame_end then
     assert !expect_gap & expect_next = LINES * 2 * SLICES "frame ended with chunks missing";
+    assert !CHECK_PICTURE | expect_picture[0] = expect_picture[1] "frame of two pictures sent";
+    if expect_picture[0] = FRAMES & expect_picture[1] = FRAMES then
+      last_merged := true;
+    endif;
     expect_active := false;
     undefine expect_next;
     undefine expect_gap;
@@ -480,6 +630,7 @@ rule "abort request"
 ==>
 begin
   requests_left := requests_left - 1;
+  disturb();
   raise(REQUEST);
 end;
 
@@ -505,6 +656,8 @@ begin
     else
       unpaired[l] := false;
       dropped[l] := false;
+      undefine lines[l];
+      undefine waiting_picture[l];
     endif;
   endfor;
   state := IDLE;
@@ -531,19 +684,27 @@ end;
 -- Every state without a move must be one of these: all sent, nothing on its
 -- way, and the merge waiting for a table that is empty.
 
+function at_rest(): boolean;
+begin
+  return !pending
+    & !source[0].in_frame & source[0].sent = FRAMES
+    & !source[1].in_frame & source[1].sent = FRAMES
+    & isundefined(arriving[0].frame) & isundefined(arriving[1].frame)
+    & isundefined(returning.link) & isundefined(reading.frame)
+    & (state = IDLE -> (table[0].count = 0 | table[1].count = 0)
+                       & (table[0].count = 0 | table[0].entry[0].frame)
+                       & (table[1].count = 0 | table[1].entry[0].frame))
+    & (state = ACTIVE -> table[link].count = 0);
+end;
+
 rule "quiet"
-  !pending
-  & !source[0].in_frame & source[0].sent = FRAMES
-  & !source[1].in_frame & source[1].sent = FRAMES
-  & isundefined(arriving[0].frame) & isundefined(arriving[1].frame)
-  & isundefined(returning.link) & isundefined(reading.frame)
-  & (state = IDLE -> (table[0].count = 0 | table[1].count = 0)
-                     & (table[0].count = 0 | table[0].entry[0].frame)
-                     & (table[1].count = 0 | table[1].entry[0].frame))
-  & (state = ACTIVE -> table[link].count = 0)
+  at_rest()
 ==>
 begin
 end;
+
+invariant "last picture lost after a single disturbance"
+  CHECK_RECOVERY & at_rest() & disturbances <= 1 & !last_disturbed -> last_merged;
 
 startstate
 begin
@@ -556,6 +717,7 @@ begin
     undefine source[l].length;
     undefine source[l].lost;
     receiving[l] := false;
+    searching[l] := false;
     writer[l].write := 0;
     writer[l].free := 0;
     writer[l].used := 0;
@@ -567,12 +729,18 @@ begin
     undefine arriving[l];
     unpaired[l] := false;
     dropped[l] := false;
+    undefine lines[l];
+    undefine waiting_picture[l];
     table[l].count := 0;
     undefine table[l].entry;
   endfor;
   undefine paired_with;
   drops_left := DROPS;
   requests_left := REQUESTS;
+  faults_left := VSS_FAULTS;
+  disturbances := 0;
+  last_disturbed := false;
+  last_merged := false;
   state := IDLE;
   undefine line;
   undefine link;
