@@ -144,6 +144,13 @@ VSS, no chunk is taken, but headers and checksums are checked and their
 errors counted as within a frame. Words are dropped and nothing is counted
 while the receiver searches for a VSS and while the core is in reset.
 
+The two VSS of one picture must come close together. The later one must
+arrive before the earlier link's third HSS after its VSS, and in a picture
+of one or two lines also before the earlier link's last chunk. A VSS that
+misses this bound is aborted as a frame lag, and the links come back into
+step at their next VSS (see Frame pairing in the Bassanite-CSM
+specification).
+
 PCS output
 ----------
 
@@ -303,7 +310,8 @@ Addresses not listed read 0 and ignore writes.
      - Lost chunk (slice out of order, or a frame start where a chunk is
        expected, or a chunk where a frame start is expected)
    * - 8
-     - Frame lag (a second VSS on a link before the other link's first)
+     - Frame lag (a link's VSS that the other link's VSS did not meet
+       within the skew bound, or the VSS that partners a dropped frame)
    * - 9
      - Chunk length (word count not a multiple of ``chunk_bytes``, too many
        slices in a line, or compressed payload before the first HSS)
