@@ -179,6 +179,56 @@ SIGNOFF_ARGS ?=
 ci-function:
 	$(SIGNOFF) run signoff/csm.toml -D build=$(BUILD) --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/ci-function
 
+# The bench cannot set parameters, so it is built once more outside sign-off
+# on a copy of the RTL with 16 descriptor entries, the fewest that the
+# specification accepts, and given the runs whose outcome depends on the table
+# size. The kit's SRAM models OR each write into the stored word, so copies
+# that store the written data are used. The clock gate cell is the reset
+# check's model. ENTRIES16_RTL names another RTL folder to copy.
+ENTRIES16 = $(BUILD)/entries16
+ENTRIES16_RTL ?= rtl
+ENTRIES16_RUNS ?= overflow \
+  rate_17,rate_18,rate_24,rate_33,rate_40,rate_48,rate_64 \
+  abort_vss_wait,abort_vss_next,lost_vss,lost_vss_long,enable_late,next_abort,next_abort_stall
+BENCH_TOP := $(shell $(PYTHON) -c 'import json; print(json.load(open("$(DESIGN)"))["bench"]["top"])' 2>/dev/null)
+BENCH_FILES := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("$(DESIGN)"))["bench"]["files"]))' 2>/dev/null)
+BENCH_PERIOD_NS := $(shell $(PYTHON) -c 'import json; print(json.load(open("$(DESIGN)"))["clocks"][0]["period_ns"])' 2>/dev/null)
+
+.PHONY: bench-entries16
+
+bench-entries16:
+	@[ -n "$(BENCH_TOP)" ] && [ -n "$(BENCH_FILES)" ] && [ -n "$(BENCH_PERIOD_NS)" ] \
+	  || { echo "no bench or clock period in $(DESIGN)"; exit 1; }
+	rm -rf $(ENTRIES16)
+	mkdir -p $(ENTRIES16)
+	cp -r $(ENTRIES16_RTL) $(ENTRIES16)/rtl
+	sed -i 's/^\( *parameter int DESC_ENTRIES = \)[0-9]*$$/\116/' $(ENTRIES16)/rtl/csm.sv
+	@grep -q '^ *parameter int DESC_ENTRIES = 16$$' $(ENTRIES16)/rtl/csm.sv \
+	  || { echo "no DESC_ENTRIES parameter line in $(ENTRIES16_RTL)/csm.sv"; exit 1; }
+	@for macro in fakeram_256x64 fakeram_256x128; do \
+	  sed 's/<= (wd_in) | (mem\[addr_in\]);/<= (wd_in);/' $(PLATFORM_DIR)/verilog/$$macro.v >$(ENTRIES16)/$$macro.v || exit 1; \
+	  grep -q '<= (wd_in);' $(ENTRIES16)/$$macro.v || { echo "no write statement found in $$macro.v"; exit 1; }; \
+	done
+	sed -n '/^module ICGx1_ASAP7_75t_L/,/^endmodule/p' tests/reset_x/reset_x_tb.sv >$(ENTRIES16)/clock_gate_cell.sv
+	@grep -q '^endmodule' $(ENTRIES16)/clock_gate_cell.sv || { echo "no clock gate model in tests/reset_x"; exit 1; }
+	verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -j $(THREADS) \
+	  --x-assign unique --x-initial unique --top-module $(BENCH_TOP) --Mdir $(ENTRIES16)/obj -o bench \
+	  $(ENTRIES16)/fakeram_256x64.v $(ENTRIES16)/fakeram_256x128.v $(ENTRIES16)/clock_gate_cell.sv \
+	  $(ENTRIES16)/rtl/models/fakeregfile_128x64.sv $(patsubst rtl/%,$(ENTRIES16)/rtl/%,$(RTL_FILES)) $(BENCH_FILES) \
+	  >$(ENTRIES16)/build.log 2>&1 || { tail -20 $(ENTRIES16)/build.log; exit 1; }
+	@failed=0; \
+	for run in $(ENTRIES16_RUNS); do \
+	  log=$(ENTRIES16)/$$run.log; \
+	  if timeout 600 $(ENTRIES16)/obj/bench +test=$$run +period_ns=$(BENCH_PERIOD_NS) >$$log 2>&1 \
+	      && grep -qx 'BENCH PASS' $$log && ! grep -q 'BENCH FAIL' $$log; then \
+	    echo "PASS $$run"; \
+	  else \
+	    echo "FAIL $$run: $$(grep -m 1 'BENCH FAIL' $$log || tail -n 1 $$log)"; \
+	    failed=$$((failed + 1)); \
+	  fi; \
+	done; \
+	[ $$failed -eq 0 ] || { echo "$$failed runs failed with 16 descriptor entries"; exit 1; }
+
 ci-early: $(BUILD)/4_global_place.odb
 	$(SIGNOFF) run signoff/csm.toml -D build=$(BUILD) --early $(BUILD)/4_global_place.odb --out $(SIGNOFF_OUT)/ci-early -j $(THREADS)
 

@@ -1,4 +1,6 @@
 #!/usr/bin/env python3
+import heapq
+import itertools
 import sys
 
 # GALOIS FIELD AND REED-SOLOMON
@@ -249,6 +251,7 @@ class Link:
         self.events = events
         self.frames = []
         self.frame_times = []
+        self.line_starts = []
         self.counters = {}
         self.final_mode = None
 
@@ -389,6 +392,8 @@ class Link:
                     counters["crc"] += 1
             if channel == 0:
                 frame = state["frame"]
+                if data_type == DT_HSS:
+                    self.line_starts.append(time)
                 if data_type == DT_VSS:
                     if state["enable"]:
                         start_frame(time)
@@ -433,18 +438,48 @@ def cut_chunks(side, geometry, strict=True):
     return lines
 
 
-def pair_frames(links, events):
-    """Frame pairing with the geometry snapshot at the first frame start of a pair.
+# SKEW BOUND
+# A waiting VSS expires at its link's third line start, or at the last chunk
+# of a frame of one or two lines. The model takes line starts and chunk ends
+# at the input word, not through the receiver's pipeline, so every case must
+# keep its VSS at least BOUND_MARGIN cycles clear of the partner's bound.
+BOUND_LINES = 2
+BOUND_MARGIN = 8
 
-    An abort keeps the pairing: a frame start still waiting for its partner is
-    marked dropped, and the partner's frame start then raises a frame lag."""
-    timeline = []
+
+def line_ends(side, geometry):
+    """Times of the last slice of each line that the receiver passes on."""
+    ends = []
+    for packets in side.lines:
+        count = 0
+        for payload, byte_times in packets:
+            chunks = len(payload) // geometry.chunk_bytes
+            if len(payload) % geometry.chunk_bytes or chunks > 8:
+                return ends
+            for index in range(chunks):
+                if count == geometry.slices:
+                    return ends
+                count += 1
+                if count == geometry.slices:
+                    ends.append(byte_times[(index + 1) * geometry.chunk_bytes - 1])
+    return ends
+
+
+def pair_frames(links, events):
+    """Frame pairing with the geometry snapshot at the first VSS of a pair."""
+    points = []
+    order = itertools.count()
+
+    def push(time, rank, link, kind, item):
+        heapq.heappush(points, (time, rank, next(order), link, kind, item))
+
     for link in links:
         for frame in link.frames:
-            timeline.append((frame.time, 1, link.link, frame))
+            push(frame.time, 2, link.link, "vss", frame)
+        for time in link.line_starts:
+            push(time, 1, link.link, "line", None)
     for event in events:
-        timeline.append((event[1], 0, -1, event))
-    timeline.sort(key=lambda item: (item[0], item[1], item[2]))
+        push(event[1], 0, -1, "event", event)
 
     def lag_abort_follows(time):
         later = [e for e in events if e[0] in ("abort", "reset") and e[1] > time]
@@ -453,13 +488,61 @@ def pair_frames(links, events):
     staged = [GEOM_CHUNK_RESET, GEOM_FRAME_RESET]
     current = RESET_GEOMETRY
     pending = None
-    unpaired = [[], []]
-    dropped = set()
+    waiting = [None, None]
     pairs = []
     epoch = 0
     aborts = []
-    for time, kind, link, item in timeline:
-        if kind == 0:
+
+    def lag(time, what):
+        if not lag_abort_follows(time):
+            raise ValueError("%s at %s without a frame lag" % (what, time))
+
+    def limit(entry):
+        lines = entry["pair"].geometry.lines
+        return lines - 1 if entry["dropped"] and lines <= BOUND_LINES else BOUND_LINES
+
+    def race(what, time):
+        raise ValueError("%s at %s comes within %d cycles of the skew bound" % (what, time, BOUND_MARGIN))
+
+    def clear_of_bound(link, entry, time):
+        # The waiting link must not reach its bound just after its partner's VSS.
+        lines = entry["lines"]
+        ahead = [(start, "line") for start in links[link].line_starts if time < start <= time + BOUND_MARGIN]
+        ahead += [(end, "end") for end in entry["ends"] if time < end <= time + BOUND_MARGIN]
+        for _, kind in sorted(ahead):
+            if kind == "line":
+                if lines >= limit(entry):
+                    race("link %d VSS" % (1 - link), time)
+                lines += 1
+            elif not entry["dropped"] and lines == entry["pair"].geometry.lines:
+                race("link %d VSS" % (1 - link), time)
+
+    def expire(link, time, at_bound):
+        entry = waiting[link]
+        waiting[link] = None
+        entry["pair"].aborted = True
+        if at_bound and any(time <= frame.time <= time + BOUND_MARGIN for frame in links[1 - link].frames):
+            race("link %d expiry" % link, time)
+        if not entry["dropped"]:
+            lag(time, "link %d VSS of %s expired" % (link, entry["pair"].time))
+
+    def start(time, frames, snapshot):
+        pair = Pair(snapshot, time)
+        pair.epoch = epoch
+        pairs.append(pair)
+        for link, frame in frames:
+            pair.sides[link] = frame
+            frame.pair = pair
+        if len(frames) == 1:
+            link, frame = frames[0]
+            ends = line_ends(frame, snapshot) if snapshot.lines <= BOUND_LINES else []
+            waiting[link] = {"pair": pair, "frame": frame, "lines": 0, "dropped": False, "ends": ends}
+            for end in ends:
+                push(end, 1, link, "end", frame)
+
+    while points:
+        time, _, _, link, kind, item = heapq.heappop(points)
+        if kind == "event":
             event = item
             if event[0] == "write":
                 address, value = event[2], event[3]
@@ -477,39 +560,60 @@ def pair_frames(links, events):
                 for pair in pairs:
                     if not finished(pair, event[1], 0):
                         pair.aborted = True
-                unpaired = [[], []]
-                dropped = set()
+                waiting = [None, None]
             elif event[0] == "abort":
                 _, abort_time, causes, guard = event
                 aborts.append((epoch, causes))
                 for pair in pairs:
                     if not finished(pair, abort_time, guard):
                         pair.aborted = True
-                for waiting in unpaired:
-                    dropped.update(id(pair) for pair in waiting)
+                for entry in waiting:
+                    if entry is not None:
+                        entry["dropped"] = True
             continue
-        frame = item
-        if unpaired[link]:
-            if not lag_abort_follows(time):
-                raise ValueError("second frame start on link %d at %s without a frame lag" % (link, time))
+
+        entry = waiting[link]
+        if kind == "line":
+            if entry is not None:
+                if entry["lines"] >= limit(entry):
+                    expire(link, time, True)
+                else:
+                    entry["lines"] += 1
             continue
-        if unpaired[1 - link]:
-            pair = unpaired[1 - link].pop(0)
-            if id(pair) in dropped:
-                if not lag_abort_follows(time):
-                    raise ValueError("frame start on link %d at %s meets a dropped one without a frame lag"
-                                     % (link, time))
-                continue
+        if kind == "end":
+            if entry is not None and entry["frame"] is item and not entry["dropped"] \
+                    and entry["lines"] == entry["pair"].geometry.lines:
+                expire(link, time, True)
+            continue
+
+        # VSS of both links in one cycle pair with each other.
+        frames = [(link, item)]
+        if points and points[0][0] == time and points[0][4] == "vss":
+            other = heapq.heappop(points)
+            frames.append((other[3], other[5]))
+        frames.sort(key=lambda f: f[0])
+        anyone_waiting = waiting != [None, None]
+        if len(frames) == 2:
+            for k in range(2):
+                if waiting[k] is not None:
+                    expire(k, time, False)
         else:
-            if pending is not None:
-                current = pending
-                pending = None
-            pair = Pair(current, time)
-            pair.epoch = epoch
-            pairs.append(pair)
-            unpaired[link].append(pair)
-        pair.sides[link] = frame
-        frame.pair = pair
+            other = waiting[1 - link]
+            if other is not None:
+                clear_of_bound(1 - link, other, time)
+                waiting[1 - link] = None
+                if other["dropped"]:
+                    lag(time, "link %d VSS refused" % link)
+                else:
+                    other["pair"].sides[link] = item
+                    item.pair = other["pair"]
+                continue
+            if entry is not None:
+                expire(link, time, False)
+        if not anyone_waiting and pending is not None:
+            current = pending
+            pending = None
+        start(time, frames, current)
     return pairs, aborts, epoch
 
 
@@ -607,6 +711,11 @@ def evaluate(scenario, until=float("inf")):
     result.pairs = pairs
     sent = 0
     for pair in pairs:
+        # A frame without a partner is never started by the merge.
+        if None in pair.sides:
+            if not pair.aborted:
+                raise ValueError("frame at %s is still unpaired at the end" % pair.time)
+            continue
         stream, complete = pair_stream(pair)
         if not pair.aborted and not complete:
             raise ValueError("frame at %s is incomplete but not aborted" % pair.time)

@@ -789,21 +789,35 @@ def case_overflow():
     case.configure(rob, small, enable=False)
     case.cmd("RELEASE", rob)
 
-    # Descriptor table: link 1 leads by more chunks than any table size holds.
-    # The abort keeps link 1's unpaired frame start as dropped, so link 0's
-    # frame start of the same picture is a frame lag.
+    # Descriptor table: link 1 leads by under a line of 16-byte chunks while
+    # the PCS takes nothing. Stuffing fills the FEC buffers in the 1000 cycles
+    # before the picture, so the merge stalls after a few reads, and link 1's
+    # table fills long before its buffer at either table size.
     tiny = m.Geometry(16, 8, 10)
     desc_start = case.hold()
-    case.frame(1, tiny, layout=lambda rng, s, l: [8])
+    for k in range(2):
+        case.frame(k, tiny, layout=lambda rng, s, l: [8], lead_gap=(30 if k == 0 else 0), lines=range(8))
     desc = case.hold()
-    case.frame(0, tiny, layout=lambda rng, s, l: [8], lines=range(2))
-    lag = case.hold()
     case.both(small, layout=random_split)
-    recovery(None, desc_start, tiny)
+    case.wait_frames(desc_start, 8000)
+    case.cmd("WAIT_HOLD", desc_start)
+    case.configure(desc_start, tiny, enable=False)
+    case.cmd("READY", READY_LOW)
+    case.cmd("WAIT_CYCLES", 1000)
+    case.cmd("RELEASE", desc_start)
     abort_at(desc, "desc_overflow_1")
+    case.cmd("READY", READY_HIGH)
     case.cmd("WAIT_HOLD", desc)
     case.configure(desc, small, enable=False)
     case.cmd("RELEASE", desc)
+
+    # Frame lag: link 1 sends a picture alone, and its VSS expires at its
+    # third line start.
+    lag_start = case.hold()
+    case.frame(1, small, layout=random_split)
+    lag = case.hold()
+    case.both(small, layout=random_split)
+    recovery(None, lag_start)
     abort_at(lag, "frame_lag")
     case.cmd("WAIT_HOLD", lag)
     case.cmd("RELEASE", lag)
@@ -971,6 +985,8 @@ def case_config():
 
     # Link 0 leads by about 110 words. Its frame start takes the snapshot, which
     # holds for link 1 too, although another commit lands before link 1's.
+    # Link 1's VSS comes 20 cycles before link 0's third line start, inside the
+    # skew bound.
     before5 = case.hold()
     case.cmd("WAIT_HOLD", before5)
     case.configure(before5, g[5], enable=False)
@@ -978,6 +994,7 @@ def case_config():
     case.frame(0, g[5], layout=random_split, lines=range(2))
     case.links[1].gap(100)
     split = case.hold()
+    case.links[0].gap(20)
     case.frame(0, g[5], layout=random_split, lines=range(2, 3), skip_vss=True)
     case.frame(1, g[5], layout=random_split)
     slot5 = case.mark()
@@ -1173,8 +1190,11 @@ def case_abort_vss_wait():
 def case_abort_vss_next():
     # Both links start a picture, link 0 aborts it at once, and link 1 sends
     # an empty picture and the VSS of the next one around the abort. Link 0's
-    # VSS of that picture follows about 110 cycles later. That picture is
-    # merged or refused, and the one after it must be merged.
+    # VSS of that picture follows about 110 cycles later. Link 1 idles for 200
+    # cycles after its first line, so link 0's VSS comes inside the skew bound
+    # whether link 1's frame was taken or dropped. That picture is merged or
+    # refused, and the one after it must be merged. Each round thus has one
+    # abort for the chunk error and at most one frame lag.
     case = Case("abort_vss_next", 131)
     geometry = m.Geometry(32, 2, 2)
     outcome = Outcome()
@@ -1189,7 +1209,7 @@ def case_abort_vss_next():
         case.chunk_error(0, geometry, number - 1)
         case.links[0].pad()
         left = case.picture(0, geometry, number, lead_gap=110 - case.links[0].cycles_since_sync())
-        right = case.picture(1, geometry, number, lead_gap=delay - 1)
+        right = case.picture(1, geometry, number, lead_gap=delay - 1, idle=[200, 0])
         outcome.expect([left, right], False)
         for _ in range(2):
             number += 1
