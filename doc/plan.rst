@@ -191,15 +191,15 @@ where a chunk ends in it, and the line and slice of that chunk. Because
 chunks are at least 16 bytes, at most one chunk ends in a word.
 
 The FIFO lets the reorder buffer's writer take the bytes at its own pace.
-The writer packs the bytes of each chunk into 64-bit words starting at byte
-0 and writes a chunk's last word at once, padded with zero bytes. One input
-word can complete two 64-bit words (a full word and a chunk's last word,
-for chunk lengths of 1 to 3 bytes mod 8), and the bank port takes one write
-a cycle. The second word waits in a spill register and is written in the
-next cycle. The word after it adds at most four bytes to an empty funnel and
-cannot complete a word, so it is taken at the same time. Only a frame mark
-behind a spilled word waits one cycle, so that the frame descriptor follows
-the chunk's. The FIFO therefore holds a few entries at the full input rate.
+The writer packs the link's bytes into 64-bit words back to back, across
+chunk ends, and passes a word on when it is complete or when a chunk ends in
+it. One input word can need two writes, when it completes a word and the
+chunk ends in the next one. That second word is passed on from the funnel in
+the next cycle. The input word after it adds at most four bytes to the three
+or fewer left, so it can neither complete a word nor end a chunk, and it is
+taken at the same time. Only a frame mark waits, until every earlier word
+has been written, so that the frame descriptor follows the chunk's. The FIFO
+therefore holds a few entries at the full input rate.
 A write into a full FIFO is an overflow: the entry is lost and the frame is
 aborted. An abort empties the FIFO. The head entry is read from the register
 file again in every cycle in which it is not taken, because the macro's
@@ -302,16 +302,24 @@ follow each other half first, then pair (0 to 2), then row, so two
 consecutive words at an even half lie in the two banks of one pair and are
 read in one cycle. The buffer is used as a circular queue.
 
-- Writes: each chunk starts at a new word. A chunk of n bytes uses
-  ceil(n / 8) words. A write goes to one bank. A write and a read of the
-  same bank in one cycle give the write the bank, and the read is retried in
-  the next cycle.
+- Writes: a link's chunks are stored without gaps, so a chunk can start at
+  any byte of a word, and one word can hold the end of a chunk and the start
+  of the next. A word is written for each chunk that ends in it and once
+  more when it is complete. Only the complete word moves the write pointer
+  and counts as used. A write goes to one bank.
+- Write queue: words wait for their bank in a queue of two. A read takes its
+  pair even when the head word wants a bank of it, and the word is written
+  in a later cycle. A full queue writes, and a read of that pair is refused
+  and offered again in the next cycle.
 - Descriptors: when a chunk's last word has been written, the writer sends
-  its descriptor (``descriptor_t``) to the merge in the next cycle. A frame
-  mark gives a frame descriptor with the frame's geometry.
-- Reads: a 128-bit read takes one pair at one row. A chunk starting at an odd
-  half starts in the second half of its first read.
-- Release: the merge frees a chunk's words once its last read has returned.
+  its descriptor (``descriptor_t``, with the start word and the byte within
+  it) to the merge in the next cycle. A frame mark gives a frame descriptor
+  with the frame's geometry.
+- Reads: a 128-bit read takes one pair at one row. A chunk's first read
+  starts at its start byte, 0 to 15 within the pair.
+- Release: once a chunk's last read has returned, the merge frees the words
+  before the one that holds the byte after the chunk, because that word can
+  hold the start of the next chunk.
 - Overflow: a write that would need a word that is not free is an overflow.
   It is not made, and the frame is aborted.
 
@@ -341,7 +349,12 @@ frame.
 Reads are issued one entry per cycle while the packer's input queue has
 room (the merge holds ``PACK_QUEUE`` credits) and the reorder buffer accepts
 the read. Each read carries the first and last stream byte of the 16 it
-returns. The last read of the frame carries ``frame_end``.
+returns. The last read of the frame carries ``frame_end``. When the next
+chunk of the same link is already staged and starts in the entry of the
+current chunk's last read, that read carries the bytes of both, up to byte
+15, and the next chunk goes on from the following entry. A merge that has
+fallen behind therefore reads a link's chunks of one line as one run of full
+entries.
 
 Frame abort
 -----------
@@ -454,8 +467,39 @@ Rates and sizes
 ---------------
 
 Input is at most one 32-bit word per link and cycle, 64 bits a cycle in all.
-The reorder read, packer and framer carry 128 bits a cycle, and the output
-can send one word a cycle.
+The merge issues at most one 128-bit read a cycle, the packer takes one read
+entry a cycle, and the framer and the output send one word a cycle.
+
+A read entry holds 16 stream bytes except at the ends of a run, so the read
+rate depends on the chunk length. We count reads for a merge that has fallen
+behind, which reads each link's chunks of a line as one run. Such a run of b
+bytes needs at most (b + 15) / 16 reads, rounded up, and with one compressed
+packet a line its line takes (b + 10) / 4 cycles of input (HSS, packet
+header and checksum). The worst case is one
+16-byte chunk a line, starting off an entry boundary. A link's writes are its
+complete words plus one write for each chunk that ends inside a word, which
+is worst for eight 16-byte chunks a line off a word boundary. Read one chunk
+at a time, as a merge that keeps up does, the eight-slice 16-byte line would
+need 0.93 reads a cycle, which is why runs are joined.
+
+.. list-table:: Per-cycle rates at full input on both links
+   :header-rows: 1
+
+   * - Resource
+     - Needed, worst chunk length
+     - Available
+   * - Reads, both links (one merge read port)
+     - 0.62
+     - 1
+   * - Packer entries
+     - 0.62
+     - 1
+   * - Writes, each link
+     - 0.70
+     - 1, since a full write queue always writes
+   * - Stream words to the framer (at most 7.98 payload bytes a cycle)
+     - 0.50
+     - 0.98 with ``pcs_ready`` high, 0.56 at the UHBR20 duty
 
 .. list-table::
    :header-rows: 1
@@ -483,8 +527,8 @@ can send one word a cycle.
      - 5.9 Gbps
 
 A line of one link carries at most 4096 bytes (``chunk_bytes`` x slices),
-and a reorder buffer holds 12,288 bytes. With padding of under 8 bytes per
-chunk, a buffer holds at least 2.9 such lines. A link that starts one line
+and a reorder buffer holds 12,288 bytes. Chunks are stored without gaps, so
+a buffer holds just under three such lines. A link that starts one line
 late therefore leaves the leading link about two lines of room. The backlog
 of one line (4096 bytes a link) drains at the 8.5 Gbps spare rate in about
 3.9 us, which is about four line times at the full input rate, so a second
@@ -494,6 +538,10 @@ The descriptor table needs one entry per chunk held plus the frame
 descriptor: three lines of eight slices need 25, and 32 entries, the planned
 size, cover that. At 16 a table holds under two lines of eight slices, and
 the lag that the block absorbs is then set by the table, not by the buffer.
+Even with no lag, link 1's table holds its own line while link 0's is read,
+plus what arrives while its line is read out. At the UHBR20 duty that is
+0.44 of a line, so eight slices of 16 bytes need about 13 entries and leave
+a 16-entry table almost no room.
 The first placement at 32 entries had 29,212 placed cells, well under the
 instance estimate of the hand-off sheet, so we build 48 entries, the largest
 size accepted. A buffer holds 48 chunks of 256 bytes, so for chunks of about

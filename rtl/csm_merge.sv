@@ -417,16 +417,18 @@ module csm_merge
 
   // STAGING QUEUE
   // Two chunks wait between the checks and the reads, so the checks never
-  // depend on a read being accepted in the same cycle. Bytes 8h to
-  // 8h + length - 1 of a chunk are counted across 16-byte entries.
+  // depend on a read being accepted in the same cycle. A chunk's bytes are
+  // counted across 16-byte entries from its first byte in the start entry.
   typedef struct packed {
     logic               link;
-    rob_addr_t          start;
+    rob_entry_t         start;
+    logic [3:0]         first_byte;
     logic [READS_W-1:0] reads;            // reads minus one
     logic [3:0]         last_byte;
     logic               frame_last;
   } staged_t;
 
+  logic [3:0]       first_position [2];
   logic [LEN_W-1:0] last_position [2];
   staged_t      staged_in;
   staged_t      staged [2];
@@ -436,11 +438,13 @@ module csm_merge
   logic         staged_take;
 
   for (genvar l = 0; l < 2; l++) begin : g_position
-    assign last_position[l] = LEN_W'({head[l].start.half, 3'b000}) + head[l].length - 1'b1;
+    assign first_position[l] = {head[l].start.half, head[l].start_byte};
+    assign last_position[l] = LEN_W'(first_position[l]) + head[l].length - 1'b1;
   end
 
   assign staged_in.link = order_link;
-  assign staged_in.start = order_link ? head[1].start : head[0].start;
+  assign staged_in.start = order_link ? {head[1].start.row, head[1].start.pair} : {head[0].start.row, head[0].start.pair};
+  assign staged_in.first_byte = order_link ? first_position[1] : first_position[0];
   assign staged_in.reads = order_link ? READS_W'(last_position[1][LEN_W-1:4]) : READS_W'(last_position[0][LEN_W-1:4]);
   assign staged_in.last_byte = order_link ? last_position[1][3:0] : last_position[0][3:0];
   assign staged_in.frame_last = frame_last;
@@ -483,17 +487,21 @@ module csm_merge
 
   // READS
   // The current chunk issues one read a cycle while credits last. A refused
-  // read is offered again with the same entry.
+  // read is offered again with the same entry. When the next chunk of the
+  // same link starts in the entry of the last read and is already staged,
+  // that read carries the bytes of both, and the next chunk goes on from the
+  // entry after it.
   logic               current_valid;
   logic               current_link;
   rob_entry_t         current_entry;
   rob_entry_t         entry_after;
   logic [READS_W-1:0] current_left;       // reads after this one
   logic               current_first;
-  logic               current_start_half;
+  logic [3:0]         current_first_byte;
   logic [3:0]         current_last_byte;
   logic               current_frame_last;
   logic               current_last_read;  // current_left is zero
+  logic               shared;             // the last read also starts the waiting chunk
   logic               accept;
   logic [CREDIT_W-1:0] credits;
   logic [CREDIT_W-1:0] credits_next;
@@ -506,6 +514,8 @@ module csm_merge
   assign staged_take = staged_valid[staged_read] & (~current_valid | (accept & current_last_read));
   assign entry_after.row = (current_entry.pair == 2'd2) ? current_entry.row + 1'b1 : current_entry.row;
   assign entry_after.pair = (current_entry.pair == 2'd2) ? 2'd0 : current_entry.pair + 1'b1;
+  assign shared = current_valid & staged_valid[staged_read] & (waiting.link == current_link)
+                & (waiting.start == current_entry);
 
   always_comb begin
     current_valid_next = current_valid;
@@ -529,11 +539,18 @@ module csm_merge
   always_ff @(posedge clk) begin
     current_link <= current_link_next;
     if (staged_take) begin
-      current_entry <= {waiting.start.row, waiting.start.pair};
-      current_left <= waiting.reads;
-      current_last_read <= waiting.reads == '0;
-      current_first <= 1'b1;
-      current_start_half <= waiting.start.half;
+      if (shared) begin
+        current_entry <= entry_after;
+        current_left <= waiting.reads - 1'b1;
+        current_last_read <= waiting.reads == READS_W'(1);
+        current_first <= 1'b0;
+      end else begin
+        current_entry <= waiting.start;
+        current_left <= waiting.reads;
+        current_last_read <= waiting.reads == '0;
+        current_first <= 1'b1;
+      end
+      current_first_byte <= waiting.first_byte;
       current_last_byte <= waiting.last_byte;
       current_frame_last <= waiting.frame_last;
     end else if (accept) begin
@@ -573,7 +590,8 @@ module csm_merge
 
   // RETURN AND RELEASE
   // Data of a read accepted in one cycle comes from the macros in the next.
-  // Nothing is passed on in the abort cycle.
+  // Nothing is passed on in the abort cycle. A release frees the words before
+  // the one that holds the byte after the chunk, which may start the next.
   logic      pack_link;
   rob_addr_t free_addr;
 
@@ -598,13 +616,15 @@ module csm_merge
 
   always_ff @(posedge clk) begin
     if (accept) begin
-      pack_side.first_byte <= current_first ? {current_start_half, 3'b000} : 4'd0;
-      pack_side.last_byte <= current_last_read ? current_last_byte : 4'd15;
+      pack_side.first_byte <= current_first ? current_first_byte : 4'd0;
+      pack_side.last_byte <= (current_last_read & ~shared) ? current_last_byte : 4'd15;
       pack_side.frame_end <= current_last_read & current_frame_last;
-      if (current_last_byte[3]) begin
+      if (current_last_byte == 4'd15) begin
         free_addr <= {entry_after, 1'b0};
-      end else begin
+      end else if (current_last_byte >= 4'd7) begin
         free_addr <= {current_entry, 1'b1};
+      end else begin
+        free_addr <= {current_entry, 1'b0};
       end
     end
   end

@@ -58,10 +58,11 @@ package csm_pkg;
 
   // DESCRIPTOR
   // A frame descriptor carries the frame's geometry in line (last_line) and
-  // slice (last_slice); start and length are zero.
+  // slice (last_slice); start, start_byte and length are zero.
   typedef struct packed {
     logic               frame;
     rob_addr_t          start;
+    logic [2:0]         start_byte;           // first byte of the chunk within its start word
     logic [LEN_W-1:0]   length;
     logic [LINE_W-1:0]  line;
     logic [SLICE_W-1:0] slice;

@@ -1,4 +1,4 @@
-// Reorder buffer of one link: chunk-aligned 64-bit writes into six banks, descriptors and 128-bit reads.
+// Reorder buffer of one link: the link's chunk bytes stored back to back in six 64-bit banks, descriptors and 128-bit reads.
 module csm_reorder
   import csm_pkg::*;
 (
@@ -35,20 +35,18 @@ module csm_reorder
   side_t       side;
   logic [31:0] entry_data;
   logic        accept;
-  logic        payload;
+  logic        payload;                       // never set for a frame mark
   logic        chunk_end;
   logic        frame_mark;
   logic [1:0]  first_byte;
   logic [1:0]  last_byte;
-  logic [1:0]  tail_byte;
-  logic [2:0]  tail_count;                    // bytes of the current chunk, 0 to 4
-  logic [1:0]  head_count;                    // bytes of the next chunk, 0 to 3
+  logic [2:0]  byte_count;                    // payload bytes, 0 to 4
 
   assign side = in_entry.side;
   assign entry_data = in_entry.data;
   assign accept = in_valid && in_ready;
   assign frame_mark = side.frame;
-  assign payload = side.byte_valid != 4'b0000 && !side.frame;
+  assign payload = side.byte_valid != 4'b0000;
   assign chunk_end = payload && side.chunk_end;
 
   always_comb begin
@@ -75,30 +73,31 @@ module csm_reorder
     end
   end
 
-  assign tail_byte = chunk_end ? side.end_byte : last_byte;
-  assign tail_count = payload ? 3'({1'b0, tail_byte} - {1'b0, first_byte}) + 3'd1 : 3'd0;
-  assign head_count = chunk_end ? last_byte - side.end_byte : 2'd0;
+  assign byte_count = payload ? 3'({1'b0, last_byte} - {1'b0, first_byte}) + 3'd1 : 3'd0;
 
   // FUNNEL
-  // The word being filled holds fill bytes. Entry bytes are rotated so that
-  // the first one lands at lane fill.
+  // The word being filled holds fill bytes, and the next chunk goes on in the
+  // same word. Entry bytes are rotated so that the first one lands at lane
+  // fill, and a lane past the end of the word is the same lane of the next.
   logic [2:0]  fill;
   logic [63:0] word;
-  logic [23:0] spill;                         // last word of a chunk that completed two words
-  logic        spill_valid;
-  logic [3:0]  total;
+  logic [3:0]  total;                         // fill plus the entry's bytes
+  logic [3:0]  end_lane;                      // lane of a chunk's last byte, 8 to 10 in the next word
   logic [1:0]  rotate;
   logic [31:0] rotated;
-  logic [23:0] head_bytes;
   logic [63:0] word_out;
   logic [63:0] word_next;
-  logic [23:0] spill_next;
+  logic        complete;
   logic        write_now;
   logic        last_now;
-  logic        double;
+  logic        spill_now;
+  logic        spill_valid;                   // the word after a completed one ends a chunk
+  logic [2:0]  spill_lane;
 
-  assign total = {1'b0, fill} + {1'b0, tail_count};
+  assign total = {1'b0, fill} + {1'b0, byte_count};
+  assign end_lane = {1'b0, fill} + {2'b00, side.end_byte - first_byte};
   assign rotate = fill[1:0] - first_byte;
+  assign complete = total[3];
 
   always_comb begin
     case (rotate)
@@ -109,95 +108,44 @@ module csm_reorder
     endcase
   end
 
-  always_comb begin
-    case (side.end_byte)
-      2'd0: head_bytes = entry_data[31:8];
-      2'd1: head_bytes = {8'h00, entry_data[31:16]};
-      2'd2: head_bytes = {16'h0000, entry_data[31:24]};
-      default: head_bytes = 24'h000000;
-    endcase
-  end
-
-  // Each byte of the current chunk is flagged, and the flags are rotated
-  // with the data. A byte lands on a lane from fill to fill + 3, and a lane
-  // past the end of the word is the same lane of the next word.
-  logic [3:0] byte_valid;
-  logic [3:0] byte_current;
-  logic [3:0] rotated_current;
-  logic [3:0] window_end;
-  logic [7:0] keep;
-  logic [7:0] window;
-  logic [2:0] spill_window;
+  // The byte flags are rotated with the data, so the lanes that the next word
+  // takes from the entry are known without the byte count.
+  logic [3:0] rotated_present;
   logic [2:0] rollover;
-
-  assign byte_valid = side.byte_valid;
-
-  always_comb begin
-    for (int index = 0; index < 4; index++) begin
-      byte_current[index] = byte_valid[index] && !side.frame && (!side.chunk_end || index <= side.end_byte);
-    end
-  end
 
   always_comb begin
     case (rotate)
-      2'd0: rotated_current = byte_current;
-      2'd1: rotated_current = {byte_current[2:0], byte_current[3]};
-      2'd2: rotated_current = {byte_current[1:0], byte_current[3:2]};
-      default: rotated_current = {byte_current[0], byte_current[3:1]};
+      2'd0: rotated_present = side.byte_valid;
+      2'd1: rotated_present = {side.byte_valid[2:0], side.byte_valid[3]};
+      2'd2: rotated_present = {side.byte_valid[1:0], side.byte_valid[3:2]};
+      default: rotated_present = {side.byte_valid[0], side.byte_valid[3:1]};
     endcase
-  end
-
-  assign window_end = {1'b0, fill} + 4'd4;
-
-  always_comb begin
-    for (int lane = 0; lane < 8; lane++) begin
-      keep[lane] = lane < fill;
-      window[lane] = !keep[lane] && lane < window_end;
-    end
     for (int lane = 0; lane < 3; lane++) begin
-      spill_window[lane] = lane + 8 < window_end;
-      rollover[lane] = spill_window[lane] && rotated_current[lane];
+      rollover[lane] = rotated_present[lane] && fill > 3'(lane + 4);
     end
   end
 
+  // Lanes at and above the fill pointer that no byte reaches are written too.
+  // They lie past the end of every stored chunk until a later write of the
+  // same word fills them.
   always_comb begin
     for (int lane = 0; lane < 8; lane++) begin
-      if (keep[lane]) begin
+      if (lane < fill) begin
         word_out[8*lane +: 8] = word[8*lane +: 8];
-      end else if (window[lane] && rotated_current[lane%4]) begin
-        word_out[8*lane +: 8] = rotated[8*(lane%4) +: 8];
       end else begin
-        word_out[8*lane +: 8] = 8'h00;
+        word_out[8*lane +: 8] = rotated[8*(lane%4) +: 8];
       end
-    end
-  end
-
-  always_comb begin
-    for (int lane = 0; lane < 8; lane++) begin
-      if (keep[lane] && !(lane < 3 && rollover[lane%3])) begin
+      if (lane < fill && !(lane < 3 && rollover[lane%3])) begin
         word_next[8*lane +: 8] = word[8*lane +: 8];
       end else begin
         word_next[8*lane +: 8] = rotated[8*(lane%4) +: 8];
       end
     end
-    if (chunk_end) begin
-      word_next[23:0] = head_bytes;
-    end
   end
 
-  always_comb begin
-    for (int lane = 0; lane < 3; lane++) begin
-      if (rollover[lane]) begin
-        spill_next[8*lane +: 8] = rotated[8*lane +: 8];
-      end else begin
-        spill_next[8*lane +: 8] = 8'h00;
-      end
-    end
-  end
-
-  assign write_now = accept && payload && (total[3] || chunk_end);
-  assign double = accept && chunk_end && total > 4'd8;
-  assign last_now = accept && chunk_end && total <= 4'd8;
+  assign write_now = accept && payload && (complete || chunk_end);
+  assign last_now = accept && chunk_end && !end_lane[3];
+  assign spill_now = accept && chunk_end && end_lane[3];
 
   logic funnel_clk;
 
@@ -210,10 +158,7 @@ module csm_reorder
 
   always_ff @(posedge funnel_clk) begin
     word <= word_next;
-    spill <= spill_next;
   end
-
-  logic [1:0] spill_bytes;
 
   always_ff @(posedge clk) begin
     if (reset_q || abort) begin
@@ -221,73 +166,149 @@ module csm_reorder
       spill_valid <= 1'b0;
     end else begin
       if (accept && payload) begin
-        fill <= chunk_end ? {1'b0, head_count} : total[2:0];
+        fill <= total[2:0];
       end
-      spill_valid <= double;
+      spill_valid <= spill_now;
     end
   end
 
   always_ff @(posedge clk) begin
-    spill_bytes <= total[1:0];
+    spill_lane <= end_lane[2:0];
   end
 
-  // A spilled word is written in the next cycle. The entry after it brings
-  // at most four bytes into an empty funnel, so it cannot complete a word and
-  // is taken alongside. Only a frame mark waits, to keep its descriptor last.
-  assign in_ready = !(spill_valid && in_entry.side.frame);
+  // A chunk that ends in the word after a completed one has that word queued
+  // in the next cycle, from the funnel. The entry after it adds at most four
+  // bytes to the three or fewer left, so it neither completes a word nor ends
+  // a chunk and is taken alongside. A frame mark waits until every earlier
+  // word has been written, to keep its descriptor last. mark_wait is one flop
+  // so that in_ready, which sets the deskew read address, is a single gate
+  // after the deskew macro.
+  logic mark_wait;
 
-  // WRITE STAGE
-  // The word waits here for its address, so the entry decode never reaches
-  // the pointers, the counters or the bank pins.
-  logic        stage_ready;
-  logic        stage_last;
-  logic [3:0]  stage_bytes;                   // bytes of a chunk's last word, 1 to 8
-  logic        stage_mark;
-  logic [63:0] stage_data;
-  logic        stage_clk;
+  assign in_ready = !(mark_wait && in_entry.side.frame);
+
+  // WRITE QUEUE
+  // Two words wait here for their address, so the entry decode never reaches
+  // the pointers, the counters or the bank pins. The head word gives its bank
+  // to a read of the same pair while the other place is free, and a full
+  // queue writes.
+  typedef struct packed {
+    logic               advance;              // the word is complete
+    logic               last;                 // a chunk ends in the word
+    logic [2:0]         end_lane;
+    logic [LINE_W-1:0]  line;
+    logic [SLICE_W-1:0] slice;
+    logic [63:0]        data;
+  } queued_t;
+
+  queued_t            queue_in;
+  queued_t            queued [2];
+  queued_t            head;
+  logic [1:0]         queue_valid;
+  logic               queue_push;
+  logic               queue_write;            // place written next
+  logic               queue_read;             // place of the head
+  logic               queue_full;
+  logic               head_valid;
+  logic               write;
+  logic [LINE_W-1:0]  end_line;
+  logic [SLICE_W-1:0] end_slice;
+
+  always_ff @(posedge clk) begin
+    if (accept && chunk_end) begin
+      end_line <= side.line;
+      end_slice <= side.slice;
+    end
+  end
+
+  assign queue_push = write_now || spill_valid;
+  assign queue_in.advance = write_now && complete;
+  assign queue_in.last = last_now || spill_valid;
+  assign queue_in.end_lane = spill_valid ? spill_lane : end_lane[2:0];
+  assign queue_in.line = spill_valid ? end_line : side.line;
+  assign queue_in.slice = spill_valid ? end_slice : side.slice;
+  assign queue_in.data = spill_valid ? word : word_out;
+
+  for (genvar k = 0; k < 2; k++) begin : g_queue
+    logic    place_clk;
+    queued_t place;
+
+    csm_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (((accept || spill_valid) && queue_write == 1'(k)) || reset_q),
+      .test_enable (scan_en),
+      .gated_clk   (place_clk)
+    );
+
+    always_ff @(posedge place_clk) begin
+      place <= queue_in;
+    end
+
+    assign queued[k] = place;
+  end
+
+  assign head = queued[queue_read];
+  assign head_valid = queue_valid[queue_read];
+  assign queue_full = queue_valid == 2'b11;
 
   always_ff @(posedge clk) begin
     if (reset_q || abort) begin
-      stage_ready <= 1'b0;
-      stage_last <= 1'b0;
+      queue_valid <= '0;
+      queue_write <= 1'b0;
+      queue_read <= 1'b0;
+      mark_wait <= 1'b0;
+    end else begin
+      if (write) begin
+        queue_valid[queue_read] <= 1'b0;
+        queue_read <= ~queue_read;
+      end
+      if (queue_push) begin
+        queue_valid[queue_write] <= 1'b1;
+        queue_write <= ~queue_write;
+      end
+      mark_wait <= spill_now || queue_push || queue_full || (head_valid && !write);
+    end
+  end
+
+  // Frame marks take no word and pass beside the queue, which is empty then.
+  logic               stage_mark;
+  logic [LINE_W-1:0]  mark_line;
+  logic [SLICE_W-1:0] mark_slice;
+  geometry_t          mark_geometry;
+
+  assign mark_geometry = entry_data[$bits(geometry_t)-1:0];
+
+  always_ff @(posedge clk) begin
+    if (reset_q || abort) begin
       stage_mark <= 1'b0;
     end else begin
-      stage_ready <= write_now || spill_valid;
-      stage_last <= last_now || spill_valid;
       stage_mark <= accept && frame_mark;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (spill_valid) begin
-      stage_bytes <= {2'b00, spill_bytes};
-    end else if (accept) begin
-      stage_bytes <= total;
+    if (accept && frame_mark) begin
+      mark_line <= mark_geometry.last_line;
+      mark_slice <= mark_geometry.last_slice;
     end
   end
 
-  csm_clock_gate u_stage_gate (
-    .clk         (clk),
-    .enable      (accept || spill_valid || reset_q),
-    .test_enable (scan_en),
-    .gated_clk   (stage_clk)
-  );
-
-  always_ff @(posedge stage_clk) begin
-    stage_data <= spill_valid ? {40'd0, spill} : word_out;
-  end
-
   // WORD ALLOCATION
+  // A word is written again for every chunk that ends in it and once more
+  // when it is complete, and the pointer moves on only with the complete word.
   rob_addr_t              write_pointer;
   rob_addr_t              write_pointer_next;
   rob_addr_t              chunk_start;
+  logic [2:0]             chunk_start_byte;
   logic [ROB_COUNT_W-1:0] used;
   logic                   buffer_full;
   logic                   stopped;
-  logic                   write;
+  logic                   write_ready;
+  logic                   advance;
 
   assign buffer_full = used[10] && used[9];
-  assign write = stage_ready && !buffer_full && !stopped;
+  assign write_ready = head_valid && !buffer_full && !stopped;
+  assign advance = write && head.advance;
 
   always_comb begin
     write_pointer_next = write_pointer;
@@ -307,10 +328,14 @@ module csm_reorder
     if (reset_q || abort) begin
       write_pointer <= '0;
       chunk_start <= '0;
+      chunk_start_byte <= '0;
     end else if (write) begin
-      write_pointer <= write_pointer_next;
-      if (stage_last) begin
-        chunk_start <= write_pointer_next;
+      if (head.advance) begin
+        write_pointer <= write_pointer_next;
+      end
+      if (head.last) begin
+        chunk_start <= (head.end_lane == 3'd7) ? write_pointer_next : write_pointer;
+        chunk_start_byte <= head.end_lane + 3'd1;
       end
     end
   end
@@ -321,10 +346,10 @@ module csm_reorder
       stopped <= 1'b0;
       overflow <= 1'b0;
     end else begin
-      if (stage_ready && buffer_full) begin
+      if (head_valid && buffer_full) begin
         stopped <= 1'b1;
       end
-      overflow <= stage_ready && buffer_full && !stopped;
+      overflow <= head_valid && buffer_full && !stopped;
     end
   end
 
@@ -353,71 +378,76 @@ module csm_reorder
       if (free_valid) begin
         free_pointer <= free_addr;
       end
-      used <= used + 11'(write) - released;
+      used <= used + 11'(advance) - released;
     end
   end
 
   assign words_used = used;
 
-  // BANK WRITE
+  // BANK ARBITRATION
+  // A read takes its pair from the head word unless the queue is full, and
+  // the word is written in a later cycle. The read side therefore depends on
+  // the request and this unit's flops alone, as with a fixed priority.
+  logic [2:0] pointer_pair;                   // one-hot pair of the write pointer
+  logic [2:0] write_block;                    // pair that a full queue writes
+  logic [2:0] read_pair;
+  logic [2:0] read_take;
+  logic [5:0] ready_bank;
   logic [5:0] write_bank;
-  logic [2:0] write_pair;
+
+  assign pointer_pair[0] = write_pointer.pair == 2'd0;
+  assign pointer_pair[1] = write_pointer.pair == 2'd1;
+  assign pointer_pair[2] = write_pointer.pair == 2'd2;
+  assign write_block = {3{write_ready && queue_full}} & pointer_pair;
+
+  assign read_pair[0] = read_entry.pair == 2'd0;
+  assign read_pair[1] = read_entry.pair == 2'd1;
+  assign read_pair[2] = read_entry.pair == 2'd2;
+  assign read_take = {3{read_valid}} & read_pair & ~write_block;
+  assign read_accept = read_take != 3'b000;
+  assign write = write_ready && (read_take & pointer_pair) == 3'b000;
 
   always_comb begin
-    write_bank = '0;
-    write_bank[{write_pointer.pair, write_pointer.half}] = write;
-    write_pair[0] = write && write_pointer.pair == 2'd0;
-    write_pair[1] = write && write_pointer.pair == 2'd1;
-    write_pair[2] = write && write_pointer.pair == 2'd2;
+    ready_bank = '0;
+    ready_bank[{write_pointer.pair, write_pointer.half}] = write_ready;
+    for (int bank = 0; bank < 6; bank++) begin
+      write_bank[bank] = ready_bank[bank] && !read_take[bank/2];
+    end
   end
 
   // DESCRIPTORS
-  // The length is eight bytes for every earlier word of the chunk plus the
-  // bytes of its last word. Frame marks pass the same stage, so descriptors
-  // leave in arrival order.
-  logic [LEN_W-4:0]   word_count;
-  logic [LEN_W-4:0]   word_count_next;
-  logic [LEN_W-1:0]   chunk_length;
-  geometry_t          mark_geometry;
-  logic [LINE_W-1:0]  stage_line;
-  logic [SLICE_W-1:0] stage_slice;
-  logic               desc_load;
-  logic               desc_valid_q;
-  descriptor_t        desc_next;
-  logic               desc_clk;
+  // word_count counts the words that the chunk has passed, so the length is
+  // eight bytes for each of them plus the lanes up to its last byte, less
+  // the lanes before its first.
+  logic [LEN_W-4:0] word_count;
+  logic [LEN_W-1:0] chunk_length;
+  logic             desc_load;
+  logic             desc_valid_q;
+  descriptor_t      desc_next;
+  logic             desc_clk;
 
-  assign word_count_next = word_count + 1'b1;
-  assign chunk_length = stage_bytes[3] ? {word_count_next, 3'd0} : {word_count, stage_bytes[2:0]};
+  assign chunk_length = {word_count, 3'd0} + LEN_W'(head.end_lane) + LEN_W'(1) - LEN_W'(chunk_start_byte);
 
   always_ff @(posedge clk) begin
     if (reset_q || abort) begin
       word_count <= '0;
-    end else if (write) begin
-      word_count <= stage_last ? '0 : word_count_next;
-    end
-  end
-
-  assign mark_geometry = entry_data[$bits(geometry_t)-1:0];
-
-  always_ff @(posedge clk) begin
-    if (accept && frame_mark) begin
-      stage_line <= mark_geometry.last_line;
-      stage_slice <= mark_geometry.last_slice;
-    end else if (accept && side.chunk_end) begin
-      stage_line <= side.line;
-      stage_slice <= side.slice;
+    end else if (write && head.last) begin
+      word_count <= (head.advance && head.end_lane != 3'd7) ? 10'd1 : 10'd0;
+    end else if (advance) begin
+      word_count <= word_count + 10'd1;
     end
   end
 
   always_comb begin
     desc_next.frame = stage_mark;
     desc_next.start = stage_mark ? '0 : chunk_start;
+    desc_next.start_byte = stage_mark ? '0 : chunk_start_byte;
     desc_next.length = stage_mark ? '0 : chunk_length;
-    desc_next.line = stage_line;
-    desc_next.slice = stage_slice;
+    desc_next.line = stage_mark ? mark_line : head.line;
+    desc_next.slice = stage_mark ? mark_slice : head.slice;
   end
 
-  assign desc_load = (write && stage_last) || (stage_mark && !stopped);
+  assign desc_load = (write && head.last) || (stage_mark && !stopped);
 
   csm_clock_gate u_desc_gate (
     .clk         (clk),
@@ -441,16 +471,7 @@ module csm_reorder
   assign desc_valid = desc_valid_q && !abort;
 
   // READ PORT
-  // Writes win the bank, and a read of a pair with a write retries.
-  logic [2:0] read_pair;
-  logic [2:0] read_take;
   logic [2:0] read_select;                    // one-hot pair of the last accepted read
-
-  assign read_pair[0] = read_entry.pair == 2'd0;
-  assign read_pair[1] = read_entry.pair == 2'd1;
-  assign read_pair[2] = read_entry.pair == 2'd2;
-  assign read_take = {3{read_valid}} & read_pair & ~write_pair;
-  assign read_accept = read_take != 3'b000;
 
   always_ff @(posedge clk) begin
     if (reset_q) begin
@@ -467,8 +488,8 @@ module csm_reorder
 
   always_comb begin
     for (int bank = 0; bank < 6; bank++) begin
-      bank_enable[bank] = write_bank[bank] || read_take[bank/2];
-      bank_address[bank] = write_bank[bank] ? write_pointer.row : read_entry.row;
+      bank_enable[bank] = ready_bank[bank] || read_take[bank/2];
+      bank_address[bank] = read_take[bank/2] ? read_entry.row : write_pointer.row;
     end
   end
 
@@ -477,7 +498,7 @@ module csm_reorder
     .enable     (bank_enable[0]),
     .write      (write_bank[0]),
     .address    (bank_address[0]),
-    .write_data (stage_data),
+    .write_data (head.data),
     .read_data  (bank_data[0])
   );
 
@@ -486,7 +507,7 @@ module csm_reorder
     .enable     (bank_enable[1]),
     .write      (write_bank[1]),
     .address    (bank_address[1]),
-    .write_data (stage_data),
+    .write_data (head.data),
     .read_data  (bank_data[1])
   );
 
@@ -495,7 +516,7 @@ module csm_reorder
     .enable     (bank_enable[2]),
     .write      (write_bank[2]),
     .address    (bank_address[2]),
-    .write_data (stage_data),
+    .write_data (head.data),
     .read_data  (bank_data[2])
   );
 
@@ -504,7 +525,7 @@ module csm_reorder
     .enable     (bank_enable[3]),
     .write      (write_bank[3]),
     .address    (bank_address[3]),
-    .write_data (stage_data),
+    .write_data (head.data),
     .read_data  (bank_data[3])
   );
 
@@ -513,7 +534,7 @@ module csm_reorder
     .enable     (bank_enable[4]),
     .write      (write_bank[4]),
     .address    (bank_address[4]),
-    .write_data (stage_data),
+    .write_data (head.data),
     .read_data  (bank_data[4])
   );
 
@@ -522,7 +543,7 @@ module csm_reorder
     .enable     (bank_enable[5]),
     .write      (write_bank[5]),
     .address    (bank_address[5]),
-    .write_data (stage_data),
+    .write_data (head.data),
     .read_data  (bank_data[5])
   );
 
