@@ -336,7 +336,7 @@ hold-margin-bad: $(BUILD)/8_final.odb
 
 # The test command of CI: function, the flow through global placement with its
 # checks, the early sign-off of the placed database and the reset check.
-ci: ci-function ci-flow ci-early check-reset-x
+ci: ci-function bench-entries16 ci-flow ci-early check-reset-x
 
 include model/murphi/Makefile.inc
 

@@ -7,10 +7,12 @@ was worked through as a concrete case. A second reading of the plan and the
 requirements gave the findings R2-1 to R2-5. The table keeps the failing
 case, its severity, what was changed, and the bench run or flow run that
 covers it. M-1 came from the protocol model and changed the plan's abort
-rule, so the changed rule was checked by the model again. M-2 and M-3 came
-from legal input at the ports and changed the plan's pairing rules, which the
-protocol model checked again with a lost and a refused VSS. Bench runs are
-named by their ``+test`` argument.
+rule, so the changed rule was checked by the model again. M-2 to M-5 came
+from legal input at the ports. M-2 and M-3 changed the plan's pairing rules,
+which the protocol model checked again with a lost and a refused VSS. M-4
+changed the scope of an abort and M-5 the way short chunks are stored and
+read, and the pipeline model checked both changes. Bench runs are named by
+their ``+test`` argument.
 
 .. list-table::
    :header-rows: 1
@@ -28,8 +30,10 @@ named by their ``+test`` argument.
        and the packer's leftover bytes lead the next frame.
      - serious
      - An overflow blocks the write in the same cycle and aborts the frame
-       in the next. The abort clears both descriptor tables, both buffers'
-       pointers, both deskew FIFOs and the packer.
+       that it belongs to. The abort clears both descriptor tables, both
+       buffers' pointers and both deskew FIFOs. It flushes the packer when
+       the aborted frame is being read, and no frame starts while the packer
+       holds bytes of the frame before.
      - ``+test=overflow``
    * - DR-2
      - A descriptor entry's clock gate opens only on a write, so a core
@@ -65,8 +69,9 @@ named by their ``+test`` argument.
      - A chunk's odd last word waits for a partner that comes only after
        blanking, and the merge reads an unwritten word.
      - serious
-     - A chunk's last word is written at once, padded. Every chunk starts
-       on a new word, and its descriptor is sent only after that write.
+     - A word is written as soon as a chunk ends in it, and again when it
+       is complete. A chunk's descriptor is sent only after the write of its
+       last word.
      - ``+test=odd_sizes``
    * - DR-7
      - The catch-up rate ignored the PCS rate and the parity overhead, and
@@ -196,3 +201,39 @@ named by their ``+test`` argument.
        A dropped mark expires at the same bound without a frame lag.
      - ``make model`` (protocol model), ``+test=lost_vss``,
        ``+test=lost_vss_long``, ``+test=enable_late``
+   * - M-4
+     - Link 0's last chunk of a complete frame is followed at once by the
+       VSS of the next picture and a compressed packet before any HSS, a
+       chunk error of that picture. The merge is still reading the complete
+       frame, and the abort clears the staging queue, the current chunk, the
+       reorder buffers' pointers and the packer. With 64-byte chunks, four
+       slices and two lines, 704 of the frame's 1024 bytes reach the PCS and
+       ``FRAMES_SENT`` does not count it. With ``pcs_ready`` low, 32 bytes
+       get out.
+     - serious
+     - The abort is scoped to its frame. A cause of a later frame is held
+       until the last read of the frame being read has passed its data to
+       the packer, and that abort leaves the packer alone. A cause of the
+       frame being read aborts at once and flushes the packer. A frame
+       starts only when the previous frame's reads are done and the packer
+       holds none of its bytes.
+     - ``make model`` (pipeline model), ``+test=next_abort`` and
+       ``+test=next_abort_stall`` in the run
+       ``+test=abort_vss_wait,abort_vss_next,lost_vss,lost_vss_long,enable_late,next_abort,next_abort_stall``
+   * - M-5
+     - Chunks of 17 to 40 bytes at the rated input, for example 17-byte
+       chunks in eight slices of eight lines with a word on each link in
+       every cycle, or 24 to 40-byte chunks with ``pcs_ready`` at the UHBR20
+       duty. Each chunk started a new word and a read carried one chunk, so
+       a 17-byte chunk took two reads, and a write won every bank conflict,
+       which refused 294 of 1,010 reads. The merge carried less than
+       arrived, and link 1's descriptor table overflowed (``ABORT_CAUSE``
+       bit 3) with 48 entries as with 16.
+     - serious
+     - Chunks are stored without gaps. Words wait for their bank in a write
+       queue of two, and a read takes its pair unless the queue is full. One
+       read carries the end of a chunk and the start of the next chunk of
+       the same link. The specification derives the read and write rates
+       that this needs against those available.
+     - the run ``+test=rate_17,rate_18,rate_24,rate_33,rate_40,rate_48,rate_64``,
+       ``make bench-entries16``

@@ -51,8 +51,8 @@ and are never stalled. ``pcs_ready`` is the only backpressure into the block.
      - Frame pairing of the two links and the geometry snapshot
    * - ``csm_reorder``
      - ``u_rob0``, ``u_rob1``
-     - Six ``fakeram_256x64`` banks per link, chunk-aligned 64-bit writes,
-       descriptors, 128-bit reads
+     - Six ``fakeram_256x64`` banks per link, chunks stored without gaps
+       through a write queue of two words, descriptors, 128-bit reads
    * - ``csm_merge``
      - ``u_merge``
      - Descriptor tables in flops, picture-order reads, buffer release,
@@ -237,15 +237,15 @@ not in Search. The geometry of the unpaired frame gives its line count.
 
 We take the count from the reorder buffer. A waiting link keeps every chunk
 from its VSS on, so at its third line start it already holds two lines. With
-lines of 4096 bytes the buffer holds 2.9 lines, and it would overflow during
-the third line unless the merge freed the first in time. Two lines is thus
-about the largest skew that the buffers absorb at the longest lines, and the
-bound uses it for every geometry. A descriptor table of 16 entries holds
-under two lines of eight slices and overflows first, which the abort rules
-below cover. The bound counts lines and not cycles, so pictures of short
-lines with long gaps keep a skew of many cycles. For example, a 300-cycle
-skew pairs when the earlier link's first two lines take more than 300
-cycles.
+lines of 4096 bytes the buffer holds just under three lines, and it would
+overflow during the third line unless the merge freed the first in time. Two
+lines is thus about the largest skew that the buffers absorb at the longest
+lines, and the bound uses it for every geometry. A descriptor table of 16
+entries holds under two lines of eight slices and overflows first, which the
+abort rules below cover. The bound counts lines and not cycles, so pictures
+of short lines with long gaps keep a skew of many cycles. For example, a
+300-cycle skew pairs when the earlier link's first two lines take more than
+300 cycles.
 
 An unpaired VSS that reaches the bound expires. Its frame has no partner, so
 it is aborted as a frame lag (``ABORT_CAUSE`` bit 8). This brings the links
