@@ -122,6 +122,88 @@ if {$apply} {
         repair_timing -hold -hold_margin $hold_target -max_utilization 70
     }
 }
+# HOLD AFTER THE SETUP SWAPS
+# The setup repair speeds cells up without looking at hold, so a short path
+# through a swapped cell can miss hold at FF. Each such endpoint gets one
+# cell of its path, nearest the endpoint, a step slower, where the cell's
+# paths keep 10 ps of setup at SS; a batch stands only if setup at SS keeps
+# its target or its slack.
+proc flavor_step {master step} {
+    if {![regexp {^(.*_ASAP7_75t_)(R|L|SL)$} $master -> stem flavor]} {
+        return ""
+    }
+    set index [expr {[lsearch {R L SL} $flavor] + $step}]
+    if {$index < 0 || $index > 2} {
+        return ""
+    }
+    set name $stem[lindex {R L SL} $index]
+    return [expr {[[ord::get_db] findMaster $name] eq "NULL" ? "" : $name}]
+}
+proc setup_through {cell} {
+    set worst 1e9
+    foreach pin [get_pins -of_objects $cell -filter "direction == output"] {
+        foreach path_end [find_timing_paths -through $pin -path_delay max -scenes slow -group_path_count 1] {
+            set worst [expr {min($worst, [get_property $path_end slack])}]
+        }
+    }
+    return $worst
+}
+if {!$apply && !$sizing} {
+    for {set pass 0} {$pass < 12} {incr pass} {
+        set endpoints {}
+        foreach path_end [find_timing_paths -path_delay min -scenes fast -group_path_count 1000 \
+                -endpoint_path_count 1 -slack_max $hold_target -sort_by_slack] {
+            lappend endpoints [get_property $path_end endpoint]
+        }
+        set slower {}
+        foreach endpoint $endpoints {
+            set now [find_timing_paths -to $endpoint -path_delay min -scenes fast -group_path_count 1]
+            if {![llength $now]} {
+                continue
+            }
+            set cells {}
+            set end_cell [get_full_name [get_cells -of_objects $endpoint]]
+            foreach point [get_property [lindex $now 0] points] {
+                set pin [get_property $point pin]
+                if {[get_property $pin direction] eq "output"} {
+                    lappend cells [get_cells -of_objects $pin]
+                }
+            }
+            foreach cell [lreverse $cells] {
+                set name [get_full_name $cell]
+                set master [get_property $cell ref_name]
+                if {$name eq $end_cell || [dict exists $slower $name] || [regexp {^(SDF|DFF|ICG|DHL|DLL)} $master]} {
+                    continue
+                }
+                set other [flavor_step $master -1]
+                if {$other eq "" || [setup_through $cell] < 10.0} {
+                    continue
+                }
+                dict set slower $name [list $master $other]
+                break
+            }
+        }
+        if {![dict size $slower]} {
+            break
+        }
+        set setup_before [sta::worst_slack -max -scene slow]
+        dict for {name masters} $slower {
+            [$block findInst $name] swapMaster [[ord::get_db] findMaster [lindex $masters 1]]
+        }
+        read_extraction
+        set setup_after [sta::worst_slack -max -scene slow]
+        if {$setup_after < min($setup_before, $setup_target)} {
+            dict for {name masters} $slower {
+                [$block findInst $name] swapMaster [[ord::get_db] findMaster [lindex $masters 0]]
+            }
+            read_extraction
+            puts "ECO $round hold swaps undone: setup [format %.1f $setup_after] ps"
+            break
+        }
+        puts [format "ECO $round hold pass $pass: %d cells slower, hold %.1f ps at FF" \
+            [dict size $slower] [sta::worst_slack -min -scene fast]]
+    }
+}
 set after_repair [figures]
 puts [format "ECO $round repaired: setup %.1f ps (TNS %.1f) at SS, hold %.1f ps (TNS %.1f) at FF" {*}$after_repair]
 

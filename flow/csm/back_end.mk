@@ -55,10 +55,10 @@ $(BUILD)/hash/route.md5: $(BUILD)/hash/global_route.md5 FORCE
 	$(call fingerprint,$< $(SETUP) flow/csm/detail_route.tcl,$(CORE_PERIOD) $(ROUTE_THREADS))
 
 $(BUILD)/hash/repair.md5: $(BUILD)/hash/route.md5 FORCE
-	$(call fingerprint,$< $(SETUP) flow/csm/post_route.tcl,$(CORE_PERIOD) $(ROUTE_THREADS))
+	$(call fingerprint,$< $(SETUP) flow/csm/post_route.tcl flow/csm/repair_hold.tcl flow/csm/port_registers.tcl,$(CORE_PERIOD) $(ROUTE_THREADS))
 
 $(BUILD)/hash/eco.md5: $(BUILD)/hash/repair.md5 FORCE
-	$(call fingerprint,$< $(SETUP) flow/csm/eco.tcl,$(CORE_PERIOD) $(ECO_ROUNDS))
+	$(call fingerprint,$< $(SETUP) flow/csm/eco.tcl flow/csm/port_registers.tcl,$(CORE_PERIOD) $(ECO_ROUNDS))
 
 $(BUILD)/hash/finish.md5: $(BUILD)/hash/eco.md5 FORCE
 	$(call fingerprint,$< $(SETUP) flow/csm/finish.tcl,)

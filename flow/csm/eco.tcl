@@ -135,9 +135,13 @@ proc repair_batch {kind target guard} {
                 break
             }
             set master [get_property $cell ref_name]
-            # Registers and clock gates keep their masters: their clock pins
-            # load the tree.
-            if {[regexp {^(SDF|DFF|ICG|DHL|DLL|ASYNC)} $master]} {
+            # Clock gates and registers keep their masters for setup, since
+            # their clock pins load the tree. For hold, a scan flop that
+            # launches a path straight into the next flop's scan input may
+            # take the slower flavour: its clock pin loads the tree with
+            # 0.52 fF at RVT against 0.54 fF at LVT.
+            if {[regexp {^(DFF|ICG|DHL|DLL|ASYNC)} $master]
+                    || ($kind eq "max" && [string match SDF* $master])} {
                 continue
             }
             set other [flavor_step $master $step]
@@ -196,6 +200,94 @@ for {set round 1} {$round <= $rounds} {incr round} {
     }
 }
 
+# PORT REGISTER CLOCK PATHS
+# The tree stage balances the port registers on the placement's wire
+# estimate, so a clock gate that ends up driving a long routed wire can
+# leave its port register late by more than the sign-off's 5% of the
+# period. The gate and the buffers between it and such a register take the
+# next faster flavour, which keeps every pin and wire like any other swap.
+# The swaps stand only if both corners keep their targets or their slack.
+source flow/csm/port_registers.tcl
+set port_target [expr {[info exists ::env(PORT_SKEW_TARGET)] ? $::env(PORT_SKEW_TARGET) : 38.0}]
+
+proc clock_path_cells {pin} {
+    set cells {}
+    set net [get_nets -of_objects $pin]
+    while {[llength $cells] < 4} {
+        set driver [get_pins -of_objects $net -filter "direction == output"]
+        if {[llength $driver] != 1} {
+            break
+        }
+        set cell [get_cells -of_objects $driver]
+        lappend cells $cell
+        if {[string match ICG* [get_property $cell ref_name]]} {
+            break
+        }
+        set input [get_pins -of_objects $cell -filter "direction == input"]
+        if {[llength $input] != 1} {
+            break
+        }
+        set net [get_nets -of_objects $input]
+    }
+    return $cells
+}
+
+set port_clocks [port_clock_pins]
+set port_swaps {}
+for {set step 0} {$step < 2} {incr step} {
+    lassign [::clock_arrival::measure clk_core] name latencies means
+    set mean [dict get $means slow]
+    set chosen {}
+    dict for {pin corners} $latencies {
+        set pin_name [sta::get_full_name $pin]
+        if {![dict exists $port_clocks $pin_name]} {
+            continue
+        }
+        set late [expr {([dict get $corners slow] - $mean) * 1e12}]
+        if {$late <= $port_target} {
+            continue
+        }
+        puts [format "ECO port register %s is %.1f ps late at SS" $pin_name $late]
+        foreach cell [clock_path_cells $pin] {
+            set cell_name [get_full_name $cell]
+            set master [get_property $cell ref_name]
+            set other [flavor_step $master 1]
+            if {$other ne "" && ![dict exists $chosen $cell_name]} {
+                dict set chosen $cell_name [list $cell $master $other]
+            }
+        }
+    }
+    if {![dict size $chosen]} {
+        break
+    }
+    set before_swaps [figures]
+    dict for {cell_name entry} $chosen {
+        lassign $entry cell master other
+        swap $cell $other
+    }
+    reload_parasitics
+    lassign $before_swaps setup_before - hold_before -
+    lassign [figures] setup_after - hold_after -
+    if {$setup_after < min($setup_before, $setup_target) || $hold_after < min($hold_before, $hold_target)} {
+        dict for {cell_name entry} $chosen {
+            lassign $entry cell master other
+            swap $cell $master
+        }
+        reload_parasitics
+        puts "ECO port clock swaps undone: setup $setup_after, hold $hold_after"
+        break
+    }
+    dict for {cell_name entry} $chosen {
+        lassign $entry cell master other
+        lappend ::swapped [list $cell_name $master $other]
+        lappend port_swaps $cell_name
+    }
+}
+set port_lines [port_skew_lines $port_clocks [expr {0.05 * $::CORE_PERIOD}]]
+foreach line $port_lines {
+    puts "ECO $line"
+}
+
 write_db $build/7_eco.odb
 
 # REPORTS
@@ -206,6 +298,10 @@ foreach row $history {
     puts $report [format "round %d %.1f %.1f %.1f %.1f %d %d" $round $setup $setup_tns $hold $hold_tns $hold_swaps $setup_swaps]
 }
 puts $report "instances [llength [$block getInsts]]"
+puts $report "port_clock_swaps [llength $port_swaps]"
+foreach line $port_lines {
+    puts $report $line
+}
 puts $report "cells_swapped [llength [lsort -unique [lmap entry $::swapped { lindex $entry 0 }]]]"
 foreach entry $::swapped {
     puts $report "swap [join $entry { }]"

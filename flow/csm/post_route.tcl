@@ -1,5 +1,6 @@
 set start $::env(BUILD)/7_route.odb
 source flow/csm/setup.tcl
+source flow/csm/repair_hold.tcl
 
 set block [ord::get_db_block]
 set sdc [expr {[info exists ::env(FUNC_SDC)] ? $::env(FUNC_SDC) : "constraints/func.sdc"}]
@@ -32,11 +33,61 @@ foreach inst [$block getInsts] {
     dict set masters [$inst getName] [[$inst getMaster] getName]
 }
 
+# HOLD MISSES
+# A hold miss from a register straight into a scan input or a data pin has
+# no cell that the ECO stage may swap, so it gets hold cells here, on the
+# extracted wires, with setup held at zero. The target is the ECO stage's.
+set hold_margin [expr {[info exists ::env(HOLD_MARGIN_ROUTED)] ? $::env(HOLD_MARGIN_ROUTED) : 3.0}]
+set hold_short [expr {[sta::worst_slack -min -scene fast] < $hold_margin \
+    || [sta::worst_slack -min -scene slow] < $hold_margin}]
+puts "REPAIR hold before: [format %.1f [sta::worst_slack -min -scene fast]] ps at FF"
+
+# LATE PORT REGISTERS
+# The tree stage balances port registers on the placement's wire estimate.
+# A register that it moved below a one-drive clock gate can find the gate
+# driving a long routed wire, and then lies far beyond the mean arrival.
+# That gate is sized up, with only its nets routed again; the ECO stage's
+# threshold swaps take what is left.
+source flow/csm/port_registers.tcl
+set port_target [expr {[info exists ::env(PORT_SKEW_TARGET)] ? $::env(PORT_SKEW_TARGET) : 38.0}]
+set port_clocks [port_clock_pins]
+lassign [::clock_arrival::measure clk_core] clock_name latencies means
+set mean [dict get $means slow]
+set late_gates {}
+dict for {pin corners} $latencies {
+    set pin_name [sta::get_full_name $pin]
+    if {![dict exists $port_clocks $pin_name]} {
+        continue
+    }
+    set late [expr {([dict get $corners slow] - $mean) * 1e12}]
+    if {$late <= $port_target} {
+        continue
+    }
+    set net [get_nets -of_objects $pin]
+    for {set level 0} {$level < 4} {incr level} {
+        set driver [get_pins -of_objects $net -filter "direction == output"]
+        if {[llength $driver] != 1} {
+            break
+        }
+        set cell [get_cells -of_objects $driver]
+        if {[regexp {^ICGx1_ASAP7_75t_(.*)$} [get_property $cell ref_name] -> flavor]} {
+            dict set late_gates [get_full_name $cell] ICGx2_ASAP7_75t_$flavor
+            puts [format "REPAIR port register %s is %.1f ps late at SS, gate %s" $pin_name $late [get_full_name $cell]]
+            break
+        }
+        set input [get_pins -of_objects $cell -filter "direction == input"]
+        if {[llength $input] != 1} {
+            break
+        }
+        set net [get_nets -of_objects $input]
+    }
+}
+
 set touched_nets {}
 set added {}
 set resized {}
 set drc_violations 0
-if {[tcl::mathop::+ {*}$before] > 0} {
+if {[tcl::mathop::+ {*}$before] > 0 || $hold_short || [dict size $late_gates] > 0} {
     # ROUTING SETTINGS OF THE GLOBAL STAGE
     set_routing_layers -signal M2-M7 -clock M4-M7
     set_global_routing_layer_adjustment M2 0.5
@@ -53,6 +104,12 @@ if {[tcl::mathop::+ {*}$before] > 0} {
     unset_case_analysis [get_ports {scan_en test_mode}]
     repair_design -slew_margin 10 -cap_margin 10
     read_sdc $sdc
+    dict for {gate master} $late_gates {
+        replace_cell [get_cells $gate] [lindex [get_lib_cells */$master] 0]
+    }
+    if {$hold_short} {
+        repair_hold -hold_margin $hold_margin -setup_margin 0 -max_buffer_percent 1
+    }
 
     set locked {}
     foreach inst [$block getInsts] {
@@ -125,6 +182,7 @@ puts $report "slew_violations [lindex $before 0] [lindex $after 0]"
 puts $report "capacitance_violations [lindex $before 1] [lindex $after 1]"
 puts $report "cells_added [llength $added]"
 puts $report "cells_resized [llength $resized]"
+puts $report "port_gates_sized [dict size $late_gates]"
 puts $report "nets_rerouted [dict size $touched_nets]"
 puts $report "drc_violations $drc_violations"
 puts $report [format "setup_slack_slow_ps %.1f %.1f" [lindex $timing_before 0] [sta::worst_slack -max -scene slow]]
