@@ -14,6 +14,10 @@ ECO_LAST = $(ECO_BUILD)/round_$(ECO_ROUND_COUNT)
 # (vt_swap,sizeup,swap) adds a detailed route that visits the whole block.
 ECO_MOVES ?= vt_swap
 ECO_ENV = BUILD=$(ECO_BUILD) CORE_PERIOD=$(ECO_PERIOD) ECO_MOVES=$(ECO_MOVES)
+# The last round may size as well, and then repairs hold with buffers: the
+# SRAM write-data paths of the 909 ps revision need setup and hold both,
+# and once their cells are all RVT no swap is left for hold.
+ECO_LAST_MOVES ?= vt_swap,sizeup
 
 .PHONY: eco-revision eco-touch eco-touch-bad eco-check-scan-shift eco-check-final eco-check-paths eco-check-paths-bad signoff-eco
 
@@ -49,7 +53,8 @@ $(ECO_BUILD)/reports/round_%_shift.txt: $(ECO_BUILD)/round_%.odb eco/eco_timing.
 define eco_round
 $(ECO_BUILD)/round_$(1).odb: $(ECO_BUILD)/round_$(2).odb eco/eco_round.tcl | $(if $(filter-out 0,$(2)),$(ECO_BUILD)/reports/round_$(2).txt)
 	@rm -f $(ECO_BUILD)/logs/round_$(1).log $(ECO_BUILD)/logs/round_$(1)_apply.log $(ECO_BUILD)/round_$(1).plan
-	$(ECO_ENV) ECO_DB=$$< ECO_SPEF=$(ECO_BUILD)/round_$(2).spef ECO_OUT=$(ECO_BUILD)/round_$(1) \
+	$(ECO_ENV) ECO_MOVES=$(if $(filter $(1),$(ECO_ROUND_COUNT)),$(ECO_LAST_MOVES),$(ECO_MOVES)) \
+	  ECO_DB=$$< ECO_SPEF=$(ECO_BUILD)/round_$(2).spef ECO_OUT=$(ECO_BUILD)/round_$(1) \
 	  ECO_PLAN=$(ECO_BUILD)/round_$(1).plan \
 	  $(OPENROAD) -log $(ECO_BUILD)/logs/round_$(1).log eco/eco_round.tcl >$(ECO_BUILD)/logs/round_$(1).out 2>&1 \
 	  || { grep -v WARNING $(ECO_BUILD)/logs/round_$(1).out | tail -30; exit 1; }

@@ -302,11 +302,26 @@ def want(flop, value, before_end=0):
     owner[(chain, edge)] = flop
 
 
+for cycles in (1, 2):
+    want("u_regif/request_level_reg", 1, cycles)
+
+# The write data is free test data. A request_wdata flop that follows
+# request_level in its chain holds, at the end of the shift, a bit that
+# request_level needed one or two cycles before, so that data bit takes the
+# value the bit leaves there.
+write_data = WRITE_DATA
+for bit, flop in enumerate(groups[-1][1]):
+    chain, k = position[flop]
+    if pushed[chain][shift_cycles - k - 1] is not None:
+        value = pushed[chain][shift_cycles - k - 1] ^ chains[chain]["parity"][k]
+        write_data = (write_data & ~(1 << bit)) | (value << bit)
+if write_data in (0, 0xFFFFFFFF, ~HELD_DATA & 0xFFFFFFFF):
+    fail(f"the write data left by request_level, 0x{write_data:08x}, cannot show the write")
+groups[-1] = (groups[-1][0], groups[-1][1], write_data)
+
 for label, flops, value in groups:
     for bit, flop in enumerate(flops):
         want(flop, (value >> bit) & 1)
-for cycles in (1, 2):
-    want("u_regif/request_level_reg", 1, cycles)
 
 generator = random.Random(SEED)
 with open(args.shift, "w") as shift:
@@ -325,7 +340,7 @@ expected = [
     ("handshake_reset_q", groups[1][1], 0),
     ("acknowledge_level", groups[2][1], 1),
     ("acknowledge_rdata", groups[3][1], HELD_DATA),
-    (register, groups[4][1], WRITE_DATA),
+    (register, groups[4][1], write_data),
 ]
 with open(args.checks, "w") as checks:
     for label, flops, value in expected:
@@ -363,6 +378,7 @@ for label, flops, value in groups:
     places = sorted({position[flop][0] for flop in flops})
     print(f"group {label:18s} {len(flops):2d} flops, chains {','.join(map(str, places)):8s} "
           f"shifted in 0x{value:0{max(1, (len(flops) + 3) // 4)}x}")
+print(f"write data 0x{write_data:08x}")
 print(f"synchronizer {synchronizer[1]} fed with request_level high in the last two shift cycles")
 print(f"shift {shift_cycles} cycles, {sum(bit is not None for row in pushed for bit in row)} bits set, "
       f"{sum(len(flops) for _, flops, _ in expected)} bits checked")
