@@ -83,3 +83,6 @@ route_943_r_release,"sign-off with --release, SIGNOFF PASS",943,3.6,0.0,1.3,0,0,
 eco909_r,"ECO revision, 1 round of 46 threshold swaps on route_943_r",909,8.1,0.0,1.3,,,6945.2,43255,,release_1.1.rst
 eco909_r_signoff,"whole sign-off of the ECO revision with --record, SIGNOFF PASS",909,7.5,0.0,1.3,0,0,6945.2,43255,,release_1.1.rst
 eco909_r_release,"sign-off of the ECO revision with --release, SIGNOFF PASS",909,7.5,0.0,1.3,0,0,6945.2,43255,,release_1.1.rst
+route_943_s1,"first routed base of the mended RTL, sign-off FAIL on hold (6 endpoints) and port skew (85.2 ps)",943,3.0,0.0,-3.8,0,0,7387.6,45807,27.7,route_943_s.rst
+route_943_s,"base of the mended RTL with post-route hold cells, gate sizing and ECO swaps",943,3.3,0.0,3.2,0,0,7390.5,45835,27.7,route_943_s.rst
+route_943_s_signoff,"whole sign-off with --record, SIGNOFF PASS",943,3.3,0.0,3.2,0,0,7390.5,45835,,route_943_s.rst

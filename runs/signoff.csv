@@ -4,23 +4,23 @@ csm,bench_in_gbps,67.85
 csm,bench_out_gbps,135.74
 csm,bench_peak_desc_0,9
 csm,bench_peak_desc_1,3
-csm,bench_peak_rob_0,570
-csm,bench_peak_rob_1,291
+csm,bench_peak_rob_0,567
+csm,bench_peak_rob_1,278
 csm,bench_workload_end_ns,5073.3
 csm,bench_workload_start_ns,1735.1
-csm,cell_area_um2,6945.24
+csm,cell_area_um2,7390.5
 csm,core_area_um2,30246.9
 csm,die_area_um2,31018.3
 csm,excepted_endpoints,1342
 csm,exceptions,16
-csm,hold_slack_ns,0.001331
+csm,hold_slack_ns,0.003224
 csm,max_delays_ns,10.943
 csm,period_ns,0.943
-csm,power_mw,116.891
-csm,setup_slack_ns,0.003568
-csm,synth_cells,31609
-csm,timed_endpoints,41763
-csm,wire_length_um,420960
+csm,power_mw,116.873
+csm,setup_slack_ns,0.003301
+csm,synth_cells,32866
+csm,timed_endpoints,44039
+csm,wire_length_um,434159
 csm_eco,bench_cycles,7692
 csm_eco,bench_in_gbps,67.85
 csm_eco,bench_out_gbps,135.74
