@@ -621,7 +621,12 @@ routing. A first ECO that inserted buffers and rerouted their nets broke 465
 untouched nets in its incremental detailed route (``route_943_c``). Setup
 comes from RVT to LVT and LVT to SLVT swaps, hold from the reverse, on cells
 off the clock tree; each batch of swaps is kept only if the other corner
-keeps its slack.
+keeps its slack. For hold a scan flop may also take RVT, because its clock
+pin loads the tree with 0.52 fF against 0.54 fF at LVT. Hold misses that no
+swap reaches get hold cells in the post-route repair before the ECO, and a
+port register that the routed wires leave more than 38 ps late gets a
+larger clock gate there and a faster clock path in the ECO. Only the
+touched nets are routed again, and that route must end clean.
 
 The SRAMs hang on siblings of their nearest leaf buffers after the tree is
 built, and registers that port-register balancing lifts above their leaf

@@ -88,8 +88,28 @@ enabled on every access; the four-state reset check passes; the function
 checks pass (bench 16 of 16 items, lines 100%, branches 99.6%, mutants
 96.7%, 100% in control).
 
-The 909 ps revision, its own checks, views and sign-off are given in the
-README with the run that made them, or listed there as open.
+909 ps revision
+---------------
+
+``eco909_s`` starts from a copy of the base's final database. Round 1
+(threshold swaps) gave::
+
+   figure                         before    after
+   func_setup_slow_ps              -30.7      8.6
+   func_hold_fast_ps                 3.2     -4.9
+   func_hold_tns_fast_ps             0.0     -7.2
+
+The two misses left are ``u_rob0/u_bank_0`` write-data bits 63 and 27,
+launched by the write queue's ``place_reg`` and passing an OR2, an OAI21, a
+hold buffer and an SRAM branch buffer, all RVT already. Round 2, with
+sizing (``ECO_LAST_MOVES``), added two hold buffers and reached +3.2 ps of
+hold at FF on its estimate with setup at +8.6 ps. Its detailed route of the
+touched nets then held 11 M2 spacing violations from iteration 1 to
+iteration 6 and was stopped as not converging. The revision is therefore
+not closed, and its own checks, views and sign-off were not run. The next
+step is to place those hold cells where the M2 tracks are free, or to take
+the hold on these bits from the base's write-data paths before the tree is
+frozen.
 
 Not run here: ``make cell-roles`` (hold buffers by role), ``make
 route-iterations`` and ``make hold-margin``, so the per-role hold counts of

@@ -86,3 +86,5 @@ eco909_r_release,"sign-off of the ECO revision with --release, SIGNOFF PASS",909
 route_943_s1,"first routed base of the mended RTL, sign-off FAIL on hold (6 endpoints) and port skew (85.2 ps)",943,3.0,0.0,-3.8,0,0,7387.6,45807,27.7,route_943_s.rst
 route_943_s,"base of the mended RTL with post-route hold cells, gate sizing and ECO swaps",943,3.3,0.0,3.2,0,0,7390.5,45835,27.7,route_943_s.rst
 route_943_s_signoff,"whole sign-off with --record, SIGNOFF PASS",943,3.3,0.0,3.2,0,0,7390.5,45835,,route_943_s.rst
+eco909_s1,"ECO revision round 1 on route_943_s, threshold swaps",909,8.6,0.0,-4.9,,,,45835,,route_943_s.rst
+eco909_s2,"ECO revision round 2 with sizing, 2 hold buffers; route of touched nets stopped at 11 M2 spacing violations",909,8.6,0.0,3.2,,11,,,,route_943_s.rst
