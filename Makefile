@@ -315,7 +315,7 @@ cell-roles-bad: $(BUILD)/5_place.odb
 # estimate and on the sign-off's extraction of the fast corner, on the final
 # database; the estimate's optimism sets the tree stage's hold margin. Once
 # more without the extraction, which must be refused.
-HOLD_SPEF ?= $(firstword $(wildcard $(SIGNOFF_OUT)/csm/parasitics/*ff*.spef $(SIGNOFF_OUT)/csm/parasitics/*fast*.spef))
+HOLD_SPEF ?= $(firstword $(wildcard $(SIGNOFF_OUT)/csm/parasitics/FF.spef $(SIGNOFF_OUT)/csm/parasitics/*ff*.spef $(SIGNOFF_OUT)/csm/parasitics/*fast*.spef))
 .PHONY: hold-margin hold-margin-bad
 hold-margin: $(BUILD)/8_final.odb scripts/compare_hold_estimate.tcl
 	@rm -f $(BUILD)/logs/hold_margin.log

@@ -14,10 +14,10 @@ ECO_LAST = $(ECO_BUILD)/round_$(ECO_ROUND_COUNT)
 # (vt_swap,sizeup,swap) adds a detailed route that visits the whole block.
 ECO_MOVES ?= vt_swap
 ECO_ENV = BUILD=$(ECO_BUILD) CORE_PERIOD=$(ECO_PERIOD) ECO_MOVES=$(ECO_MOVES)
-# The last round may size as well, and then repairs hold with buffers: the
-# SRAM write-data paths of the 909 ps revision need setup and hold both,
-# and once their cells are all RVT no swap is left for hold.
-ECO_LAST_MOVES ?= vt_swap,sizeup
+# The last round may size as well (ECO_LAST_MOVES=vt_swap,sizeup), and then
+# repairs hold with buffers and reroutes the block. With the base's hold
+# cells kept out of the swaps, threshold swaps alone close the revision.
+ECO_LAST_MOVES ?= vt_swap
 
 .PHONY: eco-revision eco-touch eco-touch-bad eco-check-scan-shift eco-check-final eco-check-paths eco-check-paths-bad signoff-eco
 

@@ -49,6 +49,17 @@ foreach net [$block getNets] {
         lappend held $net
     }
 }
+# The base's hold cells (the kit's HB delay cells) keep their masters. The
+# setup repair's threshold swap counts a plain buffer of the same function
+# as another flavour of an HB cell: at 909 ps it made three hold cells on
+# SRAM write-data inputs plain BUFx4 cells, although those paths kept over
+# 200 ps of setup, and took 20 ps of hold from each.
+foreach inst [$block getInsts] {
+    if {[string match HB* [[$inst getMaster] getName]] && ![$inst isDoNotTouch]} {
+        $inst setDoNotTouch 1
+        lappend held $inst
+    }
+}
 
 # PLAN
 # With threshold swaps alone, the round runs twice. The first session finds

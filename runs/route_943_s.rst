@@ -51,9 +51,8 @@ Fixes
   at LVT.
 - In the 909 ps rounds the setup swaps had taken hold at FF from +3.2 to
   -12.3 ps. Each round now slows one cell per short path while setup keeps
-  its target (-12.3 to -4.9 ps in round 1). The two misses left, SRAM
-  write-data bits of ``u_rob0`` whose paths were all RVT, go to the last
-  round, which may size and add hold buffers (``ECO_LAST_MOVES``).
+  its target. The cause of the misses is taken up under 909 ps revision
+  below.
 - The scan capture check could not shift its fixed write data into chain 0,
   where ``request_wdata[16]`` follows ``request_level``. That bit of the
   write data now takes the value ``request_level`` leaves there.
@@ -91,27 +90,80 @@ checks pass (bench 16 of 16 items, lines 100%, branches 99.6%, mutants
 909 ps revision
 ---------------
 
-``eco909_s`` starts from a copy of the base's final database. Round 1
-(threshold swaps) gave::
+The first build of the revision (rounds ``eco909_s1`` and ``eco909_s2``)
+started from a copy of the base's final database. Round 1 (threshold
+swaps) gave::
 
    figure                         before    after
    func_setup_slow_ps              -30.7      8.6
    func_hold_fast_ps                 3.2     -4.9
    func_hold_tns_fast_ps             0.0     -7.2
 
-The two misses left are ``u_rob0/u_bank_0`` write-data bits 63 and 27,
-launched by the write queue's ``place_reg`` and passing an OR2, an OAI21, a
-hold buffer and an SRAM branch buffer, all RVT already. Round 2, with
-sizing (``ECO_LAST_MOVES``), added two hold buffers and reached +3.2 ps of
-hold at FF on its estimate with setup at +8.6 ps. Its detailed route of the
-touched nets then held 11 M2 spacing violations from iteration 1 to
-iteration 6 and was stopped as not converging. The revision is therefore
-not closed, and its own checks, views and sign-off were not run. The next
-step is to place those hold cells where the M2 tracks are free, or to take
-the hold on these bits from the base's write-data paths before the tree is
-frozen.
+The two misses were ``u_rob0/u_bank_0`` write-data bits 63 and 27. Round 2,
+with sizing, added two hold buffers, and its detailed route of the touched
+nets held 11 M2 spacing violations from iteration 1 to iteration 6 and was
+stopped.
 
-Not run here: ``make cell-roles`` (hold buffers by role), ``make
-route-iterations`` and ``make hold-margin``, so the per-role hold counts of
-release 1.1 have no counterpart for this base. The layout was not rebuilt
-from a clean clone, and ``make release`` was not run.
+The paths behind the misses run from the write queue's ``place_reg``
+through an OR2, an OAI21, a hold cell and an SRAM branch buffer, and keep
+236 to 253 ps of setup at SS at 909 ps, so no setup repair had reason to
+touch them. The round's plan showed that it had: the threshold swap of
+the repair counts BUFx4 as another flavour of the HB4xp67 hold cell, and
+it had made three of the base's hold cells on these inputs plain buffers
+(``hold6058``, ``hold6081``, ``hold6230``, HB4xp67 RVT to BUFx4 RVT), which
+took about 20 ps of hold from each path::
+
+   round_0  hold6058/Y (HB4xp67_ASAP7_75t_R)   41.84 ps at FF   hold slack +16.0 ps
+   round_1  hold6058/Y (BUFx4_ASAP7_75t_R)     16.71 ps at FF   hold slack  -4.9 ps
+
+The rounds now hold every HB cell of the base, as they hold registers,
+clock gates and clock nets, and the last round makes threshold swaps
+only (``ECO_LAST_MOVES=vt_swap``); sizing with hold buffers stays
+selectable. ``eco909_s3`` was built by ``make eco-revision`` on a copy of
+``route_943_s``'s final database, outside the base's stage chain:
+
+==========================================  ====================  ===================
+Figure (flow's extraction)                  ``eco909_s1``         ``eco909_s3``
+==========================================  ====================  ===================
+Setup at SS, func                           +8.6 ps               +8.0 ps
+Hold at FF                                  -4.9 ps               +3.2 ps
+Cells swapped (round 1, round 2)            73 and 3 resized      67, 0
+Nets rerouted                               6                     0
+==========================================  ====================  ===================
+
+Round 2 found no endpoint under its target and changed nothing. Touch check:
+67 of 45,835 instances (0.15%) remastered, no cell moved or added, SLVT
+share 1.8% (750 of 42,238 cells).
+
+Sign-off, ``eco909_s3_signoff`` (``--record``): SIGNOFF PASS csm_eco, 29
+passed; not applicable: antenna, rebuilt, levels, faults, record. Setup
++8.0 ps at SS, hold +3.2 ps at FF, +8.9 ps at TT and +13.1 ps at SS,
+port-register skew 30.4 ps at SS, clock-pin slew 40.8 ps, IR drop 1.41% and
+power 119.2 mW (both estimates). The one surviving mutant is the known
+``request_write`` term of ``csm_regs``.
+
+Own checks on ``eco909_s3``, each with its bad case failing as it must:
+touch check, final utilization (63.8%) and SLVT share, scan shift of all
+16 chains, scan capture, no endpoint under the 34 ps step at 943 ps (194
+on the base), and ``make views`` (view check PASS).
+
+Analysis of the base
+--------------------
+
+``make cell-roles``, ``route-iterations`` and ``hold-margin`` were run on
+``route_943_s``, each with its bad input refused:
+
+- 2,894 hold cells (295.0 um2), 785 of them on SRAM inputs, against 718 in
+  release 1.1. 1,229 are scan hops between two tree leaves.
+- Detailed route: 14,913 violations after iteration 0, 68 after iteration
+  3, then 1 to 3 near the north edge (tiles at y = 125 um) until iteration
+  28 cleared them; 24.8 minutes in the iterations.
+- Hold estimate against the sign-off's FF extraction, over 12,905 endpoints
+  within 40 ps of a miss: median 0.0 ps, 90th percentile 2.8 ps optimistic,
+  worst 29.6 ps optimistic (``u_rob0/u_bank_2`` write data).
+
+The hold-margin target first found no extraction, because the sign-off
+folder names it ``FF.spef``; the target now looks for that name as well.
+
+Not run here: the layout was not rebuilt from a clean clone, and ``make
+release`` was not run.

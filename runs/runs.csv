@@ -88,3 +88,5 @@ route_943_s,"base of the mended RTL with post-route hold cells, gate sizing and 
 route_943_s_signoff,"whole sign-off with --record, SIGNOFF PASS",943,3.3,0.0,3.2,0,0,7390.5,45835,,route_943_s.rst
 eco909_s1,"ECO revision round 1 on route_943_s, threshold swaps",909,8.6,0.0,-4.9,,,,45835,,route_943_s.rst
 eco909_s2,"ECO revision round 2 with sizing, 2 hold buffers; route of touched nets stopped at 11 M2 spacing violations",909,8.6,0.0,3.2,,11,,,,route_943_s.rst
+eco909_s3,"ECO revision on route_943_s, 2 rounds of threshold swaps (67, 0) with the base's hold cells held",909,8.0,0.0,3.2,,0,7390.5,45835,,route_943_s.rst
+eco909_s3_signoff,"whole sign-off of the ECO revision with --record, SIGNOFF PASS",909,8.0,0.0,3.2,0,0,7390.5,45835,,route_943_s.rst

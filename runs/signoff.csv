@@ -26,20 +26,20 @@ csm_eco,bench_in_gbps,67.85
 csm_eco,bench_out_gbps,135.74
 csm_eco,bench_peak_desc_0,9
 csm_eco,bench_peak_desc_1,3
-csm_eco,bench_peak_rob_0,570
-csm_eco,bench_peak_rob_1,291
+csm_eco,bench_peak_rob_0,567
+csm_eco,bench_peak_rob_1,278
 csm_eco,bench_workload_end_ns,5073.3
 csm_eco,bench_workload_start_ns,1735.1
-csm_eco,cell_area_um2,6945.24
+csm_eco,cell_area_um2,7390.5
 csm_eco,core_area_um2,30246.9
 csm_eco,die_area_um2,31018.3
 csm_eco,excepted_endpoints,1342
 csm_eco,exceptions,16
-csm_eco,hold_slack_ns,0.001331
+csm_eco,hold_slack_ns,0.003224
 csm_eco,max_delays_ns,10.909
 csm_eco,period_ns,0.909
 csm_eco,power_mw,119.166
-csm_eco,setup_slack_ns,0.007547
-csm_eco,synth_cells,31609
-csm_eco,timed_endpoints,41763
-csm_eco,wire_length_um,420960
+csm_eco,setup_slack_ns,0.008017
+csm_eco,synth_cells,32866
+csm_eco,timed_endpoints,44039
+csm_eco,wire_length_um,434159
