@@ -16,20 +16,21 @@ six reorder banks along the north edge, link 1's along the south edge,
 deskew FIFOs west, FEC group buffers east, and the merge, packer and framer in
 the band between the rows.
 
-**The base signs off on the mended RTL; the 909 ps revision is not yet
-closed.** Four function faults at the ports were mended in the RTL after
-release 1.1. The frame pairing now pairs a VSS in the abort cycle and comes
-back into step by a skew bound of two lines. An abort drops only the frame
-its cause belongs to. Chunks are stored back to back with reads ahead of a
-write queue, so 17 to 40-byte chunks are carried at the rated input. The
-base was laid out again from synthesis (run `route_943_s`) and ends in
-SIGNOFF PASS at 943 ps (`route_943_s_signoff`, recorded in
-`runs/signoff.csv`), after three flow fixes on the routed database: hold
-cells and a clock-gate size in the post-route repair, and flop and
-clock-path swaps in the ECO stage (`runs/route_943_s.rst`). The 909 ps
-revision, rebuilt from this base by its scripted rounds (`eco909_s`), is
-not closed: two SRAM write-data bits miss hold at FF by 4.9 ps, and the
-round that adds hold buffers did not route clean (Open items). `signoff/pending` is empty.
+**Both revisions of the mended RTL sign off.** Four function faults at the
+ports were mended in the RTL after release 1.1. The frame pairing now pairs
+a VSS in the abort cycle and comes back into step by a skew bound of two
+lines. An abort drops only the frame its cause belongs to. Chunks are
+stored back to back with reads ahead of a write queue, so 17 to 40-byte
+chunks are carried at the rated input. The base was laid out again from
+synthesis (run `route_943_s`) and ends in SIGNOFF PASS at 943 ps
+(`route_943_s_signoff`), after three flow fixes on the routed database:
+hold cells and a clock-gate size in the post-route repair, and flop and
+clock-path swaps in the ECO stage. The 909 ps revision (`eco909_s3`) is
+built from that base by two rounds of threshold swaps, which hold the
+base's hold cells, and ends in SIGNOFF PASS at 909 ps
+(`eco909_s3_signoff`). Both sign-offs ran with `--record`, so
+`runs/signoff.csv` holds their figures. The runs are recorded in
+`runs/route_943_s.rst`. `signoff/pending` is empty.
 
 Release 1.1 (design and scripts at commit 3dd930e, records at 4e85691;
 `runs/release_1.1.rst`) signed off both revisions of the RTL before the
@@ -43,42 +44,47 @@ first pass in `runs/first_pass_943.rst` and the supply study in
 
 ## Targets and results
 
-Figures of the base come from `route_943_s_signoff` (the sign-off command
-with `--record` on this checkout's build) and the flow's own reports of
-`route_943_s`; the last column gives release 1.1's base (`route_943_r`,
-commit 3dd930e, the RTL before the mend). Figures that rest on the SRAMs'
-typical-only views are estimates.
+Figures of the base come from `route_943_s_signoff` and those of the ECO
+revision from `eco909_s3_signoff` (the sign-off command with `--record` on
+this checkout's build), with the flow's own reports of each run; the last
+column gives release 1.1's base (`route_943_r`, commit 3dd930e, the RTL
+before the mend). Figures that rest on the SRAMs' typical-only views are
+estimates.
 
-| Target | Specification | Base, 943 ps (`route_943_s`) | Release 1.1 base (`route_943_r`) |
-| --- | --- | --- | --- |
-| Input throughput, both links | at least 67.5 Gbps | 67.85 Gbps | 67.85 Gbps |
-| Output throughput | at least 135.0 Gbps | 135.74 Gbps | 135.74 Gbps |
-| Short chunks (17 to 40 bytes) at the rated input | no abort, every picture merged | pass, 48 and 16 entries | 1 to 6 aborts a run |
-| Bench runs, RTL and netlist | all pass | 16 of 16 items | all pass |
-| Coverage, lines and branches | 90% | 100%, 99.6% | 99.8%, 98.9% |
-| Mutants caught | 85% of 30, 70% of 20 in control | 96.7%, 100% | 96.7%, 100% |
-| Final netlist equal to synthesis and RTL | proved | pass | pass |
-| `clk_core` setup at SS | slack at least 0 | +3.3 ps | +3.6 ps |
-| Hold, both modes | slack at least 0 | +3.2 ps at FF, +8.9 at TT, +13.1 at SS | +1.3 ps at FF |
-| Port-register skew | within 5% of the period of the mean | 30.4 ps at SS against 47.15 | 42.2 ps at SS |
-| Clock-pin slew at TT | at most 60 ps | 40.8 ps | 48.9 ps |
-| Routing, DRC, LVS, antenna | clean | 0 violations | 0 violations |
-| Static IR drop per rail, with the bump map and phase of the integration notes (Power) | 2% | 1.37% (estimate) | 1.33% VDD, 1.38% VSS (estimate) |
-| Power, workload at TT | reported | 116.9 mW, 103.6 mW of it in macros (estimate) | 116.9 mW (estimate) |
-| SLVT share | at most 32% (25% at the base) | 1.6% | 1.6% |
-| Endpoints under 34 ps at 943 ps | cells on their paths within 4% | 194 endpoints, 676 cells, 1.48% | 211, 582 cells, 1.35% |
-| Fill-pointer and FEC remainder loops, setup at SS | reported | +282.7 ps, +43.7 ps | +274.7 ps, +39.2 ps |
-| Macro area | 11,797 um2 or more | 11,798 um2 | 11,798 um2 |
-| Die area | at most 31,020 um2 | 31,018 um2 | 31,018 um2 |
-| Final utilization | reported | 63.4% | 62.3% |
-| Instances | about 50,000 (estimate) | 45,835 routed | 43,255 |
-| Standard-cell area | reported | 7,390.5 um2 | 6,945.2 um2 |
-| Detailed route, 14 threads | under 90 minutes | 27.7 min | 44.8 min |
-| `DESC_ENTRIES` | 16 to 48 | 48 (16 checked by `make bench-entries16`) | 48 |
-| Signal routing layers | M1 to M7 | M2 to M7 | M2 to M7 |
-| Scan chains | 16, no domain crossing | 16, shift and capture simulations pass | same |
-| Reset, four-state | no control output unknown | pass | pass |
-| Hand-off views | GDS, LEF, Liberty per corner, netlist, SPEF, SDC | built by `make views` | built |
+| Target | Specification | Base, 943 ps (`route_943_s`) | ECO, 909 ps (`eco909_s3`) | Release 1.1 base (`route_943_r`) |
+| --- | --- | --- | --- | --- |
+| Input throughput, both links | at least 67.5 Gbps | 67.85 Gbps | 67.85 Gbps | 67.85 Gbps |
+| Output throughput | at least 135.0 Gbps | 135.74 Gbps | 135.74 Gbps | 135.74 Gbps |
+| Short chunks (17 to 40 bytes) at the rated input | no abort, every picture merged | pass, 48 and 16 entries | same RTL | 1 to 6 aborts a run |
+| Bench runs, RTL and netlist | all pass | 16 of 16 items | 16 of 16 items | all pass |
+| Coverage, lines and branches | 90% | 100%, 99.6% | same RTL | 99.8%, 98.9% |
+| Mutants caught | 85% of 30, 70% of 20 in control | 96.7%, 100% | 96.7%, 100% | 96.7%, 100% |
+| Final netlist equal to synthesis and RTL | proved | pass | pass | pass |
+| `clk_core` setup at SS | slack at least 0 | +3.3 ps | +8.0 ps | +3.6 ps |
+| Hold, both modes | slack at least 0 | +3.2 ps at FF, +8.9 at TT, +13.1 at SS | +3.2 ps at FF, +8.9 at TT, +13.1 at SS | +1.3 ps at FF |
+| Port-register skew | within 5% of the period of the mean | 30.4 ps at SS against 47.15 | 30.4 ps at SS against 45.45 | 42.2 ps at SS |
+| Clock-pin slew at TT | at most 60 ps | 40.8 ps | 40.8 ps | 48.9 ps |
+| Routing, DRC, LVS, antenna | clean | 0 violations | 0 violations | 0 violations |
+| Static IR drop per rail, with the bump map and phase of the integration notes (Power) | 2% | 1.37% (estimate) | 1.41% (estimate) | 1.33% VDD, 1.38% VSS (estimate) |
+| Power, workload at TT | reported | 116.9 mW, 103.6 mW of it in macros (estimate) | 119.2 mW, 105.5 mW in macros (estimate) | 116.9 mW (estimate) |
+| SLVT share | at most 32% (25% at the base) | 1.6% | 1.8% | 1.6% |
+| Endpoints under 34 ps at 943 ps | cells on their paths within 4% | 194 endpoints, 676 cells, 1.48% | none | 211, 582 cells, 1.35% |
+| Cells touched by the ECO | at most 4% | | 67 threshold swaps, 0.15% | |
+| Fill-pointer and FEC remainder loops, setup at SS | reported | +282.7 ps, +43.7 ps | +248.7 ps, +9.7 ps | +274.7 ps, +39.2 ps |
+| Macro area | 11,797 um2 or more | 11,798 um2 | 11,798 um2 | 11,798 um2 |
+| Die area | at most 31,020 um2 | 31,018 um2 | 31,018 um2 | 31,018 um2 |
+| Final utilization | reported | 63.4% (63.8% by `make check-final`) | 63.8% by `make eco-check-final` | 62.3% |
+| Instances | about 50,000 (estimate) | 45,835 routed | 45,835 | 43,255 |
+| Standard-cell area | reported | 7,390.5 um2 | 7,390.5 um2 | 6,945.2 um2 |
+| Detailed route, 14 threads | under 90 minutes | 27.7 min | no new route | 44.8 min |
+| `DESC_ENTRIES` | 16 to 48 | 48 (16 checked by `make bench-entries16`) | 48 | 48 |
+| Signal routing layers | M1 to M7 | M2 to M7 | M2 to M7 | M2 to M7 |
+| Scan chains | 16, no domain crossing | 16, shift and capture simulations pass | same | same |
+| Reset, four-state | no control output unknown | pass | same RTL | pass |
+| Hand-off views | GDS, LEF, Liberty per corner, netlist, SPEF, SDC | built by `make views` | built by `make views` | built |
+
+The ECO revision's loop figures are those of `make eco-check-paths` at
+943 ps less the 34 ps step (+282.7 and +43.7 ps on its database).
 
 ## Using the repository
 
@@ -139,7 +145,9 @@ TREE_SETUP_PASSES=1 CLOCK_BALANCE=builder CLOCK_NDR=all`. `SRAM_CLOCK=tap`
 trial setting, off by default. Since `route_943_s` the post-route repair
 adds hold cells below `HOLD_MARGIN_ROUTED` (3 ps) and sizes the clock gate
 of a port register later than `PORT_SKEW_TARGET` (38 ps) at SS, and the ECO
-stage swaps such a register's clock path to a faster flavour.
+stage swaps such a register's clock path to a faster flavour. The 909 ps
+revision's rounds hold the base's HB hold cells, because the setup
+repair's threshold swap would turn them into plain buffers.
 
 Tools needed: the `signoff` command (the project's sign-off), Yosys with
 read_slang, OpenROAD, Verilator 5, Icarus Verilog, KLayout's Python module
@@ -162,15 +170,6 @@ ASAP7 platform is read in place from `$FLOW_HOME/platforms/asap7`.
 
 ## Open items
 
-- The 909 ps revision of the mended RTL (`eco909_s`) is not closed and not
-  signed off. Its first round of threshold swaps took setup at SS from
-  -30.7 to +8.6 ps and, after giving back hold on short paths, left hold at
-  FF at -4.9 ps on two SRAM write-data bits of `u_rob0`, whose path cells
-  were all RVT. The last round, which may size cells and add buffers, added
-  two hold buffers (hold +3.2 ps at FF on the estimate), but its route of
-  the touched nets kept 11 M2 spacing violations through six iterations and
-  was stopped. So `make signoff` stops in that round, and the revision's own
-  checks, views and sign-off were not run.
 - `route_943_s` was built in this checkout's build folder, stage by stage,
   and has not been rebuilt by `make signoff` from a clean clone; `make
   release` was not run on the mended RTL.
@@ -191,13 +190,14 @@ ASAP7 platform is read in place from `$FLOW_HOME/platforms/asap7`.
   request), and leaves out the writer's spill, the deskew FIFO and the
   pairing; the rates are checked by the bench alone. `make bench-entries16`
   uses its own memory and clock-gate models, not the sign-off command's.
-- SRAM-input hold: 718 hold buffers on SRAM inputs in release 1.1 against
-  the aim of 317 (`runs/recovery_1.1.rst`). `make cell-roles` was not run on
-  `route_943_s`, so its hold buffers by role are not counted.
-- The last detailed-routing iterations of release 1.1 cleared two
-  north-edge pin pairs (`clk_reg`/`rst_reg_n`, `clk_core`/`rst_core_n`),
-  which were not moved; `make route-iterations` was not run on
-  `route_943_s`.
+- SRAM-input hold: `make cell-roles` on `route_943_s` counts 2,894 hold
+  cells, 785 of them on SRAM inputs (718 in release 1.1, against the aim of
+  317 in `runs/recovery_1.1.rst`). The flow's hold estimate reads up to
+  29.6 ps optimistic against the sign-off's FF extraction on the
+  `u_rob0/u_bank_2` write data (`make hold-margin`).
+- The detailed route of `route_943_s` held 1 to 3 violations in the
+  north-edge tiles from iteration 4 to iteration 27 and cleared them at
+  iteration 28 (`make route-iterations`); those pins were not moved.
 - One mutant survives the sign-off command's RTL mutant check (a write
   treated as a read inside `csm_regs`). With the specified clocks no port
   shows it in functional mode (`runs/mutants_943_f.rst`). In the stitched
