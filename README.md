@@ -173,9 +173,10 @@ ASAP7 platform is read in place from `$FLOW_HOME/platforms/asap7`.
 - `route_943_s` was built in this checkout's build folder, stage by stage,
   and has not been rebuilt by `make signoff` from a clean clone; `make
   release` was not run on the mended RTL.
-- The integration notes still give the hand-off figures (insertion delays,
-  view timing, power) of release 1.0's `route_943_k`; they were not taken
-  again for release 1.1 or for `route_943_s`.
+- The view check (`scripts/check_views.tcl`) reads a Liberty table's
+  values only where they stand on one line. The models written here hold
+  scalar and one-dimensional tables only, but a two-dimensional table would
+  go unread.
 - A held abort waits for the last read of the frame being merged, as long
   as `pcs_ready` holds it back, and a frame whose VSS arrives meanwhile is
   dropped with it. The first read of a frame now comes 9 to 11 cycles after
