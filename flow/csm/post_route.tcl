@@ -145,7 +145,22 @@ if {[tcl::mathop::+ {*}$before] > 0 || $hold_short || [dict size $late_gates] > 
     global_route -end_incremental -congestion_report_file $out/reports/7_repair_congestion.rpt
 
     # DETAILED ROUTE OF THE TOUCHED NETS
-    detailed_route -output_drc $out/reports/7_repair_drc.rpt -droute_end_iter 64 -verbose 1
+    # The router can stop on a pin without an access point on a net that
+    # was not touched (DRT-1231). That net loses its wires too and the route
+    # is run again.
+    set attempts 0
+    while {[catch {detailed_route -output_drc $out/reports/7_repair_drc.rpt -droute_end_iter 64 -verbose 1} message]} {
+        if {![regexp {Pin (\S+)/(\S+) does not have access point} $message -> inst_name pin_name] || [incr attempts] > 3} {
+            error $message
+        }
+        set inst [$block findInst [string map {\\ {}} $inst_name]]
+        set net [[$inst findITerm $pin_name] getNet]
+        puts "REPAIR unroutes [$net getName] after DRT-1231"
+        if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
+        dict set touched_nets [$net getName] $net
+    }
     set drc [open $out/reports/7_repair_drc.rpt]
     while {[gets $drc line] >= 0} {
         if {[string match "violation type:*" $line]} {
