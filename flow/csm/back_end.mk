@@ -86,10 +86,19 @@ $(BUILD)/7_route.odb: $(BUILD)/hash/route.md5 $(BUILD)/7_global_route.odb
 
 # Slew and load misses left on the routed wires are repaired on the
 # extraction, and only the touched nets are routed again.
+# A run that the router ends on a pin without an access point (DRT-1231) is
+# repeated, up to three times, with the nets of those pins unrouted as well.
 $(BUILD)/7_repair.odb: $(BUILD)/hash/repair.md5 $(BUILD)/7_route.odb
-	@rm -f $(BUILD)/logs/7_repair.log
-	THREADS=$(ROUTE_THREADS) $(TIMED) $(ROUTE_OPENROAD) -log $(BUILD)/logs/7_repair.log flow/csm/post_route.tcl >/dev/null \
-	  || { tail -30 $(BUILD)/logs/7_repair.log; exit 1; }
+	@rm -f $(BUILD)/logs/7_repair*.log
+	@pins=""; for attempt in 1 2 3 4; do \
+	  echo "post-route repair, attempt $$attempt, unrouted pins: $${pins:-none}"; \
+	  if REPAIR_UNROUTE_PINS="$$pins" THREADS=$(ROUTE_THREADS) $(TIMED) $(ROUTE_OPENROAD) \
+	      -log $(BUILD)/logs/7_repair.log flow/csm/post_route.tcl >/dev/null; then exit 0; fi; \
+	  pin=$$(sed -n 's/.*ERROR DRT-1231. Pin \(.*\) does not have access point.*/\1/p' $(BUILD)/logs/7_repair.log | head -1); \
+	  if [ -z "$$pin" ] || [ $$attempt = 4 ]; then tail -30 $(BUILD)/logs/7_repair.log; exit 1; fi; \
+	  mv $(BUILD)/logs/7_repair.log $(BUILD)/logs/7_repair_attempt$$attempt.log; \
+	  pins="$$pins $$pin"; \
+	done
 	@cat $(BUILD)/reports/7_repair.txt
 
 # Timing ECO on the routed database: threshold swaps on the extracted

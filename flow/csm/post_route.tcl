@@ -137,6 +137,18 @@ if {[tcl::mathop::+ {*}$before] > 0 || $hold_short || [dict size $late_gates] > 
             }
         }
     }
+    # The router can end the session on a pin without an access point on a
+    # net that was not touched (DRT-1231). The make rule then runs the stage
+    # again with that pin in REPAIR_UNROUTE_PINS, and its net is routed anew.
+    if {[info exists ::env(REPAIR_UNROUTE_PINS)]} {
+        foreach pin_path $::env(REPAIR_UNROUTE_PINS) {
+            set split [string last / $pin_path]
+            set inst [$block findInst [string range $pin_path 0 [expr {$split - 1}]]]
+            set net [[$inst findITerm [string range $pin_path [expr {$split + 1}] end]] getNet]
+            puts "REPAIR unroutes [$net getName] for $pin_path"
+            dict set touched_nets [$net getName] $net
+        }
+    }
     dict for {name net} $touched_nets {
         if {[$net getWire] ne "NULL"} {
             odb::dbWire_destroy [$net getWire]
@@ -145,22 +157,7 @@ if {[tcl::mathop::+ {*}$before] > 0 || $hold_short || [dict size $late_gates] > 
     global_route -end_incremental -congestion_report_file $out/reports/7_repair_congestion.rpt
 
     # DETAILED ROUTE OF THE TOUCHED NETS
-    # The router can stop on a pin without an access point on a net that
-    # was not touched (DRT-1231). That net loses its wires too and the route
-    # is run again.
-    set attempts 0
-    while {[catch {detailed_route -output_drc $out/reports/7_repair_drc.rpt -droute_end_iter 64 -verbose 1} message]} {
-        if {![regexp {Pin (\S+)/(\S+) does not have access point} $message -> inst_name pin_name] || [incr attempts] > 3} {
-            error $message
-        }
-        set inst [$block findInst [string map {\\ {}} $inst_name]]
-        set net [[$inst findITerm $pin_name] getNet]
-        puts "REPAIR unroutes [$net getName] after DRT-1231"
-        if {[$net getWire] ne "NULL"} {
-            odb::dbWire_destroy [$net getWire]
-        }
-        dict set touched_nets [$net getName] $net
-    }
+    detailed_route -output_drc $out/reports/7_repair_drc.rpt -droute_end_iter 64 -verbose 1
     set drc [open $out/reports/7_repair_drc.rpt]
     while {[gets $drc line] >= 0} {
         if {[string match "violation type:*" $line]} {
