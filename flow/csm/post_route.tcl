@@ -141,9 +141,16 @@ if {[tcl::mathop::+ {*}$before] > 0 || $hold_short || [dict size $late_gates] > 
     # net that was not touched (DRT-1231). The make rule then runs the stage
     # again with that pin in REPAIR_UNROUTE_PINS, and its net is routed anew.
     if {[info exists ::env(REPAIR_UNROUTE_PINS)]} {
-        foreach pin_path $::env(REPAIR_UNROUTE_PINS) {
+        foreach pin_path [regexp -all -inline {\S+} $::env(REPAIR_UNROUTE_PINS)] {
             set split [string last / $pin_path]
-            set inst [$block findInst [string range $pin_path 0 [expr {$split - 1}]]]
+            set inst_name [string range $pin_path 0 [expr {$split - 1}]]
+            set inst [$block findInst $inst_name]
+            if {$inst eq "NULL"} {
+                set inst [$block findInst [string map {\\ {}} $inst_name]]
+            }
+            if {$inst eq "NULL"} {
+                error "REPAIR_UNROUTE_PINS names $pin_path, which the database does not hold"
+            }
             set net [[$inst findITerm [string range $pin_path [expr {$split + 1}] end]] getNet]
             puts "REPAIR unroutes [$net getName] for $pin_path"
             dict set touched_nets [$net getName] $net
