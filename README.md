@@ -173,6 +173,11 @@ ASAP7 platform is read in place from `$FLOW_HOME/platforms/asap7`.
 - `route_943_s` was built in this checkout's build folder, stage by stage,
   and has not been rebuilt by `make signoff` from a clean clone; `make
   release` was not run on the mended RTL.
+- The ECO rounds' sizing route (`ECO_LAST_MOVES` with `sizeup`, not the
+  default) retries a pin without an access point (DRT-1231) inside its
+  own session, but the router ends the session on that error, so the retry
+  cannot act there. The post-route repair's make rule retries in a new
+  session and works.
 - The view check (`scripts/check_views.tcl`) reads a Liberty table's
   values only where they stand on one line. The models written here hold
   scalar and one-dimensional tables only, but a two-dimensional table would
