@@ -165,5 +165,6 @@ Analysis of the base
 The hold-margin target first found no extraction, because the sign-off
 folder names it ``FF.spef``; the target now looks for that name as well.
 
-Not run here: the layout was not rebuilt from a clean clone, and ``make
-release`` was not run.
+A clean clone rebuilt the flow as release 1.2 (``route_943_t``,
+``eco909_t``, ``runs/release_1.2.rst``). It is not this layout, because the
+tree stage does not repeat exactly, and it is signed off in its own right.

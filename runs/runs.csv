@@ -90,3 +90,9 @@ eco909_s1,"ECO revision round 1 on route_943_s, threshold swaps",909,8.6,0.0,-4.
 eco909_s2,"ECO revision round 2 with sizing, 2 hold buffers; route of touched nets stopped at 11 M2 spacing violations",909,8.6,0.0,3.2,,11,,,,route_943_s.rst
 eco909_s3,"ECO revision on route_943_s, 2 rounds of threshold swaps (67, 0) with the base's hold cells held",909,8.0,0.0,3.2,,0,7390.5,45835,,route_943_s.rst
 eco909_s3_signoff,"whole sign-off of the ECO revision with --record, SIGNOFF PASS",909,8.0,0.0,3.2,0,0,7390.5,45835,,route_943_s.rst
+route_943_t,"release 1.2 base, make signoff from a clean clone; post-route repair in two attempts (DRT-1231)",943,3.4,0.0,3.1,0,0,7383.6,45770,28.4,release_1.2.rst
+route_943_t_signoff,"whole sign-off with --record, SIGNOFF PASS",943,3.4,0.0,3.1,0,0,7383.6,45770,,release_1.2.rst
+eco909_t,"release 1.2 ECO revision, 2 rounds of threshold swaps (61, 0) on route_943_t",909,8.1,0.0,3.1,,0,7383.6,45770,,release_1.2.rst
+eco909_t_signoff,"whole sign-off of the ECO revision with --record, SIGNOFF PASS",909,7.4,0.0,3.1,0,0,7383.6,45770,,release_1.2.rst
+route_943_t_release,"sign-off with --release, SIGNOFF PASS",943,3.4,0.0,3.1,0,0,7383.6,45770,,release_1.2.rst
+eco909_t_release,"sign-off of the ECO revision with --release, SIGNOFF PASS",909,7.4,0.0,3.1,0,0,7383.6,45770,,release_1.2.rst

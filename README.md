@@ -9,27 +9,28 @@ parity to the PCS. It is one flat ASAP7 partition, `csm`, with 16 SRAM
 macros, to be signed off at 1.06 GHz and then, by timing ECO on the routed
 database, at 1.10 GHz.
 
-![Routed block](runs/route_943_s.png)
+![Routed block](runs/route_943_t.png)
 
-Routed block at 943 ps (run `route_943_s`, signal layers M2 to M7): link 0's
+Routed block at 943 ps (run `route_943_t`, release 1.2, signal layers M2 to M7): link 0's
 six reorder banks along the north edge, link 1's along the south edge,
 deskew FIFOs west, FEC group buffers east, and the merge, packer and framer in
 the band between the rows.
 
-**Both revisions of the mended RTL sign off.** Four function faults at the
-ports were mended in the RTL after release 1.1. The frame pairing now pairs
-a VSS in the abort cycle and comes back into step by a skew bound of two
-lines. An abort drops only the frame its cause belongs to. Chunks are
-stored back to back with reads ahead of a write queue, so 17 to 40-byte
-chunks are carried at the rated input. The base was laid out again from
-synthesis (run `route_943_s`) and ends in SIGNOFF PASS at 943 ps
-(`route_943_s_signoff`), after three flow fixes on the routed database:
-hold cells and a clock-gate size in the post-route repair, and flop and
-clock-path swaps in the ECO stage. The 909 ps revision (`eco909_s3`) is
-built from that base by two rounds of threshold swaps, which hold the
-base's hold cells, and ends in SIGNOFF PASS at 909 ps
-(`eco909_s3_signoff`). Both sign-offs ran with `--record`, so
-`runs/signoff.csv` holds their figures. The runs are recorded in
+**Release 1.2: both revisions of the mended RTL sign off from a clean
+build.** Four function faults at the ports were mended in the RTL after
+release 1.1. The frame pairing now pairs a VSS in the abort cycle and comes
+back into step by a skew bound of two lines. An abort drops only the frame
+its cause belongs to. Chunks are stored back to back with reads ahead of a
+write queue, so 17 to 40-byte chunks are carried at the rated input. The
+release was built by `make signoff` and `make release-bars` in a clean
+clone beside the locked limits (flow files of commit 5c3a02a,
+`runs/release_1.2.rst`): the base `route_943_t` at 943 ps and the ECO
+revision `eco909_t` at 909 ps, two rounds of threshold swaps on a copy of
+the base. All four sign-off runs, two with `--record` and two with
+`--release`, end in SIGNOFF PASS, and `runs/signoff.csv` holds the
+figures they recorded. The same flow, run stage by stage in a working
+build, gave `route_943_s` and `eco909_s3`, which sign off as well; their
+runs, the flow fixes they needed and the analysis of the base are in
 `runs/route_943_s.rst`. `signoff/pending` is empty.
 
 Release 1.1 (design and scripts at commit 3dd930e, records at 4e85691;
@@ -44,39 +45,38 @@ first pass in `runs/first_pass_943.rst` and the supply study in
 
 ## Targets and results
 
-Figures of the base come from `route_943_s_signoff` and those of the ECO
-revision from `eco909_s3_signoff` (the sign-off command with `--record` on
-this checkout's build), with the flow's own reports of each run; the last
-column gives release 1.1's base (`route_943_r`, commit 3dd930e, the RTL
-before the mend). Figures that rest on the SRAMs' typical-only views are
-estimates.
+Figures of release 1.2 come from its sign-off runs (`route_943_t_signoff`,
+`eco909_t_signoff` and the two release runs) and from the flow's own
+reports of `route_943_t` and `eco909_t`; the last column gives release
+1.1's base (`route_943_r`, commit 3dd930e, the RTL before the mend).
+Figures that rest on the SRAMs' typical-only views are estimates.
 
-| Target | Specification | Base, 943 ps (`route_943_s`) | ECO, 909 ps (`eco909_s3`) | Release 1.1 base (`route_943_r`) |
+| Target | Specification | Base, 943 ps (`route_943_t`) | ECO, 909 ps (`eco909_t`) | Release 1.1 base (`route_943_r`) |
 | --- | --- | --- | --- | --- |
 | Input throughput, both links | at least 67.5 Gbps | 67.85 Gbps | 67.85 Gbps | 67.85 Gbps |
 | Output throughput | at least 135.0 Gbps | 135.74 Gbps | 135.74 Gbps | 135.74 Gbps |
 | Short chunks (17 to 40 bytes) at the rated input | no abort, every picture merged | pass, 48 and 16 entries | same RTL | 1 to 6 aborts a run |
 | Bench runs, RTL and netlist | all pass | 16 of 16 items | 16 of 16 items | all pass |
-| Coverage, lines and branches | 90% | 100%, 99.6% | same RTL | 99.8%, 98.9% |
+| Coverage, lines and branches | 90% | 100%, 99.6% | 100%, 99.6% | 99.8%, 98.9% |
 | Mutants caught | 85% of 30, 70% of 20 in control | 96.7%, 100% | 96.7%, 100% | 96.7%, 100% |
 | Final netlist equal to synthesis and RTL | proved | pass | pass | pass |
-| `clk_core` setup at SS | slack at least 0 | +3.3 ps | +8.0 ps | +3.6 ps |
-| Hold, both modes | slack at least 0 | +3.2 ps at FF, +8.9 at TT, +13.1 at SS | +3.2 ps at FF, +8.9 at TT, +13.1 at SS | +1.3 ps at FF |
-| Port-register skew | within 5% of the period of the mean | 30.4 ps at SS against 47.15 | 30.4 ps at SS against 45.45 | 42.2 ps at SS |
-| Clock-pin slew at TT | at most 60 ps | 40.8 ps | 40.8 ps | 48.9 ps |
+| `clk_core` setup at SS | slack at least 0 | +3.4 ps | +7.4 ps at the `stat_link_sync` output, +8.1 ps between registers | +3.6 ps |
+| Hold, both modes | slack at least 0 | +3.1 ps at FF, +9.4 at TT, +14.7 at SS | +3.1 ps at FF, +9.4 at TT, +14.7 at SS | +1.3 ps at FF |
+| Port-register skew | within 5% of the period of the mean | 27.7 ps at SS against 47.15 | 27.7 ps at SS against 45.45 | 42.2 ps at SS |
+| Clock-pin slew at TT | at most 60 ps | 33.6 ps | 33.6 ps | 48.9 ps |
 | Routing, DRC, LVS, antenna | clean | 0 violations | 0 violations | 0 violations |
 | Static IR drop per rail, with the bump map and phase of the integration notes (Power) | 2% | 1.37% (estimate) | 1.41% (estimate) | 1.33% VDD, 1.38% VSS (estimate) |
-| Power, workload at TT | reported | 116.9 mW, 103.6 mW of it in macros (estimate) | 119.2 mW, 105.5 mW in macros (estimate) | 116.9 mW (estimate) |
-| SLVT share | at most 32% (25% at the base) | 1.6% | 1.8% | 1.6% |
-| Endpoints under 34 ps at 943 ps | cells on their paths within 4% | 194 endpoints, 676 cells, 1.48% | none | 211, 582 cells, 1.35% |
-| Cells touched by the ECO | at most 4% | | 67 threshold swaps, 0.15% | |
-| Fill-pointer and FEC remainder loops, setup at SS | reported | +282.7 ps, +43.7 ps | +248.7 ps, +9.7 ps | +274.7 ps, +39.2 ps |
+| Power, workload at TT | reported | 116.9 mW, 103.6 mW of it in macros (estimate) | 119.1 mW, 105.5 mW in macros (estimate) | 116.9 mW (estimate) |
+| SLVT share | at most 32% (25% at the base) | 1.7% | 1.8% | 1.6% |
+| Endpoints under 34 ps at 943 ps | cells on their paths within 4% | 192 endpoints, 644 cells, 1.41% | none | 211, 582 cells, 1.35% |
+| Cells touched by the ECO | at most 4% | | 61 threshold swaps, 0.13% | |
+| Fill-pointer and FEC remainder loops, setup at SS | reported | +282.8 ps, +51.9 ps | +248.8 ps, +17.9 ps | +274.7 ps, +39.2 ps |
 | Macro area | 11,797 um2 or more | 11,798 um2 | 11,798 um2 | 11,798 um2 |
 | Die area | at most 31,020 um2 | 31,018 um2 | 31,018 um2 | 31,018 um2 |
 | Final utilization | reported | 63.4% (63.8% by `make check-final`) | 63.8% by `make eco-check-final` | 62.3% |
-| Instances | about 50,000 (estimate) | 45,835 routed | 45,835 | 43,255 |
-| Standard-cell area | reported | 7,390.5 um2 | 7,390.5 um2 | 6,945.2 um2 |
-| Detailed route, 14 threads | under 90 minutes | 27.7 min | no new route | 44.8 min |
+| Instances | about 50,000 (estimate) | 45,770 routed | 45,770 | 43,255 |
+| Standard-cell area | reported | 7,383.6 um2 | 7,383.6 um2 | 6,945.2 um2 |
+| Detailed route, 14 threads | under 90 minutes | 28.4 min | no new route | 44.8 min |
 | `DESC_ENTRIES` | 16 to 48 | 48 (16 checked by `make bench-entries16`) | 48 | 48 |
 | Signal routing layers | M1 to M7 | M2 to M7 | M2 to M7 | M2 to M7 |
 | Scan chains | 16, no domain crossing | 16, shift and capture simulations pass | same | same |
@@ -84,7 +84,7 @@ estimates.
 | Hand-off views | GDS, LEF, Liberty per corner, netlist, SPEF, SDC | built by `make views` | built by `make views` | built |
 
 The ECO revision's loop figures are those of `make eco-check-paths` at
-943 ps less the 34 ps step (+282.7 and +43.7 ps on its database).
+943 ps less the 34 ps step (+282.8 and +51.9 ps on its database).
 
 ## Using the repository
 
@@ -122,9 +122,10 @@ hierarchy. A stage reruns when the contents of its inputs change. Every stage ru
 since runs repeat exactly only at a fixed count. `make signoff` builds
 the base, its ECO revision, their views, own checks and sign-offs from a
 clean checkout. Release 1.1 took 1 h 41 min to the base's GDS and then
-about three hours on this machine. `route_943_s` was built stage by stage in
-this checkout's build folder, with the repair and ECO stages run again after
-their fixes, and has not been rebuilt from a clean clone.
+about three hours on this machine; release 1.2 took about 1 h 22 min to
+the base's GDS and 1 h 27 min after it. The tree stage does not repeat
+exactly at a fixed thread count (`runs/release_1.2.rst`), so each rebuild
+is a layout of its own and is signed off as such.
 `SIGNOFF_ARGS=--record` passes words to both sign-off runs. A release run
 compares its figures with the record, so it must be a run of its own after
 the recording one; `make release` makes the recording runs and then both
@@ -145,7 +146,10 @@ TREE_SETUP_PASSES=1 CLOCK_BALANCE=builder CLOCK_NDR=all`. `SRAM_CLOCK=tap`
 trial setting, off by default. Since `route_943_s` the post-route repair
 adds hold cells below `HOLD_MARGIN_ROUTED` (3 ps) and sizes the clock gate
 of a port register later than `PORT_SKEW_TARGET` (38 ps) at SS, and the ECO
-stage swaps such a register's clock path to a faster flavour. The 909 ps
+stage swaps such a register's clock path to a faster flavour. When the
+router ends the post-route repair on a pin without an access point
+(DRT-1231), the make rule runs the stage again with that pin's net
+unrouted as well, up to three times. The 909 ps
 revision's rounds hold the base's HB hold cells, because the setup
 repair's threshold swap would turn them into plain buffers.
 
@@ -170,9 +174,13 @@ ASAP7 platform is read in place from `$FLOW_HOME/platforms/asap7`.
 
 ## Open items
 
-- `route_943_s` was built in this checkout's build folder, stage by stage,
-  and has not been rebuilt by `make signoff` from a clean clone; `make
-  release` was not run on the mended RTL.
+- The tree stage does not repeat exactly at a fixed thread count: from the
+  same placement, its first detailed placement after hold repair mirrored
+  one cell more in `route_943_s` than in `route_943_t`, and the layouts
+  differ from there. Release 1.2 was made by several make commands across
+  commits 5c3a02a and a1325d4 rather than by one `make release`.
+- `make cell-roles`, `route-iterations` and `hold-margin` ran on
+  `route_943_s`, not on the release build.
 - The ECO rounds' sizing route (`ECO_LAST_MOVES` with `sizeup`, not the
   default) retries a pin without an access point (DRT-1231) inside its
   own session, but the router ends the session on that error, so the retry
