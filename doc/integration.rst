@@ -7,15 +7,17 @@ LEF abstract, Liberty timing models, netlist, parasitics and constraints for
 each revision. This note lists what the chip level must provide and what it
 can rely on.
 
-The figures below come from the base revision's routed database of run
-``route_943_s``, built stage by stage by the flow in the build folder (views
-and STA by ``make views``), and from its sign-off run,
-``route_943_s_signoff``. That sign-off ends with SIGNOFF PASS for ``csm`` at
-943 ps. The database has not been rebuilt by ``make signoff`` from a clean
-checkout. The ECO revision comes from run ``eco909_s3``, whose rounds swap
-the thresholds of 67 cells on a copy of the same database, and its sign-off,
-``eco909_s3_signoff``, ends with SIGNOFF PASS for ``csm_eco`` at 909 ps.
-Figures that rest on the SRAMs' typical-only models are marked as estimates.
+The figures below come from release 1.2, built by the make targets of
+``make signoff`` and ``make release-bars`` in a clean checkout (its make
+commands are listed in the release record). The base revision is run
+``route_943_t``, with its views and STA by ``make views``. Its sign-off,
+``route_943_t_signoff``, and its release run with the release bars,
+``route_943_t_release``, both end with SIGNOFF PASS for ``csm`` at 943 ps.
+The ECO revision is run ``eco909_t``, whose rounds swap the thresholds of 61
+cells on a copy of the same database. Its sign-off, ``eco909_t_signoff``, and
+its release run, ``eco909_t_release``, both end with SIGNOFF PASS for
+``csm_eco`` at 909 ps. Figures that rest on the SRAMs' typical-only models
+are marked as estimates.
 
 Revisions
 ---------
@@ -42,11 +44,11 @@ Its rounds may only resize cells, swap thresholds within the SLVT cap,
 buffer and move cells, and touch at most 4% of the instances. Its timing
 views differ from the base's and must be taken from its own view folder.
 
-On ``eco909_s3`` the difference is small, because the clock tree is frozen.
+On ``eco909_t`` the difference is small, because the clock tree is frozen.
 Its views give the same clock-tree arcs and mean register arrivals as
-``route_943_s`` at every corner, so the insertion-delay table below holds
-for both revisions. Its netlist leaves out the same 298,378 fillers and
-3,581 well taps, and its ``make views`` ran in 276 s at eight threads,
+``route_943_t`` at every corner, so the insertion-delay table below holds
+for both revisions. Its netlist leaves out the same 298,613 fillers and
+3,581 well taps, and its ``make views`` ran in 201 s at eight threads,
 measured as for the base. Of the port timing at 909 ps, only the latest
 ``stat_*`` output moves:
 
@@ -57,34 +59,37 @@ measured as for the base. Of the port timing at 909 ps, only the latest
      - SS
      - TT
      - FF
-   * - ``route_943_s`` (943 ps)
-     - 730.5
-     - 534.8
-     - 421.3
-   * - ``eco909_s3`` (909 ps)
-     - 704.5
-     - 519.0
-     - 412.3
+   * - ``route_943_t`` (943 ps)
+     - 734.0
+     - 534.1
+     - 419.6
+   * - ``eco909_t`` (909 ps)
+     - 710.6
+     - 519.1
+     - 410.3
 
 Every other entry of the port timing table below is the same in both
 revisions. Read into OpenSTA alone as for the base, the ECO views give setup
-+8.0 ps and hold +15.0 ps at SS, and ``eco909_s3_signoff`` found the figures
-below. Its clock arrivals are those of the base sign-off. In both, the worst
-setup path ends at an SRAM write-data pin (``u_rob0/u_bank_4/u_macro``), so
-the setup figures are estimates. The power and drop are estimates, because
-the SRAM models are typical only.
++8.3 ps and hold +17.5 ps at SS, and ``eco909_t_signoff`` found the figures
+below. Its clock arrivals are those of the base sign-off. The worst setup
+path read alone is a register path inside the packer
+(``u_pack/out_data_reg[111]``), and the sign-off's is the ``stat_link_sync[0]``
+output, so neither setup figure rests on the SRAM models. The worst path into
+an SRAM pin read alone has +9.4 ps (``u_rob1/u_bank_0/u_macro``), an
+estimate. The power and drop are estimates, because the SRAM models are
+typical only.
 
-.. list-table:: Sign-off figures of ``eco909_s3_signoff`` at 909 ps
+.. list-table:: Sign-off figures of ``eco909_t_signoff`` at 909 ps
    :header-rows: 1
 
    * - Figure
      - Value
    * - Setup slack, SS
-     - +8.0 ps (estimate)
+     - +7.4 ps
    * - Hold slack, SS
-     - +13.1 ps
+     - +14.7 ps
    * - Total power
-     - 119.2 mW
+     - 119.1 mW
    * - SRAM macros
      - 105.5 mW
    * - Static drop, VDD
@@ -121,8 +126,8 @@ folder, the target never rebuilds a flow stage. The target ends with a check
 that every view exists, is not empty and is of ``csm``, that no constraint
 drives a clock port and that the clock-to-output delay grows from FF to SS
 (``scripts/check_views.tcl``). ``make views-bad`` runs the check on a folder
-without the FF model, which must fail. On ``route_943_s`` the target ran in
-259 s at four threads, measured from the time of ``views.md5``, which the
+without the FF model, which must fail. On ``route_943_t`` the target ran in
+235 s at eight threads, measured from the time of ``views.md5``, which the
 target writes first, to that of ``logs/sdc_shift.log``, the last view log.
 
 Views
@@ -152,8 +157,8 @@ Views
    * - ``pins.rst``
      - the pin table of this note, from the revision's own database
 
-The netlist leaves out 298,378 fillers and 3,581 well taps (on
-``route_943_s``). Tie cells stay, because they drive logic inputs. It has no
+The netlist leaves out 298,613 fillers and 3,581 well taps (on
+``route_943_t``). Tie cells stay, because they drive logic inputs. It has no
 supply pins.
 
 ASAP7 has one extraction rule set, ``rcx_patterns.rules`` of the platform, so
@@ -172,16 +177,19 @@ their written reasons stand only in ``constraints/func.sdc`` and
 The project's constraints drive every input with a ``BUFx4_ASAP7_75t_L``.
 The views drive the clock ports with no cell, because ``write_timing_model``
 would add that driver's delay to every arc from the clock, and the chip's own
-clock driver takes its place. On ``route_943_s`` at TT this takes 19.4 ps
-off the mean ``clk_core`` arrival at the registers and 20.7 ps off the
+clock driver takes its place. On ``route_943_t`` at TT this takes 19.6 ps
+off the mean ``clk_core`` arrival at the registers and 20.9 ps off the
 clock-to-output delay of ``pcs_valid``. The netlist, the SS parasitics and
 ``csm_func.sdc`` read into OpenSTA alone, with the SS cell and SRAM Liberty
 that the view sessions load, give the slacks of the project's constraints on
-the database with undriven clock ports. On ``route_943_s`` they are setup
-+4.1 ps and hold +15.0 ps at SS. The worst setup path ends at an SRAM
-write-data pin (``u_rob0/u_bank_4/u_macro``), so that figure is an estimate.
-The sign-off ``route_943_s_signoff``, with the driven clock ports, found
-+3.3 ps on a register path and +13.1 ps.
+the database with undriven clock ports. On ``route_943_t`` they are setup
++8.9 ps and hold +17.5 ps at SS. The worst setup path runs from the read
+select of a reorder buffer to the packer (``u_rob1/read_select_reg[0]`` to
+``u_pack/g_entry[4].data_reg[23]``) and passes through no SRAM. The worst
+path into an SRAM pin, a write-data pin of ``u_rob0/u_bank_5/u_macro``, has
++9.2 ps, and that figure is an estimate. The sign-off
+``route_943_t_signoff``, with the driven clock ports, found setup +3.4 ps on
+paths from the same read select and hold +14.7 ps.
 
 Clocks
 ------
@@ -211,12 +219,12 @@ The insertion delay below is taken from the clock pin with no driver, on the
 rising edge. The earliest and latest figures are the timing models'
 clock-tree arcs, without OCV derates. The mean is that of every register's
 clock pin, SRAMs left out, midway between early and late arrival with the 5%
-derates, and is the arrival that the port budgets count from. At TT and FF
-the latest ``clk_core`` pin is an SRAM clock pin (``u_rob0/u_bank_2/u_macro``),
-whose load comes from the typical-only model, so those two figures are
-estimates. At SS the latest pin is a register of the descriptor table.
+derates, and is the arrival that the port budgets count from. At FF the
+latest ``clk_core`` pin is an SRAM clock pin (``u_rob1/u_bank_3/u_macro``),
+whose load comes from the typical-only model, so that figure is an estimate.
+At SS and TT the latest pin is a register of the descriptor table.
 
-.. list-table:: Insertion delay in ps, ``route_943_s``
+.. list-table:: Insertion delay in ps, ``route_943_t``
    :header-rows: 1
 
    * - Clock
@@ -226,37 +234,37 @@ estimates. At SS the latest pin is a register of the descriptor table.
      - Latest
    * - ``clk_core``
      - SS
-     - 239.4
-     - 296.3
-     - 372.4
+     - 238.9
+     - 296.1
+     - 385.0
    * - ``clk_core``
      - TT
-     - 179.6
-     - 222.6
-     - 286.0
+     - 179.7
+     - 222.5
+     - 282.1
    * - ``clk_core``
      - FF
-     - 145.1
+     - 145.5
      - 180.4
-     - 241.3
+     - 225.4
    * - ``clk_reg``
      - SS
-     - 110.2
-     - 123.1
-     - 132.2
+     - 109.8
+     - 122.4
+     - 131.6
    * - ``clk_reg``
      - TT
-     - 82.7
-     - 92.1
-     - 99.1
+     - 82.3
+     - 91.4
+     - 98.6
    * - ``clk_reg``
      - FF
-     - 67.3
-     - 74.6
-     - 80.6
+     - 66.8
+     - 74.0
+     - 80.1
 
-The sign-off ``route_943_s_signoff`` reports a ``clk_core`` mean of 327.8,
-242.0 and 193.1 ps at SS, TT and FF, because it counts the port's
+The sign-off ``route_943_t_signoff`` reports a ``clk_core`` mean of 327.9,
+242.1 and 193.2 ps at SS, TT and FF, because it counts the port's
 ``BUFx4_ASAP7_75t_L`` driver.
 
 Port timing
@@ -278,7 +286,7 @@ because the capturing registers are clocked one insertion delay later. The
 hold figures show the same shift, and they are the reason the sending
 registers must be clocked near the block's mean arrival.
 
-.. list-table:: Port timing from the clock pin in ps, ``route_943_s``
+.. list-table:: Port timing from the clock pin in ps, ``route_943_t``
    :header-rows: 1
 
    * - Ports
@@ -288,34 +296,34 @@ registers must be clocked near the block's mean arrival.
      - FF
    * - ``dsi0_*``, ``dsi1_*``
      - setup / hold to ``clk_core``
-     - -87.2 / 172.7
-     - -86.4 / 139.3
-     - -82.2 / 120.6
+     - -83.1 / 173.1
+     - -84.0 / 140.2
+     - -80.8 / 121.5
    * - ``pcs_ready``
      - setup / hold to ``clk_core``
-     - 97.0 / 128.9
-     - 44.6 / 105.3
-     - 18.3 / 95.4
+     - 97.7 / 132.7
+     - 45.0 / 108.7
+     - 18.2 / 98.5
    * - ``reg_req``, ``reg_we``, ``reg_addr``, ``reg_wdata``
      - setup / hold to ``clk_reg``
-     - 112.5 / 47.9
-     - 74.0 / 37.9
-     - 53.1 / 35.9
+     - 111.3 / 48.3
+     - 73.4 / 38.0
+     - 52.9 / 35.9
    * - ``pcs_data``, ``pcs_valid``
      - ``clk_core`` to output
-     - 397.5 to 476.0
-     - 293.3 to 343.8
-     - 233.0 to 269.2
+     - 399.4 to 474.4
+     - 295.4 to 342.8
+     - 235.1 to 267.9
    * - ``stat_*``
      - ``clk_core`` to output
-     - 408.3 to 730.5
-     - 299.9 to 534.8
-     - 238.1 to 421.3
+     - 403.3 to 734.0
+     - 296.5 to 534.1
+     - 235.1 to 419.6
    * - ``reg_ack``, ``reg_rdata``
      - ``clk_reg`` to output
-     - 248.3 to 301.9
-     - 179.6 to 212.7
-     - 139.5 to 162.7
+     - 248.7 to 299.3
+     - 180.1 to 210.7
+     - 140.0 to 161.0
 
 No port path starts or ends at an SRAM, so the table rests on no SRAM
 model. The models hold the functional mode only. ``test_mode`` and
@@ -342,7 +350,7 @@ on M6 and ``dsi1`` below on M4. The PCS pins face them on the east edge on
 M4, and every other pin is on the north edge on M5. No pin is on the south
 edge or above M6. Positions are measured along the edge from the die's
 south-west corner. The table is generated by ``flow/csm/views_pins.tcl``
-from the final database of ``route_943_s`` (``make views`` writes it as
+from the final database of ``route_943_t`` (``make views`` writes it as
 ``pins.rst``).
 
 .. list-table::
@@ -468,7 +476,7 @@ this dense over the block and must place the block on this phase, because the
 block keeps the whole 2% static-drop budget per rail and leaves none for
 the package. The phase matters because the two deskew FIFOs on the west
 edge draw three times the current density of a reorder bank. In an earlier
-study, measured on ``route_943_f`` and not repeated on ``route_943_s``, the
+study, measured on ``route_943_f`` and not repeated on ``route_943_t``, the
 VSS drop over the FIFOs read 1.90% at 943 ps and about 1.97% at 909 ps with
 the VDD columns at 25 um and the VSS columns at 50 um. With the first VDD
 column anywhere from 3 to 10 um the worst rail stayed between 1.30% and
@@ -476,7 +484,7 @@ column anywhere from 3 to 10 um the worst rail stayed between 1.30% and
 
 On the testbench's sustained workload at 943 ps (7.25 us of activity on the
 final netlist, TT, extracted parasitics), sign-off run
-``route_943_s_signoff`` gives the following. All of them are estimates,
+``route_943_t_signoff`` gives the following. All of them are estimates,
 because the SRAM models are typical only.
 
 .. list-table::
@@ -503,7 +511,7 @@ The SRAM figure is the macros' typical Liberty power on the workload
 (53.6 mW) plus the specification's allowance per macro: 3 mW for each
 ``fakeram_256x64``, 2 mW for each ``fakeregfile_128x64`` and 5 mW for each
 ``fakeram_256x128`` (50 mW in all). The drop figures come from the ``ir``
-check of ``route_943_s_signoff`` itself, which feeds the grid from the bump
+check of ``route_943_t_signoff`` itself, which feeds the grid from the bump
 map above. The worst drop of each rail is at a deskew FIFO on the west edge
 (``u_dsk1`` for VDD, ``u_dsk0`` for VSS). A sign-off run writes its power
 and IR reports into the ``power`` and ``ir`` folders of its output

@@ -25,8 +25,10 @@ post-route repair stopped when the router met a pin without an access point
 repair had not touched. A retry inside the session (e7b0c64) never acted,
 because the router ends the session on that error. From commit 0173ac0 the
 make rule reads the pin from the log and runs the stage again with that
-pin's net unrouted as well (5c3a02a keeps the router's escaped instance
-name). The clone was brought to 5c3a02a and the same make command rebuilt
+pin's net unrouted as well. At that commit the second attempt stopped
+too, because the script stripped the escapes from the router's instance
+name, which the database holds with them; 5c3a02a keeps them. The clone
+was brought to 5c3a02a and the same make command rebuilt
 the repair stage and everything after it; synthesis to detailed route
 were kept, since their inputs had not changed. The second half of ``make
 signoff`` (ECO rounds, their own checks, scan capture, views and sign-off

@@ -151,7 +151,10 @@ router ends the post-route repair on a pin without an access point
 (DRT-1231), the make rule runs the stage again with that pin's net
 unrouted as well, up to three times. The 909 ps
 revision's rounds hold the base's HB hold cells, because the setup
-repair's threshold swap would turn them into plain buffers.
+repair's threshold swap would turn them into plain buffers. The sizing
+last round with hold buffers (`ECO_LAST_MOVES=vt_swap,sizeup`) is no longer
+the default and not part of any build or CI; it last ran at commit b510edc
+(`eco909_s2`, whose route was stopped).
 
 Tools needed: the `signoff` command (the project's sign-off), Yosys with
 read_slang, OpenROAD, Verilator 5, Icarus Verilog, KLayout's Python module
