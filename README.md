@@ -188,7 +188,7 @@ ASAP7 platform is read in place from `$FLOW_HOME/platforms/asap7`.
   default) retries a pin without an access point (DRT-1231) inside its
   own session, but the router ends the session on that error, so the retry
   cannot act there. The post-route repair's make rule retries in a new
-  session and works.
+  session, which routed `route_943_t` clean at its second attempt.
 - The view check (`scripts/check_views.tcl`) reads a Liberty table's
   values only where they stand on one line. The models written here hold
   scalar and one-dimensional tables only, but a two-dimensional table would
@@ -220,8 +220,8 @@ ASAP7 platform is read in place from `$FLOW_HOME/platforms/asap7`.
   shows it in functional mode (`runs/mutants_943_f.rst`). In the stitched
   netlist it is a capture fault, and `make check-scan-capture` shows it
   there with one pattern, which the RTL check does not read.
-- The design has 45,835 instances after routing, near the hand-off sheet's
-  estimate of 50,000, at the largest accepted descriptor table. No logic was
-  added to reach a size.
+- The design has 45,770 instances after routing (`route_943_t`), near the
+  hand-off sheet's estimate of 50,000, at the largest accepted descriptor
+  table. No logic was added to reach a size.
 - The FEC's field, generator and symbol order are stated in the specification
   and have not been compared with the DisplayPort 2.x standard.
