@@ -621,12 +621,15 @@ routing. A first ECO that inserted buffers and rerouted their nets broke 465
 untouched nets in its incremental detailed route (``route_943_c``). Setup
 comes from RVT to LVT and LVT to SLVT swaps, hold from the reverse, on cells
 off the clock tree; each batch of swaps is kept only if the other corner
-keeps its slack. For hold a scan flop may also take RVT, because its clock
+keeps its slack. The base's hold cells are held too, because the repair
+counts a plain buffer of the same function as one of their flavours. For hold a scan flop may also take RVT, because its clock
 pin loads the tree with 0.52 fF against 0.54 fF at LVT. Hold misses that no
 swap reaches get hold cells in the post-route repair before the ECO, and a
 port register that the routed wires leave more than 38 ps late gets a
 larger clock gate there and a faster clock path in the ECO. Only the
-touched nets are routed again, and that route must end clean.
+touched nets are routed again, and that route must end clean. When the
+router stops on a pin without an access point, the stage runs again with
+that pin's net unrouted as well.
 
 The SRAMs hang on siblings of their nearest leaf buffers after the tree is
 built, and registers that port-register balancing lifts above their leaf
