@@ -132,12 +132,26 @@ Drop, power and the setup figures that end at an SRAM pin are estimates,
 since the SRAM views are typical only. The ECO revision's loop figures are
 those of its endpoint count at 943 ps less the 34 ps step.
 
+Analysis of the base
+--------------------
+
+``make cell-roles``, ``route-iterations`` and ``hold-margin`` ran on
+``route_943_t`` after the release runs, each with its bad input refused:
+
+- 2,835 hold cells (288.9 um2), 785 of them on SRAM inputs and 1,083 on
+  scan inputs alone.
+- Detailed route: 14,728 violations after iteration 0 (8.9 minutes), 2,407
+  after iteration 1, then 1,806, 53 and 14; 1 or 2 left in the north-edge
+  tiles (y = 125 um) from iteration 6, and 0 at iteration 19. 25.5
+  minutes in the iterations, memory peak 24.2 GB.
+- Hold estimate against the sign-off's FF extraction, over 13,004
+  endpoints within 40 ps of a miss: median 0.0 ps, 90th percentile 2.7 ps
+  optimistic, worst 21.8 ps optimistic (a scan input of the descriptor
+  table).
+
 What stays open
 ---------------
 
-- ``make cell-roles``, ``route-iterations`` and ``hold-margin`` were not
-  run on this build; their figures in ``runs/route_943_s.rst`` belong to
-  ``route_943_s``.
 - The tree stage does not repeat exactly at a fixed thread count (see
   above), so a rebuild gives a layout of its own, which must be signed off
   in its own right.

@@ -182,8 +182,6 @@ ASAP7 platform is read in place from `$FLOW_HOME/platforms/asap7`.
   one cell more in `route_943_s` than in `route_943_t`, and the layouts
   differ from there. Release 1.2 was made by several make commands across
   commits 5c3a02a and a1325d4 rather than by one `make release`.
-- `make cell-roles`, `route-iterations` and `hold-margin` ran on
-  `route_943_s`, not on the release build.
 - The ECO rounds' sizing route (`ECO_LAST_MOVES` with `sizeup`, not the
   default) retries a pin without an access point (DRT-1231) inside its
   own session, but the router ends the session on that error, so the retry
@@ -207,14 +205,14 @@ ASAP7 platform is read in place from `$FLOW_HOME/platforms/asap7`.
   request), and leaves out the writer's spill, the deskew FIFO and the
   pairing; the rates are checked by the bench alone. `make bench-entries16`
   uses its own memory and clock-gate models, not the sign-off command's.
-- SRAM-input hold: `make cell-roles` on `route_943_s` counts 2,894 hold
+- SRAM-input hold: `make cell-roles` on `route_943_t` counts 2,835 hold
   cells, 785 of them on SRAM inputs (718 in release 1.1, against the aim of
   317 in `runs/recovery_1.1.rst`). The flow's hold estimate reads up to
-  29.6 ps optimistic against the sign-off's FF extraction on the
-  `u_rob0/u_bank_2` write data (`make hold-margin`).
-- The detailed route of `route_943_s` held 1 to 3 violations in the
-  north-edge tiles from iteration 4 to iteration 27 and cleared them at
-  iteration 28 (`make route-iterations`); those pins were not moved.
+  21.8 ps optimistic against the sign-off's FF extraction (`make
+  hold-margin`; 29.6 ps on `route_943_s`).
+- The detailed route of `route_943_t` held 1 or 2 violations in the
+  north-edge tiles from iteration 6 and cleared them at iteration 19
+  (`make route-iterations`); those pins were not moved.
 - One mutant survives the sign-off command's RTL mutant check (a write
   treated as a read inside `csm_regs`). With the specified clocks no port
   shows it in functional mode (`runs/mutants_943_f.rst`). In the stitched
