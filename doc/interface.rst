@@ -390,10 +390,12 @@ Resets
        idle. The stream is not disturbed.
      - A request is performed normally, also one raised during the reset,
        but ``reg_ack`` is not seen high before the ninth rising ``clk_reg``
-       edge after release (the tenth if the release falls close to an edge,
-       because it passes a two-flop synchronizer). A request raised after
-       the first edge therefore takes eight edges, one raised after the
-       second takes seven, and from the third edge on the usual six apply.
+       edge after release. The release passes a two-flop synchronizer, so
+       when it falls within the first flop's setup and hold window around
+       an edge, every count below is one edge longer. A request raised
+       after the first edge takes eight edges (nine), one raised after the
+       second takes seven (eight), one raised after the third takes six
+       (seven), and from the fourth edge on the usual six apply.
    * - Both
      - As both rows above.
      - As both rows above.
