@@ -76,6 +76,10 @@ module csm
   logic               slot_pending_valid;
   logic               slot_take;
   geometry_t          frame_geometry [2];
+  logic [TAG_W-1:0]   frame_tag [2];
+  logic [1:0]         pair_waiting;
+  logic [TAG_W-1:0]   pair_tag;
+  logic [1:0]         mark_lost;
   logic [1:0]         vss;
   logic [1:0]         line_start;
   logic [1:0]         line_end;
@@ -99,7 +103,6 @@ module csm
   logic                deskew_ready [2];
   deskew_entry_t       deskew_entry [2];
   logic [1:0]          deskew_overflow;
-  logic [1:0]          deskew_mark;
   logic [1:0]          desc_valid;
   descriptor_t         desc [2];
   logic [1:0]          read_valid;
@@ -124,11 +127,11 @@ module csm
     .dsi_data       (dsi_data[0]),
     .dsi_valid      (dsi_valid[0]),
     .enable         (enable),
-    .abort          (abort),
     .vss            (vss[0]),
     .line_start     (line_start[0]),
     .line_end       (line_end[0]),
     .frame_geometry (frame_geometry[0]),
+    .frame_tag      (frame_tag[0]),
     .out_valid      (rx_valid[0]),
     .out_entry      (rx_entry[0]),
     .ecc_fixed      (ecc_fixed[0]),
@@ -145,11 +148,11 @@ module csm
     .dsi_data       (dsi_data[1]),
     .dsi_valid      (dsi_valid[1]),
     .enable         (enable),
-    .abort          (abort),
     .vss            (vss[1]),
     .line_start     (line_start[1]),
     .line_end       (line_end[1]),
     .frame_geometry (frame_geometry[1]),
+    .frame_tag      (frame_tag[1]),
     .out_valid      (rx_valid[1]),
     .out_entry      (rx_entry[1]),
     .ecc_fixed      (ecc_fixed[1]),
@@ -163,7 +166,6 @@ module csm
     .clk                    (clk_core),
     .reset                  (core_reset),
     .scan_en                (scan_en),
-    .abort                  (abort),
     .vss                    (vss),
     .line_start             (line_start),
     .line_end               (line_end),
@@ -172,6 +174,10 @@ module csm
     .geometry_take          (geometry_take),
     .frame_geometry_0       (frame_geometry[0]),
     .frame_geometry_1       (frame_geometry[1]),
+    .frame_tag_0            (frame_tag[0]),
+    .frame_tag_1            (frame_tag[1]),
+    .pair_waiting           (pair_waiting),
+    .pair_tag               (pair_tag),
     .frame_lag              (frame_lag)
   );
 
@@ -179,35 +185,32 @@ module csm
     .clk         (clk_core),
     .reset       (core_reset),
     .scan_en     (scan_en),
-    .abort       (abort),
     .write_valid (rx_valid[0]),
     .write_entry (rx_entry[0]),
     .read_valid  (deskew_valid[0]),
     .read_ready  (deskew_ready[0]),
     .read_entry  (deskew_entry[0]),
     .overflow    (deskew_overflow[0]),
-    .mark        (deskew_mark[0])
+    .mark_lost   (mark_lost[0])
   );
 
   csm_deskew u_dsk1 (
     .clk         (clk_core),
     .reset       (core_reset),
     .scan_en     (scan_en),
-    .abort       (abort),
     .write_valid (rx_valid[1]),
     .write_entry (rx_entry[1]),
     .read_valid  (deskew_valid[1]),
     .read_ready  (deskew_ready[1]),
     .read_entry  (deskew_entry[1]),
     .overflow    (deskew_overflow[1]),
-    .mark        (deskew_mark[1])
+    .mark_lost   (mark_lost[1])
   );
 
   csm_reorder u_rob0 (
     .clk         (clk_core),
     .reset       (core_reset),
     .scan_en     (scan_en),
-    .abort       (abort),
     .in_valid    (deskew_valid[0]),
     .in_ready    (deskew_ready[0]),
     .in_entry    (deskew_entry[0]),
@@ -227,7 +230,6 @@ module csm
     .clk         (clk_core),
     .reset       (core_reset),
     .scan_en     (scan_en),
-    .abort       (abort),
     .in_valid    (deskew_valid[1]),
     .in_ready    (deskew_ready[1]),
     .in_entry    (deskew_entry[1]),
@@ -248,8 +250,6 @@ module csm
   logic [127:0] pack_data;
   pack_side_t   pack_side;
   logic         pack_credit;
-  logic         pack_empty;
-  logic         pack_flush;
   logic [CAUSE_W-1:0] abort_request;
 
   always_comb begin
@@ -283,11 +283,12 @@ module csm
     .pack_data     (pack_data),
     .pack_side     (pack_side),
     .pack_credit   (pack_credit),
-    .pack_empty    (pack_empty),
-    .pack_flush    (pack_flush),
+    .vss           (vss),
+    .mark_lost     (mark_lost),
+    .pair_waiting  (pair_waiting),
+    .pair_tag      (pair_tag),
     .abort_request (abort_request),
     .chunk_error   (chunk_error),
-    .deskew_mark   (deskew_mark),
     .abort         (abort),
     .abort_cause   (abort_cause),
     .frame_done    (frame_done),
@@ -311,12 +312,10 @@ module csm
     .clk       (clk_core),
     .reset     (core_reset),
     .scan_en   (scan_en),
-    .flush     (pack_flush),
     .in_valid  (pack_valid),
     .in_data   (pack_data),
     .in_side   (pack_side),
     .credit    (pack_credit),
-    .empty     (pack_empty),
     .out_valid (packed_valid),
     .out_ready (packed_ready),
     .out_data  (packed_data)

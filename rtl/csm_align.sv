@@ -5,7 +5,6 @@ module csm_align
   input  logic       clk,
   input  logic       reset,
   input  logic       scan_en,
-  input  logic       abort,
 
   input  logic [1:0] vss,
   input  logic [1:0] line_start,
@@ -16,6 +15,10 @@ module csm_align
 
   output geometry_t  frame_geometry_0,
   output geometry_t  frame_geometry_1,
+  output logic [TAG_W-1:0] frame_tag_0,
+  output logic [TAG_W-1:0] frame_tag_1,
+  output logic [1:0] pair_waiting,
+  output logic [TAG_W-1:0] pair_tag,
   output logic       frame_lag
 );
 
@@ -27,9 +30,7 @@ module csm_align
 
   // PAIRING
   logic [1:0] waiting;                       // a VSS waits for its partner
-  logic [1:0] dropped;                       // an abort dropped the waiting frame
   logic [1:0] waiting_next;
-  logic [1:0] dropped_next;
   logic [1:0] expire;
   logic [1:0] lag;
   logic       pair_start;
@@ -39,15 +40,12 @@ module csm_align
 
   // SKEW BOUND
   // A waiting VSS expires at the third line start of its link, or at the end
-  // of a one- or two-line frame. A dropped link passes no chunks, so its mark
-  // expires at the start of its last line instead.
+  // of a one- or two-line frame.
   geometry_t  current;
   logic       short_frame;
-  logic [1:0] drop_limit;
   logic [1:0] last_lines;
 
   assign short_frame = current.last_line[LINE_W-1:1] == '0;
-  assign drop_limit = short_frame ? {1'b0, current.last_line[0]} : 2'd2;
   assign last_lines = {current.last_line[0], !current.last_line[0]};
 
   for (genvar l = 0; l < 2; l++) begin : g_link
@@ -55,18 +53,16 @@ module csm_align
     logic       start_expire;
     logic       end_expire;
 
-    assign start_expire = line_start[l] && lines >= (dropped[l] ? drop_limit : 2'd2);
-    assign end_expire = line_end[l] && !dropped[l] && short_frame && lines == last_lines;
+    assign start_expire = line_start[l] && lines >= 2'd2;
+    assign end_expire = line_end[l] && short_frame && lines == last_lines;
     assign expire[l] = waiting[l] && (start_expire || end_expire);
 
     // A VSS pairs with the other link's waiting VSS and otherwise waits,
     // replacing this link's own waiting VSS.
     assign waiting_next[l] = vss[l] ? !vss[1-l] && !waiting[1-l] : waiting[l] && !vss[1-l] && !expire[l];
-    assign dropped_next[l] = abort ? waiting_next[l] : dropped[l] && waiting_next[l] && !vss[l];
 
-    // A frame lag refuses the partner of a dropped frame, and aborts a frame
-    // that is still held when its VSS expires.
-    assign lag[l] = waiting[l] && (dropped[l] ? vss[1-l] && !vss[l] : vss[l] || (expire[l] && !vss[1-l]));
+    // A waiting VSS that is replaced or expires leaves its frame unpaired.
+    assign lag[l] = waiting[l] && (vss[l] || (expire[l] && !vss[1-l]));
 
     always_ff @(posedge clk) begin
       if (reset_q) begin
@@ -79,20 +75,40 @@ module csm_align
     end
   end
 
-  // An abort keeps the pairing. It drops every frame whose VSS has come, and
-  // a VSS in its own cycle counts as one of them, so whatever still waits is
-  // marked dropped.
   always_ff @(posedge clk) begin
     if (reset_q) begin
       waiting <= 2'b00;
-      dropped <= 2'b00;
       frame_lag <= 1'b0;
     end else begin
       waiting <= waiting_next;
-      dropped <= dropped_next;
-      frame_lag <= lag != 2'b00 && !abort;
+      frame_lag <= lag != 2'b00;
     end
   end
+
+  // PAIR TAGS
+  // Both frames of a pair carry the same tag, and every other frame a tag of
+  // its own, so the merge can tell an unpaired frame from the heads of its
+  // tables. A VSS that joins a waiting partner takes the partner's tag.
+  logic [TAG_W-1:0] tag;                     // tag of the latest VSS
+  logic [TAG_W-1:0] tag_new;
+  logic [1:0]       joins;
+
+  assign tag_new = tag + 1'b1;
+  assign joins[0] = vss[0] && !vss[1] && waiting[1];
+  assign joins[1] = vss[1] && !vss[0] && waiting[0];
+  assign frame_tag_0 = joins[0] ? tag : tag_new;
+  assign frame_tag_1 = joins[1] ? tag : tag_new;
+
+  always_ff @(posedge clk) begin
+    if (reset_q) begin
+      tag <= '0;
+    end else if (vss != 2'b00 && joins == 2'b00) begin
+      tag <= tag_new;
+    end
+  end
+
+  assign pair_waiting = waiting;
+  assign pair_tag = tag;
 
   // GEOMETRY SNAPSHOT
   geometry_t snapshot;

@@ -5,7 +5,6 @@ module csm_deskew
   input  logic          clk,
   input  logic          reset,
   input  logic          scan_en,
-  input  logic          abort,
 
   input  logic          write_valid,
   input  deskew_entry_t write_entry,
@@ -15,7 +14,7 @@ module csm_deskew
   output deskew_entry_t read_entry,
 
   output logic          overflow,
-  output logic          mark                  // a frame mark was offered, kept or lost
+  output logic          mark_lost             // a frame mark found the FIFO full
 );
 
   logic reset_q;
@@ -33,19 +32,29 @@ module csm_deskew
   logic       push;
   logic       pop;
   logic       fetch;
+  logic       skipping;                       // entries were lost, the frame is cut short
+  logic       skip;
+  deskew_entry_t stored;                      // a frame mark after lost entries carries the error flag
 
   // An entry taken in this cycle frees its place for the write.
   assign pop = read_valid && read_ready;
   assign full = write_pointer[7] != head_pointer[7] && write_pointer[6:0] == head_pointer[6:0] && !pop;
-  assign push = write_valid && !full && !abort;
+  assign skip = skipping && !write_entry.side.frame;
+  assign push = write_valid && !full && !skip;
+
+  always_comb begin
+    stored = write_entry;
+    stored.side.error = write_entry.side.error || skipping;
+  end
+
   assign head_next = head_pointer + 8'(pop);
 
   // The head is read again in every cycle it is not taken, because the
   // macro output is only valid in the cycle after a read.
-  assign fetch = head_next != write_pointer && !abort;
+  assign fetch = head_next != write_pointer;
 
   always_ff @(posedge clk) begin
-    if (reset_q || abort) begin
+    if (reset_q) begin
       write_pointer <= '0;
       head_pointer <= '0;
       read_valid <= 1'b0;
@@ -58,16 +67,22 @@ module csm_deskew
     end
   end
 
-  // OVERFLOW AND FRAME MARKS
-  // Both are registered alike, so the merge sees a lost mark no later than
-  // the overflow that lost it.
+  // OVERFLOW
+  // After a lost entry the rest of the frame is dropped up to the next frame
+  // mark that is written, so the writer never joins the pieces of a frame.
   always_ff @(posedge clk) begin
     if (reset_q) begin
       overflow <= 1'b0;
-      mark <= 1'b0;
+      mark_lost <= 1'b0;
+      skipping <= 1'b0;
     end else begin
-      overflow <= write_valid && full && !abort;
-      mark <= write_valid && write_entry.side.frame && !abort;
+      overflow <= write_valid && full;
+      mark_lost <= write_valid && full && write_entry.side.frame;
+      if (write_valid && full) begin
+        skipping <= 1'b1;
+      end else if (push && write_entry.side.frame) begin
+        skipping <= 1'b0;
+      end
     end
   end
 
@@ -78,7 +93,7 @@ module csm_deskew
     .clk           (clk),
     .write         (push),
     .write_address (write_pointer[6:0]),
-    .write_data    (write_entry),
+    .write_data    (stored),
     .read          (fetch),
     .read_address  (head_next[6:0]),
     .read_data     (ram_read_data)

@@ -10,11 +10,11 @@ module csm_link_rx
   input  logic          dsi_valid,
 
   input  logic          enable,
-  input  logic          abort,
   output logic          vss,
   output logic          line_start,
   output logic          line_end,
   input  geometry_t     frame_geometry,
+  input  logic [TAG_W-1:0] frame_tag,
 
   output logic          out_valid,
   output deskew_entry_t out_entry,
@@ -589,9 +589,9 @@ module csm_link_rx
   assign slice_overflow = (line_full && role_count != 3'd0)
     || (chunk_ends && LEN_W'(role_count) > left_start && slice == last_slice);
 
-  assign emit = chunked_word && role_count != 3'd0 && !slice_overflow && !abort;
-  assign error = (length_error || (chunked_word && slice_overflow)) && !abort;
-  assign framing_next = framing_word && !error && !abort;
+  assign emit = chunked_word && role_count != 3'd0 && !slice_overflow;
+  assign error = length_error || (chunked_word && slice_overflow);
+  assign framing_next = framing_word && !error;
 
   always_comb begin
     line_next = line;
@@ -690,6 +690,8 @@ module csm_link_rx
   end
 
   // DESKEW ENTRY
+  // A chunk error ends the frame on this link with an error mark, which
+  // carries no payload. The receiver then waits for its next VSS.
   deskew_entry_t entry_next;
   logic          out_clk;
 
@@ -697,7 +699,10 @@ module csm_link_rx
     entry_next = '0;
     if (role_start) begin
       entry_next.side.frame = 1'b1;
+      entry_next.side.tag = frame_tag;
       entry_next.data = 32'(frame_geometry);
+    end else if (error) begin
+      entry_next.side.error = 1'b1;
     end else begin
       entry_next.side.byte_valid = role_payload;
       entry_next.side.chunk_end = chunk_ends;
@@ -710,7 +715,7 @@ module csm_link_rx
 
   csm_clock_gate u_out_gate (
     .clk         (clk),
-    .enable      (emit || role_start || reset_q),
+    .enable      (emit || role_start || error || reset_q),
     .test_enable (scan_en),
     .gated_clk   (out_clk)
   );
@@ -723,7 +728,7 @@ module csm_link_rx
     if (reset_q) begin
       out_valid <= 1'b0;
     end else begin
-      out_valid <= emit || (role_start && !abort);
+      out_valid <= emit || role_start || error;
     end
   end
 

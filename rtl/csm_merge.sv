@@ -27,12 +27,14 @@ module csm_merge
   output logic [127:0]       pack_data,
   output pack_side_t         pack_side,
   input  logic               pack_credit,
-  input  logic               pack_empty,
-  output logic               pack_flush,
+
+  input  logic [1:0]         vss,
+  input  logic [1:0]         mark_lost,
+  input  logic [1:0]         pair_waiting,
+  input  logic [TAG_W-1:0]   pair_tag,
 
   input  logic [CAUSE_W-1:0] abort_request,
   input  logic [1:0]         chunk_error,
-  input  logic [1:0]         deskew_mark,
   output logic               abort,
   output logic [CAUSE_W-1:0] abort_cause,
   output logic               frame_done,
@@ -55,162 +57,53 @@ module csm_merge
     reset_q <= reset;
   end
 
-  // ABORT
-  logic [CAUSE_W-1:0] cause_next;
-  logic [CAUSE_W-1:0] cause_later;        // cause of a frame after the one being read
+  // CAUSES AND ABORT
+  // A cause is reported when it is seen. abort marks each frame that the
+  // merge drops, which is the frame that a cause cut short, or a frame that
+  // has no partner.
   logic [CAUSE_W-1:0] cause_now;
-  logic [CAUSE_W-1:0] cause_report;
-  logic [CAUSE_W-1:0] held;               // causes waiting for the frame's last read
-  logic               held_any;           // held is not zero
-  logic               release_held;
-  logic               abort_next;
-  logic               flush_next;
   logic [1:0]         desc_overflow;
-  logic [1:0]         desc_overflow_q;
   logic               lost_chunk;
   logic               line_mismatch;
-  logic               in_frame;
-  logic               frame_start;
-  logic               reading;            // the frame has chunks left to read
-  logic               clear;
-  logic [1:0]         link_later;         // the receiver has passed a later frame mark
-  logic [1:0]         table_later;        // the table has seen a later frame descriptor
-
-  // A table overflow joins the causes one cycle late, once an overflowing
-  // frame descriptor has been counted, which keeps the descriptor's wide
-  // fan-out out of the abort decision. An abort in that cycle has already
-  // cleared the lost descriptor, so the late copy is dropped then.
-  always_ff @(posedge clk) begin
-    if (reset_q) begin
-      desc_overflow_q <= '0;
-    end else begin
-      desc_overflow_q <= desc_overflow;
-    end
-  end
+  logic               stray_chunk;        // a chunk descriptor where a frame descriptor is expected
+  logic               cut;                // the expected link's frame is cut short
+  logic               frame_abort;        // the frame being taken is dropped
+  logic [1:0]         unpaired;           // this link's head frame has no partner
 
   always_comb begin
-    cause_next = abort_request;
-    cause_next[CAUSE_DESC_OVERFLOW_0] = abort_request[CAUSE_DESC_OVERFLOW_0] | (desc_overflow_q[0] & ~abort);
-    cause_next[CAUSE_DESC_OVERFLOW_1] = abort_request[CAUSE_DESC_OVERFLOW_1] | (desc_overflow_q[1] & ~abort);
-    cause_next[CAUSE_LOST_CHUNK] = abort_request[CAUSE_LOST_CHUNK] | lost_chunk;
-    cause_next[CAUSE_LINE_MISMATCH] = abort_request[CAUSE_LINE_MISMATCH] | line_mismatch;
-    cause_next[CAUSE_CHUNK_LENGTH] = abort_request[CAUSE_CHUNK_LENGTH] | (|chunk_error);
-  end
-
-  // cause frames
-  // Once all chunks of the frame are taken, every cause is a later frame's.
-  // Before that, an overflow or chunk error of a link is a later frame's when
-  // that link has passed a frame mark beyond the frame. Writer causes are
-  // judged by the table's frame descriptors and receiver causes by the
-  // deskew FIFO's frame marks.
-  always_comb begin
-    cause_later = '0;
-    if (~abort & reading & ~in_frame) begin
-      cause_later = '1;
-    end else if (~abort & in_frame) begin
-      cause_later[CAUSE_ROB_OVERFLOW_0] = table_later[0];
-      cause_later[CAUSE_ROB_OVERFLOW_1] = table_later[1];
-      cause_later[CAUSE_DESC_OVERFLOW_0] = table_later[0];
-      cause_later[CAUSE_DESC_OVERFLOW_1] = table_later[1];
-      cause_later[CAUSE_DESKEW_OVERFLOW_0] = link_later[0];
-      cause_later[CAUSE_DESKEW_OVERFLOW_1] = link_later[1];
-      cause_later[CAUSE_FRAME_LAG] = 1'b1;
-      cause_later[CAUSE_CHUNK_LENGTH] = ~(|(chunk_error & ~link_later));
-    end
-  end
-
-  // decision
-  // A held abort is taken once the last read's data has gone to the packer.
-  // It leaves the packer alone, which then holds bytes of complete frames
-  // only. An abort of the frame being read also flushes the packer.
-  assign cause_now = cause_next & ~cause_later;
-  assign release_held = held_any & ~reading & ~abort;
-  assign abort_next = (|cause_now) | release_held;
-  assign flush_next = (|cause_now) & in_frame & ~abort;
-
-  always_comb begin
-    cause_report = held | cause_next;
-    cause_report[CAUSE_DESC_OVERFLOW_0] = cause_report[CAUSE_DESC_OVERFLOW_0] | desc_overflow[0];
-    cause_report[CAUSE_DESC_OVERFLOW_1] = cause_report[CAUSE_DESC_OVERFLOW_1] | desc_overflow[1];
+    cause_now = abort_request;
+    cause_now[CAUSE_DESC_OVERFLOW_0] = desc_overflow[0];
+    cause_now[CAUSE_DESC_OVERFLOW_1] = desc_overflow[1];
+    cause_now[CAUSE_LOST_CHUNK] = lost_chunk | stray_chunk;
+    cause_now[CAUSE_LINE_MISMATCH] = line_mismatch;
+    cause_now[CAUSE_FRAME_LAG] = abort_request[CAUSE_FRAME_LAG] | (|unpaired);
+    cause_now[CAUSE_CHUNK_LENGTH] = |chunk_error;
   end
 
   always_ff @(posedge clk) begin
     if (reset_q) begin
       abort <= 1'b0;
-      pack_flush <= 1'b0;
       abort_cause <= '0;
     end else begin
-      abort <= abort_next;
-      pack_flush <= flush_next;
-      abort_cause <= cause_report;
+      abort <= frame_abort | (|unpaired);
+      abort_cause <= cause_now;
     end
-  end
-
-  always_ff @(posedge clk) begin
-    if (clear) begin
-      held <= '0;
-      held_any <= 1'b0;
-    end else begin
-      held <= held | (cause_next & cause_later);
-      held_any <= held_any | (|(cause_next & cause_later));
-    end
-  end
-
-  // frames ahead
-  // Frame marks seen at each deskew FIFO and frame descriptors seen at each
-  // table, less the frame starts. A count that saturates reads low, which
-  // only turns a later cause into an immediate abort.
-  logic [2:0] marks_ahead [2];
-  logic [2:0] frames_ahead [2];
-  logic [1:0] frame_seen;
-
-  function automatic logic [2:0] ahead_next(input logic [2:0] count, input logic up, input logic down);
-    if (up & ~down & (count != 3'd7)) begin
-      return count + 3'd1;
-    end else if (down & ~up & (count != 3'd0)) begin
-      return count - 3'd1;
-    end
-    return count;
-  endfunction
-
-  assign frame_seen[0] = desc_valid[0] & desc_0.frame;
-  assign frame_seen[1] = desc_valid[1] & desc_1.frame;
-
-  for (genvar l = 0; l < 2; l++) begin : g_ahead
-    assign link_later[l] = (marks_ahead[l] != 3'd0) | deskew_mark[l];
-    assign table_later[l] = frames_ahead[l] != 3'd0;
-
-    always_ff @(posedge clk) begin
-      if (clear) begin
-        marks_ahead[l] <= '0;
-        frames_ahead[l] <= '0;
-      end else begin
-        marks_ahead[l] <= ahead_next(marks_ahead[l], deskew_mark[l], frame_start);
-        frames_ahead[l] <= ahead_next(frames_ahead[l], frame_seen[l], frame_start);
-      end
-    end
-  end
-
-  // clear equals reset_q | abort. It is a register of its own so that the
-  // clearing of the control state and the gating by abort share no net.
-  always_ff @(posedge clk) begin
-    clear <= reset | (abort_next & ~reset_q);
   end
 
   // Each table's clock gates take reset from a register of their own, which
-  // keeps the reset of the control state off a net of a hundred loads. The
-  // gates of link 1 also open in the abort cycle, which is harmless because
-  // the abort empties the table.
-  logic [1:0] gate_reset;
+  // keeps the reset of the control state off a net of a hundred loads.
+  logic gate_reset;
 
   always_ff @(posedge clk) begin
-    gate_reset[0] <= reset | reset_q;
-    gate_reset[1] <= reset | clear;
+    gate_reset <= reset | reset_q;
   end
 
   // DESCRIPTOR TABLES
   // Each table is a queue in arrival order. The head entry is copied into a
-  // register so that the order checks never read through the queue.
+  // register so that the order checks never read through the queue. A
+  // descriptor that finds the table full cuts the link's frame short, so the
+  // table drops the frame's later descriptors and takes the next frame
+  // descriptor that fits.
   descriptor_t        desc_in [2];
   descriptor_t [1:0]  head;
   logic [1:0]         head_valid;
@@ -234,11 +127,22 @@ module csm_merge
     descriptor_t      head_next;
     descriptor_t      head_q;
     logic             head_clk;
+    logic             skipping;         // the frame lost a descriptor
 
     assign count[l] = fill;
     assign full = fill == FULL;
-    assign push[l] = desc_valid[l] & ~abort & ~full;
-    assign desc_overflow[l] = desc_valid[l] & ~abort & full;
+    assign push[l] = desc_valid[l] & ~full & ~(skipping & ~desc_in[l].frame);
+    assign desc_overflow[l] = desc_valid[l] & full;
+
+    always_ff @(posedge clk) begin
+      if (reset_q) begin
+        skipping <= 1'b0;
+      end else if (desc_overflow[l]) begin
+        skipping <= 1'b1;
+      end else if (push[l] & desc_in[l].frame) begin
+        skipping <= 1'b0;
+      end
+    end
 
     // entries
     for (genvar i = 0; i < DESC_ENTRIES; i++) begin : g_entry
@@ -250,7 +154,7 @@ module csm_merge
 
       csm_clock_gate u_gate (
         .clk         (clk),
-        .enable      (entry_write | gate_reset[l]),
+        .enable      (entry_write | gate_reset),
         .test_enable (scan_en),
         .gated_clk   (entry_clk)
       );
@@ -281,7 +185,7 @@ module csm_merge
     assign shrink = pop[l] & ~push[l];
 
     always_ff @(posedge clk) begin
-      if (clear) begin
+      if (reset_q) begin
         write_ptr <= '0;
         read_next <= PTR_W'(1);
         fill <= '0;
@@ -314,7 +218,7 @@ module csm_merge
 
     csm_clock_gate u_head_gate (
       .clk         (clk),
-      .enable      (head_load | gate_reset[l]),
+      .enable      (head_load | gate_reset),
       .test_enable (scan_en),
       .gated_clk   (head_clk)
     );
@@ -330,62 +234,144 @@ module csm_merge
   assign desc_used_1 = count[1];
 
   // ORDER
-  // Frame start takes both frame descriptors. Then each active line takes
+  // Frame start takes both frame descriptors when their pair tags agree, and
+  // otherwise drops the older one's frame alone. Then each active line takes
   // last_slice + 1 chunks of link 0 and as many of link 1. Both heads are
   // checked at once and the expected link picks the result.
   logic [LINE_W-1:0]   last_line;
   logic [SLICE_W-1:0]  last_slice;
   logic [LINE_W-1:0]   line_count;
+  logic                in_frame;
+  logic                frame_start;
   logic                order_link;
   logic [SLICE_W-1:0]  order_slice;
   logic [LINE_W-1:0]   active_line;
   logic                line_start;
   logic                frame_last;
+  logic [1:0]          head_frame;
+  logic [1:0]          head_error;       // error descriptor
+  logic [1:0]          head_cut;         // error descriptor, or frame descriptor after a cut
+  logic [1:0]          head_chunk;
   logic [1:0]          slice_wrong;
   logic [1:0]          line_wrong;
   logic [1:0]          expected;         // order_link one-hot, for the checks alone
   logic [1:0]          take_link;
   logic                take;
   logic                staged_room;
-  logic                start_ready;      // the previous frame has left the reads and the packer queue
+  logic                both_frames;
+  logic                paired;
+  logic [TAG_W-1:0]    tag_step;
+  logic                older_0;          // link 0's head frame came before link 1's
+  logic [1:0]          alone;            // the head frame's pairing is decided and the other link has no frame
+  logic [1:0]          discard;          // the link's descriptors up to its next frame descriptor are dropped
+  logic [1:0]          clearing;         // the head is dropped
+  logic [1:0]          freeing;          // a dropped chunk is staged to free its words
 
   assign line_start = expected[0] & (order_slice == '0);
   assign frame_last = expected[1] & (order_slice == last_slice) & (line_count == last_line);
 
   for (genvar l = 0; l < 2; l++) begin : g_check
+    assign head_frame[l] = head_valid[l] & head[l].frame;
+    assign head_error[l] = head_valid[l] & ~head[l].frame & (head[l].length[LEN_W-1:4] == '0);
+    assign head_cut[l] = head_error[l] | (head_frame[l] & head[l].length[0]);
+    assign head_chunk[l] = head_valid[l] & ~head[l].frame & (head[l].length[LEN_W-1:4] != '0);
     assign slice_wrong[l] = head[l].frame | (head[l].slice != order_slice);
     assign line_wrong[l] = head[l].line != active_line;
   end
 
   // checks
   // A head that disagrees now will disagree when it is taken, so the checks
-  // do not wait for room in the staging queue.
+  // do not wait for room in the staging queue. A cut where a chunk is
+  // expected drops the frame without a lost chunk, because its cause has
+  // been reported already.
   always_comb begin
-    frame_start = 1'b0;
     lost_chunk = 1'b0;
     line_mismatch = 1'b0;
-    if (~abort & ~in_frame) begin
-      frame_start = start_ready & (&head_valid) & head[0].frame & head[1].frame;
-      lost_chunk = (head_valid[0] & ~head[0].frame) | (head_valid[1] & ~head[1].frame);
-    end else if (~abort) begin
-      lost_chunk = (expected[0] & head_valid[0] & (slice_wrong[0] | (line_wrong[0] & ~line_start)))
-                 | (expected[1] & head_valid[1] & slice_wrong[1]);
-      line_mismatch = expected[1] & head_valid[1] & ~slice_wrong[1] & line_wrong[1];
+    cut = 1'b0;
+    if (in_frame) begin
+      cut = |(expected & head_cut);
+      lost_chunk = (expected[0] & head_valid[0] & ~head_cut[0] & (slice_wrong[0] | (line_wrong[0] & ~line_start)))
+                 | (expected[1] & head_valid[1] & ~head_cut[1] & slice_wrong[1]);
+      line_mismatch = expected[1] & head_chunk[1] & ~slice_wrong[1] & line_wrong[1];
     end
   end
 
-  assign take_link[0] = expected[0] & head_valid[0] & ~slice_wrong[0] & (line_start | ~line_wrong[0]);
-  assign take_link[1] = expected[1] & head_valid[1] & ~slice_wrong[1] & ~line_wrong[1];
-  assign take = ~abort & in_frame & staged_room & (|take_link);
-  assign pop[0] = frame_start | (~abort & in_frame & staged_room & take_link[0]);
-  assign pop[1] = frame_start | (~abort & in_frame & staged_room & take_link[1]);
+  assign frame_abort = cut | lost_chunk | line_mismatch;
+
+  assign take_link[0] = expected[0] & head_chunk[0] & ~slice_wrong[0] & (line_start | ~line_wrong[0]);
+  assign take_link[1] = expected[1] & head_chunk[1] & ~slice_wrong[1] & ~line_wrong[1];
+  assign take = in_frame & staged_room & (|take_link);
+
+  // pairing
+  // Tags step by one for each frame, so of two unequal tags the older is the
+  // one that the other leads by 1 to 127.
+  assign both_frames = ~in_frame & (&head_frame);
+  assign paired = head[0].start.row == head[1].start.row;
+  assign tag_step = head[1].start.row - head[0].start.row;
+  assign older_0 = ~tag_step[TAG_W-1];
+  assign frame_start = both_frames & paired;
+  assign unpaired[0] = (both_frames & ~paired & older_0) | alone[0];
+  assign unpaired[1] = (both_frames & ~paired & ~older_0) | alone[1];
+
+  // marks in flight
+  // Frame marks on their way from a receiver to its table: counted at the
+  // VSS and taken off when the table is offered the frame descriptor or the
+  // deskew FIFO loses the mark. A head frame whose VSS no longer waits for a
+  // partner is dropped alone once the other link has no frame in its table
+  // and none on the way, so a silent link never leaves the other's frames
+  // waiting in its table.
+  logic [7:0] in_flight [2];
+
+  for (genvar l = 0; l < 2; l++) begin : g_flight
+    logic offered;
+    logic decided;
+
+    assign offered = desc_valid[l] & desc_in[l].frame;
+    assign decided = ~(pair_waiting[l] & (pair_tag == head[l].start.row));
+    assign alone[l] = ~in_frame & head_frame[l] & ~head_valid[1-l] & (in_flight[1-l] == '0) & decided;
+
+    always_ff @(posedge clk) begin
+      if (reset_q) begin
+        in_flight[l] <= '0;
+      end else begin
+        in_flight[l] <= in_flight[l] + 8'(vss[l]) - 8'(mark_lost[l]) - 8'(offered);
+      end
+    end
+  end
+
+  // dropping
+  // Outside a frame, and while a link discards the rest of a dropped frame,
+  // every head that is not a frame descriptor is dropped. A chunk goes
+  // through the staging queue so that its words are freed in order.
+  for (genvar l = 0; l < 2; l++) begin : g_clear
+    assign clearing[l] = head_valid[l] & ~head[l].frame & (discard[l] | ~in_frame);
+
+    always_ff @(posedge clk) begin
+      if (reset_q) begin
+        discard[l] <= 1'b0;
+      end else if (frame_abort | unpaired[l]) begin
+        discard[l] <= 1'b1;
+      end else if (head_frame[l]) begin
+        discard[l] <= 1'b0;
+      end
+    end
+  end
+
+  assign stray_chunk = |(head_chunk & ~discard) & ~in_frame;
+  assign freeing[0] = clearing[0] & head_chunk[0] & staged_room;
+  assign freeing[1] = clearing[1] & head_chunk[1] & staged_room & ~freeing[0];
+
+  for (genvar l = 0; l < 2; l++) begin : g_pop
+    assign pop[l] = frame_start | unpaired[l] | (in_frame & staged_room & take_link[l])
+                  | (clearing[l] & head_error[l]) | freeing[l];
+  end
 
   always_ff @(posedge clk) begin
-    if (clear) begin
+    if (reset_q) begin
       in_frame <= 1'b0;
     end else if (frame_start) begin
       in_frame <= 1'b1;
-    end else if (take & frame_last) begin
+    end else if (frame_abort | (take & frame_last)) begin
       in_frame <= 1'b0;
     end
   end
@@ -419,6 +405,8 @@ module csm_merge
   // Two chunks wait between the checks and the reads, so the checks never
   // depend on a read being accepted in the same cycle. A chunk's bytes are
   // counted across 16-byte entries from its first byte in the start entry.
+  // Each place records whether its chunk is dropped and whether it belongs
+  // to the frame being taken, which an abort of that frame drops.
   typedef struct packed {
     logic               link;
     rob_entry_t         start;
@@ -430,9 +418,13 @@ module csm_merge
 
   logic [3:0]       first_position [2];
   logic [LEN_W-1:0] last_position [2];
+  logic         stage_link;
+  logic         stage_write;
   staged_t      staged_in;
   staged_t      staged [2];
   logic [1:0]   staged_valid;
+  logic [1:0]   staged_discard;
+  logic [1:0]   staged_current;
   logic         staged_write;             // slot written next
   logic         staged_read;              // slot read next
   logic         staged_take;
@@ -442,12 +434,14 @@ module csm_merge
     assign last_position[l] = LEN_W'(first_position[l]) + head[l].length - 1'b1;
   end
 
-  assign staged_in.link = order_link;
-  assign staged_in.start = order_link ? {head[1].start.row, head[1].start.pair} : {head[0].start.row, head[0].start.pair};
-  assign staged_in.first_byte = order_link ? first_position[1] : first_position[0];
-  assign staged_in.reads = order_link ? READS_W'(last_position[1][LEN_W-1:4]) : READS_W'(last_position[0][LEN_W-1:4]);
-  assign staged_in.last_byte = order_link ? last_position[1][3:0] : last_position[0][3:0];
-  assign staged_in.frame_last = frame_last;
+  assign stage_link = in_frame ? order_link : ~freeing[0];
+  assign stage_write = take | (|freeing);
+  assign staged_in.link = stage_link;
+  assign staged_in.start = stage_link ? {head[1].start.row, head[1].start.pair} : {head[0].start.row, head[0].start.pair};
+  assign staged_in.first_byte = stage_link ? first_position[1] : first_position[0];
+  assign staged_in.reads = stage_link ? READS_W'(last_position[1][LEN_W-1:4]) : READS_W'(last_position[0][LEN_W-1:4]);
+  assign staged_in.last_byte = stage_link ? last_position[1][3:0] : last_position[0][3:0];
+  assign staged_in.frame_last = in_frame & frame_last;
   assign staged_room = ~(&staged_valid);
 
   for (genvar k = 0; k < 2; k++) begin : g_staged
@@ -456,7 +450,7 @@ module csm_merge
 
     csm_clock_gate u_gate (
       .clk         (clk),
-      .enable      ((take & (staged_write == 1'(k))) | reset_q),
+      .enable      ((stage_write & (staged_write == 1'(k))) | reset_q),
       .test_enable (scan_en),
       .gated_clk   (slot_clk)
     );
@@ -466,15 +460,32 @@ module csm_merge
     end
 
     assign staged[k] = slot;
+
+    always_ff @(posedge clk) begin
+      if (reset_q) begin
+        staged_discard[k] <= 1'b0;
+        staged_current[k] <= 1'b0;
+      end else if (stage_write & (staged_write == 1'(k))) begin
+        staged_discard[k] <= ~in_frame;
+        staged_current[k] <= in_frame;
+      end else begin
+        if (frame_abort & staged_current[k]) begin
+          staged_discard[k] <= 1'b1;
+        end
+        if (frame_start) begin
+          staged_current[k] <= 1'b0;
+        end
+      end
+    end
   end
 
   always_ff @(posedge clk) begin
-    if (clear) begin
+    if (reset_q) begin
       staged_valid <= '0;
       staged_write <= 1'b0;
       staged_read <= 1'b0;
     end else begin
-      if (take) begin
+      if (stage_write) begin
         staged_valid[staged_write] <= 1'b1;
         staged_write <= ~staged_write;
       end
@@ -490,9 +501,12 @@ module csm_merge
   // read is offered again with the same entry. When the next chunk of the
   // same link starts in the entry of the last read and is already staged,
   // that read carries the bytes of both, and the next chunk goes on from the
-  // entry after it.
+  // entry after it. A dropped chunk steps through its entries without reads
+  // and frees its words like a read one.
   logic               current_valid;
   logic               current_link;
+  logic               current_discard;
+  logic               current_current;    // belongs to the frame being taken
   rob_entry_t         current_entry;
   rob_entry_t         entry_after;
   logic [READS_W-1:0] current_left;       // reads after this one
@@ -503,36 +517,55 @@ module csm_merge
   logic               current_last_read;  // current_left is zero
   logic               shared;             // the last read also starts the waiting chunk
   logic               accept;
+  logic               step;
+  logic               advance;
   logic [CREDIT_W-1:0] credits;
   logic [CREDIT_W-1:0] credits_next;
   logic               current_valid_next;
   logic               current_link_next;
+  logic               current_discard_next;
+  logic               waiting_discard;
+  logic               waiting_current;
   staged_t            waiting;
 
   assign waiting = staged[staged_read];
+  assign waiting_discard = staged_discard[staged_read];
+  assign waiting_current = staged_current[staged_read];
   assign accept = |(read_valid & read_accept);
-  assign staged_take = staged_valid[staged_read] & (~current_valid | (accept & current_last_read));
+  assign step = current_valid & current_discard;
+  assign advance = accept | step;
+  assign staged_take = staged_valid[staged_read] & (~current_valid | (advance & current_last_read));
   assign entry_after.row = (current_entry.pair == 2'd2) ? current_entry.row + 1'b1 : current_entry.row;
   assign entry_after.pair = (current_entry.pair == 2'd2) ? 2'd0 : current_entry.pair + 1'b1;
   assign shared = current_valid & staged_valid[staged_read] & (waiting.link == current_link)
-                & (waiting.start == current_entry);
+                & (waiting.start == current_entry) & (waiting_discard == current_discard);
 
   always_comb begin
     current_valid_next = current_valid;
     current_link_next = current_link;
+    current_discard_next = current_discard | (frame_abort & current_current);
     if (staged_take) begin
       current_valid_next = 1'b1;
       current_link_next = waiting.link;
-    end else if (accept & current_last_read) begin
+      current_discard_next = waiting_discard | (frame_abort & waiting_current);
+    end else if (advance & current_last_read) begin
       current_valid_next = 1'b0;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (clear) begin
+    if (reset_q) begin
       current_valid <= 1'b0;
+      current_discard <= 1'b0;
+      current_current <= 1'b0;
     end else begin
       current_valid <= current_valid_next;
+      current_discard <= current_discard_next;
+      if (staged_take) begin
+        current_current <= waiting_current & ~frame_start;
+      end else if (frame_start) begin
+        current_current <= 1'b0;
+      end
     end
   end
 
@@ -553,7 +586,7 @@ module csm_merge
       current_first_byte <= waiting.first_byte;
       current_last_byte <= waiting.last_byte;
       current_frame_last <= waiting.frame_last;
-    end else if (accept) begin
+    end else if (advance) begin
       current_entry <= entry_after;
       current_left <= current_left - 1'b1;
       current_last_read <= current_left == READS_W'(1);
@@ -561,15 +594,38 @@ module csm_merge
     end
   end
 
+  // ABORT OF THE FRAME BEING TAKEN
+  // Bytes that the frame has passed to the packer stay there as whole words.
+  // An entry marked drop then ends the frame in the packer and removes its
+  // partial word, and no read is offered until it has gone.
+  logic frame_sent;                       // a read of the frame being taken was accepted
+  logic terminate;
+  logic terminate_next;
+  logic terminate_now;
+
+  assign terminate_now = terminate & ~accept & (credits != '0);
+  assign terminate_next = (terminate & ~terminate_now) | (frame_abort & (frame_sent | (accept & current_current)));
+
+  always_ff @(posedge clk) begin
+    if (reset_q) begin
+      frame_sent <= 1'b0;
+      terminate <= 1'b0;
+    end else begin
+      if (frame_start) begin
+        frame_sent <= 1'b0;
+      end else if (accept & current_current) begin
+        frame_sent <= 1'b1;
+      end
+      terminate <= terminate_next;
+    end
+  end
+
   // credits
-  // A flush empties the packer queue, so every credit is back.
   always_comb begin
     credits_next = credits;
-    if (pack_flush) begin
-      credits_next = CREDITS_FULL;
-    end else if (accept & ~pack_credit) begin
+    if ((accept | terminate_now) & ~pack_credit) begin
       credits_next = credits - 1'b1;
-    end else if (~accept & pack_credit) begin
+    end else if (~(accept | terminate_now) & pack_credit) begin
       credits_next = credits + 1'b1;
     end
   end
@@ -580,8 +636,8 @@ module csm_merge
       read_valid <= '0;
     end else begin
       credits <= credits_next;
-      read_valid[0] <= current_valid_next & ~current_link_next & (credits_next != '0) & ~abort_next & ~abort;
-      read_valid[1] <= current_valid_next & current_link_next & (credits_next != '0) & ~abort_next & ~abort;
+      read_valid[0] <= current_valid_next & ~current_link_next & ~current_discard_next & (credits_next != '0) & ~terminate_next;
+      read_valid[1] <= current_valid_next & current_link_next & ~current_discard_next & (credits_next != '0) & ~terminate_next;
     end
   end
 
@@ -590,8 +646,8 @@ module csm_merge
 
   // RETURN AND RELEASE
   // Data of a read accepted in one cycle comes from the macros in the next.
-  // Nothing is passed on in the abort cycle. A release frees the words before
-  // the one that holds the byte after the chunk, which may start the next.
+  // A freeing frees the words before the one that holds the byte after the
+  // chunk, which may start the next.
   logic      pack_link;
   rob_addr_t free_addr;
 
@@ -601,10 +657,10 @@ module csm_merge
       free_valid <= '0;
       frame_done <= 1'b0;
     end else begin
-      pack_valid <= accept & ~abort_next;
-      free_valid[0] <= accept & current_last_read & ~current_link & ~abort_next;
-      free_valid[1] <= accept & current_last_read & current_link & ~abort_next;
-      frame_done <= accept & current_last_read & current_frame_last & ~abort_next;
+      pack_valid <= accept | terminate_now;
+      free_valid[0] <= advance & current_last_read & ~current_link;
+      free_valid[1] <= advance & current_last_read & current_link;
+      frame_done <= accept & current_last_read & current_frame_last;
     end
   end
 
@@ -615,10 +671,21 @@ module csm_merge
   end
 
   always_ff @(posedge clk) begin
-    if (accept) begin
+    if (terminate_now) begin
+      pack_side.drop <= 1'b1;
+      pack_side.frame_end <= 1'b1;
+      pack_side.first_byte <= 4'd0;
+      pack_side.last_byte <= 4'd0;
+    end else if (accept) begin
+      pack_side.drop <= 1'b0;
       pack_side.first_byte <= current_first ? current_first_byte : 4'd0;
       pack_side.last_byte <= (current_last_read & ~shared) ? current_last_byte : 4'd15;
       pack_side.frame_end <= current_last_read & current_frame_last;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (advance) begin
       if (current_last_byte == 4'd15) begin
         free_addr <= {entry_after, 1'b0};
       end else if (current_last_byte >= 4'd7) begin
@@ -634,15 +701,12 @@ module csm_merge
   assign free_addr_1 = free_addr;
 
   // FRAME STATUS
-  assign reading = in_frame | (|staged_valid) | current_valid;
-  assign start_ready = ~(|staged_valid) & ~current_valid & ~pack_valid & pack_empty & ~held_any;
-
   always_ff @(posedge clk) begin
     if (reset_q) begin
       frame_active <= 1'b0;
     end else begin
-      frame_active <= ~abort & (in_frame | frame_start | (|staged_valid) | current_valid_next
-                      | (accept & current_last_read & current_frame_last & ~abort_next));
+      frame_active <= (in_frame & ~frame_abort) | frame_start | (|staged_valid) | current_valid_next
+                      | (accept & current_last_read & current_frame_last);
     end
   end
 

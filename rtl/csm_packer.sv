@@ -5,13 +5,11 @@ module csm_packer
   input  logic         clk,
   input  logic         reset,
   input  logic         scan_en,
-  input  logic         flush,
 
   input  logic         in_valid,
   input  logic [127:0] in_data,
   input  pack_side_t   in_side,
   output logic         credit,
-  output logic         empty,
 
   output logic         out_valid,
   input  logic         out_ready,
@@ -43,7 +41,7 @@ module csm_packer
     pack_side_t   side;
     logic         entry_clk;
 
-    assign entry_write[i] = in_valid && write_select[i] && !flush;
+    assign entry_write[i] = in_valid && write_select[i];
 
     csm_clock_gate u_entry_gate (
       .clk         (clk),
@@ -100,10 +98,10 @@ module csm_packer
   assign below_sum = fill_sum[4] ? 16'hFFFF : ~(16'hFFFF << fill_sum[3:0]);
   assign wrap_bytes = fill_sum[4] ? ~(16'hFFFF << fill_sum[3:0]) : 16'h0000;
 
-  assign stage_load = head_valid && (!stage_valid || stage_consume) && !flush;
+  assign stage_load = head_valid && (!stage_valid || stage_consume);
 
   always_ff @(posedge clk) begin
-    if (reset_q || flush) begin
+    if (reset_q) begin
       fill <= '0;
     end else if (stage_load) begin
       if (head_side.frame_end) begin
@@ -116,7 +114,7 @@ module csm_packer
 
   // Queue pointers and credits
   always_ff @(posedge clk) begin
-    if (reset_q || flush) begin
+    if (reset_q) begin
       write_select <= PACK_QUEUE'(1);
       read_select <= PACK_QUEUE'(1);
       read_pointer <= '0;
@@ -162,14 +160,14 @@ module csm_packer
     stage_rotate <= fill - head_side.first_byte;
     stage_word_new <= ~below_fill & below_sum;
     stage_word_old <= below_fill;
-    stage_next_new <= word_done ? wrap_bytes : ~below_fill & below_sum;
+    stage_next_new <= head_side.drop ? 16'h0000 : word_done ? wrap_bytes : ~below_fill & below_sum;
     stage_next_old <= word_done ? 16'h0000 : below_fill;
-    stage_emit <= word_done;
-    stage_pad <= head_side.frame_end && (|wrap_bytes);
+    stage_emit <= word_done && !head_side.drop;
+    stage_pad <= head_side.frame_end && !head_side.drop && (|wrap_bytes);
   end
 
   always_ff @(posedge clk) begin
-    if (reset_q || flush) begin
+    if (reset_q) begin
       stage_valid <= 1'b0;
     end else if (stage_load) begin
       stage_valid <= 1'b1;
@@ -233,23 +231,12 @@ module csm_packer
   assign push = (stage_consume && stage_emit) || pad_send;
 
   always_ff @(posedge clk) begin
-    if (reset_q || flush) begin
+    if (reset_q) begin
       pad_pending <= 1'b0;
     end else if (stage_consume) begin
       pad_pending <= stage_pad;
     end else if (pad_send) begin
       pad_pending <= 1'b0;
-    end
-  end
-
-  // Empty flag
-  // The flag is one cycle old, so it also counts that cycle's input. The
-  // skid buffer is left out because a flush keeps its whole words.
-  always_ff @(posedge clk) begin
-    if (reset_q) begin
-      empty <= 1'b1;
-    end else begin
-      empty <= !in_valid && entry_full == '0 && !stage_valid && !pad_pending;
     end
   end
 

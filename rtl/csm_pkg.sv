@@ -23,15 +23,19 @@ package csm_pkg;
 
   // DESKEW ENTRY
   // One 32-bit word of a link's byte stream with its side band. Entries with
-  // no payload byte are never written, except the frame mark.
+  // no payload byte are never written, except the frame mark and the error
+  // mark.
+  localparam int TAG_W = 8;
+
   typedef struct packed {
     logic               frame;                // frame mark: data holds the frame's geometry
+    logic               error;                // error mark: the link's frame is cut short here
+    logic [TAG_W-1:0]   tag;                  // pair tag of a frame mark
     logic [3:0]         byte_valid;           // payload bytes of this word, contiguous
     logic               chunk_end;            // a chunk ends in this word
     logic [1:0]         end_byte;             // its last byte
     logic [LINE_W-1:0]  line;                 // line of the chunk that ends, else of the first byte
     logic [SLICE_W-1:0] slice;                // slice of that chunk
-    logic [8:0]         unused;
   } side_t;
 
   typedef struct packed {
@@ -58,7 +62,8 @@ package csm_pkg;
 
   // DESCRIPTOR
   // A frame descriptor carries the frame's geometry in line (last_line) and
-  // slice (last_slice); start, start_byte and length are zero.
+  // slice (last_slice) and its pair tag in start.row. An error descriptor
+  // has frame and length zero. A chunk is never shorter than 16 bytes.
   typedef struct packed {
     logic               frame;
     rob_addr_t          start;
@@ -71,6 +76,7 @@ package csm_pkg;
   // PACKER INPUT
   // Bytes first_byte to last_byte of data belong to the stream.
   typedef struct packed {
+    logic       drop;                         // ends an aborted frame without its partial word
     logic       frame_end;                    // last entry of the frame
     logic [3:0] first_byte;
     logic [3:0] last_byte;

@@ -282,7 +282,7 @@ module csm_regs
   logic [CAUSE_W-1:0] cause_set;
 
   assign cause_clear = write_abort_cause ? request_wdata[CAUSE_W-1:0] : '0;
-  assign cause_set = abort ? abort_cause : '0;
+  assign cause_set = abort_cause;
 
   always_ff @(posedge clk) begin
     if (reset_q) begin

@@ -5,7 +5,6 @@ module csm_reorder
   input  logic                   clk,
   input  logic                   reset,
   input  logic                   scan_en,
-  input  logic                   abort,
 
   input  logic                   in_valid,
   output logic                   in_ready,
@@ -35,9 +34,12 @@ module csm_reorder
   side_t       side;
   logic [31:0] entry_data;
   logic        accept;
-  logic        payload;                       // never set for a frame mark
+  logic        take;                          // accepted into the funnel
+  logic        dropping;                      // the link's frame is cut short, up to its next frame mark
+  logic        payload;                       // never set for a mark
   logic        chunk_end;
   logic        frame_mark;
+  logic        error_mark;
   logic [1:0]  first_byte;
   logic [1:0]  last_byte;
   logic [2:0]  byte_count;                    // payload bytes, 0 to 4
@@ -45,7 +47,9 @@ module csm_reorder
   assign side = in_entry.side;
   assign entry_data = in_entry.data;
   assign accept = in_valid && in_ready;
+  assign take = accept && !dropping;
   assign frame_mark = side.frame;
+  assign error_mark = side.error && !side.frame;
   assign payload = side.byte_valid != 4'b0000;
   assign chunk_end = payload && side.chunk_end;
 
@@ -143,15 +147,15 @@ module csm_reorder
     end
   end
 
-  assign write_now = accept && payload && (complete || chunk_end);
-  assign last_now = accept && chunk_end && !end_lane[3];
-  assign spill_now = accept && chunk_end && end_lane[3];
+  assign write_now = take && payload && (complete || chunk_end);
+  assign last_now = take && chunk_end && !end_lane[3];
+  assign spill_now = take && chunk_end && end_lane[3];
 
   logic funnel_clk;
 
   csm_clock_gate u_funnel_gate (
     .clk         (clk),
-    .enable      (accept || reset_q),
+    .enable      (take || reset_q),
     .test_enable (scan_en),
     .gated_clk   (funnel_clk)
   );
@@ -160,15 +164,18 @@ module csm_reorder
     word <= word_next;
   end
 
+  logic resume;                               // a frame mark restarts the funnel after a cut
+  logic overflow_now;
+
   always_ff @(posedge clk) begin
-    if (reset_q || abort) begin
+    if (reset_q || resume) begin
       fill <= 3'd0;
       spill_valid <= 1'b0;
     end else begin
-      if (accept && payload) begin
+      if (take && payload) begin
         fill <= total[2:0];
       end
-      spill_valid <= spill_now;
+      spill_valid <= spill_now && !overflow_now;
     end
   end
 
@@ -179,13 +186,15 @@ module csm_reorder
   // A chunk that ends in the word after a completed one has that word queued
   // in the next cycle, from the funnel. The entry after it adds at most four
   // bytes to the three or fewer left, so it neither completes a word nor ends
-  // a chunk and is taken alongside. A frame mark waits until every earlier
-  // word has been written, to keep its descriptor last. mark_wait is one flop
-  // so that in_ready, which sets the deskew read address, is a single gate
-  // after the deskew macro.
+  // a chunk and is taken alongside. A mark waits until every earlier word has
+  // been written and every earlier descriptor sent, to keep its descriptor
+  // last. mark_wait is one flop so that in_ready, which sets the deskew read
+  // address, is a single gate after the deskew macro.
   logic mark_wait;
+  logic error_pending;                        // an error descriptor is due
+  logic error_pending_next;
 
-  assign in_ready = !(mark_wait && in_entry.side.frame);
+  assign in_ready = !(mark_wait && (in_entry.side.frame || in_entry.side.error));
 
   // WRITE QUEUE
   // Two words wait here for their address, so the entry decode never reaches
@@ -215,7 +224,7 @@ module csm_reorder
   logic [SLICE_W-1:0] end_slice;
 
   always_ff @(posedge clk) begin
-    if (accept && chunk_end) begin
+    if (take && chunk_end) begin
       end_line <= side.line;
       end_slice <= side.slice;
     end
@@ -235,7 +244,7 @@ module csm_reorder
 
     csm_clock_gate u_gate (
       .clk         (clk),
-      .enable      (((accept || spill_valid) && queue_write == 1'(k)) || reset_q),
+      .enable      (((take || spill_valid) && queue_write == 1'(k)) || reset_q),
       .test_enable (scan_en),
       .gated_clk   (place_clk)
     );
@@ -251,12 +260,12 @@ module csm_reorder
   assign head_valid = queue_valid[queue_read];
   assign queue_full = queue_valid == 2'b11;
 
+  // An overflow drops the queued words of the frame that it cuts short.
   always_ff @(posedge clk) begin
-    if (reset_q || abort) begin
+    if (reset_q || overflow_now) begin
       queue_valid <= '0;
       queue_write <= 1'b0;
       queue_read <= 1'b0;
-      mark_wait <= 1'b0;
     end else begin
       if (write) begin
         queue_valid[queue_read] <= 1'b0;
@@ -266,30 +275,64 @@ module csm_reorder
         queue_valid[queue_write] <= 1'b1;
         queue_write <= ~queue_write;
       end
-      mark_wait <= spill_now || queue_push || queue_full || (head_valid && !write);
     end
   end
 
-  // Frame marks take no word and pass beside the queue, which is empty then.
+  always_ff @(posedge clk) begin
+    if (reset_q) begin
+      mark_wait <= 1'b0;
+    end else begin
+      mark_wait <= spill_now || queue_push || queue_full || (head_valid && !write) || error_pending_next;
+    end
+  end
+
+  // MARKS
+  // Marks take no word and pass beside the queue, which is empty then. A
+  // frame mark after a cut restarts the funnel at a word of its own, so the
+  // next chunk never shares a word with bytes of the cut frame. A frame mark
+  // that finds no word free for that is cut short at once.
   logic               stage_mark;
+  logic               stage_error;
+  logic               mark_cut;               // the link's previous frame lost entries at the deskew FIFO
+  logic [TAG_W-1:0]   mark_tag;
   logic [LINE_W-1:0]  mark_line;
   logic [SLICE_W-1:0] mark_slice;
   geometry_t          mark_geometry;
+  logic               restart;
+  logic               skip_word;              // a chunk ended inside the word at the write pointer
+  logic               restart_room;
+  logic               error_load;
 
   assign mark_geometry = entry_data[$bits(geometry_t)-1:0];
+  assign restart = accept && frame_mark && (dropping || side.error);
+  assign resume = restart && restart_room;
 
   always_ff @(posedge clk) begin
-    if (reset_q || abort) begin
+    if (reset_q) begin
       stage_mark <= 1'b0;
+      stage_error <= 1'b0;
     end else begin
       stage_mark <= accept && frame_mark;
+      stage_error <= accept && error_mark && !dropping;
     end
   end
 
   always_ff @(posedge clk) begin
     if (accept && frame_mark) begin
+      mark_cut <= side.error;
+      mark_tag <= side.tag;
       mark_line <= mark_geometry.last_line;
       mark_slice <= mark_geometry.last_slice;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset_q) begin
+      dropping <= 1'b0;
+    end else if (overflow_now || (accept && error_mark) || (restart && !restart_room)) begin
+      dropping <= 1'b1;
+    end else if (resume) begin
+      dropping <= 1'b0;
     end
   end
 
@@ -302,13 +345,14 @@ module csm_reorder
   logic [2:0]             chunk_start_byte;
   logic [ROB_COUNT_W-1:0] used;
   logic                   buffer_full;
-  logic                   stopped;
   logic                   write_ready;
   logic                   advance;
 
   assign buffer_full = used[10] && used[9];
-  assign write_ready = head_valid && !buffer_full && !stopped;
+  assign write_ready = head_valid && !buffer_full && !dropping;
   assign advance = write && head.advance;
+  assign skip_word = chunk_start == write_pointer && chunk_start_byte != 3'd0;
+  assign restart_room = skip_word ? used < 11'd1535 : !buffer_full;
 
   always_comb begin
     write_pointer_next = write_pointer;
@@ -324,11 +368,29 @@ module csm_reorder
     end
   end
 
+  // The skipped word is counted one cycle after the mark, off the path from
+  // the deskew macro. The queue is empty until then, so no word is written
+  // in that cycle and the skip shares the used count's increment.
+  logic skip_pending;
+
   always_ff @(posedge clk) begin
-    if (reset_q || abort) begin
+    if (reset_q) begin
+      skip_pending <= 1'b0;
+    end else begin
+      skip_pending <= resume && skip_word;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset_q) begin
       write_pointer <= '0;
       chunk_start <= '0;
       chunk_start_byte <= '0;
+    end else if (skip_pending) begin
+      write_pointer <= write_pointer_next;
+    end else if (resume) begin
+      chunk_start <= skip_word ? write_pointer_next : write_pointer;
+      chunk_start_byte <= 3'd0;
     end else if (write) begin
       if (head.advance) begin
         write_pointer <= write_pointer_next;
@@ -340,23 +402,25 @@ module csm_reorder
     end
   end
 
-  // An overflow stops every write until the abort that it causes.
+  // OVERFLOW
+  // An overflow cuts the frame short on this link. Its queued words are
+  // dropped, an error descriptor follows its last chunk, and writes resume
+  // at the link's next frame mark.
+  assign overflow_now = head_valid && buffer_full && !dropping;
+
   always_ff @(posedge clk) begin
-    if (reset_q || abort) begin
-      stopped <= 1'b0;
+    if (reset_q) begin
       overflow <= 1'b0;
     end else begin
-      if (head_valid && buffer_full) begin
-        stopped <= 1'b1;
-      end
-      overflow <= head_valid && buffer_full && !stopped;
+      overflow <= overflow_now;
     end
   end
 
   // WORDS IN USE
   // Words from the free pointer to free_addr, taken as rows of six words and
-  // the step within a row. A release covers one chunk, at most 512 words, so
-  // it never wraps to the row it started from.
+  // the step within a row. A release covers one chunk of at most 512 words,
+  // and after a cut also the words of the cut chunk, so it never wraps to
+  // the row it started from.
   rob_addr_t              free_pointer;
   logic [7:0]             row_step;
   logic [2:0]             free_slot;
@@ -371,14 +435,14 @@ module csm_reorder
   assign released = free_valid ? freed : 11'd0;
 
   always_ff @(posedge clk) begin
-    if (reset_q || abort) begin
+    if (reset_q) begin
       free_pointer <= '0;
       used <= '0;
     end else begin
       if (free_valid) begin
         free_pointer <= free_addr;
       end
-      used <= used + 11'(advance) - released;
+      used <= used + 11'(advance || skip_pending) - released;
     end
   end
 
@@ -429,7 +493,7 @@ module csm_reorder
   assign chunk_length = {word_count, 3'd0} + LEN_W'(head.end_lane) + LEN_W'(1) - LEN_W'(chunk_start_byte);
 
   always_ff @(posedge clk) begin
-    if (reset_q || abort) begin
+    if (reset_q || resume) begin
       word_count <= '0;
     end else if (write && head.last) begin
       word_count <= (head.advance && head.end_lane != 3'd7) ? 10'd1 : 10'd0;
@@ -438,16 +502,32 @@ module csm_reorder
     end
   end
 
-  always_comb begin
-    desc_next.frame = stage_mark;
-    desc_next.start = stage_mark ? '0 : chunk_start;
-    desc_next.start_byte = stage_mark ? '0 : chunk_start_byte;
-    desc_next.length = stage_mark ? '0 : chunk_length;
-    desc_next.line = stage_mark ? mark_line : head.line;
-    desc_next.slice = stage_mark ? mark_slice : head.slice;
+  // A frame descriptor's length is 1 when the link's previous frame lost
+  // entries at the deskew FIFO.
+  logic marked;
+
+  assign marked = stage_mark || stage_error || error_load;
+  assign error_load = error_pending && !stage_mark && !stage_error && !(write && head.last);
+  assign error_pending_next = (error_pending && !error_load) || overflow_now || (restart && !restart_room);
+
+  always_ff @(posedge clk) begin
+    if (reset_q) begin
+      error_pending <= 1'b0;
+    end else begin
+      error_pending <= error_pending_next;
+    end
   end
 
-  assign desc_load = (write && head.last) || (stage_mark && !stopped);
+  always_comb begin
+    desc_next.frame = stage_mark;
+    desc_next.start = stage_mark ? {mark_tag, 3'b000} : marked ? '0 : chunk_start;
+    desc_next.start_byte = marked ? '0 : chunk_start_byte;
+    desc_next.length = stage_mark ? LEN_W'(mark_cut) : marked ? '0 : chunk_length;
+    desc_next.line = stage_mark ? mark_line : marked ? '0 : head.line;
+    desc_next.slice = stage_mark ? mark_slice : marked ? '0 : head.slice;
+  end
+
+  assign desc_load = (write && head.last) || marked;
 
   csm_clock_gate u_desc_gate (
     .clk         (clk),
@@ -461,14 +541,14 @@ module csm_reorder
   end
 
   always_ff @(posedge clk) begin
-    if (reset_q || abort) begin
+    if (reset_q) begin
       desc_valid_q <= 1'b0;
     end else begin
       desc_valid_q <= desc_load;
     end
   end
 
-  assign desc_valid = desc_valid_q && !abort;
+  assign desc_valid = desc_valid_q;
 
   // READ PORT
   logic [2:0] read_select;                    // one-hot pair of the last accepted read
