@@ -580,6 +580,7 @@ module csm_link_rx
   logic [LINE_W-1:0]  line_next;
   logic [SLICE_W-1:0] slice_next;
   logic               framing_next;
+  logic               cut;                   // the frame ends here on this link, short
 
   assign left_start = role_compressed ? chunk_bytes : chunk_left;
   assign chunk_ends = role_count != 3'd0 && left_start <= LEN_W'(role_count);
@@ -592,6 +593,7 @@ module csm_link_rx
   assign emit = chunked_word && role_count != 3'd0 && !slice_overflow;
   assign error = length_error || (chunked_word && slice_overflow);
   assign framing_next = framing_word && !error;
+  assign cut = error || (framing && role_fatal);
 
   always_comb begin
     line_next = line;
@@ -690,8 +692,9 @@ module csm_link_rx
   end
 
   // DESKEW ENTRY
-  // A chunk error ends the frame on this link with an error mark, which
-  // carries no payload. The receiver then waits for its next VSS.
+  // A chunk error, or an uncorrectable header that sends the receiver back
+  // to Search, ends the frame on this link with an error mark, which carries
+  // no payload.
   deskew_entry_t entry_next;
   logic          out_clk;
 
@@ -701,7 +704,7 @@ module csm_link_rx
       entry_next.side.frame = 1'b1;
       entry_next.side.tag = frame_tag;
       entry_next.data = 32'(frame_geometry);
-    end else if (error) begin
+    end else if (cut) begin
       entry_next.side.error = 1'b1;
     end else begin
       entry_next.side.byte_valid = role_payload;
@@ -715,7 +718,7 @@ module csm_link_rx
 
   csm_clock_gate u_out_gate (
     .clk         (clk),
-    .enable      (emit || role_start || error || reset_q),
+    .enable      (emit || role_start || cut || reset_q),
     .test_enable (scan_en),
     .gated_clk   (out_clk)
   );
@@ -728,7 +731,7 @@ module csm_link_rx
     if (reset_q) begin
       out_valid <= 1'b0;
     end else begin
-      out_valid <= emit || role_start || error;
+      out_valid <= emit || role_start || cut;
     end
   end
 

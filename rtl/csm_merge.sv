@@ -76,7 +76,7 @@ module csm_merge
     cause_now[CAUSE_DESC_OVERFLOW_1] = desc_overflow[1];
     cause_now[CAUSE_LOST_CHUNK] = lost_chunk | stray_chunk;
     cause_now[CAUSE_LINE_MISMATCH] = line_mismatch;
-    cause_now[CAUSE_FRAME_LAG] = abort_request[CAUSE_FRAME_LAG] | (|unpaired);
+    cause_now[CAUSE_FRAME_LAG] = abort_request[CAUSE_FRAME_LAG] | (|unpaired) | frame_stale;
     cause_now[CAUSE_CHUNK_LENGTH] = |chunk_error;
   end
 
@@ -257,15 +257,22 @@ module csm_merge
   logic [1:0]          expected;         // order_link one-hot, for the checks alone
   logic [1:0]          take_link;
   logic                take;
+  logic                take_ready;
   logic                staged_room;
   logic                both_frames;
   logic                paired;
   logic [TAG_W-1:0]    tag_step;
   logic                older_0;          // link 0's head frame came before link 1's
   logic [1:0]          alone;            // the head frame's pairing is decided and the other link has no frame
+  logic [1:0]          stale;            // the head frame is 128 tags or more behind the latest
+  logic [TAG_W-1:0]    frame_tag;        // tag of the frame being taken
+  logic [TAG_W-1:0]    frame_age;
+  logic                frame_stale;
   logic [1:0]          discard;          // the link's descriptors up to its next frame descriptor are dropped
   logic [1:0]          clearing;         // the head is dropped
   logic [1:0]          freeing;          // a dropped chunk is staged to free its words
+  logic                read_idle;        // no chunk is staged or being read
+  logic [1:0]          error_release;    // an error descriptor is removed and frees up to its pointer
 
   assign line_start = expected[0] & (order_slice == '0);
   assign frame_last = expected[1] & (order_slice == last_slice) & (line_count == last_line);
@@ -296,11 +303,18 @@ module csm_merge
     end
   end
 
-  assign frame_abort = cut | lost_chunk | line_mismatch;
+  // A frame still being taken, or waiting at a head, when 128 newer tags
+  // have been given is dropped as a frame lag. Tags in the tables then stay
+  // within 127 of each other, so their order is never taken the wrong way
+  // round after a long silence of one link or a long stall of the PCS.
+  assign frame_age = pair_tag - frame_tag;
+  assign frame_stale = in_frame & frame_age[TAG_W-1];
+  assign frame_abort = cut | lost_chunk | line_mismatch | frame_stale;
 
   assign take_link[0] = expected[0] & head_chunk[0] & ~slice_wrong[0] & (line_start | ~line_wrong[0]);
   assign take_link[1] = expected[1] & head_chunk[1] & ~slice_wrong[1] & ~line_wrong[1];
-  assign take = in_frame & staged_room & (|take_link);
+  assign take_ready = in_frame & staged_room & ~frame_stale;
+  assign take = take_ready & (|take_link);
 
   // pairing
   // Tags step by one for each frame, so of two unequal tags the older is the
@@ -310,8 +324,8 @@ module csm_merge
   assign tag_step = head[1].start.row - head[0].start.row;
   assign older_0 = ~tag_step[TAG_W-1];
   assign frame_start = both_frames & paired;
-  assign unpaired[0] = (both_frames & ~paired & older_0) | alone[0];
-  assign unpaired[1] = (both_frames & ~paired & ~older_0) | alone[1];
+  assign unpaired[0] = (both_frames & ~paired & older_0) | alone[0] | (stale[0] & ~frame_start);
+  assign unpaired[1] = (both_frames & ~paired & ~older_0) | alone[1] | (stale[1] & ~frame_start);
 
   // marks in flight
   // Frame marks on their way from a receiver to its table: counted at the
@@ -329,6 +343,11 @@ module csm_merge
     assign offered = desc_valid[l] & desc_in[l].frame;
     assign decided = ~(pair_waiting[l] & (pair_tag == head[l].start.row));
     assign alone[l] = ~in_frame & head_frame[l] & ~head_valid[1-l] & (in_flight[1-l] == '0) & decided;
+
+    logic [TAG_W-1:0] head_age;
+
+    assign head_age = pair_tag - head[l].start.row;
+    assign stale[l] = ~in_frame & head_frame[l] & head_age[TAG_W-1];
 
     always_ff @(posedge clk) begin
       if (reset_q) begin
@@ -361,9 +380,15 @@ module csm_merge
   assign freeing[0] = clearing[0] & head_chunk[0] & staged_room;
   assign freeing[1] = clearing[1] & head_chunk[1] & staged_room & ~freeing[0];
 
+  // An error descriptor frees the words before its write pointer, which may
+  // hold chunks whose descriptors the table lost. It waits until the reads
+  // are idle so that no staged chunk of its link is freed after it.
+  assign read_idle = ~(|staged_valid) & ~current_valid;
+  assign error_release[0] = clearing[0] & head_error[0] & read_idle;
+  assign error_release[1] = clearing[1] & head_error[1] & read_idle & ~error_release[0];
+
   for (genvar l = 0; l < 2; l++) begin : g_pop
-    assign pop[l] = frame_start | unpaired[l] | (in_frame & staged_room & take_link[l])
-                  | (clearing[l] & head_error[l]) | freeing[l];
+    assign pop[l] = frame_start | unpaired[l] | (take_ready & take_link[l]) | error_release[l] | freeing[l];
   end
 
   always_ff @(posedge clk) begin
@@ -378,6 +403,7 @@ module csm_merge
 
   always_ff @(posedge clk) begin
     if (frame_start) begin
+      frame_tag <= head[0].start.row;
       last_line <= head[0].line;
       last_slice <= head[0].slice;
       line_count <= '0;
@@ -658,8 +684,8 @@ module csm_merge
       frame_done <= 1'b0;
     end else begin
       pack_valid <= accept | terminate_now;
-      free_valid[0] <= advance & current_last_read & ~current_link;
-      free_valid[1] <= advance & current_last_read & current_link;
+      free_valid[0] <= (advance & current_last_read & ~current_link) | error_release[0];
+      free_valid[1] <= (advance & current_last_read & current_link) | error_release[1];
       frame_done <= accept & current_last_read & current_frame_last;
     end
   end
@@ -685,7 +711,11 @@ module csm_merge
   end
 
   always_ff @(posedge clk) begin
-    if (advance) begin
+    if (error_release[0]) begin
+      free_addr <= head[0].start;
+    end else if (error_release[1]) begin
+      free_addr <= head[1].start;
+    end else if (advance) begin
       if (current_last_byte == 4'd15) begin
         free_addr <= {entry_after, 1'b0};
       end else if (current_last_byte >= 4'd7) begin

@@ -434,6 +434,13 @@ module csm_reorder
   assign freed = 11'(row_step) * 11'd6 + 11'(free_slot) - 11'(pointer_slot);
   assign released = free_valid ? freed : 11'd0;
 
+  // Both sums are formed before the write decision, which only selects.
+  logic [ROB_COUNT_W-1:0] used_kept;
+  logic [ROB_COUNT_W-1:0] used_grown;
+
+  assign used_kept = used - released;
+  assign used_grown = used_kept + 11'd1;
+
   always_ff @(posedge clk) begin
     if (reset_q) begin
       free_pointer <= '0;
@@ -442,7 +449,7 @@ module csm_reorder
       if (free_valid) begin
         free_pointer <= free_addr;
       end
-      used <= used + 11'(advance || skip_pending) - released;
+      used <= (advance || skip_pending) ? used_grown : used_kept;
     end
   end
 
@@ -503,7 +510,9 @@ module csm_reorder
   end
 
   // A frame descriptor's length is 1 when the link's previous frame lost
-  // entries at the deskew FIFO.
+  // entries at the deskew FIFO. An error descriptor carries the write
+  // pointer, before which every word may be freed once the descriptor is
+  // removed, also the words of chunks whose descriptors the table lost.
   logic marked;
 
   assign marked = stage_mark || stage_error || error_load;
@@ -520,7 +529,7 @@ module csm_reorder
 
   always_comb begin
     desc_next.frame = stage_mark;
-    desc_next.start = stage_mark ? {mark_tag, 3'b000} : marked ? '0 : chunk_start;
+    desc_next.start = stage_mark ? {mark_tag, 3'b000} : marked ? write_pointer : chunk_start;
     desc_next.start_byte = marked ? '0 : chunk_start_byte;
     desc_next.length = stage_mark ? LEN_W'(mark_cut) : marked ? '0 : chunk_length;
     desc_next.line = stage_mark ? mark_line : marked ? '0 : head.line;
