@@ -68,6 +68,7 @@ module csm_merge
   logic               stray_chunk;        // a chunk descriptor where a frame descriptor is expected
   logic               cut;                // the expected link's frame is cut short
   logic               frame_abort;        // the frame being taken is dropped
+  logic               frame_stale;        // the frame being taken is 128 tags old
   logic [1:0]         unpaired;           // this link's head frame has no partner
 
   always_comb begin
@@ -267,7 +268,6 @@ module csm_merge
   logic [1:0]          stale;            // the head frame is 128 tags or more behind the latest
   logic [TAG_W-1:0]    frame_tag;        // tag of the frame being taken
   logic [TAG_W-1:0]    frame_age;
-  logic                frame_stale;
   logic [1:0]          discard;          // the link's descriptors up to its next frame descriptor are dropped
   logic [1:0]          clearing;         // the head is dropped
   logic [1:0]          freeing;          // a dropped chunk is staged to free its words
@@ -379,13 +379,6 @@ module csm_merge
   assign stray_chunk = |(head_chunk & ~discard) & ~in_frame;
   assign freeing[0] = clearing[0] & head_chunk[0] & staged_room;
   assign freeing[1] = clearing[1] & head_chunk[1] & staged_room & ~freeing[0];
-
-  // An error descriptor frees the words before its write pointer, which may
-  // hold chunks whose descriptors the table lost. It waits until the reads
-  // are idle so that no staged chunk of its link is freed after it.
-  assign read_idle = ~(|staged_valid) & ~current_valid;
-  assign error_release[0] = clearing[0] & head_error[0] & read_idle;
-  assign error_release[1] = clearing[1] & head_error[1] & read_idle & ~error_release[0];
 
   for (genvar l = 0; l < 2; l++) begin : g_pop
     assign pop[l] = frame_start | unpaired[l] | (take_ready & take_link[l]) | error_release[l] | freeing[l];
@@ -553,6 +546,13 @@ module csm_merge
   logic               waiting_discard;
   logic               waiting_current;
   staged_t            waiting;
+
+  // An error descriptor frees the words before its write pointer, which may
+  // hold chunks whose descriptors the table lost. It waits until the reads
+  // are idle so that no staged chunk of its link is freed after it.
+  assign read_idle = ~(|staged_valid) & ~current_valid;
+  assign error_release[0] = clearing[0] & head_error[0] & read_idle;
+  assign error_release[1] = clearing[1] & head_error[1] & read_idle & ~error_release[0];
 
   assign waiting = staged[staged_read];
   assign waiting_discard = staged_discard[staged_read];
