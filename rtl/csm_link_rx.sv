@@ -694,7 +694,8 @@ module csm_link_rx
   // DESKEW ENTRY
   // A chunk error, or an uncorrectable header that sends the receiver back
   // to Search, ends the frame on this link with an error mark, which carries
-  // no payload.
+  // no payload. The mark's slice is 1 after an uncorrectable header, whose
+  // chunks the merge then reports as lost.
   deskew_entry_t entry_next;
   logic          out_clk;
 
@@ -706,6 +707,7 @@ module csm_link_rx
       entry_next.data = 32'(frame_geometry);
     end else if (cut) begin
       entry_next.side.error = 1'b1;
+      entry_next.side.slice = SLICE_W'(!error);
     end else begin
       entry_next.side.byte_valid = role_payload;
       entry_next.side.chunk_end = chunk_ends;

@@ -252,6 +252,7 @@ module csm_merge
   logic [1:0]          head_frame;
   logic [1:0]          head_error;       // error descriptor
   logic [1:0]          head_cut;         // error descriptor, or frame descriptor after a cut
+  logic [1:0]          head_lost;        // the error descriptor follows an uncorrectable header
   logic [1:0]          head_chunk;
   logic [1:0]          slice_wrong;
   logic [1:0]          line_wrong;
@@ -281,6 +282,7 @@ module csm_merge
     assign head_frame[l] = head_valid[l] & head[l].frame;
     assign head_error[l] = head_valid[l] & ~head[l].frame & (head[l].length[LEN_W-1:4] == '0);
     assign head_cut[l] = head_error[l] | (head_frame[l] & head[l].length[0]);
+    assign head_lost[l] = head[l].slice[0];
     assign head_chunk[l] = head_valid[l] & ~head[l].frame & (head[l].length[LEN_W-1:4] != '0);
     assign slice_wrong[l] = head[l].frame | (head[l].slice != order_slice);
     assign line_wrong[l] = head[l].line != active_line;
@@ -298,7 +300,8 @@ module csm_merge
     if (in_frame) begin
       cut = |(expected & head_cut);
       lost_chunk = (expected[0] & head_valid[0] & ~head_cut[0] & (slice_wrong[0] | (line_wrong[0] & ~line_start)))
-                 | (expected[1] & head_valid[1] & ~head_cut[1] & slice_wrong[1]);
+                 | (expected[1] & head_valid[1] & ~head_cut[1] & slice_wrong[1])
+                 | (|(expected & head_error & head_lost));
       line_mismatch = expected[1] & head_chunk[1] & ~slice_wrong[1] & line_wrong[1];
     end
   end
@@ -647,11 +650,21 @@ module csm_merge
   end
 
   // credits
+  // Whether a credit is left is decided from the registered count, so the
+  // accept of this cycle only selects among the cases. Reads wait from the
+  // abort cycle until the drop entry has gone.
+  logic spend;
+  logic credit_left;
+
+  assign spend = accept | terminate_now;
+  assign credit_left = (credits > CREDIT_W'(1)) | ((credits == CREDIT_W'(1)) & (~spend | pack_credit))
+                     | ((credits == '0) & pack_credit & ~spend);
+
   always_comb begin
     credits_next = credits;
-    if ((accept | terminate_now) & ~pack_credit) begin
+    if (spend & ~pack_credit) begin
       credits_next = credits - 1'b1;
-    end else if (~(accept | terminate_now) & pack_credit) begin
+    end else if (~spend & pack_credit) begin
       credits_next = credits + 1'b1;
     end
   end
@@ -662,8 +675,8 @@ module csm_merge
       read_valid <= '0;
     end else begin
       credits <= credits_next;
-      read_valid[0] <= current_valid_next & ~current_link_next & ~current_discard_next & (credits_next != '0) & ~terminate_next;
-      read_valid[1] <= current_valid_next & current_link_next & ~current_discard_next & (credits_next != '0) & ~terminate_next;
+      read_valid[0] <= current_valid_next & ~current_link_next & ~current_discard_next & credit_left & ~terminate & ~frame_abort;
+      read_valid[1] <= current_valid_next & current_link_next & ~current_discard_next & credit_left & ~terminate & ~frame_abort;
     end
   end
 

@@ -294,6 +294,7 @@ module csm_reorder
   logic               stage_mark;
   logic               stage_error;
   logic               mark_cut;               // the link's previous frame lost entries at the deskew FIFO
+  logic               error_lost;             // the error mark follows an uncorrectable header
   logic [TAG_W-1:0]   mark_tag;
   logic [LINE_W-1:0]  mark_line;
   logic [SLICE_W-1:0] mark_slice;
@@ -323,6 +324,9 @@ module csm_reorder
       mark_tag <= side.tag;
       mark_line <= mark_geometry.last_line;
       mark_slice <= mark_geometry.last_slice;
+    end
+    if (accept && error_mark) begin
+      error_lost <= side.slice[0];
     end
   end
 
@@ -533,7 +537,7 @@ module csm_reorder
     desc_next.start_byte = marked ? '0 : chunk_start_byte;
     desc_next.length = stage_mark ? LEN_W'(mark_cut) : marked ? '0 : chunk_length;
     desc_next.line = stage_mark ? mark_line : marked ? '0 : head.line;
-    desc_next.slice = stage_mark ? mark_slice : marked ? '0 : head.slice;
+    desc_next.slice = stage_mark ? mark_slice : stage_error ? SLICE_W'(error_lost) : marked ? '0 : head.slice;
   end
 
   assign desc_load = (write && head.last) || marked;
