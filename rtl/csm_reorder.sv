@@ -352,11 +352,14 @@ module csm_reorder
   logic                   write_ready;
   logic                   advance;
 
-  assign buffer_full = used[10] && used[9];
+  // One word always stays free, so the write pointer meets the free pointer
+  // only in an empty buffer and a release up to the write pointer is never
+  // taken for none.
+  assign buffer_full = used > 11'd1534;
   assign write_ready = head_valid && !buffer_full && !dropping;
   assign advance = write && head.advance;
   assign skip_word = chunk_start == write_pointer && chunk_start_byte != 3'd0;
-  assign restart_room = skip_word ? used < 11'd1535 : !buffer_full;
+  assign restart_room = skip_word ? used < 11'd1534 : !buffer_full;
 
   always_comb begin
     write_pointer_next = write_pointer;
@@ -422,9 +425,10 @@ module csm_reorder
 
   // WORDS IN USE
   // Words from the free pointer to free_addr, taken as rows of six words and
-  // the step within a row. A release covers one chunk of at most 512 words,
-  // and after a cut also the words of the cut chunk, so it never wraps to
-  // the row it started from.
+  // the step within a row. A chunk's release covers at most 1024 words, but
+  // an error descriptor's can cover up to 1535, whose end may lie in the
+  // row it started from, below its start. That count is then short by a
+  // whole buffer.
   rob_addr_t              free_pointer;
   logic [7:0]             row_step;
   logic [2:0]             free_slot;
@@ -435,7 +439,12 @@ module csm_reorder
   assign row_step = free_addr.row - free_pointer.row;
   assign free_slot = {free_addr.pair, free_addr.half};
   assign pointer_slot = {free_pointer.pair, free_pointer.half};
-  assign freed = 11'(row_step) * 11'd6 + 11'(free_slot) - 11'(pointer_slot);
+  logic [ROB_COUNT_W-1:0] freed_rows;
+  logic                   freed_wrap;
+
+  assign freed_rows = 11'(row_step) * 11'd6 + 11'(free_slot) - 11'(pointer_slot);
+  assign freed_wrap = row_step == 8'd0 && free_slot < pointer_slot;
+  assign freed = freed_wrap ? freed_rows + 11'(ROB_WORDS) : freed_rows;
   assign released = free_valid ? freed : 11'd0;
 
   // Both sums are formed before the write decision, which only selects.
