@@ -110,6 +110,7 @@ module csm
   logic [1:0]          read_accept;
   logic [127:0]        read_data [2];
   logic [1:0]          free_valid;
+  logic [1:0]          desc_lost;
   rob_addr_t           free_addr [2];
   logic [ROB_COUNT_W-1:0] rob_used [2];
   logic [1:0]          rob_overflow;
@@ -222,6 +223,7 @@ module csm
     .read_data   (read_data[0]),
     .free_valid  (free_valid[0]),
     .free_addr   (free_addr[0]),
+    .desc_lost   (desc_lost[0]),
     .words_used  (rob_used[0]),
     .overflow    (rob_overflow[0])
   );
@@ -241,6 +243,7 @@ module csm
     .read_data   (read_data[1]),
     .free_valid  (free_valid[1]),
     .free_addr   (free_addr[1]),
+    .desc_lost   (desc_lost[1]),
     .words_used  (rob_used[1]),
     .overflow    (rob_overflow[1])
   );
@@ -277,6 +280,7 @@ module csm
     .read_data_0   (read_data[0]),
     .read_data_1   (read_data[1]),
     .free_valid    (free_valid),
+    .desc_lost     (desc_lost),
     .free_addr_0   (free_addr[0]),
     .free_addr_1   (free_addr[1]),
     .pack_valid    (pack_valid),

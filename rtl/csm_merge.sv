@@ -20,6 +20,7 @@ module csm_merge
   input  logic [127:0]       read_data_1,
 
   output logic [1:0]         free_valid,
+  output logic [1:0]         desc_lost,
   output rob_addr_t          free_addr_0,
   output rob_addr_t          free_addr_1,
 
@@ -231,6 +232,7 @@ module csm_merge
     assign head[l] = head_q;
   end
 
+  assign desc_lost = desc_overflow;
   assign desc_used_0 = count[0];
   assign desc_used_1 = count[1];
 

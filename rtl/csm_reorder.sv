@@ -20,6 +20,7 @@ module csm_reorder
 
   input  logic                   free_valid,
   input  rob_addr_t              free_addr,
+  input  logic                   desc_lost,     // the merge's table lost a descriptor of this link
   output logic [ROB_COUNT_W-1:0] words_used,
   output logic                   overflow
 );
@@ -166,6 +167,8 @@ module csm_reorder
 
   logic resume;                               // a frame mark restarts the funnel after a cut
   logic overflow_now;
+  logic table_cut;                            // the table lost a descriptor, so the frame is cut here
+  logic table_lost;                           // the table lost a descriptor in the last cycle
 
   always_ff @(posedge clk) begin
     if (reset_q || resume) begin
@@ -175,7 +178,7 @@ module csm_reorder
       if (take && payload) begin
         fill <= total[2:0];
       end
-      spill_valid <= spill_now && !overflow_now;
+      spill_valid <= spill_now && !overflow_now && !table_cut;
     end
   end
 
@@ -260,9 +263,9 @@ module csm_reorder
   assign head_valid = queue_valid[queue_read];
   assign queue_full = queue_valid == 2'b11;
 
-  // An overflow drops the queued words of the frame that it cuts short.
+  // A cut drops the queued words of the frame that it cuts short.
   always_ff @(posedge clk) begin
-    if (reset_q || overflow_now) begin
+    if (reset_q || overflow_now || table_cut) begin
       queue_valid <= '0;
       queue_write <= 1'b0;
       queue_read <= 1'b0;
@@ -330,13 +333,28 @@ module csm_reorder
     end
   end
 
+  // The frame that a table loses a descriptor of is cut here as well, so
+  // none of its later words take room that no descriptor will free. The
+  // loss comes two cycles after the descriptor was sent, and a frame mark
+  // taken in either of those cycles starts the next frame, which the cut
+  // then leaves alone.
+  always_ff @(posedge clk) begin
+    if (reset_q) begin
+      table_lost <= 1'b0;
+    end else begin
+      table_lost <= desc_lost && !(accept && frame_mark);
+    end
+  end
+
+  assign table_cut = table_lost && !(accept && frame_mark);
+
   always_ff @(posedge clk) begin
     if (reset_q) begin
       dropping <= 1'b0;
-    end else if (overflow_now || (accept && error_mark) || (restart && !restart_room)) begin
-      dropping <= 1'b1;
     end else if (resume) begin
       dropping <= 1'b0;
+    end else if (overflow_now || table_cut || (accept && error_mark) || (restart && !restart_room)) begin
+      dropping <= 1'b1;
     end
   end
 
