@@ -112,6 +112,7 @@ module csm_merge
   logic [1:0]         pop;
   logic [1:0]         push;
   logic [PTR_W-1:0]   count [2];
+  logic [1:0]         table_skip;         // the table drops descriptors up to the next frame descriptor
 
   assign desc_in[0] = desc_0;
   assign desc_in[1] = desc_1;
@@ -130,6 +131,8 @@ module csm_merge
     descriptor_t      head_q;
     logic             head_clk;
     logic             skipping;         // the frame lost a descriptor
+
+    assign table_skip[l] = skipping;
 
     assign count[l] = fill;
     assign full = fill == FULL;
@@ -294,13 +297,15 @@ module csm_merge
   // A head that disagrees now will disagree when it is taken, so the checks
   // do not wait for room in the staging queue. A cut where a chunk is
   // expected drops the frame without a lost chunk, because its cause has
-  // been reported already.
+  // been reported already. An empty table that drops descriptors is a cut
+  // too: the chunk expected from it was lost, and waiting for the link's
+  // next frame descriptor would let the other table overflow meanwhile.
   always_comb begin
     lost_chunk = 1'b0;
     line_mismatch = 1'b0;
     cut = 1'b0;
     if (in_frame) begin
-      cut = |(expected & head_cut);
+      cut = |(expected & (head_cut | (table_skip & ~head_valid)));
       lost_chunk = (expected[0] & head_valid[0] & ~head_cut[0] & (slice_wrong[0] | (line_wrong[0] & ~line_start)))
                  | (expected[1] & head_valid[1] & ~head_cut[1] & slice_wrong[1])
                  | (|(expected & head_error & head_lost));
