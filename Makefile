@@ -189,7 +189,10 @@ ENTRIES16 = $(BUILD)/entries16
 ENTRIES16_RTL ?= rtl
 ENTRIES16_RUNS ?= overflow \
   rate_17,rate_18,rate_24,rate_33,rate_40,rate_48,rate_64 \
-  abort_vss_wait,abort_vss_next,lost_vss,lost_vss_long,enable_late,next_abort,next_abort_stall
+  abort_vss_wait,abort_vss_next,lost_vss,lost_vss_long,enable_late,next_abort,next_abort_stall \
+  fatal_in_frame,stop_mid_frame,buffer_release \
+  start_rate_1,start_rate_4,slices8_in_step,slices8_in_step_split \
+  table_cut_16 table_cut_stall
 BENCH_TOP := $(shell $(PYTHON) -c 'import json; print(json.load(open("$(DESIGN)"))["bench"]["top"])' 2>/dev/null)
 BENCH_FILES := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("$(DESIGN)"))["bench"]["files"]))' 2>/dev/null)
 BENCH_PERIOD_NS := $(shell $(PYTHON) -c 'import json; print(json.load(open("$(DESIGN)"))["clocks"][0]["period_ns"])' 2>/dev/null)

@@ -55,6 +55,7 @@ READY_LOW = 0
 READY_HIGH = 1
 READY_UHBR = 2
 READY_IRREGULAR = 3
+READY_UHBR_FAST = 4
 
 CAUSE = {
     "rob_overflow_0": 1 << 0, "rob_overflow_1": 1 << 1,
@@ -730,14 +731,17 @@ def case_header_errors():
     case.cmd("RELEASE", searching)
     case.both(geometry, layout=random_split)
     # Frame 3: link 1 loses framing inside a compressed header, so a chunk is
-    # lost and the frame aborts when link 1's next frame start reaches the
-    # merge. Link 0 starts frame 4 well before, so the abort falls inside
-    # frame 4 on both links and frame 4 is lost too.
+    # lost and frame 3 is dropped when link 1's next frame start reaches the
+    # merge. Link 0 starts frame 4 well before, and the drive holds inside
+    # frame 4 until the abort has come. Frame 4 must still be merged whole.
     case.frame(0, geometry, layout=lambda rng, s, l: [1, 1])
     case.frame(1, geometry, layout=lambda rng, s, l: [1, 1], errors={("packet", 2, 1): (10, 17)})
+    # The model drops every frame not finished at its abort event, so the
+    # event goes between frames 3 and 4.
+    cut = case.mark()
+    case.event(cut, ("abort", CAUSE["lost_chunk"], 0))
     case.both(geometry, lines=range(1), lead_gap=(0, 100))
     hold = case.hold()
-    case.event(hold, ("abort", CAUSE["lost_chunk"], 0))
     case.both(geometry, lines=range(1, 4), skip_vss=True)
     case.both(geometry, layout=random_split)
     case.cmd("WAIT_ABORT", 6000, 1)
@@ -754,7 +758,7 @@ def case_header_errors():
             case.write(address, 0x3FF if address == m.ADDR_ABORT_CAUSE else 0)
             case.read(address, 0)
     case.cmd("EXPECT_PINS", 0x6, 0xF)
-    finish(case, result, [True, True, True, False, False, True])
+    finish(case, result, [True, True, True, False, True, True])
 
 
 def case_overflow():
@@ -763,10 +767,26 @@ def case_overflow():
     small = m.Geometry(96, 2, 4)
     aborts = [0]
 
-    def abort_at(hold, cause):
-        case.event(hold, ("abort", CAUSE[cause], 0))
+    def abort_at(hold, causes, seen=0, stalled=False, next_frame=False, geometry=None):
+        # The merge drops a frame once it reaches the cut. While the PCS takes
+        # nothing, or while the next frame start that shows the cut is held
+        # back, the causes seen so far are set and no abort has come yet.
+        case.event(hold, ("abort", causes, 0))
         aborts[0] += 1
-        case.cmd("WAIT_ABORT", 6000 if aborts[0] > 1 else 12000, aborts[0])
+        case.cmd("WAIT_HOLD", hold)
+        if seen:
+            case.cmd("WAIT_CYCLES", 64)
+            case.read(m.ADDR_ABORT_CAUSE, seen, seen)
+            case.cmd("EXPECT_ABORTS", aborts[0] - 1)
+        if stalled:
+            case.cmd("READY", READY_HIGH)
+        if not next_frame:
+            case.cmd("WAIT_ABORT", 12000 if stalled else 6000, aborts[0])
+        if geometry is not None:
+            case.configure(hold, geometry, enable=False)
+        case.cmd("RELEASE", hold)
+        if next_frame:
+            case.cmd("WAIT_ABORT", 12000 if stalled else 6000, aborts[0])
 
     def recovery(hold, start=None, geometry=None):
         if start is not None:
@@ -777,22 +797,24 @@ def case_overflow():
             case.cmd("RELEASE", start)
 
     startup(case, large, ready=READY_LOW, watchdog_us=60)
-    # Link 1 leads by a line, so its buffer overflows first while the merge
-    # waits on link 0.
+    # Reorder buffers: link 1 leads by a line while the PCS takes nothing.
+    # The merge stalls, so both buffers overflow, and the frame is dropped
+    # once the PCS takes words again.
+    rob_both = CAUSE["rob_overflow_0"] | CAUSE["rob_overflow_1"]
     for k in range(2):
         case.frame(k, large, layout=random_split, lead_gap=(1100 if k == 0 else 0), lines=range(4))
     rob = case.hold()
     case.both(small, layout=random_split)
-    abort_at(rob, "rob_overflow_1")
-    case.cmd("READY", READY_HIGH)
-    case.cmd("WAIT_HOLD", rob)
-    case.configure(rob, small, enable=False)
-    case.cmd("RELEASE", rob)
+    abort_at(rob, rob_both, seen=rob_both, stalled=True, geometry=small)
 
     # Descriptor table: link 1 leads by under a line of 16-byte chunks while
     # the PCS takes nothing. Stuffing fills the FEC buffers in the 1000 cycles
     # before the picture, so the merge stalls after a few reads, and link 1's
-    # table fills long before its buffer at either table size.
+    # table fills long before its buffer at either table size. Link 0's table
+    # fills too. When the merge reaches the lost descriptor, that table is
+    # empty and drops descriptors, which is a cut, so the frame is dropped
+    # without waiting for the next frame start.
+    desc_both = CAUSE["desc_overflow_0"] | CAUSE["desc_overflow_1"]
     tiny = m.Geometry(16, 8, 10)
     desc_start = case.hold()
     for k in range(2):
@@ -805,22 +827,17 @@ def case_overflow():
     case.cmd("READY", READY_LOW)
     case.cmd("WAIT_CYCLES", 1000)
     case.cmd("RELEASE", desc_start)
-    abort_at(desc, "desc_overflow_1")
-    case.cmd("READY", READY_HIGH)
-    case.cmd("WAIT_HOLD", desc)
-    case.configure(desc, small, enable=False)
-    case.cmd("RELEASE", desc)
+    abort_at(desc, desc_both, seen=desc_both, stalled=True, geometry=small)
 
     # Frame lag: link 1 sends a picture alone, and its VSS expires at its
-    # third line start.
+    # third line start. Link 0 has no frame in its table or on the way, so
+    # the lone frame is dropped once its VSS has expired.
     lag_start = case.hold()
     case.frame(1, small, layout=random_split)
     lag = case.hold()
     case.both(small, layout=random_split)
     recovery(None, lag_start)
-    abort_at(lag, "frame_lag")
-    case.cmd("WAIT_HOLD", lag)
-    case.cmd("RELEASE", lag)
+    abort_at(lag, CAUSE["frame_lag"])
 
     # Chunk length: a compressed packet one chunk and four bytes long.
     length_start = case.hold()
@@ -829,9 +846,7 @@ def case_overflow():
     length = case.hold()
     case.both(small, layout=random_split)
     recovery(None, length_start)
-    abort_at(length, "chunk_length")
-    case.cmd("WAIT_HOLD", length)
-    case.cmd("RELEASE", length)
+    abort_at(length, CAUSE["chunk_length"])
 
     # Chunk length: a line of link 1 with one slice too many.
     slices_start = case.hold()
@@ -840,9 +855,7 @@ def case_overflow():
     slices = case.hold()
     case.both(small, layout=random_split)
     recovery(None, slices_start)
-    abort_at(slices, "chunk_length")
-    case.cmd("WAIT_HOLD", slices)
-    case.cmd("RELEASE", slices)
+    abort_at(slices, CAUSE["chunk_length"])
 
     # Chunk length: compressed payload on link 0 before the first line, well
     # after both frame starts have been paired.
@@ -856,9 +869,7 @@ def case_overflow():
     early = case.hold()
     case.both(small, layout=random_split)
     recovery(None, early_start)
-    abort_at(early, "chunk_length")
-    case.cmd("WAIT_HOLD", early)
-    case.cmd("RELEASE", early)
+    abort_at(early, CAUSE["chunk_length"])
 
     # Line mismatch: link 1 starts its chunks one line late.
     mismatch_start = case.hold()
@@ -869,9 +880,7 @@ def case_overflow():
     mismatch = case.hold()
     case.both(small, layout=random_split)
     recovery(None, mismatch_start)
-    abort_at(mismatch, "line_mismatch")
-    case.cmd("WAIT_HOLD", mismatch)
-    case.cmd("RELEASE", mismatch)
+    abort_at(mismatch, CAUSE["line_mismatch"])
 
     # One slice per line and link 0 loses its chunk of line 1: the merge sends
     # line 0, then link 0's chunk of line 2, and aborts on link 1's line 1.
@@ -884,13 +893,10 @@ def case_overflow():
     gap = case.hold()
     case.both(small, layout=random_split)
     recovery(None, gap_start, one)
-    abort_at(gap, "line_mismatch")
-    case.cmd("WAIT_HOLD", gap)
-    case.configure(gap, small, enable=False)
-    case.cmd("RELEASE", gap)
+    abort_at(gap, CAUSE["line_mismatch"], geometry=small)
 
-    # Link 0 leads by a line while the PCS takes nothing, so its buffer
-    # overflows.
+    # Link 0 leads by a line while the PCS takes nothing, and both buffers
+    # overflow again.
     rob0_start = case.hold()
     for k in range(2):
         case.frame(k, large, layout=random_split, lead_gap=(0 if k == 0 else 1100), lines=range(4))
@@ -901,11 +907,7 @@ def case_overflow():
     case.configure(rob0_start, large, enable=False)
     case.cmd("READY", READY_LOW)
     case.cmd("RELEASE", rob0_start)
-    abort_at(rob0, "rob_overflow_0")
-    case.cmd("READY", READY_HIGH)
-    case.cmd("WAIT_HOLD", rob0)
-    case.configure(rob0, small, enable=False)
-    case.cmd("RELEASE", rob0)
+    abort_at(rob0, rob_both, seen=rob_both, stalled=True, geometry=small)
 
     scenario = case.lockstep()
     result = m.evaluate(scenario)
@@ -1135,9 +1137,10 @@ def both_pictures(case, geometry, number, skew=0, idle=None, vss_flip=((), ())):
             for k in range(2)]
 
 
-def picture_reads(case, aborts, cause_set=None, cause_free=0):
+def picture_reads(case, aborts, cause_set=None, cause_free=0, frames_sent=None):
     """Counters at the end of a picture case. Header counters come from the
-    receiver model; FRAMES_SENT and FRAME_ABORTS must match what the bench saw."""
+    receiver model; FRAMES_SENT and FRAME_ABORTS must match what the bench saw,
+    or FRAMES_SENT the given count where expected frames hold several pictures."""
     # Twice the drive time and 20 us for the setup and the output.
     holds = len([k for k in case.sync_kind.values() if k == KIND_HOLD])
     drive_ns = (case.total_cycles - 1000 * holds) * 0.943
@@ -1150,7 +1153,10 @@ def picture_reads(case, aborts, cause_set=None, cause_free=0):
         case.read(m.ADDR_ECC_FIXED[k], receiver.counters["fixed"])
         case.read(m.ADDR_ECC_FATAL[k], receiver.counters["fatal"])
         case.read(m.ADDR_CRC_ERROR[k], receiver.counters["crc"])
-    case.cmd("READ_BENCH_COUNT", m.ADDR_FRAMES_SENT, 0)
+    if frames_sent is None:
+        case.cmd("READ_BENCH_COUNT", m.ADDR_FRAMES_SENT, 0)
+    else:
+        case.read(m.ADDR_FRAMES_SENT, frames_sent, 0xFFFF)
     case.cmd("READ_BENCH_COUNT", m.ADDR_FRAME_ABORTS, 1)
     case.cmd("EXPECT_ABORT_RANGE", aborts[0], aborts[1])
     if cause_set is not None:
@@ -1304,6 +1310,325 @@ def next_abort_case(name, seed, stalled):
     finish(case, outcome)
 
 
+def abort_queued_case(name, seed, faulty):
+    # Pictures 1 to 4 arrive whole on both links while the PCS takes nothing,
+    # so they are still queued when link `faulty` sends a chunk before its
+    # first HSS of picture 5. Picture 6 follows at once. Only picture 5 may
+    # be lost, and the PCS starts taking words 100 cycles after the last one.
+    case = Case(name, seed)
+    geometry = m.Geometry(128, 1, 2)
+    outcome = Outcome()
+    startup(case, geometry, ready=READY_LOW)
+    for number in range(1, 5):
+        outcome.expect([case.picture(k, geometry, number) for k in range(2)], True)
+    case.links[faulty].packet(m.short_packet(m.DT_VSS), "vss")
+    case.chunk_error(faulty, geometry, 5)
+    outcome.expect([case.picture(k, geometry, 5, vss=k != faulty) for k in range(2)], False)
+    outcome.expect([case.picture(k, geometry, 6) for k in range(2)], True)
+    last = case.mark()
+    case.cmd("WAIT_MARK", last)
+    case.cmd("WAIT_CYCLES", 100)
+    case.cmd("READY", READY_UHBR)
+    case.cmd("WAIT_FRAMES", 6, 3000)
+    case.lockstep()
+    picture_reads(case, (1, 1), CAUSE["chunk_length"], 0x3FF & ~CAUSE["chunk_length"], frames_sent=5)
+    finish(case, outcome)
+
+
+def peak_figures(case):
+    for address in m.ADDR_PEAK_DESC:
+        case.cmd("FIGURE_READ", address, 0, 48)
+
+
+def start_rate_case(name, seed, slices, pictures, ready):
+    # Pictures of one line of 16-byte chunks, each a VSS, an HSS and one
+    # packet, back to back on both links at one word a cycle, so frame
+    # starts come every eight words or so. Every picture must be merged.
+    case = Case(name, seed)
+    geometry = m.Geometry(16, slices, 1)
+    outcome = Outcome()
+    startup(case, geometry, ready=ready)
+    for number in range(pictures):
+        case.mark()
+        outcome.expect([case.picture(k, geometry, number % 200, layout=whole_line) for k in range(2)], True)
+    case.lockstep()
+
+    # The bench holds 255 expected frames, so a longer run gives two pictures
+    # one entry. Every picture ends on a word, so the joined words are the same.
+    if len(outcome.frames) > 255:
+        pairs = zip(outcome.frames[0::2], outcome.frames[1::2])
+        outcome.frames = [(first[0] + second[0], True) for first, second in pairs]
+    picture_reads(case, (0, 0), 0, frames_sent=pictures)
+    peak_figures(case)
+    finish(case, outcome)
+
+
+def line_split(case, number, line):
+    # Half the lines are whole, because whole lines fill the tables fastest.
+    # A packet of six 16-byte chunks has the ECC byte 0x01, and the first
+    # chunk's tag after it can read as a clean VSS header. Such a split of
+    # that line is drawn again.
+    while True:
+        split = [8] if case.rng.random() < 0.5 else random_split(case.rng, 8, line)
+        tags = [[0x01, 2 + number, 0x10 + k, 2 + line] for k in range(2)]
+        if 6 not in split or not any(m.is_clean_vss(tag) for tag in tags):
+            return split
+
+
+# Ready pattern and pause of each round: every phase of the seven-cycle
+# pattern, then spread over the FEC group of the slower one.
+SLICES8_ROUNDS = [(READY_UHBR, phase) for phase in range(7)] + [(READY_UHBR_FAST, 17 * k) for k in range(7)]
+
+
+def slices8_case(name, seed, split, rounds):
+    # Eight 16-byte slices a line, each line one HSS and its packets, the same
+    # on both links and in step, with the PCS at the UHBR20 duty of either
+    # clock. Each round of six pictures follows a pause that empties the block
+    # and moves the input against the ready pattern and the FEC groups. No
+    # table may overflow.
+    case = Case(name, seed)
+    geometry = m.Geometry(16, 8, 8)
+    outcome = Outcome()
+    ready = rounds[0][0]
+    startup(case, geometry, ready=ready)
+    number = 0
+    for round_ready, phase in rounds:
+        pause = case.mark()
+        for link in case.links:
+            link.gap(1500 + phase)
+        case.mark()
+        if round_ready != ready:
+            ready = round_ready
+            case.cmd("WAIT_MARK", pause)
+            case.cmd("READY", ready)
+        for _ in range(6):
+            layouts = [line_split(case, number, line) if split else [8] for line in range(geometry.lines)]
+            sides = [case.picture(k, geometry, number, layout=lambda rng, s, l: layouts[l]) for k in range(2)]
+            outcome.expect(sides, True)
+            number += 1
+    case.lockstep()
+    picture_reads(case, (0, 0), 0)
+    peak_figures(case)
+    finish(case, outcome)
+
+
+def case_buffer_release():
+    # Pictures of 16-byte chunks arrive on both links while the PCS takes
+    # nothing, so each table fills long before its buffer and loses
+    # descriptors. The writer cuts each such frame, and an error descriptor
+    # frees what the cut leaves, so no buffer stays full with no descriptor
+    # to free it. The geometry then changes to one 4096-byte chunk a line,
+    # which fits only once those words are free, and the PCS takes words at
+    # the UHBR20 duty. Pictures 9 and 10 may be lost, and every later one
+    # must be merged.
+    case = Case("buffer_release", 251)
+    tiny = m.Geometry(16, 8, 16)
+    large = m.Geometry(4096, 1, 2)
+    outcome = Outcome()
+    startup(case, tiny, ready=READY_LOW)
+    for number in range(9):
+        case.mark()
+        outcome.expect([case.picture(k, tiny, number, layout=whole_line) for k in range(2)], False)
+    change = case.hold()
+    case.cmd("WAIT_HOLD", change)
+    case.configure(change, large, enable=False)
+    case.cmd("READY", READY_UHBR)
+    case.cmd("WAIT_CYCLES", 2000)
+    case.cmd("RELEASE", change)
+    for number in range(9, 17):
+        outcome.expect(both_pictures(case, large, number), number > 10)
+    case.lockstep()
+    buffers = CAUSE["rob_overflow_0"] | CAUSE["rob_overflow_1"] | CAUSE["lost_chunk"]
+    tables = CAUSE["desc_overflow_0"] | CAUSE["desc_overflow_1"]
+    picture_reads(case, (1, 3), tables, buffers)
+    finish(case, outcome)
+
+
+def damaged_half(case, link_index, geometry, number, bad_line, flip):
+    """One link's half of a picture whose HSS of bad_line has the given
+    header bits inverted. Returns the chunks of each line, sent or not."""
+    link = case.links[link_index]
+    link.packet(m.short_packet(m.DT_VSS), "vss")
+    lines = []
+    for line in range(geometry.lines):
+        link.packet(m.short_packet(m.DT_HSS, flip=flip if line == bad_line else ()))
+        while True:
+            chunks = [case.tagged_chunk(geometry, number, link_index, line, s) for s in range(geometry.slices)]
+            packet = m.long_packet(m.DT_COMPRESSED, [b for chunk in chunks for b in chunk])
+            if no_vss(packet):
+                break
+        link.packet(packet, "compressed")
+        lines.append(chunks)
+    return lines
+
+
+def case_fatal_in_frame():
+    # Link 1 loses framing at an HSS with two inverted bits in line 3 of
+    # picture 1, while link 0 runs 40 cycles ahead with 4 KB lines. The
+    # merge must drop picture 1 at once, one abort, and merge pictures 2 and
+    # 3 whole. Waiting for link 1's next VSS instead lets link 0's buffer
+    # overflow.
+    case = Case("fatal_in_frame", 261)
+    geometry = m.Geometry(1024, 4, 8)
+    outcome = Outcome()
+    startup(case, geometry)
+    outcome.expect(both_pictures(case, geometry, 0, skew=40), True)
+    case.mark()
+    left = case.picture(0, geometry, 1)
+    case.links[1].gap(40)
+    right = damaged_half(case, 1, geometry, 1, 3, (6, 19))
+    outcome.expect([left, right], False)
+    for number in (2, 3):
+        outcome.expect(both_pictures(case, geometry, number, skew=40), True)
+    case.lockstep()
+    receivers = picture_reads(case, (1, 1), CAUSE["lost_chunk"])
+    assert receivers[1].counters["fatal"] == 1
+    finish(case, outcome)
+
+
+def case_stop_mid_frame():
+    # Link 1 stops after the HSS of the last line of picture 2, and link 0
+    # sends pictures 3 to 258 alone, so the pair tags wrap. Link 1 then
+    # returns in step with link 0 at picture 259. No frame may join halves
+    # of two pictures, and no half of a lone picture may be sent. Pictures
+    # 259 and 260 may be lost, and every later one must be merged.
+    case = Case("stop_mid_frame", 271)
+    geometry = m.Geometry(16, 1, 2)
+    outcome = Outcome()
+    startup(case, geometry)
+    for number in range(2):
+        outcome.expect(both_pictures(case, geometry, number), True)
+    case.mark()
+    left = case.picture(0, geometry, 2)
+    link = case.links[1]
+    link.gap(10)
+    link.packet(m.short_packet(m.DT_VSS), "vss")
+    link.packet(m.short_packet(m.DT_HSS), "hss")
+    sent = case.tagged_chunk(geometry, 2, 1, 0, 0)
+    link.packet(m.long_packet(m.DT_COMPRESSED, sent), "compressed")
+    link.packet(m.short_packet(m.DT_HSS), "hss")
+    unsent = case.tagged_chunk(geometry, 2, 1, 1, 0)
+    outcome.expect([left, [[sent], [unsent]]], False)
+    for number in range(3, 259):
+        case.mark()
+        case.links[0].gap(20)
+        case.picture(0, geometry, number % 200)
+    for number in range(259, 265):
+        case.mark()
+        for link in case.links:
+            link.gap(20)
+        outcome.expect([case.picture(k, geometry, number % 200) for k in range(2)], number > 260)
+    case.lockstep()
+    picture_reads(case, (1, 0xFFFF), CAUSE["frame_lag"], 0x3FF & ~CAUSE["frame_lag"])
+    finish(case, outcome)
+
+
+def silent_case(name, seed, silent, lost):
+    # Link `silent` loses the VSS of pictures 1 to `lost` to two-bit header
+    # errors and stays in Search, while the other link sends them. Each
+    # lone half is dropped by itself and never waits in its table, the next
+    # picture may be lost, and the five after it must be merged.
+    case = Case(name, seed)
+    geometry = m.Geometry(32, 2, 2)
+    outcome = Outcome()
+    startup(case, geometry)
+    for number in range(lost + 7):
+        flips = [(), ()]
+        if 1 <= number <= lost:
+            flips[silent] = (6, 19)
+        sides = both_pictures(case, geometry, number, skew=case.rng.randrange(20, 61),
+                              idle=[150] * geometry.lines, vss_flip=tuple(flips))
+        if not 1 <= number <= lost:
+            outcome.expect(sides, number != lost + 1)
+    case.lockstep()
+    receivers = picture_reads(case, (lost, lost + 1), CAUSE["frame_lag"])
+    assert receivers[silent].counters["fatal"] == 1
+    # At most two pictures' descriptors wait in the sending link's table.
+    case.cmd("FIGURE_READ", m.ADDR_PEAK_DESC[1 - silent], 0, 2 * (1 + geometry.slices * geometry.lines))
+    finish(case, outcome)
+
+
+def case_extra_line():
+    # Link 1 runs 40 cycles ahead and sends a line too many after the last
+    # line of picture 2. Its chunk starts in the 16-byte entry where the
+    # frame's last chunk ends, and it is dropped while that chunk waits to
+    # be read. The extra line sets lost chunk and drops nothing.
+    case = Case("extra_line", 281)
+    geometry = m.Geometry(40, 1, 5)
+    idle = [40] * (geometry.lines - 1) + [0]
+    outcome = Outcome()
+    startup(case, geometry, ready=READY_UHBR)
+    for number in range(5):
+        case.mark()
+        sides = [case.picture(k, geometry, number, idle=idle, lead_gap=40 if k == 0 else 0) for k in range(2)]
+        if number == 2:
+            chunk = case.tagged_chunk(geometry, number, 1, geometry.lines, 0)
+            case.links[1].packet(m.short_packet(m.DT_HSS), "hss")
+            case.links[1].packet(m.long_packet(m.DT_COMPRESSED, chunk), "compressed")
+        outcome.expect(sides, True)
+    case.lockstep()
+    picture_reads(case, (0, 0), CAUSE["lost_chunk"])
+    finish(case, outcome)
+
+
+# Pictures of 64-byte chunks, 8 slices and 64 lines, one packet a line, are
+# 32,768 bytes a link, well over a reorder buffer.
+TABLE_CUT_GEOMETRY = m.Geometry(64, 8, 64)
+
+
+def case_table_cut_16():
+    # Built with 16 descriptor entries. Link 0 idles after its second line
+    # of picture 1, and link 1's VSS comes in that gap, inside the skew
+    # bound. Link 0's table then holds its frame descriptor and 16 chunks
+    # before the frame can start, so it loses a descriptor, and the rest of
+    # picture 1 (62 lines) is more than link 0's buffer holds. Link 0 then
+    # waits for link 1, so that pictures 2 to 4 come in step. Picture 1 is
+    # dropped, and pictures 2 to 4 must be merged.
+    case = Case("table_cut_16", 311)
+    geometry = TABLE_CUT_GEOMETRY
+    outcome = Outcome()
+    startup(case, geometry)
+    line_bytes = 4 + 6 + geometry.slices * geometry.chunk_bytes
+    first_lines = (4 + 2 * line_bytes) // 4
+    idle = [0] * geometry.lines
+    idle[1] = 120
+    case.mark()
+    left = case.picture(0, geometry, 1, idle=idle, layout=whole_line)
+    right = case.picture(1, geometry, 1, lead_gap=first_lines + idle[1] // 2, layout=whole_line)
+    outcome.expect([left, right], False)
+    for number in (2, 3, 4):
+        case.mark()
+        outcome.expect([case.picture(k, geometry, number, layout=whole_line) for k in range(2)], True)
+    case.lockstep()
+    picture_reads(case, (1, 1), CAUSE["desc_overflow_0"], CAUSE["desc_overflow_1"] | CAUSE["lost_chunk"])
+    finish(case, outcome)
+
+
+def case_table_cut_stall():
+    # Both links send pictures 1 to 4 in step, and the PCS takes nothing for
+    # 3,000 cycles from picture 1's VSS. Both tables fill and lose
+    # descriptors of picture 1, whose rest is more than a buffer holds. The
+    # PCS then takes words at the UHBR20 duty. Picture 1 is dropped, and
+    # pictures 2 to 4 must be merged.
+    case = Case("table_cut_stall", 321)
+    geometry = TABLE_CUT_GEOMETRY
+    outcome = Outcome()
+    startup(case, geometry)
+    stall = case.mark()
+    for number in (1, 2, 3, 4):
+        if number > 1:
+            case.mark()
+        outcome.expect([case.picture(k, geometry, number, layout=whole_line) for k in range(2)], number > 1)
+    case.cmd("WAIT_MARK", stall)
+    case.cmd("READY", READY_LOW)
+    case.cmd("WAIT_CYCLES", 3000)
+    case.cmd("READY", READY_UHBR)
+    case.lockstep()
+    tables = CAUSE["desc_overflow_0"] | CAUSE["desc_overflow_1"]
+    picture_reads(case, (1, 1), tables, CAUSE["lost_chunk"])
+    finish(case, outcome)
+
+
 def main():
     m.self_test()
     cases = [
@@ -1329,7 +1654,27 @@ def main():
         ("enable_late", case_enable_late),
         ("next_abort", lambda: next_abort_case("next_abort", 171, False)),
         ("next_abort_stall", lambda: next_abort_case("next_abort_stall", 181, True)),
+        ("abort_queued_0", lambda: abort_queued_case("abort_queued_0", 191, 0)),
+        ("abort_queued_1", lambda: abort_queued_case("abort_queued_1", 201, 1)),
+        ("start_rate_1", lambda: start_rate_case("start_rate_1", 211, 1, 400, READY_HIGH)),
+        ("start_rate_4", lambda: start_rate_case("start_rate_4", 221, 4, 150, READY_UHBR)),
+        ("slices8_in_step", lambda: slices8_case("slices8_in_step", 231, False, SLICES8_ROUNDS)),
+        ("slices8_in_step_split", lambda: slices8_case("slices8_in_step_split", 331, True, SLICES8_ROUNDS)),
+        ("buffer_release", case_buffer_release),
+        ("fatal_in_frame", case_fatal_in_frame),
+        ("stop_mid_frame", case_stop_mid_frame),
+        ("silent_link_0", lambda: silent_case("silent_link_0", 291, 0, 12)),
+        ("silent_link_1", lambda: silent_case("silent_link_1", 301, 1, 12)),
+        ("extra_line", case_extra_line),
+        ("table_cut_16", case_table_cut_16),
+        ("table_cut_stall", case_table_cut_stall),
     ]
+    # Names given on the command line build those cases alone.
+    if len(sys.argv) > 1:
+        unknown = set(sys.argv[1:]) - {name for name, _ in cases}
+        if unknown:
+            raise SystemExit("no such case: %s" % " ".join(sorted(unknown)))
+        cases = [(name, build) for name, build in cases if name in sys.argv[1:]]
     for name, build in cases:
         for offset in range(100):
             SEED_OFFSET[name] = 1000 * offset
