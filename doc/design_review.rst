@@ -11,7 +11,12 @@ rule, so the changed rule was checked by the model again. M-2 to M-5 came
 from legal input at the ports. M-2 and M-3 changed the plan's pairing rules,
 which the protocol model checked again with a lost and a refused VSS. M-4
 changed the scope of an abort and M-5 the way short chunks are stored and
-read, and the pipeline model checked both changes. Bench runs are named by
+read, and the pipeline model checked both changes. M-6 came from legal
+input at the ports as well and changed the scope of an abort once more, the
+frame start and the frame pairing. M-7 was found while the specification of
+that change was written. The change was then reviewed in the same way as
+the first plan, by a reviewer who had no part in it and was given only the
+requirements and the plan, which gave R3-1 to R3-10. Bench runs are named by
 their ``+test`` argument.
 
 .. list-table::
@@ -237,3 +242,124 @@ their ``+test`` argument.
        that this needs against those available.
      - the run ``+test=rate_17,rate_18,rate_24,rate_33,rate_40,rate_48,rate_64``,
        ``make bench-entries16``
+   * - M-6
+     - Three cases at the ports. With ``pcs_ready`` low from before the
+       first VSS, four whole pictures queued, and a compressed packet before
+       the first HSS of picture 5 on one link, pictures 2 to 4 and 6 were
+       lost as well (``FRAMES_SENT`` 1), because the abort cleared every
+       table, buffer pointer and FIFO. Pictures of one 16-byte chunk a link
+       at full input overflowed the tables after about 210 pictures, because
+       a frame started only when the reads and the packer were empty. With
+       16 entries, eight 16-byte slices in step at the UHBR20 duty
+       overflowed link 1's table in one of four runs.
+     - serious
+     - Nothing is cleared by an abort. A cause cuts its link's frame short
+       with a mark in the link's descriptors, and the merge drops that frame
+       when it reaches the mark, so frames ahead of it and behind it are
+       merged whole. A frame starts as soon as both heads are frame
+       descriptors with the same pair tag. Chunks of a dropped frame step
+       through the reads without data, and a drop entry removes its partial
+       word from the packer.
+     - ``+test=abort_queued_0``, ``+test=abort_queued_1``,
+       ``+test=start_rate_1``, ``+test=start_rate_4``,
+       ``+test=slices8_in_step``, ``+test=slices8_in_step_split``,
+       ``+test=header_errors``, ``+test=overflow``, ``make bench-entries16``
+   * - M-7
+     - One link loses the VSS of five or more pictures in a row to
+       uncorrectable headers and stays in Search. With 3-bit pair tags the
+       other link's unpaired frames waited in its table for a frame
+       descriptor at the other head, and when the silent link came back the
+       tags no longer ordered the two heads, so halves of different
+       pictures were merged from then on.
+     - serious
+     - Tags are 8 bits. A head frame whose pairing is decided is dropped
+       alone when the other link has no frame in its table and no frame
+       mark on the way.
+     - ``+test=silent_link_0``, ``+test=silent_link_1``
+   * - R3-1
+     - Link 1 leads with 4096-byte lines by up to the skew bound of two
+       lines. Its line 0 can be read only after link 0's line 0, so link 1
+       holds three lines and more before it frees a word, and its buffer
+       overflows for a lead of more than about 1,140 cycles at the UHBR20
+       duty. Every picture is lost while the lead lasts. With link 0
+       leading, the buffer holds the lag.
+     - serious
+     - None in this change. The skew bound was derived from the lines that
+       the leading link holds at the later VSS and leaves out the line it
+       holds while the other link's line is read. The bound is kept and the
+       fault is listed open in the README.
+     - none
+   * - R3-2
+     - The tables fill with 16-byte chunks while ``pcs_ready`` is low, the
+       buffer fills further with chunks whose descriptors were lost, and a
+       geometry of 4096-byte chunks follows. Once the known chunks are read,
+       no chunk fits and no descriptor is left to free the lost chunks'
+       words, so every later picture is cut.
+     - serious
+     - An error descriptor carries the writer's pointer, and its removal
+       frees the link's words before it. One word of each buffer always
+       stays free, so the pointer of a full buffer is never taken for an
+       empty one.
+     - ``+test=buffer_release``
+   * - R3-3
+     - An uncorrectable header inside a frame sends the receiver to Search
+       with no mark, so the merge waits for that link's next VSS while the
+       other link fills its buffer and loses the next picture too.
+     - medium
+     - The receiver writes an error mark when it leaves Frame for Search,
+       and the merge drops the frame at once as a lost chunk.
+     - ``+test=fatal_in_frame``
+   * - R3-4
+     - One link stops in the last line of a frame. The frame stays the one
+       being taken, so the other link's frames wait, and when the link comes
+       back 256 pictures later the 8-bit tags have wrapped and halves of
+       different pictures are merged.
+     - serious
+     - A frame being taken, or one at a head, that is 128 tags behind the
+       latest is dropped as a frame lag.
+     - ``+test=stop_mid_frame``
+   * - R3-5
+     - The rates section said a second lag must not come within 3.9 us of
+       the first. A late link stays late for its whole frame, so a second
+       lag adds to the first, and the spare rate clears only an output-side
+       backlog.
+     - medium
+     - The text is corrected.
+     - none, text only
+   * - R3-6
+     - Link 1 sends an extra line whose chunk starts in the entry of the
+       frame's last read. If joined, that read would carry bytes of the
+       dropped chunk into the frame.
+     - medium
+     - The RTL joins only chunks that are both kept or both dropped, and
+       the specification now says so.
+     - ``+test=extra_line``
+   * - R3-7
+     - Search takes any VSS header with a zero syndrome, whatever its data
+       bytes, so compressed payload scanned after a lost framing can give
+       false VSS headers.
+     - medium
+     - None in this change, which leaves the receivers' search as it was.
+       Listed open in the README.
+     - none
+   * - R3-8
+     - The pairing table gave the current geometry for a VSS that replaces
+       its own link's unpaired VSS, next to a rule that takes the pending
+       set.
+     - low
+     - The row now says that the new VSS keeps the older one's snapshot.
+     - none, text only
+   * - R3-9
+     - An excess slice that starts inside the word of the last slice's end
+       takes that word's bytes of the last slice with it, so whether the
+       frame is dropped depends on the byte alignment.
+     - low
+     - The specification states both outcomes.
+     - none, text only
+   * - R3-10
+     - The active line is taken from link 0's slice 0, so a line with no
+       chunks on both links is found only at the end of the frame.
+     - low
+     - None. The frame is still dropped, after some of its whole words have
+       gone out, which the abort rules allow.
+     - none

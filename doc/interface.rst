@@ -103,7 +103,7 @@ Ports
      - out
      - 1
      - ``clk_core``
-     - High for one cycle for each abort
+     - High for one cycle for each dropped frame
    * - ``stat_error``
      - out
      - 1
@@ -139,17 +139,18 @@ ignored. The packets of a burst follow each other with no padding. After the
 last packet of a burst the DSI receiver fills the word with 0x00 bytes.
 
 The link is never stalled. A frame is received when its VSS arrives while
-``CTRL.enable`` is 1. Between frames, and after an abort until the next
-VSS, no chunk is taken, but headers and checksums are checked and their
+``CTRL.enable`` is 1. Between frames, and after a chunk error until the
+next VSS, no chunk is taken, but headers and checksums are checked and their
 errors counted as within a frame. Words are dropped and nothing is counted
 while the receiver searches for a VSS and while the core is in reset.
 
 The two VSS of one picture must come close together. The later one must
 arrive before the earlier link's third HSS after its VSS, and in a picture
-of one or two lines also before the earlier link's last chunk. A VSS that
-misses this bound is aborted as a frame lag, and the links come back into
-step at their next VSS (see Frame pairing in the Bassanite-CSM
-specification).
+of one or two lines also before the earlier link's last chunk. The frame
+of a VSS that finds no partner within this bound is dropped as a frame lag,
+and the links come back into step at their next VSS (see Frame pairing in
+the Bassanite-CSM specification), also after an outage of one link of many
+pictures.
 
 PCS output
 ----------
@@ -256,7 +257,7 @@ Addresses not listed read 0 and ignore writes.
      - ``ABORT_CAUSE``
      - read, write 1 to clear
      - 0
-     - Bit per cause, set when the cause aborts a frame (table below)
+     - Bit per cause, set when the cause is seen (table below)
    * - 0x0040, 0x0044
      - ``ECC_FIXED_0``, ``_1``
      - read, write clears
@@ -276,7 +277,7 @@ Addresses not listed read 0 and ignore writes.
      - ``FRAME_ABORTS``
      - read, write clears
      - 0
-     - Aborts, 16 bits, saturating
+     - Dropped frames, 16 bits, saturating
    * - 0x005C
      - ``FRAMES_SENT``
      - read, write clears
@@ -286,7 +287,7 @@ Addresses not listed read 0 and ignore writes.
      - ``PEAK_ROB_0``, ``_1``
      - read, write clears
      - 0
-     - Highest number of reorder-buffer words in use (0 to 1536)
+     - Highest number of reorder-buffer words in use (0 to 1535)
    * - 0x0068, 0x006C
      - ``PEAK_DESC_0``, ``_1``
      - read, write clears
@@ -307,23 +308,27 @@ Addresses not listed read 0 and ignore writes.
    * - 6
      - Line mismatch between the links
    * - 7
-     - Lost chunk (slice out of order, or a frame start where a chunk is
-       expected, or a chunk where a frame start is expected)
+     - Lost chunk (slice out of order, a frame start where a chunk is
+       expected, a chunk where a frame start is expected, or an
+       uncorrectable header inside a frame)
    * - 8
      - Frame lag (a link's VSS that the other link's VSS did not meet
-       within the skew bound, or the VSS that partners a dropped frame)
+       within the skew bound, set when it expires and again when its frame
+       is dropped)
    * - 9
      - Chunk length (word count not a multiple of ``chunk_bytes``, too many
        slices in a line, or compressed payload before the first HSS)
 
-An abort drops the frame that its cause belongs to, as set out under Frame
-abort in the Bassanite-CSM specification, and both links resume at their
-next VSS. A prefix of the dropped frame's stream words may already have been
-sent. The frame being merged when the cause of a later frame arrives is sent
-whole, and the abort then waits until that frame's last chunk has been read,
-however long ``pcs_ready`` holds this back. A frame whose VSS arrives during
-the wait is dropped as well, and causes that arrive meanwhile join the same
-abort, which counts once in ``FRAME_ABORTS``.
+An abort drops one frame, the frame that its cause belongs to, as set out
+under Frame abort in the Bassanite-CSM specification. That is both halves of
+a picture, or a half that found no partner. A link whose frame was cut
+short resumes at its next VSS. Frames ahead of the dropped one and frames
+after it are merged whole unless a cause of their own drops them. A prefix
+of whole stream words of the dropped frame may be sent. A cause that comes
+after the last chunk of its link's frame (an extra packet after the last
+line, for example) sets its ``ABORT_CAUSE`` bit and drops nothing. An
+abort never waits for another frame, however long ``pcs_ready`` holds the
+output back.
 
 Staged settings
 ~~~~~~~~~~~~~~~

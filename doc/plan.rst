@@ -48,7 +48,7 @@ and are never stalled. ``pcs_ready`` is the only backpressure into the block.
        and the reorder buffer's 64-bit writes
    * - ``csm_align``
      - ``u_align``
-     - Frame pairing of the two links and the geometry snapshot
+     - Frame pairing of the two links, pair tags and the geometry snapshot
    * - ``csm_reorder``
      - ``u_rob0``, ``u_rob1``
      - Six ``fakeram_256x64`` banks per link, chunks stored without gaps
@@ -139,14 +139,18 @@ of compressed-stream long packets (0x0B) within a line is cut into chunks of
 ``chunk_bytes`` bytes, slice 0 first. A packet may carry several chunks, and
 a chunk never spans two packets. All other packets are checked and ignored.
 
-A chunk error is raised, and the frame is aborted, when a compressed
-packet's word count is not 0 or 1 to 8 times ``chunk_bytes``, when a line
-carries more than the frame's slices per link, or when compressed payload
-comes before the frame's first HSS. The check of the word count is made at
-the header. An excess slice is found at the first word that carries a byte
-of it, not at its packet's header. The receiver goes to Idle at once. A line
-with fewer chunks is found by the merge. A compressed packet with no payload
-is never an error.
+A chunk error is raised when a compressed packet's word count is not 0 or 1
+to 8 times ``chunk_bytes``, when a line carries more than the frame's slices
+per link, or when compressed payload comes before the frame's first HSS. The
+check of the word count is made at the header. An excess slice is found at
+the first word that carries a byte of it, not at its packet's header. In
+that cycle the receiver writes an error mark in place of the word's entry
+and goes to Idle, so the link's frame ends there. Note that when the excess
+slice starts inside the word in which the last slice ends, that word's
+bytes of the last slice are lost with it, and the merge drops the frame.
+When it starts at a word boundary, every chunk of the frame has arrived and
+the frame is sent whole (see Frame abort). A line with fewer chunks is found by the merge. A compressed
+packet with no payload is never an error.
 
 Receiver states
 ~~~~~~~~~~~~~~~
@@ -160,7 +164,7 @@ Receiver states
    * - Search
      - Looks at each of the four byte offsets of every word for a VSS header
        with a zero syndrome (no correction). Nothing is passed on.
-       ``stat_link_sync`` is low. An abort does not end the search.
+       ``stat_link_sync`` is low.
      - To Frame at such a header, if ``CTRL.enable`` is set; otherwise to
        Idle at that header.
    * - Idle
@@ -169,26 +173,30 @@ Receiver states
        uncorrectable header.
    * - Frame
      - Parses packets and passes chunks on.
-     - To Idle on an abort. To Search on an uncorrectable header.
+     - To Idle on a chunk error, and to Search on an uncorrectable header,
+       each after writing an error mark.
 
 After a reset the receiver is in Search, and it never uses bytes from
 before the reset. A VSS in Frame state with ``CTRL.enable`` low ends the
 frame and goes to Idle. Where two clean VSS headers fit in one search window,
-the lower byte offset is taken. An abort in the cycle of a VSS drops that
-frame. An uncorrectable header leaves the packet length unknown, so the
-receiver drops input and searches again. The search includes the windows
-that start in the last three bytes of the word in which that header ends. A
-VSS that the receiver sees in Frame state ends the previous frame and starts
-the next. The frame's geometry is taken at its VSS (see Frame pairing).
+the lower byte offset is taken. An uncorrectable header leaves the packet
+length unknown, so the receiver drops input and searches again. The search
+includes the windows that start in the last three bytes of the word in which
+that header ends. A VSS that the receiver sees in Frame state ends the
+previous frame and starts the next. The frame's geometry and pair tag are
+taken at its VSS (see Frame pairing).
 
 Deskew FIFO
 -----------
 
 The receiver writes one entry for each word that carries payload bytes of a
-chunk, and one frame mark for each accepted VSS. An entry is a 32-bit word
-and a 32-bit side band (``deskew_entry_t``): the payload bytes of the word,
-where a chunk ends in it, and the line and slice of that chunk. Because
-chunks are at least 16 bytes, at most one chunk ends in a word.
+chunk, one frame mark for each accepted VSS, and one error mark for each
+chunk error and each uncorrectable header in Frame. An entry is a 32-bit word and a 32-bit side band
+(``deskew_entry_t``): the payload bytes of the word, where a chunk ends in
+it, and the line and slice of that chunk. A frame mark carries the frame's
+geometry in its word and the pair tag in its side band. An error mark
+carries no payload. Because chunks are at least 16 bytes, at most one chunk
+ends in a word.
 
 The FIFO lets the reorder buffer's writer take the bytes at its own pace.
 The writer packs the link's bytes into 64-bit words back to back, across
@@ -197,13 +205,18 @@ it. One input word can need two writes, when it completes a word and the
 chunk ends in the next one. That second word is passed on from the funnel in
 the next cycle. The input word after it adds at most four bytes to the three
 or fewer left, so it can neither complete a word nor end a chunk, and it is
-taken at the same time. Only a frame mark waits, until every earlier word
-has been written, so that the frame descriptor follows the chunk's. The FIFO
-therefore holds a few entries at the full input rate.
-A write into a full FIFO is an overflow: the entry is lost and the frame is
-aborted. An abort empties the FIFO. The head entry is read from the register
+taken at the same time. Only a frame mark or an error mark waits, until
+every earlier word has been written and every earlier descriptor sent, so
+that its descriptor follows the chunk's. The FIFO therefore holds a few
+entries at the full input rate. The head entry is read from the register
 file again in every cycle in which it is not taken, because the macro's
 output is valid only after a read.
+
+A write into a full FIFO is an overflow. The entry is lost, and the FIFO
+then drops the link's entries up to the next frame mark that it can write.
+That mark is written with its error flag set, which tells the writer and
+the merge that the link's previous frame was cut short. Only a reset
+empties the FIFO.
 
 Frame pairing
 -------------
@@ -220,10 +233,17 @@ within a bound on their skew:
 - VSS on both links in the same cycle pair with each other and take one
   snapshot.
 
-The merge starts a frame only when both links' frame descriptors are at the
-heads of their tables. A link whose partner is late fills its reorder buffer
-and descriptor table, and overflows into an abort if the lag is longer than
-they can hold.
+Each VSS also gets an 8-bit pair tag, which its frame mark and frame
+descriptor carry. A VSS that pairs with the other link's unpaired VSS takes
+that VSS's tag. Every other VSS takes a new tag, the last one given plus 1
+(mod 256), and VSS on both links in the same cycle take the same new tag.
+Both frames of a pair therefore have one tag, and a frame that never pairs
+has a tag of its own.
+
+A link whose partner is late fills its reorder buffer and descriptor table
+while the merge waits for the partner's frame descriptor. If the lag is
+longer than they can hold, the link's frame overflows and is dropped when
+the merge takes it.
 
 Skew bound
 ~~~~~~~~~~
@@ -241,18 +261,22 @@ lines of 4096 bytes the buffer holds just under three lines, and it would
 overflow during the third line unless the merge freed the first in time. Two
 lines is thus about the largest skew that the buffers absorb at the longest
 lines, and the bound uses it for every geometry. A descriptor table of 16
-entries holds under two lines of eight slices and overflows first, which the
-abort rules below cover. The bound counts lines and not cycles, so pictures
-of short lines with long gaps keep a skew of many cycles. For example, a
-300-cycle skew pairs when the earlier link's first two lines take more than
-300 cycles.
+entries holds under two lines of eight slices and overflows first, which
+cuts the frame short as any overflow does. The bound counts lines and not
+cycles, so pictures of short lines with long gaps keep a skew of many
+cycles. For example, a 300-cycle skew pairs when the earlier link's first
+two lines take more than 300 cycles.
 
-An unpaired VSS that reaches the bound expires. Its frame has no partner, so
-it is aborted as a frame lag (``ABORT_CAUSE`` bit 8). This brings the links
-back into step after a VSS that one receiver takes and the other does not,
-such as a VSS lost to an uncorrectable header or a VSS refused because
-``CTRL.enable`` changed between the two VSS of a picture. Within the bound,
-only the pictures that such a disturbance touches are lost.
+An unpaired VSS that reaches the bound expires and is reported as a frame
+lag (``ABORT_CAUSE`` bit 8). Its frame keeps a tag of its own, and the merge
+drops it alone when it reaches the head of its table (see Pair tags). This
+brings the links back into step after a VSS that one receiver takes and the
+other does not, such as a VSS lost to an uncorrectable header or a VSS that
+one receiver does not take because ``CTRL.enable`` changed between the two
+VSS of a picture. Within the bound, only the pictures that such a
+disturbance touches are lost. After a chunk error a link passes no last
+chunk, so in a frame of one or two lines its unpaired VSS expires at the
+third line start or is replaced by the link's next VSS.
 
 .. list-table:: A VSS on link l, with k the other link
    :header-rows: 1
@@ -260,38 +284,49 @@ only the pictures that such a disturbance touches are lost.
    * - Pairing state
      - Result
    * - Nothing unpaired
-     - Link l is unpaired, with a new snapshot
+     - Link l is unpaired, with a new snapshot and a new tag
    * - Link k unpaired
-     - The two VSS pair
-   * - Link k unpaired and marked dropped
-     - The two VSS pair, and link l's frame is refused as a frame lag
+     - The two VSS pair, and link l takes link k's tag
    * - Link l unpaired
-     - The older VSS expires, and the new one is unpaired with the current
-       geometry
+     - The older VSS expires as a frame lag, and the new one is unpaired
+       with the older one's snapshot and a new tag
    * - Link l unpaired, with a VSS on link k in the same cycle
-     - The older VSS expires, and the two new VSS pair
+     - The older VSS expires as a frame lag, and the two new VSS pair with a
+       new tag
 
-Abort
-~~~~~
+Pair tags
+~~~~~~~~~
 
-An abort keeps the pairing. It drops every frame whose VSS has arrived and
-that the merge has not finished. A VSS in the abort cycle itself is paired
-as in any other cycle, and its receiver drops that frame. Whatever is still
-unpaired after the abort cycle is marked dropped. The other link's VSS of
-that picture is then refused as a frame lag, so both halves are lost and
-both links resume at their next VSS with the same picture.
+The merge compares the tags when no frame is being taken and both table
+heads are frame descriptors. Equal tags start the frame (see Merge). With
+unequal tags the older frame is dropped alone. Its frame descriptor is
+removed, and its link drops descriptors up to its next frame descriptor. A
+new tag is the last one plus 1, so link 0's frame is taken as the older
+when link 1's tag leads it by 1 to 127 (mod 256), and link 1's frame
+otherwise. The drop counts as an abort and reports a frame lag once more.
+The other head stays and is compared with the dropped link's next frame
+descriptor, so unpaired frames that wait in one table are dropped one at a
+time, oldest first.
 
-The abort comes some cycles after its cause, so the order of a VSS and an
-abort that come within a few cycles of each other is free. The VSS is taken
-either before the abort, and its frame is then dropped with its partner's, or
-after it, and its frame starts normally.
-
-A dropped mark expires at the same bound but raises no frame lag, because its
-frame is already gone. A dropped link is in Idle and passes no chunks, so in a
-frame of one or two lines the mark expires at the start of the last line
-instead of at the last chunk. A frame lag leaves unpaired only the newer VSS
-of a link whose older VSS it expired, and any VSS that arrives between its
-cause and its abort. The abort marks such a VSS dropped.
+A head frame is also dropped alone, without a frame descriptor at the other
+head, once its pairing is decided and the other link has no frame left to
+give. The merge counts each link's frame marks on their way to its table:
+one more at the receiver's VSS, one less when the table is offered the
+frame descriptor or the deskew FIFO loses the mark. When no frame is being
+taken, a head frame whose VSS no longer waits for a partner in ``u_align``
+is dropped if the other table is empty and the other link has no mark on
+the way. Only a VSS that the receiver takes counts, and the count and the
+pairing state change at the same clock edge after it, so a head is never
+judged alone between the two. Like a drop for unequal tags, this counts as
+an abort and reports a frame lag. A link that passes no VSS for many pictures (one that stays in
+Search, for example) therefore leaves no unpaired frames waiting in the
+other link's table, and the links pair again at the silent link's next VSS.
+A frame still being taken, or a frame descriptor at a head outside a
+frame, whose tag is 128 or more behind the latest tag that ``u_align`` gave
+is dropped as a frame lag. This happens only after a stall of the PCS, or a
+silence of one link in the middle of a frame, of more than a hundred
+pictures. It keeps every tag in the tables within 127 of the others, so the
+order of two heads is never taken the wrong way round.
 
 Reorder buffer
 --------------
@@ -300,7 +335,10 @@ Each link's buffer is 1536 words of 64 bits in six banks of 256 words. The
 word address is {row, pair, half}: bank 2 x pair + half, address row. Words
 follow each other half first, then pair (0 to 2), then row, so two
 consecutive words at an even half lie in the two banks of one pair and are
-read in one cycle. The buffer is used as a circular queue.
+read in one cycle. The buffer is used as a circular queue. One word always
+stays free, so at most 1535 words are in use and the write pointer meets
+the free pointer only in an empty buffer. A release up to a write pointer
+(see the error descriptor below) is therefore never taken for none.
 
 - Writes: a link's chunks are stored without gaps, so a chunk can start at
   any byte of a word, and one word can hold the end of a chunk and the start
@@ -312,16 +350,62 @@ read in one cycle. The buffer is used as a circular queue.
   in a later cycle. A full queue writes, and a read of that pair is refused
   and offered again in the next cycle.
 - Descriptors: when a chunk's last word has been written, the writer sends
-  its descriptor (``descriptor_t``, with the start word and the byte within
-  it) to the merge in the next cycle. A frame mark gives a frame descriptor
-  with the frame's geometry.
+  its descriptor (``descriptor_t``) to the merge in the next cycle. A frame
+  mark gives a frame descriptor, and a cut in the writer an error
+  descriptor (see the table below).
 - Reads: a 128-bit read takes one pair at one row. A chunk's first read
   starts at its start byte, 0 to 15 within the pair.
-- Release: once a chunk's last read has returned, the merge frees the words
-  before the one that holds the byte after the chunk, because that word can
-  hold the start of the next chunk.
+- Release: once a chunk's last read has returned, or a dropped chunk has
+  stepped past its last entry, the merge frees the words before the one that
+  holds the byte after the chunk, because that word can hold the start of
+  the next chunk.
 - Overflow: a write that would need a word that is not free is an overflow.
-  It is not made, and the frame is aborted.
+  It is not made, so no stored chunk is overwritten, and the link's frame is
+  cut short.
+
+.. list-table:: Descriptors
+   :header-rows: 1
+
+   * - Kind
+     - ``frame``
+     - ``start``, ``start_byte``
+     - ``length``
+     - ``line``, ``slice``
+   * - Chunk
+     - 0
+     - First word of the chunk and its first byte in that word
+     - Bytes, 16 to 4096
+     - Line and slice of the chunk
+   * - Frame
+     - 1
+     - Pair tag in ``start.row``, else 0
+     - 1 if the mark carries the error flag, else 0
+     - ``last_line`` and ``last_slice`` of the frame
+   * - Error
+     - 0
+     - Write pointer when the descriptor is sent, ``start_byte`` 0
+     - 0
+     - 0
+
+A cut ends the link's frame after its last complete chunk. After a reorder
+buffer overflow the queued words are dropped, an error descriptor follows
+the frame's last chunk descriptor, and the link's payload is dropped up to
+its next frame mark. An error mark from the receiver gives an error
+descriptor, unless the frame is cut already, and the same drop. A cut in
+the deskew FIFO reaches the writer only as the error flag of the next frame
+mark, and the frame descriptor's length of 1 tells the merge.
+
+At the next frame mark after a cut, and at a frame mark with the error
+flag, the funnel restarts at a word of its own, so the new frame's first
+chunk shares no word with bytes of the cut frame. The word at the write
+pointer is skipped when a chunk ended inside it. The words of the cut chunk
+and the skipped word are freed with the link's next release, which frees
+every word up to its address, or when the merge removes the error
+descriptor, which frees every word before the write pointer that it
+carries. The second kind also frees the words of chunks whose descriptors a
+full table lost, so a buffer never stays full with no descriptor left to
+free it. If no word is free for the restart, the new frame is cut at once. Its frame descriptor is then followed by an error
+descriptor, and the drop goes on to the link's next frame mark.
 
 The read data, its pair select, the link select and the wire to the packer
 share one cycle and end in the packer's input queue. That path is the first
@@ -332,19 +416,25 @@ Merge
 
 The merge holds a descriptor table per link in flops, ``DESC_ENTRIES``
 entries each (48 as built, 16 to 48 accepted), as a queue in arrival order.
-A descriptor arriving at a full table is an overflow and aborts the frame.
+A descriptor arriving at a full table is lost, which is an overflow. The
+table then drops the link's chunk and error descriptors up to the next frame
+descriptor that fits, so the frame is cut short there. The merge also tells
+the link's writer, which cuts the frame as on an overflow of its own buffer,
+so none of the frame's later words hold room that no descriptor will free.
+A frame mark that the writer takes in the cycle of the loss or in the cycle
+after starts the next frame, which the cut leaves alone.
 
-A frame starts when both tables have a frame descriptor at their heads and
-the previous frame has left the packer's input queue (see Frame abort). The
-merge takes the geometry from link 0's (both are the same snapshot) and
-removes both. Then, for each of the frame's ``last_line + 1`` active lines,
-it reads ``last_slice + 1`` chunks of link 0 and then as many of link 1. The
-active line is the line of link 0's first chunk. Every chunk must have the
-expected slice index and the same line as the first. A slice out of order,
-or a frame descriptor where a chunk is expected, is a lost chunk. A line of
-link 1 that differs from link 0's is a line mismatch. A chunk descriptor
-where a frame descriptor is expected is a lost chunk too. Each aborts the
-frame.
+A frame starts in any cycle in which no frame is being taken and both heads
+are frame descriptors with equal tags (see Pair tags). It waits for no
+read, staged chunk or packer entry, so the read port goes on with the
+staged chunks of the frame before and does not idle between frames. The
+merge takes the geometry from link 0's descriptor (both are the same
+snapshot) and removes both. Then, for each of the frame's ``last_line + 1``
+active lines, it takes ``last_slice + 1`` chunks of link 0 and then as many
+of link 1 into a staging queue of two chunks. The active line is the line
+of link 0's first chunk. Every chunk must have the expected slice index and
+the same line as the first. The frame is being taken until its last chunk
+is staged or it is dropped (see Frame abort).
 
 Reads are issued one entry per cycle while the packer's input queue has
 room (the merge holds ``PACK_QUEUE`` credits) and the reorder buffer accepts
@@ -352,62 +442,72 @@ the read. Each read carries the first and last stream byte of the 16 it
 returns. The last read of the frame carries ``frame_end``. When the next
 chunk of the same link is already staged and starts in the entry of the
 current chunk's last read, that read carries the bytes of both, up to byte
-15, and the next chunk goes on from the following entry. A merge that has
+15, and the next chunk goes on from the following entry. A dropped chunk
+(see Frame abort) never shares a read with a kept one. A merge that has
 fallen behind therefore reads a link's chunks of one line as one run of full
 entries.
 
 Frame abort
 -----------
 
-An abort drops the frame that its cause belongs to. It is raised by any of
-the causes in ``ABORT_CAUSE``, and the merge asserts ``abort`` for one cycle.
-Both descriptor tables, both reorder buffers' pointers and both deskew FIFOs
-are cleared. A receiver in Frame goes to Idle and resumes at its next VSS,
-and one that is searching keeps searching. The frame pairing is kept, as described under Frame pairing. In the abort cycle
-the merge offers no read, and a descriptor due in that cycle or the next is
-dropped. ``FRAME_ABORTS`` counts aborts, and ``ABORT_CAUSE`` records every
-cause seen.
+An abort drops exactly one frame: the frame that its cause cut short, a
+frame without a partner, or a frame 128 tags old (see Pair tags). The merge asserts ``abort``
+for one cycle for each dropped frame, and ``FRAME_ABORTS`` counts them. An
+``ABORT_CAUSE`` bit is set when its cause is seen, also when no frame is
+dropped for it. The tables, reorder buffers and deskew FIFOs keep their
+contents, so the frames before and after the dropped one are merged whole
+unless a cause of their own drops them.
 
-The frame being read is the merge's frame from its start until its last
-read's data has gone to the packer. A cause belongs to a later frame in
-these cases:
+Each cut leaves a mark in its link's descriptors, after the frame's last
+complete chunk:
 
-- Every cause, once all chunks of the frame being read have been taken.
-- A reorder buffer or table overflow of a link, once that link's table has
-  received a frame descriptor after the one of the frame being read.
-- A deskew overflow or chunk error of a link, once a frame mark after that
-  frame has been written into, or lost at, that link's deskew FIFO.
-- A frame lag, because the merge only starts frames that are paired.
+- A chunk error, an uncorrectable header in Frame or a reorder buffer
+  overflow gives an error descriptor.
+- A deskew FIFO overflow gives the link's next frame descriptor a length of
+  1. If the lost entries include a frame mark, that frame is missing on
+  this link, and its partner is dropped as unpaired.
+- A descriptor table overflow drops the frame's later descriptors and
+  cuts the frame in the writer. The merge finds the cut when the expected
+  link's table is empty and still drops descriptors, or when the next frame
+  descriptor comes where a chunk is expected. If the lost descriptor is a
+  frame descriptor, its partner is dropped as unpaired.
 
-The merge counts each link's frame marks and frame descriptors against its
-frame starts to tell. A lost chunk or a line mismatch belongs to the frame
-being read.
+While a frame is taken, only the head of the link whose chunk is expected
+is judged, and each of these drops the frame:
 
-A cause of the frame being read gives ``abort`` within two cycles, together
-with a flush of the packer (``pack_flush``). The flush empties the packer's
-input queue, fill stage and pending padding word, and the merge gets every
-credit back. In the flush cycle the packer neither takes an entry nor
-returns a credit. Whole words that have left the fill stage are still sent,
-as part of the aborted frame's prefix. A cause that comes while the merge
-holds no frame also gives ``abort`` within two cycles, but no flush.
+- An error descriptor, a frame descriptor of length 1, or an empty table
+  that drops descriptors after an overflow is a cut. No further cause is
+  reported for it, except a lost chunk for the error descriptor that
+  follows an uncorrectable header.
+- A frame descriptor of length 0, or a chunk with the wrong slice, is a lost
+  chunk (bit 7). So is a link 0 chunk other than slice 0 whose line differs
+  from that of slice 0.
+- A link 1 chunk with the expected slice and a line that differs from link
+  0's is a line mismatch (bit 6).
 
-A cause of a later frame is held, and the merge starts no frame while it
-waits. Later causes join it. The abort comes in the cycle after the last
-read of the frame being read has passed its data to the packer, so that
-frame is sent whole. It does not flush the packer, which then holds bytes of
-complete frames only. Note that the wait lasts as long as ``pcs_ready``
-holds back the last read. The links are never stalled, so a frame whose VSS
-arrives during the wait is dropped with the held one, and its overflows join
-the held abort.
+A cut on the other link is found when that link is next expected. When the
+frame being taken is dropped:
 
-A frame starts only when the previous frame's reads are done and the
-packer's input queue and fill stage hold none of its bytes, so a flush never
-drops bytes of another frame. The first read of a frame therefore comes 9 to
-11 cycles after the last read of the frame before it. The framer sends
-stuffing in the stream's slots while the packer is empty.
+- Both links drop their descriptors up to their next frame descriptor.
+- Chunks of the frame that are staged or being read are marked dropped.
+  They step through their entries without reads, one a cycle, and free
+  their words as read chunks do.
+- Chunks of earlier frames that are still staged are read normally.
+- Bytes of the frame that have reached the packer are not recalled. The
+  whole words among them are sent, so the PCS can receive a prefix of whole
+  words of the dropped frame. If any read of the frame was accepted, the
+  merge then sends one packer entry marked drop (``drop`` and ``frame_end``
+  set), which ends the frame in the packer and removes its partial word. No
+  read is offered until that entry has gone.
 
-An overflow stops writes to the overflowing buffer in the cycle it occurs,
-so no stored chunk is overwritten before the abort clears it.
+Outside a frame, every head that is not a frame descriptor is dropped. An
+error descriptor is removed once no chunk is staged or being read, and its
+link's words before the write pointer that it carries are freed then. A
+chunk descriptor is staged as a dropped chunk so that its words are freed in
+order. Such a chunk is reported as a
+lost chunk unless it belongs to a dropped frame, and no abort is counted for
+it. A cause whose mark comes after the last chunk of its link's frame, such
+as an extra packet after the last line, therefore drops nothing.
 
 Packer
 ------
@@ -415,9 +515,10 @@ Packer
 The packer appends the stream bytes of each input entry to a 128-bit word at
 its fill pointer, the byte count mod 16. A full word goes to the framer. At
 ``frame_end`` a partly filled word is padded with zero bytes and sent, so
-every frame starts at byte 0 of a word. The fill-pointer update is a loop of
-one cycle by architecture. It is a 4-bit add of the entry's byte count and is
-written for 909 ps.
+every frame starts at byte 0 of a word. An entry marked drop carries no
+bytes. It ends the frame, and the partly filled word is removed instead of
+sent. The fill-pointer update is a loop of one cycle by architecture. It is
+a 4-bit add of the entry's byte count and is written for 909 ps.
 
 Framer
 ------
@@ -475,12 +576,24 @@ rate depends on the chunk length. We count reads for a merge that has fallen
 behind, which reads each link's chunks of a line as one run. Such a run of b
 bytes needs at most (b + 15) / 16 reads, rounded up, and with one compressed
 packet a line its line takes (b + 10) / 4 cycles of input (HSS, packet
-header and checksum). The worst case is one
-16-byte chunk a line, starting off an entry boundary. A link's writes are its
-complete words plus one write for each chunk that ends inside a word, which
-is worst for eight 16-byte chunks a line off a word boundary. Read one chunk
-at a time, as a merge that keeps up does, the eight-slice 16-byte line would
-need 0.93 reads a cycle, which is why runs are joined.
+header and checksum). The worst case is one 16-byte chunk a line, starting
+off an entry boundary. A link's writes are its complete words plus one
+write for each chunk that ends inside a word, which is worst for eight
+16-byte chunks a line off a word boundary. Read one chunk at a time, as a
+merge that keeps up does, the eight-slice 16-byte line would need 0.93 reads
+a cycle, which is why runs are joined.
+
+The table heads give one cycle to each frame start and one to each chunk
+taken into the staging queue. A frame start takes no chunk, but the read
+port goes on with the staged chunks meanwhile, so frame starts cost
+table-head cycles and no reads. The worst case is a picture of one line of
+eight 16-byte slices, which is 35.5 input words a link and needs 17
+table-head cycles. The smallest picture, one 16-byte chunk a link in one
+line, is 7.5 input words a link (VSS, HSS, packet header, chunk and
+checksum). It needs 3 table-head cycles and 2 reads, or 4 reads when the
+chunks start off an entry boundary. With four 16-byte slices in the line a
+picture is 19.5 input words a link and needs 9 table-head cycles and at most
+10 reads.
 
 .. list-table:: Per-cycle rates at full input on both links
    :header-rows: 1
@@ -493,6 +606,9 @@ need 0.93 reads a cycle, which is why runs are joined.
      - 1
    * - Packer entries
      - 0.62
+     - 1
+   * - Table-head cycles (frame starts and chunk takes)
+     - 0.48
      - 1
    * - Writes, each link
      - 0.70
@@ -527,21 +643,25 @@ need 0.93 reads a cycle, which is why runs are joined.
      - 5.9 Gbps
 
 A line of one link carries at most 4096 bytes (``chunk_bytes`` x slices),
-and a reorder buffer holds 12,288 bytes. Chunks are stored without gaps, so
+and a reorder buffer holds 12,280 bytes. Chunks are stored without gaps, so
 a buffer holds just under three such lines. A link that starts one line
-late therefore leaves the leading link about two lines of room. The backlog
-of one line (4096 bytes a link) drains at the 8.5 Gbps spare rate in about
-3.9 us, which is about four line times at the full input rate, so a second
-lag must not come within that time at full input and full allocation.
+late therefore leaves the leading link about two lines of room. A link that
+is late stays late for the rest of its frame at full input, because the
+merge cannot send a line before it has arrived, so a second lag adds to the
+first. The 8.5 Gbps spare rate clears only a backlog on the output side,
+such as the one that a stall of ``pcs_ready`` leaves: one line (4096 bytes
+a link) drains in about 3.9 us, which is about four line times at the full
+input rate.
 
 The descriptor table needs one entry per chunk held plus the frame
 descriptor: three lines of eight slices need 25, and 32 entries, the planned
 size, cover that. At 16 a table holds under two lines of eight slices, and
 the lag that the block absorbs is then set by the table, not by the buffer.
-Even with no lag, link 1's table holds its own line while link 0's is read,
-plus what arrives while its line is read out. At the UHBR20 duty that is
-0.44 of a line, so eight slices of 16 bytes need about 13 entries and leave
-a 16-entry table almost no room.
+Even with no lag, link 1's table holds its own line while link 0's line is
+read, plus what arrives while its own line is read out. At the UHBR20 duty
+that is 0.44 of a line, so eight slices of 16 bytes need about 13 entries
+with the frame descriptor, which leaves a 16-entry table a margin of three.
+
 The first placement at 32 entries had 29,212 placed cells, well under the
 instance estimate of the hand-off sheet, so we build 48 entries, the largest
 size accepted. A buffer holds 48 chunks of 256 bytes, so for chunks of about
