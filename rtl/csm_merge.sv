@@ -106,7 +106,7 @@ module csm_merge
   // descriptor that finds the table full cuts the link's frame short, so the
   // table drops the frame's later descriptors and takes the next frame
   // descriptor that fits.
-  descriptor_t        desc_in [2];
+  descriptor_t [1:0]  desc_in;
   descriptor_t [1:0]  head;
   logic [1:0]         head_valid;
   logic [1:0]         pop;
