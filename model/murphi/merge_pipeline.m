@@ -1,7 +1,5 @@
--- Merge pipeline cycle by cycle, with reorder buffer and packer stand-ins.
-
 const
-  WORDS: 6;                 -- reorder buffer words per link
+  WORDS: 6;                 -- reorder buffer words per link, one always free
   SLOTS: 12;                -- four-byte slots per link, two a word
   ENTRIES: 3;               -- read entries per link, four slots each
   PAIRS: 1;                 -- bank pairs, entry e in pair e % PAIRS
@@ -11,11 +9,12 @@ const
   CHUNKS: 2;                -- chunks per link and frame, as two lines of one slice or one line of two
   SHORT: 4;                 -- chunk length in slots, SHORT and SHORT + 1 in turn
   FRAMES: 2;                -- frames sent on each link
-  FAULTS: 1;                -- wrong lines and abort requests of the other units, together
-  SCOPED_ABORT: true;       -- a cause of a later frame waits for the frame being read
-  START_WAIT: true;         -- a frame starts once the previous one has left the reads and the packer
-  PACKER_POP_IN_FLUSH: false;   -- the packer pops and returns a credit in the flush cycle
-  WRITE_IN_ABORT: false;        -- the reorder buffer writes, and sends the descriptor, in the abort cycle
+  FAULTS: 1;                -- chunk errors and lost deskew entries, together
+  PACKER_STALLS: false;     -- the packer may leave its queue untouched in a cycle
+  TAG_START: true;          -- a frame starts only when the pair tags of both heads agree
+  OWN_STAGE: true;          -- a dropped frame discards only its own staged chunks
+  END_ENTRY: true;          -- a dropped frame that reached the packer is ended there by a drop entry
+  TABLE_CUT: true;          -- the writer cuts a frame of which a table lost a descriptor
 
 type
   link_t: 0..1;
@@ -28,38 +27,46 @@ type
   offset_t: 0..SHORT;
   line_t: 0..1;
   slice_t: 0..1;
+  frame_t: 0..FRAMES;       -- frame number, also the pair tag
   index_t: 0..2*CHUNKS-1;   -- place of a chunk in picture order, not in the hardware
   sent_t: 0..2*CHUNKS;
-  serial_t: 0..3;           -- chunk number of a link, not in the hardware
+  serial_t: 0..FRAMES*CHUNKS-1;   -- chunk number of a link, not in the hardware
   fill_t: 0..TABLE;
   credit_t: 0..QUEUE;
   queued_t: 0..WRITE_QUEUE;
-  ahead_t: 0..FRAMES;
   reads_t: 0..2;
-  request_t: enum { NONE, RECEIVER_0, RECEIVER_1, FRAME_LAG };
+  fault_t: enum { NONE, ERROR_0, ERROR_1, LOSS_0, LOSS_1 };
+  kind_t: enum { CHUNK_DESC, FRAME_DESC, ERROR_DESC };
 
   content_t: record         -- a stored slot, not in the hardware
     serial: serial_t;
     offset: offset_t;
+    stranded: boolean;      -- taken after a table lost a descriptor of its frame
   end;
 
   descriptor_t: record
-    frame: boolean;
-    start: slot_t;
+    kind: kind_t;
+    start: slot_t;          -- chunk, or the write pointer of an error descriptor
     length: length_t;
     line: line_t;
     slice: slice_t;
+    tag: frame_t;           -- frame descriptor
+    cut: boolean;           -- frame descriptor: the link's previous frame lost entries
     serial: serial_t;
     index: index_t;
+    frame: frame_t;         -- not in the hardware
   end;
 
-  chunk_t: record           -- staged and issued chunk
+  chunk_t: record           -- staged and current chunk
     link: link_t;
     start: slot_t;
     length: length_t;
+    frame_last: boolean;
+    discard: boolean;       -- stepped through without reads
+    current: boolean;       -- belongs to the frame being taken
     serial: serial_t;
     index: index_t;
-    frame_last: boolean;
+    frame: frame_t;
   end;
 
   queued_word_t: record     -- write queue place
@@ -73,13 +80,18 @@ type
     index: index_t;
   end;
 
-  writer_t: record
-    frames: 0..FRAMES;
+  source_t: record          -- link and receiver
+    frames: frame_t;        -- VSS sent
     in_frame: boolean;
     line: line_t;
     slice: slice_t;
     offset: offset_t;
     serial: serial_t;
+    passing: boolean;       -- Frame state, after a chunk error Idle
+    losing: boolean;        -- the deskew FIFO drops entries up to the next frame mark
+  end;
+
+  writer_t: record
     fill: 0..1;             -- slots in the funnel word
     low: content_t;         -- its first slot
     queued: queued_t;
@@ -88,23 +100,27 @@ type
     write: word_t;
     free: word_t;
     used: used_t;
-    stopped: boolean;
-    overflow: boolean;      -- registered overflow pulse
+    dropping: boolean;      -- the frame was cut, up to the next frame mark
+    error_due: boolean;     -- an error descriptor follows
   end;
 
 var
-  -- reorder buffer stand-ins
+  -- links and reorder buffer stand-ins
+  source: array [link_t] of source_t;
   writer: array [link_t] of writer_t;
   memory: array [link_t] of array [slot_t] of content_t;
-  live: array [link_t] of array [serial_t] of boolean;   -- chunk stored and not yet freed
+  live: array [link_t] of array [serial_t] of boolean;   -- chunk stored and owned by a descriptor or the writer
+  issued: array [link_t] of array [serial_t] of boolean; -- its descriptor was sent
   arriving: array [link_t] of descriptor_t;              -- desc_valid and desc, undefined if low
+  table_lost: array [link_t] of boolean;                 -- the table lost a descriptor in the last cycle
   faults_left: 0..FAULTS;
-  faulty: boolean;                                       -- a wrong line was sent or a descriptor lost since the last abort
 
   -- merge
-  table: array [link_t] of record count: fill_t; entry: array [0..TABLE-1] of descriptor_t; end;
-  frames_ahead: array [link_t] of ahead_t;
-  desc_overflow: array [link_t] of boolean;              -- registered table overflow
+  table: array [link_t] of record
+    count: fill_t;
+    entry: array [0..TABLE-1] of descriptor_t;
+    skipping: boolean;                                   -- a descriptor was lost, up to the next frame descriptor that fits
+  end;
   in_frame: boolean;
   last_line: line_t;
   last_slice: slice_t;
@@ -113,31 +129,35 @@ var
   slice: slice_t;
   active_line: line_t;
   staged: array [0..1] of chunk_t;                       -- staging queue, head in 0, undefined if empty
-  current: chunk_t;                                      -- chunk being read, undefined if none
-  reads_left: reads_t;                                   -- reads of current still to be accepted
+  current: chunk_t;                                      -- chunk being read or stepped, undefined if none
+  reads_left: reads_t;                                   -- reads or steps of current still to come
   entry: entry_t;                                        -- entry of the next read of current
   first: boolean;
   read_valid: boolean;
   credits: credit_t;
+  frame_sent: boolean;                                   -- a read of the frame being taken was accepted
+  terminate: boolean;                                    -- a drop entry is due
   pack_valid: boolean;
-  pack_end: boolean;
   free_valid: array [link_t] of boolean;
   free_addr: array [link_t] of word_t;
-  free_serial: array [link_t] of serial_t;
-  held: boolean;                                         -- a cause of a later frame waits
-  abort: boolean;
-  flush: boolean;
+  free_serial: array [link_t] of serial_t;              -- undefined for an error descriptor's release
 
   -- packer stand-in
   queue: credit_t;
   credit: boolean;
-  pack_empty: boolean;
 
-  -- order and whole-frame checks, not in the hardware
+  -- checks, not in the hardware
+  taking: frame_t;                                       -- frame being taken
+  clean: array [frame_t] of boolean;                     -- no fault or overflow touched the frame
+  queued: array [link_t] of array [frame_t] of boolean;  -- frame descriptor entered the table
+  dropped: array [link_t] of array [frame_t] of boolean;
+  delivered: array [frame_t] of boolean;
   expect: array [link_t] of content_t;                   -- next stream slot of each link
-  sent: sent_t;                                          -- chunks of the frame passed on
-  taken_whole: boolean;                                  -- last chunk taken before any cause, frame end not yet queued
-  kept: credit_t;                                        -- packer entries of such a frame
+  packing: boolean;                                      -- the packer holds part of a frame
+  packing_frame: frame_t;
+  packing_next: sent_t;                                  -- next place in picture order
+  packing_gap: boolean;
+  stranding: array [link_t] of boolean;                  -- the writer takes a frame that lost a descriptor
 
 -- HELPERS
 
@@ -151,7 +171,7 @@ begin
   return SHORT + serial % 2;
 end;
 
-function slices_of(frame: 1..FRAMES): 1..2;
+function slices_of(frame: frame_t): 1..2;
 begin
   if frame % 2 = 1 then
     return 1;
@@ -160,19 +180,12 @@ begin
   endif;
 end;
 
-procedure raise(var now: boolean; var later: boolean; is_later: boolean);
-begin
-  if SCOPED_ABORT & is_later then
-    later := true;
-  else
-    now := true;
-  endif;
-end;
-
 procedure pop(l: link_t);
 begin
-  for i: 0..TABLE-2 do
-    table[l].entry[i] := table[l].entry[i + 1];
+  for i: 0..TABLE-1 do
+    if i + 1 < TABLE then
+      table[l].entry[i] := table[l].entry[i + 1];
+    endif;
   endfor;
   undefine table[l].entry[TABLE-1];
   table[l].count := table[l].count - 1;
@@ -185,140 +198,260 @@ begin
   writer[l].queued := writer[l].queued + 1;
 end;
 
-procedure clear_writer(l: link_t);
+-- A cut leaves the chunks without a descriptor unowned. Their words stay
+-- until a later release.
+procedure cut_writer(l: link_t);
 begin
-  writer[l].in_frame := false;
-  undefine writer[l].line;
-  undefine writer[l].slice;
-  writer[l].offset := 0;
+  writer[l].dropping := true;
   writer[l].fill := 0;
   undefine writer[l].low;
+  stranding[l] := false;
   writer[l].queued := 0;
   undefine writer[l].queue;
-  writer[l].chunk_start := 0;
-  writer[l].write := 0;
-  writer[l].free := 0;
-  writer[l].used := 0;
-  writer[l].stopped := false;
-  writer[l].overflow := false;
-  undefine memory[l];
   for s: serial_t do
-    live[l][s] := false;
+    if !issued[l][s] then
+      live[l][s] := false;
+    endif;
   endfor;
+end;
+
+procedure disown(l: link_t; desc: descriptor_t);
+begin
+  if desc.kind = CHUNK_DESC then
+    live[l][desc.serial] := false;
+    issued[l][desc.serial] := false;
+  endif;
+end;
+
+-- Words that hold only slots taken after a table lost a descriptor of their
+-- frame. Words of the lost chunk itself are not counted, so an overflow on
+-- them is the frame's own.
+function stranded_words(l: link_t): used_t;
+var stranded: used_t;
+var kept: boolean;
+var seen: boolean;
+begin
+  stranded := 0;
+  for w: word_t do
+    kept := false;
+    seen := false;
+    for h: 0..1 do
+      if !isundefined(memory[l][w * 2 + h].serial) then
+        seen := true;
+        kept := kept | !memory[l][w * 2 + h].stranded;
+      endif;
+    endfor;
+    if seen & !kept & w != writer[l].write then
+      stranded := stranded + 1;
+    endif;
+  endfor;
+  return stranded;
+end;
+
+procedure drop_check(l: link_t; frame: frame_t);
+begin
+  assert !clean[frame] "frame dropped without a cause of its own";
+  assert !dropped[l][frame] "frame dropped twice";
+  dropped[l][frame] := true;
+end;
+
+procedure close_packer();
+begin
+  packing := false;
+  undefine packing_frame;
+  undefine packing_next;
+  undefine packing_gap;
+end;
+
+-- An error mark waits in the deskew FIFO as a frame mark does.
+function error_ready(l: link_t): boolean;
+begin
+  return source[l].in_frame & source[l].passing & !source[l].losing
+    & writer[l].queued = 0 & !writer[l].error_due;
+end;
+
+function loss_ready(l: link_t): boolean;
+begin
+  return !source[l].losing & source[l].in_frame & source[l].passing;
 end;
 
 -- ONE CLOCK CYCLE
 -- go: the link's receiver passes a slot or a frame mark; take: the packer
--- pops; request: another unit raises a cause; wrong: the descriptor finished
--- in this cycle has a wrong line.
+-- pops; fault: a chunk error or a slot lost at the deskew FIFO of a link.
 
-ruleset go0: boolean; go1: boolean; take: boolean; request: request_t; wrong: boolean do
+ruleset go0: boolean; go1: boolean; take: boolean; fault: fault_t do
 rule "cycle"
-  (request = NONE | faults_left > 0) & (!wrong | faults_left > 0) & (request = NONE | !wrong)
+  (fault = NONE | faults_left > 0) & (take | PACKER_STALLS)
+  & (fault != ERROR_0 | (go0 & error_ready(0)))
+  & (fault != ERROR_1 | (go1 & error_ready(1)))
+  & (fault != LOSS_0 | (go0 & loss_ready(0)))
+  & (fault != LOSS_1 | (go1 & loss_ready(1)))
 ==>
 var go: array [link_t] of boolean;
+var error_mark: array [link_t] of boolean;
+var loss: array [link_t] of boolean;
 var write: array [link_t] of boolean;
-var overflow_next: array [link_t] of boolean;
-var desc_overflow_next: array [link_t] of boolean;
+var overflow: array [link_t] of boolean;
 var queued_start: array [link_t] of queued_t;
 var count_start: array [link_t] of fill_t;
-var table_later: array [link_t] of boolean;
-var link_later: array [link_t] of boolean;
-var all_later: boolean;
-var reading: boolean;
-var framing: boolean;
-var start_ready: boolean;
-var empty_next: boolean;
-var now: boolean;
-var later: boolean;
-var order_fault: boolean;
-var abort_next: boolean;
-var flush_next: boolean;
+var in_flight: array [link_t] of boolean;
+var waiting: array [link_t] of boolean;
+var unpaired: array [link_t] of boolean;
+var freeing: array [link_t] of boolean;
+var error_release: array [link_t] of boolean;
+var read_idle: boolean;
+var head: array [link_t] of descriptor_t;
+var expected: descriptor_t;
+var frame_abort: boolean;
 var frame_start: boolean;
-var took_last: boolean;
-var accept: boolean;
-var credits_next: 0..QUEUE + 1;
+var take_chunk: boolean;
 var staged_room: boolean;
-var head: descriptor_t;
-var ok: boolean;
+var accept: boolean;
+var step: boolean;
+var advance: boolean;
+var last_read: boolean;
+var shared: boolean;
+var staged_take: boolean;
+var terminate_now: boolean;
+var terminate_next: boolean;
+var credits_next: 0..QUEUE + 1;
+var old_credit: boolean;
+var next_pack_valid: boolean;
+var next_free_valid: array [link_t] of boolean;
 var chunk: chunk_t;
 var desc: descriptor_t;
 var word: queued_word_t;
 var data: content_t;
 var owner: chunk_t;
 var old_arriving: array [link_t] of descriptor_t;
-var next_pack_valid: boolean;
-var next_pack_end: boolean;
-var next_free_valid: array [link_t] of boolean;
 var released: 0..WORDS;
-var old_credit: boolean;
 var slot: slot_t;
 var length: 0..SLOTS;
 var last: boolean;
-var last_read: boolean;
-var shared: boolean;
+var skip: boolean;
+var room: boolean;
 var first_lane: lane_t;
 var last_lane: lane_t;
 var end_lane: lane_t;
+var pair_tag: frame_t;
+var framing: boolean;
+var error_start: array [link_t] of boolean;
+var mark: array [link_t] of boolean;
+var used_start: array [link_t] of used_t;
+var stranded_start: array [link_t] of used_t;
 begin
   undefine chunk;
   undefine desc;
   go[0] := go0;
   go[1] := go1;
   old_credit := credit;
-  now := false;
-  later := false;
-  order_fault := false;
+  frame_abort := false;
   frame_start := false;
-  took_last := false;
-
-  -- START OF CYCLE
-  reading := in_frame | !isundefined(staged[0].link) | !isundefined(current.link);
-  framing := in_frame;
-  start_ready := !START_WAIT
-               | (isundefined(staged[0].link) & isundefined(current.link) & !pack_valid & pack_empty & !held);
-  empty_next := !pack_valid & queue = 0;
-  all_later := !abort & reading & !in_frame;
-  for l: link_t do
-    queued_start[l] := writer[l].queued;
-    count_start[l] := table[l].count;
-    table_later[l] := !abort & in_frame & frames_ahead[l] > 0;
-    link_later[l] := table_later[l];
-    if !abort & in_frame & !isundefined(arriving[l].frame) then
-      link_later[l] := link_later[l] | arriving[l].frame;
-    endif;
-    overflow_next[l] := false;
-    desc_overflow_next[l] := false;
-  endfor;
-
-  -- CAUSES FROM OTHER UNITS AND REGISTERS
-  if request != NONE then
+  take_chunk := false;
+  if fault != NONE then
     faults_left := faults_left - 1;
   endif;
-  if request = RECEIVER_0 then
-    raise(now, later, all_later | link_later[0]);
-  elsif request = RECEIVER_1 then
-    raise(now, later, all_later | link_later[1]);
-  elsif request = FRAME_LAG then
-    raise(now, later, !abort & reading);
-  endif;
+  error_mark[0] := fault = ERROR_0;
+  error_mark[1] := fault = ERROR_1;
+  loss[0] := fault = LOSS_0;
+  loss[1] := fault = LOSS_1;
+
+  -- START OF CYCLE
+  -- Frames pair by number, so the pair tag is the frame number, and a VSS
+  -- waits while the other link has not sent its own.
+  framing := in_frame;
   for l: link_t do
-    if writer[l].overflow then
-      raise(now, later, all_later | table_later[l]);
+    error_start[l] := writer[l].error_due;
+    used_start[l] := writer[l].used;
+    -- stranded words matter only to an overflow
+    stranded_start[l] := 0;
+    if writer[l].used >= WORDS - 2 then
+      stranded_start[l] := stranded_words(l);
     endif;
-    if desc_overflow[l] & !abort then
-      raise(now, later, all_later | table_later[l]);
+    queued_start[l] := writer[l].queued;
+    count_start[l] := table[l].count;
+    if table[l].count > 0 then
+      head[l] := table[l].entry[0];
+    else
+      undefine head[l];
     endif;
+    in_flight[l] := false;
+    if !isundefined(arriving[l].kind) then
+      in_flight[l] := arriving[l].kind = FRAME_DESC;
+    endif;
+    waiting[l] := source[l].frames > source[1 - l].frames;
+    overflow[l] := false;
+    mark[l] := false;
+    unpaired[l] := false;
+    freeing[l] := false;
+    error_release[l] := false;
   endfor;
+  read_idle := isundefined(staged[0].link) & isundefined(current.link);
+  if source[0].frames > source[1].frames then
+    pair_tag := source[0].frames;
+  else
+    pair_tag := source[1].frames;
+  endif;
+  staged_room := isundefined(staged[1].link);
+
+  -- ORDER AND CHECKS
+  -- The head of the expected link is judged at once. A frame descriptor
+  -- after a cut, or an error descriptor, drops the frame as a cut.
+  if in_frame then
+    if table[link].count > 0 then
+      expected := head[link];
+      if expected.kind != CHUNK_DESC | expected.slice != slice then
+        frame_abort := true;
+      elsif link = 0 & slice = 0 then
+        take_chunk := staged_room;
+      elsif expected.line != active_line then
+        frame_abort := true;
+      else
+        take_chunk := staged_room;
+      endif;
+    endif;
+  else
+    if table[0].count > 0 & table[1].count > 0 then
+      if head[0].kind = FRAME_DESC & head[1].kind = FRAME_DESC then
+        if head[0].tag = head[1].tag | !TAG_START then
+          frame_start := true;
+        elsif head[0].tag < head[1].tag then
+          unpaired[0] := true;
+        else
+          unpaired[1] := true;
+        endif;
+      endif;
+    endif;
+
+    -- a head frame whose partner cannot come
+    for l: link_t do
+      if table[l].count > 0 & table[1 - l].count = 0 & !in_flight[1 - l] then
+        if head[l].kind = FRAME_DESC & !(waiting[l] & pair_tag = head[l].tag) then
+          unpaired[l] := true;
+        endif;
+      endif;
+    endfor;
+
+    -- outside a frame every other head is dropped, a chunk through the
+    -- staging queue and an error descriptor once the reads are idle
+    for l: link_t do
+      if table[l].count > 0 then
+        if head[l].kind = CHUNK_DESC & staged_room & !freeing[0] then
+          freeing[l] := true;
+        elsif head[l].kind = ERROR_DESC & read_idle & !error_release[0] then
+          error_release[l] := true;
+        endif;
+      endif;
+    endfor;
+  endif;
 
   -- BANK ARBITRATION
   -- The read takes its pair unless the write queue is full, which writes.
   for l: link_t do
     write[l] := false;
-    if writer[l].queued > 0 & !writer[l].stopped & (!abort | WRITE_IN_ABORT) then
-      if writer[l].used = WORDS then
-        writer[l].stopped := true;
-        overflow_next[l] := true;
+    if writer[l].queued > 0 & !writer[l].dropping then
+      if writer[l].used = WORDS - 1 then
+        overflow[l] := true;
       else
         write[l] := true;
       endif;
@@ -338,45 +471,44 @@ begin
 
   -- PACKER
   credit := false;
-  if take & queue > 0 & (!flush | PACKER_POP_IN_FLUSH) then
+  if take & queue > 0 then
     queue := queue - 1;
     credit := true;
-    if kept > 0 then
-      kept := kept - 1;
-    endif;
   endif;
-  if pack_valid & !flush then
+  if pack_valid then
     assert queue < QUEUE "packer queue overflow";
     queue := queue + 1;
-    if pack_end & taken_whole then
-      taken_whole := false;
-      kept := queue;
-    endif;
-  endif;
-  if flush then
-    assert !taken_whole & kept = 0 "frame cut after its last chunk was taken";
-    queue := 0;
   endif;
 
   -- RELEASE
   for l: link_t do
-    if free_valid[l] & !abort then
-      assert live[l][free_serial[l]] "release of a chunk not in use";
+    if free_valid[l] then
       released := (free_addr[l] + WORDS - writer[l].free) % WORDS;
+      if !isundefined(free_serial[l]) then
+        assert live[l][free_serial[l]] "release of a chunk not in use";
+        assert released > 0 "release of the whole buffer counts no word";
+      endif;
       assert released <= writer[l].used "release of words not in use";
       for i: 0..WORDS-1 do
         if i < released then
           for h: 0..1 do
             slot := ((writer[l].free + i) % WORDS) * 2 + h;
             if !isundefined(memory[l][slot].serial) then
-              assert memory[l][slot].serial = free_serial[l] | !live[l][memory[l][slot].serial]
-                "release of words of another chunk";
+              if isundefined(free_serial[l]) then
+                assert !live[l][memory[l][slot].serial] "release of words of another chunk";
+              else
+                assert memory[l][slot].serial = free_serial[l] | !live[l][memory[l][slot].serial]
+                  "release of words of another chunk";
+              endif;
               undefine memory[l][slot];
             endif;
           endfor;
         endif;
       endfor;
-      live[l][free_serial[l]] := false;
+      if !isundefined(free_serial[l]) then
+        live[l][free_serial[l]] := false;
+        issued[l][free_serial[l]] := false;
+      endif;
       writer[l].free := free_addr[l];
       writer[l].used := writer[l].used - released;
     endif;
@@ -403,19 +535,16 @@ begin
       if word.last then
         length := (writer[l].write * 2 + word.end_lane + SLOTS - writer[l].chunk_start) % SLOTS + 1;
         assert length = length_of(word.serial) "descriptor length differs from the chunk";
-        desc.frame := false;
+        desc.kind := CHUNK_DESC;
         desc.start := writer[l].chunk_start;
         desc.length := length;
         desc.line := word.line;
-        if wrong & faults_left > 0 then
-          desc.line := 1 - word.line;
-          faults_left := faults_left - 1;
-          faulty := true;
-        endif;
         desc.slice := word.slice;
         desc.serial := word.serial;
         desc.index := word.index;
+        desc.frame := source[l].frames;
         arriving[l] := desc;
+        issued[l][word.serial] := true;
         writer[l].chunk_start := (writer[l].write * 2 + word.end_lane + 1) % SLOTS;
       endif;
       if word.advance then
@@ -429,186 +558,284 @@ begin
       writer[l].queued := writer[l].queued - 1;
     endif;
 
-    if go[l] & writer[l].in_frame & !writer[l].stopped & (!abort | WRITE_IN_ABORT) then
-      data.serial := writer[l].serial;
-      data.offset := writer[l].offset;
-      if writer[l].offset = 0 then
-        assert !live[l][writer[l].serial] "chunk number in use";
-        live[l][writer[l].serial] := true;
-      endif;
-      last := writer[l].offset + 1 = length_of(writer[l].serial);
-      undefine word;
-      word.last := last;
-      if last then
-        word.line := writer[l].line;
-        word.slice := writer[l].slice;
-        word.serial := writer[l].serial;
-        word.index := writer[l].line * 2 * slices_of(writer[l].frames) + l * slices_of(writer[l].frames)
-                      + writer[l].slice;
-      endif;
-      if writer[l].fill = 0 then
-        writer[l].fill := 1;
-        writer[l].low := data;
-        if last then
-          word.advance := false;
-          word.end_lane := 0;
-          word.data[0] := data;
-          push(l, word);
+    -- slots of the frame
+    if go[l] & source[l].in_frame then
+      if error_mark[l] then
+        -- chunk error: an error mark, and Idle until the next VSS
+        clean[source[l].frames] := false;
+        source[l].passing := false;
+        if !writer[l].dropping then
+          writer[l].error_due := true;
         endif;
-      else
-        word.advance := true;
-        if last then
-          word.end_lane := 1;
+        cut_writer(l);
+      elsif source[l].passing & loss[l] then
+        clean[source[l].frames] := false;
+        source[l].losing := true;
+      elsif source[l].passing & !source[l].losing & !writer[l].dropping then
+        data.serial := source[l].serial;
+        data.offset := source[l].offset;
+        data.stranded := stranding[l];
+        if source[l].offset = 0 then
+          assert !live[l][source[l].serial] "chunk number in use";
+          live[l][source[l].serial] := true;
         endif;
-        word.data[0] := writer[l].low;
-        word.data[1] := data;
-        push(l, word);
-        writer[l].fill := 0;
-        undefine writer[l].low;
-      endif;
-      if !last then
-        writer[l].offset := writer[l].offset + 1;
-      else
-        writer[l].serial := (writer[l].serial + 1) % 4;
-        writer[l].offset := 0;
-        if writer[l].slice < slices_of(writer[l].frames) - 1 then
-          writer[l].slice := writer[l].slice + 1;
-        elsif writer[l].line < CHUNKS / slices_of(writer[l].frames) - 1 then
-          writer[l].slice := 0;
-          writer[l].line := writer[l].line + 1;
+        last := source[l].offset + 1 = length_of(source[l].serial);
+        undefine word;
+        word.last := last;
+        if last then
+          word.line := source[l].line;
+          word.slice := source[l].slice;
+          word.serial := source[l].serial;
+          word.index := source[l].line * 2 * slices_of(source[l].frames) + l * slices_of(source[l].frames)
+                        + source[l].slice;
+        endif;
+        if writer[l].fill = 0 then
+          writer[l].fill := 1;
+          writer[l].low := data;
+          if last then
+            word.advance := false;
+            word.end_lane := 0;
+            word.data[0] := data;
+            push(l, word);
+          endif;
         else
-          writer[l].in_frame := false;
-          undefine writer[l].line;
-          undefine writer[l].slice;
+          word.advance := true;
+          if last then
+            word.end_lane := 1;
+          endif;
+          word.data[0] := writer[l].low;
+          word.data[1] := data;
+          push(l, word);
+          writer[l].fill := 0;
+          undefine writer[l].low;
         endif;
       endif;
-    elsif go[l] & !writer[l].in_frame & writer[l].frames < FRAMES & !abort & !writer[l].stopped
-        & queued_start[l] = 0 then
-      -- a frame mark waits for every earlier word, to keep its descriptor last
+
+      -- next slot of the link
+      if source[l].offset + 1 < length_of(source[l].serial) then
+        source[l].offset := source[l].offset + 1;
+      else
+        source[l].serial := (source[l].serial + 1) % (FRAMES * CHUNKS);
+        source[l].offset := 0;
+        if source[l].slice < slices_of(source[l].frames) - 1 then
+          source[l].slice := source[l].slice + 1;
+        elsif source[l].line < CHUNKS / slices_of(source[l].frames) - 1 then
+          source[l].slice := 0;
+          source[l].line := source[l].line + 1;
+        else
+          source[l].in_frame := false;
+          source[l].passing := false;
+          undefine source[l].line;
+          undefine source[l].slice;
+        endif;
+      endif;
+
+    -- a frame mark waits for every earlier word and descriptor, to keep its descriptor last
+    elsif go[l] & !source[l].in_frame & source[l].frames < FRAMES & source[1 - l].frames >= source[l].frames
+        & queued_start[l] = 0 & !error_start[l] then
+      source[l].frames := source[l].frames + 1;
+      source[l].in_frame := true;
+      source[l].line := 0;
+      source[l].slice := 0;
+      source[l].offset := 0;
+      source[l].passing := true;
+      mark[l] := true;
+      stranding[l] := false;
+      -- after a cut the writer restarts at a word of its own, if one is free
+      if writer[l].dropping | source[l].losing then
+        cut_writer(l);
+        skip := writer[l].chunk_start = writer[l].write * 2 + 1;
+        room := used_start[l] + (skip ? 1 : 0) < WORDS - 1;
+        if room then
+          writer[l].dropping := false;
+          if skip then
+            writer[l].write := (writer[l].write + 1) % WORDS;
+            writer[l].used := writer[l].used + 1;
+          endif;
+          writer[l].chunk_start := writer[l].write * 2;
+        else
+          -- the frame's own unless the buffer had room without stranded words
+          if used_start[l] + (skip ? 1 : 0) - stranded_start[l] >= WORDS - 1 then
+            clean[source[l].frames] := false;
+          endif;
+          writer[l].error_due := true;
+        endif;
+      endif;
       undefine desc;
-      desc.frame := true;
+      desc.kind := FRAME_DESC;
       desc.start := 0;
       desc.length := SHORT;
-      writer[l].frames := writer[l].frames + 1;
-      desc.line := CHUNKS / slices_of(writer[l].frames) - 1;
-      desc.slice := slices_of(writer[l].frames) - 1;
+      desc.line := CHUNKS / slices_of(source[l].frames) - 1;
+      desc.slice := slices_of(source[l].frames) - 1;
+      desc.tag := source[l].frames;
+      desc.cut := source[l].losing;
       desc.serial := 0;
       desc.index := 0;
+      desc.frame := source[l].frames;
       arriving[l] := desc;
-      writer[l].in_frame := true;
-      writer[l].line := 0;
-      writer[l].slice := 0;
-      writer[l].offset := 0;
+      source[l].losing := false;
+    endif;
+
+    -- an overflow drops the queued words and cuts the frame
+    if overflow[l] then
+      if used_start[l] - stranded_start[l] >= WORDS - 1 then
+        clean[source[l].frames] := false;
+      endif;
+      writer[l].error_due := true;
+      cut_writer(l);
+    endif;
+
+    -- A table loss of the last cycle cuts the frame in the same way, but
+    -- sends no error descriptor because the table skips the frame anyway.
+    -- A frame mark in either cycle starts the next frame, which is left alone.
+    if table_lost[l] & !mark[l] then
+      cut_writer(l);
+    endif;
+
+    -- error descriptor, when no other descriptor is sent
+    if error_start[l] & isundefined(arriving[l].kind) then
+      undefine desc;
+      desc.kind := ERROR_DESC;
+      desc.start := writer[l].write * 2;
+      desc.length := SHORT;
+      desc.frame := source[l].frames;
+      arriving[l] := desc;
+      writer[l].error_due := false;
     endif;
   endfor;
 
-  -- ORDER AND CHECKS
-  staged_room := isundefined(staged[1].link);
-  if !abort then
-    if !in_frame then
-      if start_ready & table[0].count > 0 & table[1].count > 0 & table[0].entry[0].frame & table[1].entry[0].frame then
-        last_line := table[0].entry[0].line;
-        last_slice := table[0].entry[0].slice;
-        pop(0);
-        pop(1);
-        frame_start := true;
-        in_frame := true;
-        line := 0;
-        link := 0;
-        slice := 0;
-      elsif (table[0].count > 0 & !table[0].entry[0].frame) | (table[1].count > 0 & !table[1].entry[0].frame) then
-        order_fault := true;
-        raise(now, later, all_later);
-      endif;
-    elsif staged_room & table[link].count > 0 then
-      head := table[link].entry[0];
-      ok := true;
-      if head.frame | head.slice != slice then
-        ok := false;
-      elsif link = 0 & slice = 0 then
-        active_line := head.line;
-      elsif head.line != active_line then
-        ok := false;
-      endif;
-      if !ok then
-        order_fault := true;
-        raise(now, later, false);
-      else
-        pop(link);
-        chunk.link := link;
-        chunk.start := head.start;
-        chunk.length := head.length;
-        chunk.serial := head.serial;
-        chunk.index := head.index;
-        chunk.frame_last := false;
-        if slice < last_slice then
-          slice := slice + 1;
-        elsif link = 0 then
-          slice := 0;
-          link := 1;
-        elsif line < last_line then
-          slice := 0;
-          link := 0;
-          line := line + 1;
-        else
-          chunk.frame_last := true;
-          took_last := true;
-          in_frame := false;
-          undefine last_line;
-          undefine last_slice;
-          undefine line;
-          undefine link;
-          undefine slice;
-          undefine active_line;
-        endif;
-      endif;
+  -- POPS AND STAGING
+  if frame_abort then
+    drop_check(0, taking);
+    drop_check(1, taking);
+    in_frame := false;
+    undefine last_line;
+    undefine last_slice;
+    undefine line;
+    undefine link;
+    undefine slice;
+    undefine active_line;
+    undefine taking;
+  elsif frame_start then
+    last_line := head[0].line;
+    last_slice := head[0].slice;
+    taking := head[0].frame;
+    assert head[0].frame = head[1].frame "frame of two pictures";
+    pop(0);
+    pop(1);
+    in_frame := true;
+    line := 0;
+    link := 0;
+    slice := 0;
+  elsif take_chunk then
+    if link = 0 & slice = 0 then
+      active_line := head[0].line;
+    endif;
+    pop(link);
+    chunk.link := link;
+    chunk.start := expected.start;
+    chunk.length := expected.length;
+    chunk.serial := expected.serial;
+    chunk.index := expected.index;
+    chunk.frame := expected.frame;
+    chunk.discard := false;
+    chunk.current := true;
+    chunk.frame_last := false;
+    if slice < last_slice then
+      slice := slice + 1;
+    elsif link = 0 then
+      slice := 0;
+      link := 1;
+    elsif line < last_line then
+      slice := 0;
+      link := 0;
+      line := line + 1;
+    else
+      chunk.frame_last := true;
+      in_frame := false;
+      undefine last_line;
+      undefine last_slice;
+      undefine line;
+      undefine link;
+      undefine slice;
+      undefine active_line;
+      undefine taking;
     endif;
   endif;
+  for l: link_t do
+    if unpaired[l] then
+      drop_check(l, head[l].frame);
+      pop(l);
+    elsif !framing & count_start[l] > 0 then
+      if error_release[l] then
+        pop(l);
+      elsif freeing[l] then
+        chunk.link := l;
+        chunk.start := head[l].start;
+        chunk.length := head[l].length;
+        chunk.serial := head[l].serial;
+        chunk.index := head[l].index;
+        chunk.frame := head[l].frame;
+        chunk.discard := true;
+        chunk.current := false;
+        chunk.frame_last := false;
+        pop(l);
+      endif;
+    endif;
+  endfor;
 
   -- DESCRIPTOR TABLES
-  -- A frame descriptor counts as ahead even when it overflows the table.
+  -- A full table at the start of the cycle loses the descriptor, and then
+  -- every chunk and error descriptor up to the next frame descriptor that
+  -- fits. Each loss at a full table is reported to the writer.
   for l: link_t do
-    if !isundefined(old_arriving[l].frame) & !abort then
-      if old_arriving[l].frame & !frame_start then
-        frames_ahead[l] := frames_ahead[l] + 1;
-      elsif !old_arriving[l].frame & frame_start then
-        frames_ahead[l] := frames_ahead[l] - 1;
-      endif;
+    table_lost[l] := false;
+    if !isundefined(old_arriving[l].kind) then
       if count_start[l] = TABLE then
-        desc_overflow_next[l] := true;
-        faulty := true;
+        clean[old_arriving[l].frame] := false;
+        table[l].skipping := true;
+        disown(l, old_arriving[l]);
+        if !mark[l] then
+          table_lost[l] := TABLE_CUT;
+          stranding[l] := true;
+        endif;
+      elsif table[l].skipping & old_arriving[l].kind != FRAME_DESC then
+        disown(l, old_arriving[l]);
       else
         table[l].entry[table[l].count] := old_arriving[l];
         table[l].count := table[l].count + 1;
+        table[l].skipping := false;
+        if old_arriving[l].kind = FRAME_DESC then
+          queued[l][old_arriving[l].frame] := true;
+        endif;
       endif;
-    elsif frame_start then
-      frames_ahead[l] := frames_ahead[l] - 1;
     endif;
   endfor;
 
-  -- ABORT DECISION
-  -- A cause of a later frame is held until the frame being read has no reads
-  -- left. Only a cause of the frame being read flushes the packer.
-  assert !order_fault | faulty "order check fired without a fault";
-  if SCOPED_ABORT then
-    abort_next := now | (held & !reading & !abort);
-    flush_next := now & framing & !abort;
-  else
-    abort_next := now;
-    flush_next := now;
-  endif;
-
   -- READS
+  -- A dropped chunk steps through its entries without reads. A frame drop
+  -- marks its own staged and current chunks dropped.
+  step := !isundefined(current.link);
+  if step then
+    step := current.discard;
+  endif;
+  advance := accept | step;
+  last_read := false;
+  if advance then
+    last_read := reads_left = 1;
+  endif;
+  shared := false;
+  if !isundefined(current.link) & !isundefined(staged[0].link) then
+    shared := staged[0].link = current.link & staged[0].start / 4 = entry & staged[0].discard = current.discard;
+  endif;
+  staged_take := !isundefined(staged[0].link) & (isundefined(current.link) | (advance & last_read));
   next_pack_valid := false;
-  next_pack_end := false;
   next_free_valid[0] := false;
   next_free_valid[1] := false;
   if accept then
-    next_pack_valid := !abort_next;
-    last_read := reads_left = 1;
-    shared := false;
-    if last_read & !isundefined(staged[0].link) then
-      shared := staged[0].link = current.link & staged[0].start / 4 = entry;
+    next_pack_valid := true;
+    if current.current then
+      frame_sent := true;
     endif;
     first_lane := first ? current.start % 4 : 0;
     end_lane := (current.start % 4 + current.length - 1) % 4;
@@ -623,65 +850,127 @@ begin
         data := memory[current.link][entry * 4 + k];
         assert !isundefined(data.serial) "read data of another chunk";
         assert data.serial = owner.serial "read data of another chunk";
-        if !abort_next then
-          if isundefined(expect[current.link].serial) then
-            assert data.offset = 0 "chunk passed on from its middle";
-          else
-            assert data.serial = expect[current.link].serial & data.offset = expect[current.link].offset
-              "chunk bytes out of order";
+        if isundefined(expect[current.link].serial) then
+          assert data.offset = 0 "chunk passed on from its middle";
+        else
+          assert data.serial > expect[current.link].serial
+                 | (data.serial = expect[current.link].serial & data.offset = expect[current.link].offset)
+            "chunk bytes out of order";
+          assert data.serial = expect[current.link].serial | data.offset = 0 "chunk passed on from its middle";
+        endif;
+        if data.offset = 0 then
+          if !packing then
+            packing := true;
+            packing_frame := owner.frame;
+            packing_next := 0;
+            packing_gap := false;
           endif;
-          if data.offset = 0 then
-            assert sent < 2 * CHUNKS & owner.index = sent "chunk out of picture order";
-            sent := sent + 1;
+          assert owner.frame = packing_frame "bytes of two frames in one packer frame";
+          assert owner.index >= packing_next "chunk out of picture order";
+          if owner.index > packing_next then
+            packing_gap := true;
           endif;
-          if data.offset + 1 < length_of(data.serial) then
-            expect[current.link].serial := data.serial;
-            expect[current.link].offset := data.offset + 1;
-          else
-            expect[current.link].serial := (data.serial + 1) % 4;
-            expect[current.link].offset := 0;
-          endif;
+          packing_next := owner.index + 1;
+        endif;
+        if data.offset + 1 < length_of(data.serial) then
+          expect[current.link].serial := data.serial;
+          expect[current.link].offset := data.offset + 1;
+        elsif data.serial + 1 < FRAMES * CHUNKS then
+          expect[current.link].serial := data.serial + 1;
+          expect[current.link].offset := 0;
+        else
+          undefine expect[current.link];
         endif;
       endif;
     endfor;
-    if last_read & current.frame_last & !abort_next then
-      assert sent = 2 * CHUNKS "frame ended with a gap";
-      sent := 0;
-      next_pack_end := true;
+    if last_read & current.frame_last then
+      assert !packing_gap & packing_next = 2 * CHUNKS "frame ended with a gap";
+      for f: frame_t do
+        if f >= packing_frame then
+          assert !delivered[f] "frames out of order";
+        endif;
+      endfor;
+      delivered[packing_frame] := true;
+      close_packer();
     endif;
+  endif;
+  if advance then
     if last_read then
-      next_free_valid[current.link] := !abort_next;
+      next_free_valid[current.link] := true;
       free_addr[current.link] := ((current.start + current.length) / 2) % WORDS;
       free_serial[current.link] := current.serial;
-      if shared then
-        assert reads_of(staged[0].start, staged[0].length) = 2 "shared read ends the next chunk";
-        current := staged[0];
-        reads_left := 1;
-        entry := (entry + 1) % ENTRIES;
-        first := false;
-        staged[0] := staged[1];
-        undefine staged[1];
-      else
-        undefine current;
-        undefine reads_left;
-        undefine entry;
-        undefine first;
+    endif;
+  endif;
+  for l: link_t do
+    if error_release[l] then
+      next_free_valid[l] := true;
+      free_addr[l] := head[l].start / 2;
+      undefine free_serial[l];
+    endif;
+  endfor;
+
+  -- drop entry
+  terminate_now := terminate & !accept & credits > 0;
+  terminate_next := (terminate & !terminate_now) | (frame_abort & END_ENTRY & frame_sent);
+  if terminate_now then
+    assert packing "drop entry without bytes of its frame";
+    close_packer();
+    next_pack_valid := true;
+  endif;
+
+  -- current and staging queue
+  if frame_abort then
+    for k: 0..1 do
+      if !isundefined(staged[k].link) then
+        if staged[k].current | !OWN_STAGE then
+          staged[k].discard := true;
+        endif;
       endif;
+    endfor;
+    if !isundefined(current.link) then
+      if current.current | !OWN_STAGE then
+        current.discard := true;
+      endif;
+    endif;
+  endif;
+  if frame_start then
+    frame_sent := false;
+    for k: 0..1 do
+      if !isundefined(staged[k].link) then
+        staged[k].current := false;
+      endif;
+    endfor;
+    if !isundefined(current.link) then
+      current.current := false;
+    endif;
+  endif;
+  if staged_take then
+    if shared then
+      current := staged[0];
+      reads_left := reads_of(staged[0].start, staged[0].length) - 1;
+      entry := (entry + 1) % ENTRIES;
+      first := false;
+    else
+      current := staged[0];
+      reads_left := reads_of(staged[0].start, staged[0].length);
+      entry := staged[0].start / 4;
+      first := true;
+    endif;
+    staged[0] := staged[1];
+    undefine staged[1];
+  elsif advance then
+    if last_read then
+      undefine current;
+      undefine reads_left;
+      undefine entry;
+      undefine first;
     else
       reads_left := reads_left - 1;
       entry := (entry + 1) % ENTRIES;
       first := false;
     endif;
   endif;
-  if isundefined(current.link) & !isundefined(staged[0].link) & !abort then
-    current := staged[0];
-    reads_left := reads_of(staged[0].start, staged[0].length);
-    entry := staged[0].start / 4;
-    first := true;
-    staged[0] := staged[1];
-    undefine staged[1];
-  endif;
-  if !isundefined(chunk.link) & !abort then
+  if !isundefined(chunk.link) then
     if isundefined(staged[0].link) then
       staged[0] := chunk;
     else
@@ -690,84 +979,32 @@ begin
   endif;
 
   -- CREDITS
-  -- A flush empties the packer queue, so every credit is back.
-  if flush then
-    credits := QUEUE;
-  else
-    credits_next := credits;
-    if accept then
-      credits_next := credits_next - 1;
-    endif;
-    if old_credit then
-      credits_next := credits_next + 1;
-    endif;
-    assert credits_next <= QUEUE "credit returned twice";
-    credits := credits_next;
+  credits_next := credits;
+  if accept | terminate_now then
+    credits_next := credits_next - 1;
   endif;
-  read_valid := !isundefined(current.link) & credits > 0 & !abort_next & !abort;
+  if old_credit then
+    credits_next := credits_next + 1;
+  endif;
+  assert credits_next <= QUEUE "credit returned twice";
+  credits := credits_next;
+  terminate := terminate_next;
+  read_valid := !isundefined(current.link) & credits > 0 & !terminate;
+  if read_valid then
+    read_valid := !current.discard;
+  endif;
+  if !in_frame then
+    frame_sent := false;
+  endif;
 
   pack_valid := next_pack_valid;
-  pack_end := next_pack_end;
   free_valid := next_free_valid;
-  if !next_pack_valid then
-    undefine pack_end;
-  endif;
   for l: link_t do
     if !next_free_valid[l] then
       undefine free_addr[l];
       undefine free_serial[l];
     endif;
   endfor;
-  pack_empty := empty_next;
-  if took_last & !now & !later then
-    taken_whole := true;
-  endif;
-
-  -- ABORT
-  -- The frame pairing drops a picture that either link has begun, so both
-  -- links go on with the next one.
-  if abort then
-    assert !taken_whole "frame cut after its last chunk was taken";
-    if writer[0].frames < writer[1].frames then
-      writer[0].frames := writer[1].frames;
-    else
-      writer[1].frames := writer[0].frames;
-    endif;
-    for l: link_t do
-      table[l].count := 0;
-      undefine table[l].entry;
-      frames_ahead[l] := 0;
-      clear_writer(l);
-      undefine expect[l];
-    endfor;
-    if !WRITE_IN_ABORT then
-      undefine arriving;
-    endif;
-    in_frame := false;
-    undefine last_line;
-    undefine last_slice;
-    undefine line;
-    undefine link;
-    undefine slice;
-    undefine active_line;
-    undefine staged;
-    undefine current;
-    undefine reads_left;
-    undefine entry;
-    undefine first;
-    read_valid := false;
-    held := false;
-    faulty := false;
-    sent := 0;
-  else
-    held := held | later;
-    for l: link_t do
-      writer[l].overflow := overflow_next[l];
-    endfor;
-  endif;
-  desc_overflow := desc_overflow_next;
-  abort := abort_next;
-  flush := flush_next;
 end;
 endruleset;
 
@@ -775,35 +1012,75 @@ endruleset;
 -- From every state the merge can come to rest: every frame sent, nothing on
 -- its way, all credits back, and the merge waiting for a table that is empty.
 
+function at_rest(): boolean;
+begin
+  return !terminate
+    & source[0].frames = FRAMES & !source[0].in_frame & writer[0].queued = 0 & !writer[0].error_due
+    & source[1].frames = FRAMES & !source[1].in_frame & writer[1].queued = 0 & !writer[1].error_due
+    & isundefined(arriving[0].kind) & isundefined(arriving[1].kind)
+    & !table_lost[0] & !table_lost[1]
+    & isundefined(staged[0].link) & isundefined(current.link)
+    & !pack_valid & !free_valid[0] & !free_valid[1]
+    & queue = 0 & !credit & credits = QUEUE
+    & (!in_frame -> table[0].count = 0 & table[1].count = 0)
+    & (in_frame -> table[link].count = 0);
+end;
+
 liveness "merge comes to rest"
-  !abort & !flush & !held
-  & writer[0].frames = FRAMES & !writer[0].in_frame & writer[0].queued = 0
-  & writer[1].frames = FRAMES & !writer[1].in_frame & writer[1].queued = 0
-  & isundefined(arriving[0].frame) & isundefined(arriving[1].frame)
-  & isundefined(staged[0].link) & isundefined(current.link)
-  & !pack_valid & !free_valid[0] & !free_valid[1]
-  & queue = 0 & !credit & credits = QUEUE
-  & (in_frame | table[0].count = 0 | table[1].count = 0)
-  & (!in_frame | table[link].count = 0);
+  at_rest();
 
 invariant "every credit is held once"
-  flush | credits + (pack_valid ? 1 : 0) + queue + (credit ? 1 : 0) = QUEUE;
+  credits + (pack_valid ? 1 : 0) + queue + (credit ? 1 : 0) = QUEUE;
+
+invariant "clean frame lost"
+  at_rest() -> forall f: frame_t do f = 0 | !clean[f] | delivered[f] endforall;
+
+invariant "frame neither delivered nor dropped"
+  at_rest() -> forall l: link_t do forall f: frame_t do
+    !queued[l][f] | delivered[f] | dropped[l][f] | (in_frame & taking = f)
+    | exists i: 0..TABLE-1 do i < table[l].count & table[l].entry[i].kind = FRAME_DESC & table[l].entry[i].frame = f endexists
+  endforall endforall;
+
 
 startstate
 begin
   for l: link_t do
-    writer[l].frames := 0;
-    writer[l].serial := 0;
-    clear_writer(l);
+    source[l].frames := 0;
+    source[l].in_frame := false;
+    undefine source[l].line;
+    undefine source[l].slice;
+    source[l].offset := 0;
+    source[l].serial := 0;
+    source[l].passing := false;
+    source[l].losing := false;
+    writer[l].fill := 0;
+    undefine writer[l].low;
+    writer[l].queued := 0;
+    undefine writer[l].queue;
+    writer[l].chunk_start := 0;
+    writer[l].write := 0;
+    writer[l].free := 0;
+    writer[l].used := 0;
+    writer[l].dropping := false;
+    writer[l].error_due := false;
+    undefine memory[l];
+    for s: serial_t do
+      live[l][s] := false;
+      issued[l][s] := false;
+    endfor;
     table[l].count := 0;
     undefine table[l].entry;
-    frames_ahead[l] := 0;
-    desc_overflow[l] := false;
+    table[l].skipping := false;
+    table_lost[l] := false;
+    stranding[l] := false;
     undefine expect[l];
+    for f: frame_t do
+      queued[l][f] := false;
+      dropped[l][f] := false;
+    endfor;
   endfor;
   undefine arriving;
   faults_left := FAULTS;
-  faulty := false;
   in_frame := false;
   undefine last_line;
   undefine last_slice;
@@ -818,19 +1095,19 @@ begin
   undefine first;
   read_valid := false;
   credits := QUEUE;
+  frame_sent := false;
+  terminate := false;
   pack_valid := false;
-  undefine pack_end;
   free_valid[0] := false;
   free_valid[1] := false;
   undefine free_addr;
   undefine free_serial;
-  held := false;
-  abort := false;
-  flush := false;
   queue := 0;
   credit := false;
-  pack_empty := true;
-  sent := 0;
-  taken_whole := false;
-  kept := 0;
+  undefine taking;
+  for f: frame_t do
+    clean[f] := true;
+    delivered[f] := false;
+  endfor;
+  close_packer();
 end;

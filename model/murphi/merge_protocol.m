@@ -1,21 +1,20 @@
--- Merge ordering protocol of two links, reorder buffers, descriptor tables and frame abort.
-
 const
-  WORDS: 4;                 -- reorder buffer words per link, two read entries
+  WORDS: 4;                 -- reorder buffer words per link, two read entries, one always free
   TABLE: 2;                 -- descriptor table entries per link
+  STAGE: 2;                 -- staging queue of the merge, ahead of the chunk being read
   LINES: 2;                 -- active lines per frame
   SLICES: 1;                -- slices per link and line
-  MAX_WORDS: 2;             -- chunk length in words
-  FRAMES: 2;                -- frames sent on each link
-  DROPS: 1;                 -- chunks lost on the links
-  REQUESTS: 1;              -- abort requests of the other units
-  VSS_FAULTS: 1;            -- VSS lost to an uncorrectable header, or refused while CTRL.enable is low
+  MAX_WORDS: 2;             -- longest chunk in words, the length following the chunk's place
+  FRAMES: 2;                -- pictures sent on each link
+  FAULTS: 1;                -- missing chunks, chunk errors, lost entries and lost VSS, together
   LINE_BOUND: 3;            -- line start of the waiting link at which an unpaired VSS expires
-  KEEP_PAIRING: true;       -- an abort keeps the frame pairing
-  PAIR_IN_ABORT: true;      -- a VSS in the abort cycle is paired as in any other cycle
-  EXPIRY: true;             -- an unpaired VSS or a dropped mark expires at the skew bound
-  CHECK_PICTURE: true;      -- a frame pair holds one picture
-  CHECK_RECOVERY: true;     -- the last picture is merged after a single disturbance before it
+  TAGS: 256;                -- pair tag values
+  EXPIRY: true;             -- an unpaired VSS expires at the skew bound
+  TAG_START: true;          -- a frame starts only when the pair tags of both heads agree
+  OWN_STAGE: true;          -- a dropped frame discards only its own staged chunks
+  END_ENTRY: true;          -- a dropped frame that reached the packer is ended there by a drop entry
+  SILENT_DROP: true;        -- a head frame is dropped when the other link has no frame to pair
+  TABLE_CUT: true;          -- the writer cuts a frame of which a table lost a descriptor
 
 type
   link_t: 0..1;
@@ -26,23 +25,38 @@ type
   line_t: 0..LINES-1;
   slice_t: 0..SLICES-1;
   picture_t: 0..FRAMES;
+  tag_t: 0..TAGS-1;
   fill_t: 0..TABLE;
   read_t: 0..2;
+  position_t: 0..LINES * 2 * SLICES;
 
-  tag_t: record
+  content_t: record         -- a stored word, not in the hardware
     picture: picture_t;
     line: line_t;
     slice: slice_t;
     offset: offset_t;
+    stranded: boolean;      -- stored after a table lost a descriptor of its frame
   end;
 
+  kind_t: enum { CHUNK_DESC, FRAME_DESC, ERROR_DESC };
+
   descriptor_t: record
-    frame: boolean;
-    start: word_t;
+    kind: kind_t;
+    start: word_t;          -- chunk, or the write pointer of an error descriptor
     length: length_t;
     line: line_t;
     slice: slice_t;
-    picture: picture_t;     -- source frame number, not in the hardware
+    tag: tag_t;             -- frame descriptor
+    cut: boolean;           -- frame descriptor: the link's previous frame lost entries
+    picture: picture_t;     -- not in the hardware
+  end;
+
+  staged_t: record
+    link: link_t;
+    chunk: descriptor_t;
+    discard: boolean;       -- stepped through without reads
+    current: boolean;       -- belongs to the frame being taken
+    frame_last: boolean;
   end;
 
   source_t: record
@@ -51,16 +65,17 @@ type
     line: line_t;
     slice: slice_t;
     offset: offset_t;       -- next word of the chunk
-    length: length_t;       -- chunk length, chosen at its first word
-    lost: boolean;          -- the chunk is lost on the link
+    missing: boolean;       -- the chunk never reaches the receiver's output
   end;
 
   writer_t: record
     write: word_t;
     free: word_t;
     used: used_t;
-    stopped: boolean;       -- overflow seen, no write until the abort
+    dropping: boolean;      -- the link's frame was cut, up to its next frame mark
+    error_due: boolean;     -- an error descriptor follows
     busy: boolean;          -- a chunk is partly written
+    cut_due: boolean;       -- a table lost a descriptor of the frame
     start: word_t;
     words: 0..MAX_WORDS;
   end;
@@ -68,68 +83,73 @@ type
   table_t: record
     count: fill_t;
     entry: array [0..TABLE-1] of descriptor_t;
+    skipping: boolean;      -- a descriptor was lost, up to the next frame descriptor that fits
   end;
 
   data_t: record
     link: link_t;
-    chunk: descriptor_t;
+    chunk: staged_t;
     first: boolean;         -- first read of the chunk
     last: boolean;          -- last read of the chunk
-    frame_end: boolean;
-    low: tag_t;             -- half 0, defined when it belongs to the chunk
-    high: tag_t;
+    low: content_t;         -- half 0, defined when it belongs to the chunk
+    high: content_t;
   end;
 
-  state_t: enum { IDLE, ACTIVE };
+  fault_t: enum { CLEAN, MISSING, CHUNK_ERROR, LOST };
 
-  cause_t: enum { ROB_OVERFLOW, DESC_OVERFLOW, LINE_MISMATCH, LOST_CHUNK, FRAME_LAG, REQUEST };
-
-  vss_t: enum { CLEAN, LOST, REFUSED };
+  vss_t: enum { SEEN, HEADER, MARK_LOST };
 
 var
+  -- links, receivers and deskew FIFOs
   source: array [link_t] of source_t;
-  receiving: array [link_t] of boolean;
+  receiving: array [link_t] of boolean;          -- Frame state
   searching: array [link_t] of boolean;          -- after an uncorrectable header, until a clean VSS
-  drops_left: 0..DROPS;
-  requests_left: 0..REQUESTS;
-  faults_left: 0..VSS_FAULTS;
+  losing: array [link_t] of boolean;             -- the FIFO drops entries up to the next frame mark
+  mark_tag: array [link_t] of tag_t;             -- frame mark on its way to the writer, undefined if none
+  mark_cut: array [link_t] of boolean;
+  faults_left: 0..FAULTS;
 
+  -- pairing
+  waiting: array [link_t] of boolean;
+  lines: array [link_t] of 0..LINE_BOUND;        -- line starts since the waiting VSS
+  tag: tag_t;                                    -- tag of the latest VSS
+
+  -- reorder buffers and tables
   writer: array [link_t] of writer_t;
-  memory: array [link_t] of array [word_t] of tag_t;
-  arriving: array [link_t] of descriptor_t;     -- descriptor on its way, undefined if none
-
-  unpaired: array [link_t] of boolean;
-  dropped: array [link_t] of boolean;            -- the unpaired VSS lost its frame to an abort
-  lines: array [link_t] of 0..LINE_BOUND;        -- line starts since the unpaired VSS
-  waiting_picture: array [link_t] of picture_t;  -- picture of the unpaired VSS, not in the hardware
-  paired_with: array [picture_t] of picture_t;   -- link 1 picture paired with link 0 picture, not in the hardware
-
+  memory: array [link_t] of array [word_t] of content_t;
+  arriving: array [link_t] of descriptor_t;      -- descriptor on its way, undefined if none
   table: array [link_t] of table_t;
 
-  state: state_t;
+  -- merge
+  in_frame: boolean;
   line: line_t;
   link: link_t;
   slice: slice_t;
   active_line: line_t;
-  reading: descriptor_t;                         -- chunk whose reads are issued, undefined if none
+  stage: array [0..STAGE] of staged_t;           -- chunk being read in 0, undefined where empty
   reads_done: read_t;
-  returning: data_t;                             -- read data on its way, undefined if none
+  frame_sent: boolean;                           -- a read of the frame being taken was issued
+  terminate: boolean;                            -- a drop entry is due
 
-  pending: boolean;                              -- an abort cause was seen
-  causes: array [cause_t] of boolean;
-
-  expect_active: boolean;                        -- output order check, not in the hardware
-  expect_next: 0..LINES * 2 * SLICES;             -- next position in picture order
-  expect_gap: boolean;                           -- a position was skipped
-  expect_line: line_t;                           -- line of the last link 0 chunk
-  expect_picture: array [link_t] of picture_t;
-  started: array [link_t] of picture_t;          -- pair of the last frame start
-
-  disturbances: 0..3;                            -- faults and aborts other than frame lags, not in the hardware
-  last_disturbed: boolean;                       -- one of them came during the last picture
-  last_merged: boolean;                          -- the last picture was merged whole
+  -- checks, not in the hardware
+  frame_picture: picture_t;                      -- picture of the frame being taken
+  disturbed: array [picture_t] of boolean;       -- a fault or an overflow lost part of the picture
+  queued: array [link_t] of array [picture_t] of boolean;   -- frame descriptor entered the table
+  dropped: array [link_t] of array [picture_t] of boolean;  -- the merge dropped the frame
+  delivered: array [picture_t] of boolean;
+  packing: boolean;                              -- the packer holds part of a frame
+  packing_picture: picture_t;
+  packing_next: position_t;
+  packing_gap: boolean;
+  packing_line: line_t;
+  stranding: array [link_t] of boolean;          -- the writer stores a frame that lost a descriptor
 
 -- HELPERS
+
+function length_of(l: link_t; picture: picture_t; line: line_t; slice: slice_t): length_t;
+begin
+  return 1 + (l + picture + line + slice) % MAX_WORDS;
+end;
 
 function reads_of(start: word_t; length: length_t): read_t;
 begin
@@ -141,30 +161,33 @@ begin
   return (word + WORDS - chunk.start) % WORDS < chunk.length;
 end;
 
+function holds(item: staged_t; l: link_t; word: word_t): boolean;
+begin
+  if isundefined(item.link) then
+    return false;
+  endif;
+  return item.link = l & covers(item.chunk, word);
+end;
+
 function owned(l: link_t; word: word_t): boolean;
 begin
   for i: 0..TABLE-1 do
     if i < table[l].count then
-      if !table[l].entry[i].frame & covers(table[l].entry[i], word) then
+      if table[l].entry[i].kind = CHUNK_DESC & covers(table[l].entry[i], word) then
         return true;
       endif;
     endif;
   endfor;
-  if !isundefined(arriving[l].frame) then
-    if !arriving[l].frame & covers(arriving[l], word) then
+  if !isundefined(arriving[l].kind) then
+    if arriving[l].kind = CHUNK_DESC & covers(arriving[l], word) then
       return true;
     endif;
   endif;
-  if !isundefined(reading.frame) & link = l then
-    if covers(reading, word) then
+  for i: 0..STAGE do
+    if holds(stage[i], l, word) then
       return true;
     endif;
-  endif;
-  if !isundefined(returning.link) then
-    if returning.link = l & covers(returning.chunk, word) then
-      return true;
-    endif;
-  endif;
+  endfor;
   if writer[l].busy then
     if (word + WORDS - writer[l].start) % WORDS < writer[l].words then
       return true;
@@ -173,40 +196,115 @@ begin
   return false;
 end;
 
-function last_picture(): boolean;
+procedure disturb(l: link_t);
 begin
-  return source[0].sent = FRAMES | source[1].sent = FRAMES;
+  disturbed[source[l].sent] := true;
 end;
 
--- A fault or an abort that the pairing did not cause
-procedure disturb();
+-- An overflow is the picture's own unless it would have found room without
+-- the words that the writer stored for a frame after its table lost one of
+-- that frame's descriptors. The words of the lost chunk itself stay until the
+-- link's next release, and count as the overflowing picture's own.
+procedure overflow(l: link_t);
+var stranded: used_t;
 begin
-  if disturbances < 3 then
-    disturbances := disturbances + 1;
-  endif;
-  if last_picture() then
-    last_disturbed := true;
-  endif;
-end;
-
-procedure raise(cause: cause_t);
-begin
-  causes[cause] := true;
-  pending := true;
-  if cause = ROB_OVERFLOW | cause = DESC_OVERFLOW then
-    disturb();
-  elsif cause != FRAME_LAG & last_picture() then
-    last_disturbed := true;
+  stranded := 0;
+  for w: word_t do
+    if !isundefined(memory[l][w].picture) then
+      if memory[l][w].stranded then
+        stranded := stranded + 1;
+      endif;
+    endif;
+  endfor;
+  if writer[l].used - stranded >= WORDS - 1 then
+    disturb(l);
   endif;
 end;
 
 procedure pop(l: link_t);
 begin
-  for i: 0..TABLE-2 do
-    table[l].entry[i] := table[l].entry[i + 1];
+  for i: 0..TABLE-1 do
+    if i + 1 < TABLE then
+      table[l].entry[i] := table[l].entry[i + 1];
+    endif;
   endfor;
   undefine table[l].entry[TABLE-1];
   table[l].count := table[l].count - 1;
+end;
+
+function stage_room(): boolean;
+begin
+  return isundefined(stage[STAGE].link);
+end;
+
+procedure push_stage(item: staged_t);
+var placed: boolean;
+begin
+  placed := false;
+  for i: 0..STAGE do
+    if !placed & isundefined(stage[i].link) then
+      stage[i] := item;
+      placed := true;
+    endif;
+  endfor;
+  if isundefined(reads_done) then
+    reads_done := 0;
+  endif;
+end;
+
+procedure next_chunk();
+begin
+  for i: 0..STAGE-1 do
+    stage[i] := stage[i + 1];
+  endfor;
+  undefine stage[STAGE];
+  if isundefined(stage[0].link) then
+    undefine reads_done;
+  else
+    reads_done := 0;
+  endif;
+end;
+
+-- RELEASE
+-- A release frees the words from the free pointer to the end of the chunk.
+-- Words before the chunk belong to no descriptor and go with it. An error
+-- descriptor frees the words before the write pointer that it carries.
+
+procedure release_to(l: link_t; stop: word_t);
+var count: used_t;
+begin
+  count := (stop + WORDS - writer[l].free) % WORDS;
+  assert count <= writer[l].used "release of words not in use";
+  for i: 0..WORDS-1 do
+    if i < count then
+      assert !owned(l, (writer[l].free + i) % WORDS) "release of words of an owned chunk";
+      undefine memory[l][(writer[l].free + i) % WORDS];
+    endif;
+  endfor;
+  writer[l].free := stop;
+  writer[l].used := writer[l].used - count;
+end;
+
+procedure release(l: link_t; chunk: descriptor_t);
+var before: used_t;
+var count: 0..2 * WORDS;
+begin
+  before := (chunk.start + WORDS - writer[l].free) % WORDS;
+  for i: 0..WORDS-1 do
+    if i < before then
+      assert !owned(l, (writer[l].free + i) % WORDS) "release of a chunk that is not the oldest";
+    endif;
+  endfor;
+  count := before + chunk.length;
+  assert count % WORDS = count "release of the whole buffer counts no word";
+  assert count <= writer[l].used "release of words not in use";
+  for i: 0..WORDS-1 do
+    if i < count then
+      undefine memory[l][(writer[l].free + i) % WORDS];
+    endif;
+  endfor;
+  writer[l].free := (writer[l].free + count) % WORDS;
+  writer[l].used := writer[l].used - count;
 end;
 
 -- SKEW BOUND
@@ -224,195 +322,230 @@ function vss_allowed(l: link_t): boolean;
 begin
   return !source[l].in_frame & source[l].sent < FRAMES
     & (source[1 - l].sent > source[l].sent | (source[1 - l].sent = source[l].sent & passed(1 - l)))
-    & (source[l].sent + 1 < FRAMES | !pending)
-    & isundefined(arriving[l].frame);
+    & isundefined(mark_tag[l]);
 end;
 
 -- PAIRING
+-- A VSS takes the tag of the other link's waiting VSS, or else a new tag and
+-- waits, replacing its own link's waiting VSS.
 
 procedure expire(l: link_t);
 begin
-  if !dropped[l] then
-    raise(FRAME_LAG);
-  endif;
-  unpaired[l] := false;
-  dropped[l] := false;
+  waiting[l] := false;
   undefine lines[l];
-  undefine waiting_picture[l];
 end;
 
-procedure pair_vss(l: link_t);
+procedure pair_vss(l: link_t; var frame_tag: tag_t);
 begin
-  if unpaired[1 - l] then
-    unpaired[1 - l] := false;
-    if l = 0 then
-      paired_with[source[0].sent] := waiting_picture[1];
-    else
-      paired_with[waiting_picture[0]] := source[1].sent;
-    endif;
-    undefine waiting_picture[1 - l];
-    if dropped[1 - l] then
-      raise(FRAME_LAG);
-    endif;
-    dropped[1 - l] := false;
-    undefine lines[1 - l];
-  elsif unpaired[l] & !EXPIRY then
-    dropped[l] := true;
-    raise(FRAME_LAG);
+  if waiting[1 - l] then
+    frame_tag := tag;
+    expire(1 - l);
   else
-    if unpaired[l] then
-      expire(l);
-    endif;
-    unpaired[l] := true;
-    dropped[l] := false;
+    tag := (tag + 1) % TAGS;
+    frame_tag := tag;
+    waiting[l] := true;
     lines[l] := 0;
-    waiting_picture[l] := source[l].sent;
   endif;
 end;
 
 -- Line starts are counted in Frame and in Idle, where headers are parsed.
 procedure line_start(l: link_t);
 begin
-  if unpaired[l] & !searching[l] & EXPIRY then
+  if waiting[l] & !searching[l] & EXPIRY then
     lines[l] := lines[l] + 1;
-    if lines[l] >= LINE_BOUND | (dropped[l] & lines[l] >= LINES) then
+    if lines[l] >= LINE_BOUND then
       expire(l);
     endif;
   endif;
 end;
 
-procedure frame_end(l: link_t);
+procedure line_end(l: link_t);
 begin
-  if unpaired[l] & !dropped[l] & EXPIRY then
-    expire(l);
+  if waiting[l] & EXPIRY & LINES <= 2 then
+    if lines[l] = LINES then
+      expire(l);
+    endif;
   endif;
 end;
 
--- LINKS AND WRITERS
+-- WRITERS
 
-procedure send_vss(l: link_t);
+procedure send_descriptor(l: link_t; kind: kind_t);
+var desc: descriptor_t;
 begin
-  source[l].sent := source[l].sent + 1;
-  source[l].in_frame := true;
-  source[l].line := 0;
-  source[l].slice := 0;
-  source[l].offset := 0;
-  if writer[l].busy then
+  undefine desc;
+  desc.kind := kind;
+  desc.picture := source[l].sent;
+  arriving[l] := desc;
+end;
+
+procedure cut_writer(l: link_t);
+begin
+  writer[l].dropping := true;
+  writer[l].cut_due := false;
+  stranding[l] := false;
+  writer[l].busy := false;
+  writer[l].words := 0;
+  undefine writer[l].start;
+end;
+
+procedure write_word(l: link_t; length: length_t);
+var content: content_t;
+begin
+  if writer[l].dropping then
+    return;
+  endif;
+  if writer[l].used = WORDS - 1 then
+    overflow(l);
+    writer[l].error_due := true;
+    cut_writer(l);
+    return;
+  endif;
+  assert !owned(l, writer[l].write) "word overwritten while owned";
+  content.picture := source[l].sent;
+  content.line := source[l].line;
+  content.slice := source[l].slice;
+  content.offset := source[l].offset;
+  content.stranded := stranding[l];
+  memory[l][writer[l].write] := content;
+  if source[l].offset = 0 then
+    writer[l].busy := true;
+    writer[l].start := writer[l].write;
+    writer[l].words := 0;
+  endif;
+  assert writer[l].busy "chunk written from its middle";
+  writer[l].words := writer[l].words + 1;
+  writer[l].write := (writer[l].write + 1) % WORDS;
+  writer[l].used := writer[l].used + 1;
+  if source[l].offset + 1 = length then
+    send_descriptor(l, CHUNK_DESC);
+    arriving[l].start := writer[l].start;
+    arriving[l].length := length;
+    arriving[l].line := source[l].line;
+    arriving[l].slice := source[l].slice;
     writer[l].busy := false;
     writer[l].words := 0;
     undefine writer[l].start;
   endif;
 end;
 
+-- A frame mark after a cut, or one that says that entries were lost,
+-- restarts the writer if a word is free, and otherwise cuts the new frame
+-- at once.
+procedure write_mark(l: link_t; frame_tag: tag_t; cut: boolean);
+begin
+  assert !writer[l].busy | writer[l].dropping | cut "frame mark inside a chunk";
+  writer[l].cut_due := false;
+  stranding[l] := false;
+  if writer[l].dropping | cut then
+    cut_writer(l);
+    if writer[l].used < WORDS - 1 then
+      writer[l].dropping := false;
+    else
+      overflow(l);
+      writer[l].error_due := true;
+    endif;
+  endif;
+  send_descriptor(l, FRAME_DESC);
+  arriving[l].tag := frame_tag;
+  arriving[l].cut := cut;
+end;
+
+-- LINKS
+
 ruleset l: link_t do
 
-  rule "VSS"
-    vss_allowed(l)
-  ==>
-  var frame: descriptor_t;
-  begin
-    send_vss(l);
-    pair_vss(l);
-    searching[l] := false;
-
-    -- frame mark
-    receiving[l] := true;
-    undefine frame;
-    frame.frame := true;
-    frame.start := 0;
-    frame.length := 1;
-    frame.line := LINES - 1;
-    frame.slice := SLICES - 1;
-    frame.picture := source[l].sent;
-    arriving[l] := frame;
-    line_start(l);
-  end;
-
-  -- The receiver drops the frame of a VSS in the abort cycle. Without
-  -- PAIR_IN_ABORT the pairing ignores that VSS.
-  rule "VSS in the abort cycle"
-    vss_allowed(l) & pending & !PAIR_IN_ABORT
-  ==>
-  begin
-    send_vss(l);
-    searching[l] := false;
-    receiving[l] := false;
-    line_start(l);
-  end;
-
   ruleset kind: vss_t do
-    rule "VSS fault"
-      kind != CLEAN & faults_left > 0 & vss_allowed(l)
+    rule "VSS"
+      vss_allowed(l) & (kind = SEEN | faults_left > 0)
     ==>
+    var frame_tag: tag_t;
     begin
-      faults_left := faults_left - 1;
-      send_vss(l);
-      disturb();
-      receiving[l] := false;
-      if kind = LOST then
+      source[l].sent := source[l].sent + 1;
+      source[l].in_frame := true;
+      source[l].line := 0;
+      source[l].slice := 0;
+      source[l].offset := 0;
+      if kind != SEEN then
+        faults_left := faults_left - 1;
+        disturb(l);
+      endif;
+      if kind = HEADER then
+        -- a receiver in Frame marks its frame cut
+        if receiving[l] & !losing[l] then
+          if !writer[l].dropping then
+            writer[l].error_due := true;
+          endif;
+          cut_writer(l);
+        endif;
+        receiving[l] := false;
         searching[l] := true;
+      else
+        receiving[l] := true;
+        searching[l] := false;
+        pair_vss(l, frame_tag);
+        if kind = MARK_LOST then
+          losing[l] := true;
+        else
+          mark_tag[l] := frame_tag;
+          mark_cut[l] := losing[l];
+          losing[l] := false;
+        endif;
       endif;
       line_start(l);
     end;
   endruleset;
 
-  ruleset length: length_t; lose: boolean do
+  -- A frame mark waits for every earlier descriptor, to keep its own last.
+  rule "frame mark"
+    !isundefined(mark_tag[l]) & isundefined(arriving[l].kind) & !writer[l].error_due
+  ==>
+  begin
+    write_mark(l, mark_tag[l], mark_cut[l]);
+    undefine mark_tag[l];
+    undefine mark_cut[l];
+  end;
+
+  ruleset fault: fault_t do
     rule "chunk word"
-      source[l].in_frame
-      & (source[l].offset = 0 | (length = source[l].length & lose = source[l].lost))
-      & (!lose | source[l].offset > 0 | drops_left > 0)
-      & (source[l].offset + 1 < length | isundefined(arriving[l].frame))
-      & (source[l].offset + 1 < length | source[l].slice < SLICES - 1
+      source[l].in_frame & isundefined(mark_tag[l]) & !writer[l].cut_due
+      & (fault = CLEAN | faults_left > 0)
+      & (fault != MISSING | source[l].offset = 0)
+      & (fault = CLEAN | fault = MISSING | (receiving[l] & (source[l].offset = 0 | !source[l].missing)))
+      & (fault != LOST | !losing[l])
+      & (source[l].offset + 1 < length_of(l, source[l].sent, source[l].line, source[l].slice)
+         | isundefined(arriving[l].kind))
+      & (source[l].offset + 1 < length_of(l, source[l].sent, source[l].line, source[l].slice)
+         | source[l].slice < SLICES - 1
          | (source[l].line + 1 != LINE_BOUND - 1 & source[l].line + 1 != LINES)
          | source[1 - l].sent >= source[l].sent)
     ==>
-    var tag: tag_t;
-    var chunk: descriptor_t;
-    var received: boolean;
+    var passed_on: boolean;
+    var length: length_t;
     begin
+      length := length_of(l, source[l].sent, source[l].line, source[l].slice);
       if source[l].offset = 0 then
-        source[l].length := length;
-        source[l].lost := lose;
-        if lose then
-          drops_left := drops_left - 1;
-          disturb();
-        endif;
+        source[l].missing := fault = MISSING;
       endif;
-      received := receiving[l] & !lose;
+      if fault != CLEAN then
+        faults_left := faults_left - 1;
+        disturb(l);
+      endif;
+      passed_on := receiving[l] & !source[l].missing;
 
-      -- write
-      if received & !writer[l].stopped then
-        if writer[l].used = WORDS then
-          writer[l].stopped := true;
-          raise(ROB_OVERFLOW);
-        else
-          assert !owned(l, writer[l].write) "word overwritten while owned";
-          tag.picture := source[l].sent;
-          tag.line := source[l].line;
-          tag.slice := source[l].slice;
-          tag.offset := source[l].offset;
-          memory[l][writer[l].write] := tag;
-          if source[l].offset = 0 then
-            writer[l].busy := true;
-            writer[l].start := writer[l].write;
-            writer[l].words := 0;
+      if passed_on & fault = CHUNK_ERROR then
+        -- chunk error: an error mark, and Idle until the next VSS
+        receiving[l] := false;
+        if !losing[l] then
+          if !writer[l].dropping then
+            writer[l].error_due := true;
           endif;
-          writer[l].words := writer[l].words + 1;
-          writer[l].write := (writer[l].write + 1) % WORDS;
-          writer[l].used := writer[l].used + 1;
-          if source[l].offset + 1 = length & writer[l].busy then
-            chunk.frame := false;
-            chunk.start := writer[l].start;
-            chunk.length := length;
-            chunk.line := source[l].line;
-            chunk.slice := source[l].slice;
-            chunk.picture := source[l].sent;
-            arriving[l] := chunk;
-            writer[l].busy := false;
-            writer[l].words := 0;
-            undefine writer[l].start;
-          endif;
+          cut_writer(l);
         endif;
+      elsif passed_on & fault = LOST then
+        losing[l] := true;
+      elsif passed_on & !losing[l] then
+        write_word(l, length);
       endif;
 
       -- next word, and the HSS of the next line right after a line's last chunk
@@ -420,35 +553,67 @@ ruleset l: link_t do
         source[l].offset := source[l].offset + 1;
       else
         source[l].offset := 0;
-        undefine source[l].length;
-        undefine source[l].lost;
+        undefine source[l].missing;
         if source[l].slice < SLICES - 1 then
           source[l].slice := source[l].slice + 1;
-        elsif source[l].line < LINES - 1 then
-          source[l].slice := 0;
-          source[l].line := source[l].line + 1;
-          line_start(l);
         else
-          source[l].in_frame := false;
-          undefine source[l].line;
-          undefine source[l].slice;
-          if received then
-            frame_end(l);
+          if passed_on & fault != CHUNK_ERROR then
+            line_end(l);
+          endif;
+          if source[l].line < LINES - 1 then
+            source[l].slice := 0;
+            source[l].line := source[l].line + 1;
+            line_start(l);
+          else
+            source[l].in_frame := false;
+            undefine source[l].line;
+            undefine source[l].slice;
+            receiving[l] := false;
           endif;
         endif;
       endif;
     end;
   endruleset;
 
-  rule "descriptor arrives"
-    !isundefined(arriving[l].frame)
+  -- The cut reaches the writer before its next word. A frame mark taken
+  -- before it starts the next frame, which the cut leaves alone.
+  rule "table cut"
+    writer[l].cut_due
   ==>
   begin
-    if table[l].count = TABLE then
-      raise(DESC_OVERFLOW);
+    cut_writer(l);
+  end;
+
+  rule "error descriptor"
+    writer[l].error_due & isundefined(arriving[l].kind)
+  ==>
+  begin
+    send_descriptor(l, ERROR_DESC);
+    arriving[l].start := writer[l].write;
+    writer[l].error_due := false;
+  end;
+
+  -- A full table loses the descriptor and then every chunk and error
+  -- descriptor up to the next frame descriptor that fits. Each loss at a full
+  -- table is reported to the writer.
+  rule "descriptor arrives"
+    !isundefined(arriving[l].kind)
+  ==>
+  begin
+    if table[l].count = TABLE | (table[l].skipping & arriving[l].kind != FRAME_DESC) then
+      if table[l].count = TABLE then
+        disturbed[arriving[l].picture] := true;
+        table[l].skipping := true;
+        writer[l].cut_due := TABLE_CUT;
+        stranding[l] := true;
+      endif;
     else
       table[l].entry[table[l].count] := arriving[l];
       table[l].count := table[l].count + 1;
+      table[l].skipping := false;
+      if arriving[l].kind = FRAME_DESC then
+        queued[l][arriving[l].picture] := true;
+      endif;
     endif;
     undefine arriving[l];
   end;
@@ -457,82 +622,127 @@ endruleset;
 
 -- MERGE
 
+procedure drop_frame();
+begin
+  assert disturbed[frame_picture] "frame dropped without a cause of its own";
+  for l: link_t do
+    assert !dropped[l][frame_picture] "frame dropped twice";
+    dropped[l][frame_picture] := true;
+  endfor;
+  for i: 0..STAGE do
+    if !isundefined(stage[i].link) then
+      if stage[i].current | !OWN_STAGE then
+        stage[i].discard := true;
+      endif;
+    endif;
+  endfor;
+  if frame_sent & END_ENTRY then
+    terminate := true;
+  endif;
+  frame_sent := false;
+  in_frame := false;
+  undefine line;
+  undefine link;
+  undefine slice;
+  undefine active_line;
+  undefine frame_picture;
+end;
+
+function both_frames(): boolean;
+begin
+  return !in_frame & table[0].count > 0 & table[1].count > 0
+    & table[0].entry[0].kind = FRAME_DESC & table[1].entry[0].kind = FRAME_DESC;
+end;
+
 rule "frame start"
-  state = IDLE & !pending & table[0].count > 0 & table[1].count > 0
-  & table[0].entry[0].frame & table[1].entry[0].frame
+  both_frames() & (table[0].entry[0].tag = table[1].entry[0].tag | !TAG_START)
 ==>
 begin
-  assert paired_with[table[0].entry[0].picture] = table[1].entry[0].picture "frames not paired by the alignment";
-  assert !CHECK_PICTURE | disturbances > 1 | table[0].entry[0].picture = table[1].entry[0].picture
-    "frame pair of two pictures after a single disturbance";
-  started[0] := table[0].entry[0].picture;
-  started[1] := table[1].entry[0].picture;
+  assert table[0].entry[0].picture = table[1].entry[0].picture "frame of two pictures";
+  frame_picture := table[0].entry[0].picture;
   pop(0);
   pop(1);
-  state := ACTIVE;
+  in_frame := true;
   line := 0;
   link := 0;
   slice := 0;
+  frame_sent := false;
+  for i: 0..STAGE do
+    if !isundefined(stage[i].link) then
+      stage[i].current := false;
+    endif;
+  endfor;
 end;
 
+procedure drop_alone(l: link_t);
+var picture: picture_t;
+begin
+  picture := table[l].entry[0].picture;
+  assert disturbed[picture] "frame dropped without a cause of its own";
+  assert !dropped[l][picture] "frame dropped twice";
+  dropped[l][picture] := true;
+  pop(l);
+end;
+
+-- The older of two unequal tags is the one that the other leads by less than
+-- half the tag range.
+rule "unpaired frame"
+  both_frames() & table[0].entry[0].tag != table[1].entry[0].tag & TAG_START
+==>
+begin
+  if (table[1].entry[0].tag + TAGS - table[0].entry[0].tag) % TAGS < TAGS / 2 then
+    drop_alone(0);
+  else
+    drop_alone(1);
+  endif;
+end;
+
+-- A head frame whose VSS no longer waits for a partner is dropped when the
+-- other link has no frame in its table and none on its way.
 ruleset l: link_t do
-  rule "chunk where a frame is expected"
-    state = IDLE & !pending & table[l].count > 0 & !table[l].entry[0].frame
+  rule "silent partner"
+    !in_frame & table[l].count > 0 & table[l].entry[0].kind = FRAME_DESC
+    & table[1 - l].count = 0 & isundefined(mark_tag[1 - l])
+    & (isundefined(arriving[1 - l].kind) | arriving[1 - l].kind != FRAME_DESC)
+    & !(waiting[l] & tag = table[l].entry[0].tag) & SILENT_DROP
   ==>
   begin
-    raise(LOST_CHUNK);
+    drop_alone(l);
   end;
 endruleset;
 
-rule "take chunk"
-  state = ACTIVE & !pending & isundefined(reading.frame) & table[link].count > 0
-==>
-var head: descriptor_t;
+function head_wrong(head: descriptor_t): boolean;
 begin
-  head := table[link].entry[0];
-  if head.frame then
-    raise(LOST_CHUNK);
+  if head.kind != CHUNK_DESC then
+    return true;
   elsif head.slice != slice then
-    raise(LOST_CHUNK);
+    return true;
   elsif link = 0 & slice = 0 then
-    active_line := head.line;
-  elsif link = 0 & head.line != active_line then
-    raise(LOST_CHUNK);
-  elsif link = 1 & head.line != active_line then
-    raise(LINE_MISMATCH);
-  endif;
-  if !pending then
-    pop(link);
-    reading := head;
-    reads_done := 0;
+    return false;
+  else
+    return head.line != active_line;
   endif;
 end;
 
-rule "read"
-  !pending & !isundefined(reading.frame) & isundefined(returning.link)
+rule "expected head"
+  in_frame & table[link].count > 0 & (stage_room() | head_wrong(table[link].entry[0]))
 ==>
-var data: data_t;
-var word: word_t;
+var head: descriptor_t;
+var item: staged_t;
 begin
-  undefine data;
-  data.link := link;
-  data.chunk := reading;
-  data.first := reads_done = 0;
-  data.last := reads_done + 1 = reads_of(reading.start, reading.length);
-  word := ((reading.start / 2 + reads_done) * 2) % WORDS;
-  if covers(reading, word) then
-    assert !isundefined(memory[link][word].picture) "read of a word not written";
-    data.low := memory[link][word];
-  endif;
-  if covers(reading, word + 1) then
-    assert !isundefined(memory[link][word + 1].picture) "read of a word not written";
-    data.high := memory[link][word + 1];
-  endif;
-  reads_done := reads_done + 1;
-  data.frame_end := false;
-  if data.last then
-    undefine reading;
-    undefine reads_done;
+  head := table[link].entry[0];
+  if head_wrong(head) then
+    drop_frame();
+  else
+    if link = 0 & slice = 0 then
+      active_line := head.line;
+    endif;
+    pop(link);
+    item.link := link;
+    item.chunk := head;
+    item.discard := false;
+    item.current := true;
+    item.frame_last := false;
     if slice < SLICES - 1 then
       slice := slice + 1;
     elsif link = 0 then
@@ -543,141 +753,159 @@ begin
       link := 0;
       line := line + 1;
     else
-      data.frame_end := true;
-      state := IDLE;
+      item.frame_last := true;
+      in_frame := false;
+      frame_sent := false;
       undefine line;
       undefine link;
       undefine slice;
       undefine active_line;
+      undefine frame_picture;
     endif;
+    push_stage(item);
   endif;
-  returning := data;
 end;
 
-rule "read returns"
-  !isundefined(returning.link)
+-- Outside a frame every head that is not a frame descriptor is dropped. A
+-- chunk goes through the staging queue so that its words are freed in order,
+-- and an error descriptor waits for the reads to end and frees the words
+-- before its write pointer.
+ruleset l: link_t do
+  rule "drop head"
+    !in_frame & table[l].count > 0 & table[l].entry[0].kind != FRAME_DESC
+    & (table[l].entry[0].kind = CHUNK_DESC -> stage_room())
+    & (table[l].entry[0].kind = ERROR_DESC -> isundefined(stage[0].link))
+  ==>
+  var item: staged_t;
+  begin
+    if table[l].entry[0].kind = ERROR_DESC then
+      release_to(l, table[l].entry[0].start);
+    else
+      assert disturbed[table[l].entry[0].picture] "chunk of a clean picture dropped";
+      item.link := l;
+      item.chunk := table[l].entry[0];
+      item.discard := true;
+      item.current := false;
+      item.frame_last := false;
+      push_stage(item);
+    endif;
+    pop(l);
+  end;
+endruleset;
+
+-- A dropped chunk frees its words without reads.
+rule "step"
+  !isundefined(stage[0].link) & stage[0].discard
 ==>
-var l: link_t;
-var released: used_t;
-var position: 0..LINES * 2 * SLICES;
 begin
-  l := returning.link;
+  release(stage[0].link, stage[0].chunk);
+  next_chunk();
+end;
 
-  -- data and order
-  if !isundefined(returning.low.picture) then
-    assert returning.low.picture = returning.chunk.picture & returning.low.line = returning.chunk.line
-      & returning.low.slice = returning.chunk.slice "read data of another chunk";
+-- PACKER
+-- The packer takes each read in the order of the reads, and checks what it
+-- takes.
+
+procedure check_half(half: content_t; chunk: descriptor_t);
+begin
+  if !isundefined(half.picture) then
+    assert half.picture = chunk.picture & half.line = chunk.line & half.slice = chunk.slice
+      "read data of another chunk";
   endif;
-  if !isundefined(returning.high.picture) then
-    assert returning.high.picture = returning.chunk.picture & returning.high.line = returning.chunk.line
-      & returning.high.slice = returning.chunk.slice "read data of another chunk";
-  endif;
-  if returning.first & !expect_active then
-    assert !isundefined(started[0]) "chunk read outside a frame";
-    expect_active := true;
-    expect_next := 0;
-    expect_gap := false;
-    expect_picture := started;
-    undefine started;
-  endif;
-  if returning.first then
-    position := (returning.chunk.line * 2 + l) * SLICES + returning.chunk.slice;
-    assert returning.chunk.picture = expect_picture[l] "chunk of another picture";
-    assert position >= expect_next "chunk out of picture order";
+end;
+
+procedure close_packer();
+begin
+  packing := false;
+  undefine packing_picture;
+  undefine packing_next;
+  undefine packing_gap;
+  undefine packing_line;
+end;
+
+procedure pack(data: data_t);
+var l: link_t;
+var chunk: descriptor_t;
+var position: position_t;
+begin
+  l := data.link;
+  chunk := data.chunk.chunk;
+  check_half(data.low, chunk);
+  check_half(data.high, chunk);
+  if data.first then
+    position := (chunk.line * 2 + l) * SLICES + chunk.slice;
+    if !packing then
+      packing := true;
+      packing_picture := chunk.picture;
+      packing_next := 0;
+      packing_gap := false;
+    endif;
+    assert chunk.picture = packing_picture "bytes of two pictures in one packer frame";
+    assert position >= packing_next "chunk out of picture order";
     if l = 1 then
-      assert position >= SLICES & returning.chunk.line = expect_line "line of link 1 differs from link 0";
-    elsif position > expect_next | expect_next % (2 * SLICES) = 0 then
-      expect_line := returning.chunk.line;
+      assert position >= SLICES & chunk.line = packing_line "line of link 1 differs from link 0";
+    elsif position > packing_next | packing_next % (2 * SLICES) = 0 then
+      packing_line := chunk.line;
     endif;
-    if position > expect_next then
-      expect_gap := true;
+    if position > packing_next then
+      packing_gap := true;
     endif;
-    expect_next := position + 1;
+    packing_next := position + 1;
   endif;
-  if returning.frame_end then
-    assert !expect_gap & expect_next = LINES * 2 * SLICES "frame ended with chunks missing";
-    assert !CHECK_PICTURE | expect_picture[0] = expect_picture[1] "frame of two pictures sent";
-    if expect_picture[0] = FRAMES & expect_picture[1] = FRAMES then
-      last_merged := true;
-    endif;
-    expect_active := false;
-    undefine expect_next;
-    undefine expect_gap;
-    undefine expect_line;
-    undefine expect_picture;
-  endif;
-
-  -- release
-  if returning.last then
-    assert writer[l].free = returning.chunk.start "release of a chunk that is not the oldest";
-    released := returning.chunk.length;
-    assert released <= writer[l].used "release of words not in use";
-    for i: 0..MAX_WORDS-1 do
-      if i < released then
-        undefine memory[l][(writer[l].free + i) % WORDS];
+  if data.last & data.chunk.frame_last then
+    assert !packing_gap & packing_next = LINES * 2 * SLICES "frame ended with chunks missing";
+    for p: picture_t do
+      if p >= packing_picture then
+        assert !delivered[p] "frames out of order";
       endif;
     endfor;
-    writer[l].free := (writer[l].free + released) % WORDS;
-    writer[l].used := writer[l].used - released;
+    delivered[packing_picture] := true;
+    close_packer();
   endif;
-  undefine returning;
 end;
 
--- ABORT
-
-rule "abort request"
-  requests_left > 0 & !pending
+rule "read"
+  !isundefined(stage[0].link) & !stage[0].discard & !terminate
 ==>
+var data: data_t;
+var l: link_t;
+var word: word_t;
 begin
-  requests_left := requests_left - 1;
-  disturb();
-  raise(REQUEST);
+  l := stage[0].link;
+  undefine data;
+  data.link := l;
+  data.chunk := stage[0];
+  data.first := reads_done = 0;
+  data.last := reads_done + 1 = reads_of(stage[0].chunk.start, stage[0].chunk.length);
+  word := ((stage[0].chunk.start / 2 + reads_done) * 2) % WORDS;
+  if covers(stage[0].chunk, word) then
+    assert !isundefined(memory[l][word].picture) "read of a word not written";
+    data.low := memory[l][word];
+  endif;
+  if covers(stage[0].chunk, word + 1) then
+    assert !isundefined(memory[l][word + 1].picture) "read of a word not written";
+    data.high := memory[l][word + 1];
+  endif;
+  if stage[0].current then
+    frame_sent := true;
+  endif;
+  pack(data);
+  if data.last then
+    release(l, stage[0].chunk);
+    next_chunk();
+  else
+    reads_done := reads_done + 1;
+  endif;
 end;
 
-rule "abort"
-  pending
+-- The drop entry ends the dropped frame's bytes in the packer.
+rule "drop entry"
+  terminate
 ==>
 begin
-  for l: link_t do
-    table[l].count := 0;
-    undefine table[l].entry;
-    undefine arriving[l];
-    writer[l].write := 0;
-    writer[l].free := 0;
-    writer[l].used := 0;
-    writer[l].stopped := false;
-    writer[l].busy := false;
-    writer[l].words := 0;
-    undefine writer[l].start;
-    undefine memory[l];
-    receiving[l] := false;
-    if KEEP_PAIRING then
-      dropped[l] := unpaired[l];
-    else
-      unpaired[l] := false;
-      dropped[l] := false;
-      undefine lines[l];
-      undefine waiting_picture[l];
-    endif;
-  endfor;
-  state := IDLE;
-  undefine line;
-  undefine link;
-  undefine slice;
-  undefine active_line;
-  undefine reading;
-  undefine reads_done;
-  undefine returning;
-  expect_active := false;
-  undefine expect_next;
-  undefine expect_gap;
-  undefine expect_line;
-  undefine expect_picture;
-  undefine started;
-  pending := false;
-  for c: cause_t do
-    causes[c] := false;
-  endfor;
+  assert packing "drop entry without bytes of its frame";
+  close_packer();
+  terminate := false;
 end;
 
 -- END OF THE STIMULUS
@@ -686,15 +914,16 @@ end;
 
 function at_rest(): boolean;
 begin
-  return !pending
-    & !source[0].in_frame & source[0].sent = FRAMES
+  return !source[0].in_frame & source[0].sent = FRAMES
     & !source[1].in_frame & source[1].sent = FRAMES
-    & isundefined(arriving[0].frame) & isundefined(arriving[1].frame)
-    & isundefined(returning.link) & isundefined(reading.frame)
-    & (state = IDLE -> (table[0].count = 0 | table[1].count = 0)
-                       & (table[0].count = 0 | table[0].entry[0].frame)
-                       & (table[1].count = 0 | table[1].entry[0].frame))
-    & (state = ACTIVE -> table[link].count = 0);
+    & isundefined(arriving[0].kind) & isundefined(arriving[1].kind)
+    & isundefined(mark_tag[0]) & isundefined(mark_tag[1])
+    & !writer[0].error_due & !writer[1].error_due
+    & !writer[0].cut_due & !writer[1].cut_due
+    & isundefined(stage[0].link)
+    & !terminate
+    & (in_frame -> table[link].count = 0)
+    & (!in_frame -> table[0].count = 0 & table[1].count = 0);
 end;
 
 rule "quiet"
@@ -703,8 +932,15 @@ rule "quiet"
 begin
 end;
 
-invariant "last picture lost after a single disturbance"
-  CHECK_RECOVERY & at_rest() & disturbances <= 1 & !last_disturbed -> last_merged;
+invariant "clean picture lost"
+  at_rest() -> forall p: picture_t do p = 0 | disturbed[p] | delivered[p] endforall;
+
+invariant "frame neither delivered nor dropped"
+  at_rest() -> forall l: link_t do forall p: picture_t do
+    !queued[l][p] | delivered[p] | dropped[l][p] | (in_frame & frame_picture = p)
+    | exists i: 0..TABLE-1 do i < table[l].count & table[l].entry[i].kind = FRAME_DESC & table[l].entry[i].picture = p endexists
+  endforall endforall;
+
 
 startstate
 begin
@@ -714,49 +950,53 @@ begin
     undefine source[l].line;
     undefine source[l].slice;
     source[l].offset := 0;
-    undefine source[l].length;
-    undefine source[l].lost;
+    undefine source[l].missing;
     receiving[l] := false;
     searching[l] := false;
+    losing[l] := false;
+    undefine mark_tag[l];
+    undefine mark_cut[l];
+    waiting[l] := false;
+    undefine lines[l];
     writer[l].write := 0;
     writer[l].free := 0;
     writer[l].used := 0;
-    writer[l].stopped := false;
+    writer[l].dropping := false;
+    writer[l].error_due := false;
     writer[l].busy := false;
+    writer[l].cut_due := false;
     writer[l].words := 0;
     undefine writer[l].start;
     undefine memory[l];
+    stranding[l] := false;
     undefine arriving[l];
-    unpaired[l] := false;
-    dropped[l] := false;
-    undefine lines[l];
-    undefine waiting_picture[l];
     table[l].count := 0;
     undefine table[l].entry;
+    table[l].skipping := false;
+    for p: picture_t do
+      queued[l][p] := false;
+      dropped[l][p] := false;
+    endfor;
   endfor;
-  undefine paired_with;
-  drops_left := DROPS;
-  requests_left := REQUESTS;
-  faults_left := VSS_FAULTS;
-  disturbances := 0;
-  last_disturbed := false;
-  last_merged := false;
-  state := IDLE;
+  faults_left := FAULTS;
+  tag := 0;
+  in_frame := false;
   undefine line;
   undefine link;
   undefine slice;
   undefine active_line;
-  undefine reading;
+  undefine stage;
   undefine reads_done;
-  undefine returning;
-  pending := false;
-  for c: cause_t do
-    causes[c] := false;
+  frame_sent := false;
+  terminate := false;
+  undefine frame_picture;
+  for p: picture_t do
+    disturbed[p] := false;
+    delivered[p] := false;
   endfor;
-  expect_active := false;
-  undefine expect_next;
-  undefine expect_gap;
-  undefine expect_line;
-  undefine expect_picture;
-  undefine started;
+  packing := false;
+  undefine packing_picture;
+  undefine packing_next;
+  undefine packing_gap;
+  undefine packing_line;
 end;
