@@ -1629,6 +1629,101 @@ def case_table_cut_stall():
     finish(case, outcome)
 
 
+def extra_chunk_half(case, geometry, number):
+    """Link 0's half of a picture whose last packet carries one chunk more
+    than the line has slices. An empty null packet before the last line
+    puts the end of the last slice at the end of an input word. Returns the
+    chunks of each line without the extra one."""
+    link = case.links[0]
+    link.packet(m.short_packet(m.DT_VSS), "vss")
+    lines = []
+    for line in range(geometry.lines):
+        last = line == geometry.lines - 1
+        if last:
+            link.packet(m.long_packet(m.DT_NULL, []), "long")
+        link.packet(m.short_packet(m.DT_HSS), "hss")
+        count = geometry.slices + (1 if last else 0)
+        while True:
+            chunks = [case.tagged_chunk(geometry, number, 0, line, s) for s in range(count)]
+            packet = m.long_packet(m.DT_COMPRESSED, [b for chunk in chunks for b in chunk])
+            if no_vss(packet):
+                break
+        link.packet(packet, "compressed")
+        lines.append(chunks[:geometry.slices])
+    return lines
+
+
+def case_mark_spill():
+    # Picture 0 has one 17-byte chunk a link, and every later picture 160
+    # bytes of chunks in 184 input bytes. The last chunk of each later
+    # picture therefore ends in lane 0 of a buffer word, and its last two
+    # bytes come in the entry that completes the word before. The next VSS
+    # follows in the next input word, so its frame mark must wait for the
+    # spilled word and its descriptor. In picture 7 link 0's last packet
+    # has a third chunk, and its chunk error comes straight after such an
+    # entry. That cause follows the frame's last chunk, so no picture may be
+    # lost.
+    case = Case("mark_spill", 341)
+    first = m.Geometry(17, 1, 1)
+    geometry = m.Geometry(40, 2, 2)
+    outcome = Outcome()
+    startup(case, first)
+    outcome.expect([case.picture(k, first, 0) for k in range(2)], True)
+    change = case.hold()
+    case.cmd("WAIT_HOLD", change)
+    case.configure(change, geometry, enable=False)
+    case.cmd("RELEASE", change)
+    for number in range(1, 7):
+        outcome.expect([case.picture(k, geometry, number, layout=whole_line) for k in range(2)], True)
+    left = extra_chunk_half(case, geometry, 7)
+    outcome.expect([left, case.picture(1, geometry, 7, layout=whole_line)], True)
+    case.mark()
+    outcome.expect([case.picture(k, geometry, 8, layout=whole_line) for k in range(2)], True)
+    case.lockstep()
+    picture_reads(case, (0, 0), CAUSE["chunk_length"])
+    finish(case, outcome)
+
+
+def case_abort_staged():
+    # Rounds of four pictures. The PCS takes nothing from the round's start
+    # until all four are in, so chunks of the second picture are still
+    # staged or being read when the third starts. A chunk before the first
+    # HSS cuts the third picture at its start, on link 0 in even rounds and
+    # on link 1 in odd ones. Each 48-byte chunk takes three reads, so the
+    # abort meets a chunk of the second picture as it enters the reads or
+    # while it is read. Only the third picture of each round may be lost.
+    case = Case("abort_staged", 351)
+    geometry = m.Geometry(48, 2, 1)
+    outcome = Outcome()
+    startup(case, geometry)
+    readies = [READY_UHBR, READY_HIGH, READY_UHBR_FAST]
+    rounds = 6
+    # Picture 12's tag after the header of a two-chunk packet reads as a VSS.
+    number = 20
+    for index in range(rounds):
+        faulty = index % 2
+        start = case.mark()
+        for link in case.links:
+            link.gap(800)
+        for _ in range(2):
+            outcome.expect([case.picture(k, geometry, number, layout=whole_line) for k in range(2)], True)
+            number += 1
+        case.links[faulty].packet(m.short_packet(m.DT_VSS), "vss")
+        case.chunk_error(faulty, geometry, number)
+        sides = [case.picture(k, geometry, number, vss=k != faulty, layout=whole_line) for k in range(2)]
+        outcome.expect(sides, False)
+        outcome.expect([case.picture(k, geometry, number + 1, layout=whole_line) for k in range(2)], True)
+        number += 2
+        case.cmd("WAIT_MARK", start)
+        case.cmd("READY", READY_LOW)
+        case.cmd("WAIT_CYCLES", 1000 + 3 * index)
+        case.cmd("READY", readies[index % 3])
+        quiet(case, 600)
+    case.lockstep()
+    picture_reads(case, (rounds, rounds), CAUSE["chunk_length"], 0x3FF & ~CAUSE["chunk_length"])
+    finish(case, outcome)
+
+
 def main():
     m.self_test()
     cases = [
@@ -1668,6 +1763,8 @@ def main():
         ("extra_line", case_extra_line),
         ("table_cut_16", case_table_cut_16),
         ("table_cut_stall", case_table_cut_stall),
+        ("mark_spill", case_mark_spill),
+        ("abort_staged", case_abort_staged),
     ]
     # Names given on the command line build those cases alone.
     if len(sys.argv) > 1:
