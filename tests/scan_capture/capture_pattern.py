@@ -4,6 +4,7 @@ import re
 import sys
 
 CHAINS = 16
+CLOCK_BITS = {"clk_core": 0, "clk_reg": 1}    # bits of the clock field in the shift file
 
 parser = argparse.ArgumentParser()
 parser.add_argument("netlist")
@@ -178,8 +179,30 @@ for chain in range(CHAINS):
         parity.append(step if k == 0 else parity[-1] ^ step)
     chains.append({"flops": flops, "parity": parity, "output": output_inversion})
 
+
+def clock_port(flop):
+    net = instances[flop][1].get("CLK", "")
+    for _ in range(1000):
+        if net in ports:
+            return net
+        driver = drivers.get(net)
+        if driver is None:
+            fail(f"the clock of {flop} stops at undriven net {net}")
+        if driver[0] == "assign":
+            net = driver[1]
+            continue
+        master, pins = instances[driver[0]]
+        if gate_cell.match(master):
+            net = pins.get("CLK", "")
+        elif buffer_cell.match(master) or inverter_cell.match(master):
+            net = pins.get("A", "")
+        else:
+            fail(f"the clock of {flop} is driven by {master} {driver[0]}")
+    fail(f"the clock of {flop} has no end")
+
+
 # FLOW LISTING
-# The chains must match the listing in length and ends.
+# The chains must match the listing in clock, length and ends.
 listed = {}
 with open(args.report) as report:
     for line in report:
@@ -188,15 +211,21 @@ with open(args.report) as report:
         fields = line.split()
         if len(fields) != 6 or fields[0] != "chain" or not fields[1].isdigit() or not fields[3].isdigit():
             fail(f"unparsed line in {args.report}: {line.rstrip()}")
-        listed[int(fields[1])] = (int(fields[3]), fields[4].replace("\\", ""), fields[5].replace("\\", ""))
+        listed[int(fields[1])] = (fields[2], int(fields[3]), fields[4].replace("\\", ""),
+                                  fields[5].replace("\\", ""))
 if sorted(listed) != list(range(CHAINS)):
     fail(f"{args.report} lists chains {sorted(listed)}, not 0 to {CHAINS - 1}")
 for chain, item in enumerate(chains):
-    traced = (len(item["flops"]), item["flops"][0], item["flops"][-1])
+    clocks = {clock_port(flop) for flop in item["flops"]}
+    if len(clocks) != 1:
+        fail(f"chain {chain} mixes clocks {', '.join(sorted(clocks))}")
+    item["clock"] = clocks.pop()
+    if item["clock"] not in CLOCK_BITS:
+        fail(f"chain {chain} is clocked by {item['clock']}")
+    traced = (item["clock"], len(item["flops"]), item["flops"][0], item["flops"][-1])
     if traced != listed[chain]:
         fail(f"chain {chain} traces as {' '.join(map(str, traced))} but is listed as "
              f"{' '.join(map(str, listed[chain]))}")
-shift_cycles = max(len(item["flops"]) for item in chains)
 
 
 # FLOP GROUPS
@@ -246,13 +275,16 @@ groups = [
     ("request_wdata", flop_group("u_regif/request_wdata_reg", 32), WRITE_DATA),
 ]
 
-# The request synchronizer is not on a chain. It holds request_level of the
-# last two shift cycles, so request_level is also set two and one cycles
-# before the end of the shift.
+# The request synchronizer is not on a chain, and it loads request_level
+# through its stages on clk_core during the shift.
 synchronizer = ["u_regs/u_request_sync/stage_reg[0]", "u_regs/u_request_sync/q_reg"]
 for name in synchronizer:
     if name not in instances or not flop_cell.match(instances[name][0]):
         fail(f"no synchronizer flop {name} in the netlist")
+    if clock_port(name) != "clk_core":
+        fail(f"synchronizer flop {name} is clocked by {clock_port(name)}, not clk_core")
+if chains[position["u_regif/request_level_reg"][0]]["clock"] != "clk_reg":
+    fail("request_level is not on a clk_reg chain")
 
 
 def source(net):
@@ -282,42 +314,32 @@ for stage, previous in zip(synchronizer, ["u_regif/request_level_reg"] + synchro
     if driver != (previous, "QN") or inversion != 1:
         fail(f"{stage} does not load the stored bit of {previous}")
 
+# SHIFT SCHEDULE
+# clk_reg stops one cycle per synchronizer stage before clk_core does, so the
+# synchronizer loads the final request_level, as it loads a held request.
+# While the clk_reg chain still shifts, request_level holds bits that the
+# flops behind it need, and the chain order can make those bits disagree.
+stopped = len(synchronizer)
+shift_cycles = max(len(item["flops"]) + (stopped if item["clock"] == "clk_reg" else 0) for item in chains)
+ticks = {"clk_core": range(shift_cycles), "clk_reg": range(shift_cycles - stopped)}
+
 # SHIFT PATTERN
-# A bit pushed at shift edge t is held by flop k of its chain after edge
-# t + k, as the stored bit XOR the parity of k. Every wanted state fixes one
-# pushed bit, and two wants on one pushed bit must agree.
+# A bit pushed at a chain's shift edge t is held by flop k of that chain
+# after edge t + k, as the stored bit XOR the parity of k.
 pushed = [[None] * shift_cycles for _ in range(CHAINS)]
 owner = {}
 
 
-def want(flop, value, before_end=0):
+def want(flop, value):
     chain, k = position[flop]
-    edge = shift_cycles - before_end - k
-    if edge < 1:
-        fail(f"{flop} cannot be set {before_end} cycles before the end of the shift")
+    edges = ticks[chains[chain]["clock"]]
+    tick = edges[len(edges) - 1 - k]
     bit = value ^ chains[chain]["parity"][k]
-    if pushed[chain][edge - 1] is not None and pushed[chain][edge - 1] != bit:
-        fail(f"{flop} conflicts with {owner[(chain, edge)]} in chain {chain}")
-    pushed[chain][edge - 1] = bit
-    owner[(chain, edge)] = flop
+    if pushed[chain][tick] is not None and pushed[chain][tick] != bit:
+        fail(f"{flop} conflicts with {owner[(chain, tick)]} in chain {chain}")
+    pushed[chain][tick] = bit
+    owner[(chain, tick)] = flop
 
-
-for cycles in (1, 2):
-    want("u_regif/request_level_reg", 1, cycles)
-
-# The write data is free test data. A request_wdata flop that follows
-# request_level in its chain holds, at the end of the shift, a bit that
-# request_level needed one or two cycles before, so that data bit takes the
-# value the bit leaves there.
-write_data = WRITE_DATA
-for bit, flop in enumerate(groups[-1][1]):
-    chain, k = position[flop]
-    if pushed[chain][shift_cycles - k - 1] is not None:
-        value = pushed[chain][shift_cycles - k - 1] ^ chains[chain]["parity"][k]
-        write_data = (write_data & ~(1 << bit)) | (value << bit)
-if write_data in (0, 0xFFFFFFFF, ~HELD_DATA & 0xFFFFFFFF):
-    fail(f"the write data left by request_level, 0x{write_data:08x}, cannot show the write")
-groups[-1] = (groups[-1][0], groups[-1][1], write_data)
 
 for label, flops, value in groups:
     for bit, flop in enumerate(flops):
@@ -325,12 +347,15 @@ for label, flops, value in groups:
 
 generator = random.Random(SEED)
 with open(args.shift, "w") as shift:
-    for edge in range(shift_cycles):
+    for tick in range(shift_cycles):
+        clocks = 0
+        for clock, bit in CLOCK_BITS.items():
+            clocks |= (tick in ticks[clock]) << bit
         value = 0
         for chain in range(CHAINS):
-            bit = pushed[chain][edge]
+            bit = pushed[chain][tick]
             value |= (generator.getrandbits(1) if bit is None else bit) << chain
-        shift.write(f"{value:04x}\n")
+        shift.write(f"{clocks:x} {value:04x}\n")
 
 # CHECKS AFTER THE CAPTURE
 # The bit held by flop k shows at scan_out in shift-out cycle L - 1 - k,
@@ -340,7 +365,7 @@ expected = [
     ("handshake_reset_q", groups[1][1], 0),
     ("acknowledge_level", groups[2][1], 1),
     ("acknowledge_rdata", groups[3][1], HELD_DATA),
-    (register, groups[4][1], write_data),
+    (register, groups[4][1], WRITE_DATA),
 ]
 with open(args.checks, "w") as checks:
     for label, flops, value in expected:
@@ -378,7 +403,7 @@ for label, flops, value in groups:
     places = sorted({position[flop][0] for flop in flops})
     print(f"group {label:18s} {len(flops):2d} flops, chains {','.join(map(str, places)):8s} "
           f"shifted in 0x{value:0{max(1, (len(flops) + 3) // 4)}x}")
-print(f"write data 0x{write_data:08x}")
-print(f"synchronizer {synchronizer[1]} fed with request_level high in the last two shift cycles")
+print(f"synchronizer {synchronizer[1]} loads request_level in the last {stopped} shift cycles, "
+      f"with clk_reg stopped")
 print(f"shift {shift_cycles} cycles, {sum(bit is not None for row in pushed for bit in row)} bits set, "
       f"{sum(len(flops) for _, flops, _ in expected)} bits checked")

@@ -64,17 +64,20 @@ module scan_capture_tb;
 `endif
 
   // PATTERN
+  // Each shift word comes with the clocks that pulse in its cycle (bit 0
+  // clk_core, bit 1 clk_reg).
+  logic [1:0] shift_clocks [$];
   logic [15:0] shift_word [$];
   logic [15:0] observed [$];
   string shift_file;
   string check_file;
 
-  task automatic shift_cycle(input logic [15:0] value);
+  task automatic shift_cycle(input logic [1:0] clocks, input logic [15:0] value);
     observed.push_back(scan_out);
     scan_in = value;
     #HALF_PERIOD;
-    clk_core = 1'b1;
-    clk_reg = 1'b1;
+    clk_core = clocks[0];
+    clk_reg = clocks[1];
     #HALF_PERIOD;
     clk_core = 1'b0;
     clk_reg = 1'b0;
@@ -93,6 +96,7 @@ module scan_capture_tb;
   initial begin
     int file;
     int fields;
+    logic [1:0] clocks;
     logic [15:0] value;
     string name;
     int unsigned bit_index;
@@ -112,7 +116,8 @@ module scan_capture_tb;
     if (file == 0) begin
       $fatal(1, "cannot open %s", shift_file);
     end
-    while ($fscanf(file, "%h\n", value) == 1) begin
+    while ($fscanf(file, "%h %h\n", clocks, value) == 2) begin
+      shift_clocks.push_back(clocks);
       shift_word.push_back(value);
     end
     $fclose(file);
@@ -122,7 +127,7 @@ module scan_capture_tb;
 
     // SHIFT IN
     foreach (shift_word[i]) begin
-      shift_cycle(shift_word[i]);
+      shift_cycle(shift_clocks[i], shift_word[i]);
     end
 
     // CAPTURE
@@ -140,7 +145,7 @@ module scan_capture_tb;
     // SHIFT OUT
     observed.delete();
     foreach (shift_word[i]) begin
-      shift_cycle(16'd0);
+      shift_cycle(2'b11, 16'd0);
     end
 
     // COMPARE
