@@ -83,11 +83,32 @@ dict for {pin corners} $latencies {
     }
 }
 
+# SLOW CLOCK EDGES
+# A tree net that also runs to a distant branch can leave the registers near
+# its driver with a slow clock edge on the routed wires, which the tree
+# stage's wire estimate does not show. Those registers get a buffer of their
+# own at their centroid, so that their edge no longer waits on the long wire.
+# The limit is judged at SS, whose edges are slower than the sign-off's TT.
+set clock_slew_target [expr {[info exists ::env(CLOCK_SLEW_TARGET)] ? $::env(CLOCK_SLEW_TARGET) : 50.0}]
+set slow_clock_nets {}
+foreach pin [get_pins -hierarchical */CLK] {
+    if {![string match *DF* [get_property [get_cells -of_objects $pin] ref_name]]} {
+        continue
+    }
+    set slew [expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
+    if {$slew > $clock_slew_target} {
+        dict lappend slow_clock_nets [get_full_name [get_nets -of_objects $pin]] $pin
+        puts [format "REPAIR clock pin %s has a %.1f ps edge at SS" [get_full_name $pin] $slew]
+    }
+}
+
 set touched_nets {}
 set added {}
+set clock_buffers 0
 set resized {}
 set drc_violations 0
-if {[tcl::mathop::+ {*}$before] > 0 || $hold_short || [dict size $late_gates] > 0} {
+if {[tcl::mathop::+ {*}$before] > 0 || $hold_short || [dict size $late_gates] > 0
+    || [dict size $slow_clock_nets] > 0} {
     # ROUTING SETTINGS OF THE GLOBAL STAGE
     set_routing_layers -signal M2-M7 -clock M4-M7
     set_global_routing_layer_adjustment M2 0.5
@@ -106,6 +127,23 @@ if {[tcl::mathop::+ {*}$before] > 0 || $hold_short || [dict size $late_gates] > 
     read_sdc $sdc
     dict for {gate master} $late_gates {
         replace_cell [get_cells $gate] [lindex [get_lib_cells */$master] 0]
+    }
+
+    # The new clock buffers delay their registers' edges, so hold is
+    # repaired whenever they were added.
+    set micron [$block getDbUnitsPerMicron]
+    dict for {net_name pins} $slow_clock_nets {
+        set x 0.0
+        set y 0.0
+        foreach pin $pins {
+            lassign [[sta::sta_to_db_inst [get_cells -of_objects $pin]] getLocation] pin_x pin_y
+            set x [expr {$x + double($pin_x) / $micron / [llength $pins]}]
+            set y [expr {$y + double($pin_y) / $micron / [llength $pins]}]
+        }
+        set name clock_edge_[incr clock_buffers]
+        insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -net [get_nets $net_name] -load_pins $pins \
+            -location [list $x $y] -buffer_name $name -net_name ${name}_net
+        set hold_short 1
     }
     if {$hold_short} {
         repair_hold -hold_margin $hold_margin -setup_margin 0 -max_buffer_percent 1
@@ -202,6 +240,7 @@ puts $report "capacitance_violations [lindex $before 1] [lindex $after 1]"
 puts $report "cells_added [llength $added]"
 puts $report "cells_resized [llength $resized]"
 puts $report "port_gates_sized [dict size $late_gates]"
+puts $report "clock_buffers_added $clock_buffers"
 puts $report "nets_rerouted [dict size $touched_nets]"
 puts $report "drc_violations $drc_violations"
 puts $report [format "setup_slack_slow_ps %.1f %.1f" [lindex $timing_before 0] [sta::worst_slack -max -scene slow]]
