@@ -7,17 +7,19 @@ LEF abstract, Liberty timing models, netlist, parasitics and constraints for
 each revision. This note lists what the chip level must provide and what it
 can rely on.
 
-The figures below come from release 1.2, built by the make targets of
-``make signoff`` and ``make release-bars`` in a clean checkout (its make
-commands are listed in the release record). The base revision is run
-``route_943_t``, with its views and STA by ``make views``. Its sign-off,
-``route_943_t_signoff``, and its release run with the release bars,
-``route_943_t_release``, both end with SIGNOFF PASS for ``csm`` at 943 ps.
-The ECO revision is run ``eco909_t``, whose rounds swap the thresholds of 61
-cells on a copy of the same database. Its sign-off, ``eco909_t_signoff``, and
-its release run, ``eco909_t_release``, both end with SIGNOFF PASS for
-``csm_eco`` at 909 ps. Figures that rest on the SRAMs' typical-only models
-are marked as estimates.
+The figures below come from release 1.3, built from commit 6b558b0 in a
+clean checkout by ``make gds route-picture eco-paths`` and then
+``make release``. That target builds both revisions, signs each off with
+``--record`` and then applies the release bars in runs of their own. The
+base revision is run ``route_943_u2``, with its views and STA by
+``make views``. Its sign-off, ``route_943_u2_signoff``, ends with SIGNOFF PASS
+for ``csm`` at 943 ps. The ECO revision is run ``eco909_u2``, whose
+rounds swap the thresholds of 118 cells on a copy of the same database. Its
+sign-off, ``eco909_u2_signoff``, ends with SIGNOFF PASS for ``csm_eco``
+at 909 ps. The release runs with the release bars,
+``route_943_u2_release`` and ``eco909_u2_release``, end with SIGNOFF PASS
+for ``csm`` and ``csm_eco`` as well. Figures that rest on the SRAMs'
+typical-only models are marked as estimates.
 
 Revisions
 ---------
@@ -44,11 +46,11 @@ Its rounds may only resize cells, swap thresholds within the SLVT cap,
 buffer and move cells, and touch at most 4% of the instances. Its timing
 views differ from the base's and must be taken from its own view folder.
 
-On ``eco909_t`` the difference is small, because the clock tree is frozen.
+On ``eco909_u2`` the difference is small, because the clock tree is frozen.
 Its views give the same clock-tree arcs and mean register arrivals as
-``route_943_t`` at every corner, so the insertion-delay table below holds
-for both revisions. Its netlist leaves out the same 298,613 fillers and
-3,581 well taps, and its ``make views`` ran in 201 s at eight threads,
+``route_943_u2`` at every corner, so the insertion-delay table below holds
+for both revisions. Its netlist leaves out the same 295,823 fillers and
+3,581 well taps, and its ``make views`` ran in 331 s at eight threads,
 measured as for the base. Of the port timing at 909 ps, only the latest
 ``stat_*`` output moves:
 
@@ -59,43 +61,49 @@ measured as for the base. Of the port timing at 909 ps, only the latest
      - SS
      - TT
      - FF
-   * - ``route_943_t`` (943 ps)
-     - 734.0
-     - 534.1
-     - 419.6
-   * - ``eco909_t`` (909 ps)
-     - 710.6
-     - 519.1
-     - 410.3
+   * - ``route_943_u2`` (943 ps)
+     - 724.6
+     - 537.0
+     - 428.6
+   * - ``eco909_u2`` (909 ps)
+     - 716.9
+     - 532.1
+     - 425.5
 
 Every other entry of the port timing table below is the same in both
 revisions. Read into OpenSTA alone as for the base, the ECO views give setup
-+8.3 ps and hold +17.5 ps at SS, and ``eco909_t_signoff`` found the figures
-below. Its clock arrivals are those of the base sign-off. The worst setup
-path read alone is a register path inside the packer
-(``u_pack/out_data_reg[111]``), and the sign-off's is the ``stat_link_sync[0]``
-output, so neither setup figure rests on the SRAM models. The worst path into
-an SRAM pin read alone has +9.4 ps (``u_rob1/u_bank_0/u_macro``), an
-estimate. The power and drop are estimates, because the SRAM models are
-typical only.
++8.5 ps and hold +8.1 ps at SS. The worst setup path read alone runs from
+the head pointer of a reorder write queue (``u_rob0/queue_read_reg``) to a
+write-data pin of ``u_rob0/u_bank_5/u_macro``, so that figure is an
+estimate. The worst path that touches no SRAM has +9.2 ps and lies in the
+header check of the second link receiver (``u_rx1/check_syndrome_reg[12]``
+to ``u_rx1/decode_near_reg[11]``). The hold path is the base's.
 
-.. list-table:: Sign-off figures of ``eco909_t_signoff`` at 909 ps
+``eco909_u2_signoff`` found the figures below, with the power taken on the
+workload run at 909 ps (7.13 us of activity). Its clock arrivals are those
+of the base sign-off. Its worst setup path lies inside the merge controller
+(``u_merge/g_table[0].read_next_reg[1]`` to
+``u_merge/g_table[0].head_q_reg[42]``), so that figure rests on no SRAM
+model, and its hold path is the base's. The power and drop are estimates,
+because the SRAM models are typical only.
+
+.. list-table:: Sign-off figures of ``eco909_u2_signoff`` at 909 ps
    :header-rows: 1
 
    * - Figure
      - Value
    * - Setup slack, SS
-     - +7.4 ps
+     - +8.4 ps
    * - Hold slack, SS
-     - +14.7 ps
+     - +8.0 ps
    * - Total power
-     - 119.1 mW
+     - 119.7 mW
    * - SRAM macros
      - 105.5 mW
    * - Static drop, VDD
-     - 1.37% (9.60 mV)
+     - 1.37% (9.62 mV)
    * - Static drop, VSS
-     - 1.41% (9.87 mV)
+     - 1.41% (9.90 mV)
 
 ``make signoff`` rebuilds the base from a clean checkout, runs the ECO
 rounds, builds the views of both revisions and runs both sign-offs. It takes
@@ -126,9 +134,9 @@ folder, the target never rebuilds a flow stage. The target ends with a check
 that every view exists, is not empty and is of ``csm``, that no constraint
 drives a clock port and that the clock-to-output delay grows from FF to SS
 (``scripts/check_views.tcl``). ``make views-bad`` runs the check on a folder
-without the FF model, which must fail. On ``route_943_t`` the target ran in
-235 s at eight threads, measured from the time of ``views.md5``, which the
-target writes first, to that of ``logs/sdc_shift.log``, the last view log.
+without the FF model, which must fail. On ``route_943_u2`` the target ran in
+317 s at eight threads, measured from the time of ``csm.gds``, the first view
+it writes, to that of ``logs/sdc_shift.log``, the last view log.
 
 Views
 -----
@@ -157,8 +165,8 @@ Views
    * - ``pins.rst``
      - the pin table of this note, from the revision's own database
 
-The netlist leaves out 298,613 fillers and 3,581 well taps (on
-``route_943_t``). Tie cells stay, because they drive logic inputs. It has no
+The netlist leaves out 295,823 fillers and 3,581 well taps (on
+``route_943_u2``). Tie cells stay, because they drive logic inputs. It has no
 supply pins.
 
 ASAP7 has one extraction rule set, ``rcx_patterns.rules`` of the platform, so
@@ -177,19 +185,29 @@ their written reasons stand only in ``constraints/func.sdc`` and
 The project's constraints drive every input with a ``BUFx4_ASAP7_75t_L``.
 The views drive the clock ports with no cell, because ``write_timing_model``
 would add that driver's delay to every arc from the clock, and the chip's own
-clock driver takes its place. On ``route_943_t`` at TT this takes 19.6 ps
-off the mean ``clk_core`` arrival at the registers and 20.9 ps off the
+clock driver takes its place. On ``route_943_u2`` at TT this takes 19.0 ps
+off the mean ``clk_core`` arrival at the registers and 20.2 ps off the
 clock-to-output delay of ``pcs_valid``. The netlist, the SS parasitics and
 ``csm_func.sdc`` read into OpenSTA alone, with the SS cell and SRAM Liberty
 that the view sessions load, give the slacks of the project's constraints on
-the database with undriven clock ports. On ``route_943_t`` they are setup
-+8.9 ps and hold +17.5 ps at SS. The worst setup path runs from the read
-select of a reorder buffer to the packer (``u_rob1/read_select_reg[0]`` to
-``u_pack/g_entry[4].data_reg[23]``) and passes through no SRAM. The worst
-path into an SRAM pin, a write-data pin of ``u_rob0/u_bank_5/u_macro``, has
-+9.2 ps, and that figure is an estimate. The sign-off
-``route_943_t_signoff``, with the driven clock ports, found setup +3.4 ps on
-paths from the same read select and hold +14.7 ps.
+the database with undriven clock ports. On ``route_943_u2`` they are setup
++3.8 ps and hold +8.1 ps at SS. The worst setup path runs from the head
+pointer of a reorder buffer's write queue to an SRAM write-data pin
+(``u_rob0/queue_read_reg`` to ``wd_in[42]`` of ``u_rob0/u_bank_0/u_macro``),
+so that figure is an estimate. The worst path that touches no SRAM lies
+inside the merge controller (``u_merge/g_table[0].read_next_reg[1]`` to
+``u_merge/first_position_reg[7]``) and has +9.4 ps. The worst hold path runs
+from ``u_rob0/desc_reg[42]`` to the descriptor table
+(``u_merge/g_table[0].entry_reg[687]``).
+
+The sign-off ``route_943_u2_signoff``, with the driven clock ports, found
+hold +8.0 ps at SS on the same hold path and the same +3.8 ps on the SRAM
+write-data path. Its worst setup path at SS, with +3.4 ps, runs from a
+read-data pin of the deskew FIFO ``u_dsk0/u_ram/u_macro`` into the write
+queue of ``u_rob0`` (``g_queue[1].place_reg[43]``), so that figure is also an
+estimate. Read alone, the views give this path +8.8 ps. The sign-off also
+gives the merge-controller path above less margin than the views alone,
++4.0 ps against +9.4 ps.
 
 Clocks
 ------
@@ -219,12 +237,13 @@ The insertion delay below is taken from the clock pin with no driver, on the
 rising edge. The earliest and latest figures are the timing models'
 clock-tree arcs, without OCV derates. The mean is that of every register's
 clock pin, SRAMs left out, midway between early and late arrival with the 5%
-derates, and is the arrival that the port budgets count from. At FF the
-latest ``clk_core`` pin is an SRAM clock pin (``u_rob1/u_bank_3/u_macro``),
-whose load comes from the typical-only model, so that figure is an estimate.
-At SS and TT the latest pin is a register of the descriptor table.
+derates, and is the arrival that the port budgets count from. At SS the
+latest ``clk_core`` pin is a register of the descriptor table. At TT and FF
+it is an SRAM clock pin (``u_rob1/u_bank_4/u_macro`` at TT,
+``u_rob1/u_bank_1/u_macro`` at FF), whose load comes from the typical-only
+model, so those two figures are estimates.
 
-.. list-table:: Insertion delay in ps, ``route_943_t``
+.. list-table:: Insertion delay in ps, ``route_943_u2``
    :header-rows: 1
 
    * - Clock
@@ -234,37 +253,37 @@ At SS and TT the latest pin is a register of the descriptor table.
      - Latest
    * - ``clk_core``
      - SS
-     - 238.9
-     - 296.1
-     - 385.0
+     - 236.2
+     - 305.5
+     - 397.9
    * - ``clk_core``
      - TT
-     - 179.7
-     - 222.5
-     - 282.1
+     - 178.3
+     - 229.3
+     - 297.3 (estimate)
    * - ``clk_core``
      - FF
-     - 145.5
-     - 180.4
-     - 225.4
+     - 144.9
+     - 185.8
+     - 248.7 (estimate)
    * - ``clk_reg``
      - SS
      - 109.8
-     - 122.4
-     - 131.6
+     - 121.7
+     - 128.5
    * - ``clk_reg``
      - TT
      - 82.3
-     - 91.4
-     - 98.6
+     - 90.7
+     - 95.9
    * - ``clk_reg``
      - FF
      - 66.8
-     - 74.0
-     - 80.1
+     - 73.1
+     - 77.5
 
-The sign-off ``route_943_t_signoff`` reports a ``clk_core`` mean of 327.9,
-242.1 and 193.2 ps at SS, TT and FF, because it counts the port's
+The sign-off ``route_943_u2_signoff`` reports a ``clk_core`` mean of 336.2,
+248.3 and 198.2 ps at SS, TT and FF, because it counts the port's
 ``BUFx4_ASAP7_75t_L`` driver.
 
 Port timing
@@ -286,7 +305,7 @@ because the capturing registers are clocked one insertion delay later. The
 hold figures show the same shift, and they are the reason the sending
 registers must be clocked near the block's mean arrival.
 
-.. list-table:: Port timing from the clock pin in ps, ``route_943_t``
+.. list-table:: Port timing from the clock pin in ps, ``route_943_u2``
    :header-rows: 1
 
    * - Ports
@@ -296,34 +315,34 @@ registers must be clocked near the block's mean arrival.
      - FF
    * - ``dsi0_*``, ``dsi1_*``
      - setup / hold to ``clk_core``
-     - -83.1 / 173.1
-     - -84.0 / 140.2
-     - -80.8 / 121.5
+     - -26.9 / 196.6
+     - -56.5 / 164.2
+     - -69.3 / 144.8
    * - ``pcs_ready``
      - setup / hold to ``clk_core``
-     - 97.7 / 132.7
-     - 45.0 / 108.7
-     - 18.2 / 98.5
+     - 103.3 / 177.4
+     - 49.0 / 144.5
+     - 21.6 / 129.2
    * - ``reg_req``, ``reg_we``, ``reg_addr``, ``reg_wdata``
      - setup / hold to ``clk_reg``
-     - 111.3 / 48.3
-     - 73.4 / 38.0
-     - 52.9 / 35.9
+     - 114.2 / 46.0
+     - 75.4 / 36.5
+     - 54.3 / 34.8
    * - ``pcs_data``, ``pcs_valid``
      - ``clk_core`` to output
-     - 399.4 to 474.4
-     - 295.4 to 342.8
-     - 235.1 to 267.9
+     - 420.6 to 502.2
+     - 310.7 to 363.0
+     - 246.6 to 284.3
    * - ``stat_*``
      - ``clk_core`` to output
-     - 403.3 to 734.0
-     - 296.5 to 534.1
-     - 235.1 to 419.6
+     - 418.9 to 724.6
+     - 312.5 to 537.0
+     - 250.7 to 428.6
    * - ``reg_ack``, ``reg_rdata``
      - ``clk_reg`` to output
-     - 248.7 to 299.3
-     - 180.1 to 210.7
-     - 140.0 to 161.0
+     - 245.2 to 294.3
+     - 177.5 to 207.1
+     - 137.6 to 158.5
 
 No port path starts or ends at an SRAM, so the table rests on no SRAM
 model. The models hold the functional mode only. ``test_mode`` and
@@ -350,7 +369,7 @@ on M6 and ``dsi1`` below on M4. The PCS pins face them on the east edge on
 M4, and every other pin is on the north edge on M5. No pin is on the south
 edge or above M6. Positions are measured along the edge from the die's
 south-west corner. The table is generated by ``flow/csm/views_pins.tcl``
-from the final database of ``route_943_t`` (``make views`` writes it as
+from the final database of ``route_943_u2`` (``make views`` writes it as
 ``pins.rst``).
 
 .. list-table::
@@ -476,7 +495,7 @@ this dense over the block and must place the block on this phase, because the
 block keeps the whole 2% static-drop budget per rail and leaves none for
 the package. The phase matters because the two deskew FIFOs on the west
 edge draw three times the current density of a reorder bank. In an earlier
-study, measured on ``route_943_f`` and not repeated on ``route_943_t``, the
+study, measured on ``route_943_f`` and not repeated on ``route_943_u2``, the
 VSS drop over the FIFOs read 1.90% at 943 ps and about 1.97% at 909 ps with
 the VDD columns at 25 um and the VSS columns at 50 um. With the first VDD
 column anywhere from 3 to 10 um the worst rail stayed between 1.30% and
@@ -484,7 +503,7 @@ column anywhere from 3 to 10 um the worst rail stayed between 1.30% and
 
 On the testbench's sustained workload at 943 ps (7.25 us of activity on the
 final netlist, TT, extracted parasitics), sign-off run
-``route_943_t_signoff`` gives the following. All of them are estimates,
+``route_943_u2_signoff`` gives the following. All of them are estimates,
 because the SRAM models are typical only.
 
 .. list-table::
@@ -493,25 +512,25 @@ because the SRAM models are typical only.
    * - Figure
      - Value
    * - Total power
-     - 116.9 mW
+     - 117.4 mW
    * - SRAM macros
      - 103.6 mW
    * - Clock network
-     - 5.5 mW
+     - 5.9 mW
    * - Registers
-     - 4.3 mW
+     - 4.4 mW
    * - Other logic
-     - 3.4 mW
+     - 3.5 mW
    * - Static drop, VDD
-     - 1.34% at 0.70 V (9.35 mV)
+     - 1.34% at 0.70 V (9.38 mV)
    * - Static drop, VSS
-     - 1.37% (9.62 mV)
+     - 1.38% (9.65 mV)
 
 The SRAM figure is the macros' typical Liberty power on the workload
 (53.6 mW) plus the specification's allowance per macro: 3 mW for each
 ``fakeram_256x64``, 2 mW for each ``fakeregfile_128x64`` and 5 mW for each
 ``fakeram_256x128`` (50 mW in all). The drop figures come from the ``ir``
-check of ``route_943_t_signoff`` itself, which feeds the grid from the bump
+check of ``route_943_u2_signoff`` itself, which feeds the grid from the bump
 map above. The worst drop of each rail is at a deskew FIFO on the west edge
 (``u_dsk1`` for VDD, ``u_dsk0`` for VSS). A sign-off run writes its power
 and IR reports into the ``power`` and ``ir`` folders of its output
