@@ -96,3 +96,11 @@ eco909_t,"release 1.2 ECO revision, 2 rounds of threshold swaps (61, 0) on route
 eco909_t_signoff,"whole sign-off of the ECO revision with --record, SIGNOFF PASS",909,7.4,0.0,3.1,0,0,7383.6,45770,,release_1.2.rst
 route_943_t_release,"sign-off with --release, SIGNOFF PASS",943,3.4,0.0,3.1,0,0,7383.6,45770,,release_1.2.rst
 eco909_t_release,"sign-off of the ECO revision with --release, SIGNOFF PASS",909,7.4,0.0,3.1,0,0,7383.6,45770,,release_1.2.rst
+route_943_u,"release 1.3 base, make gds from a clean clone; post-route repair in two attempts (DRT-1231), ECO stage 4 rounds (69 swaps)",943,3.1,0.0,3.0,0,0,7468.7,46425,39.4,release_1.3.rst
+route_943_u_signoff,"whole sign-off with --record, SIGNOFF FAIL: clock-pin slew 75.2 ps at TT on two registers; lock not compared",943,3.1,0.0,3.0,0,0,7468.7,46425,,release_1.3.rst
+route_943_u2,"route_943_u rebuilt from the post-route repair with clock buffers for slow edges (2 added); ECO stage 5 rounds (92 swaps)",943,3.4,0.0,0.2,0,0,7469.0,46428,39.4,release_1.3.rst
+route_943_u2_signoff,"whole sign-off with --record, SIGNOFF PASS, lock compared",943,3.4,0.0,0.2,0,0,7469.0,46428,,release_1.3.rst
+eco909_u2,"release 1.3 ECO revision, 1 round of 118 threshold swaps on route_943_u2 (a second round changed nothing)",909,8.4,0.0,0.2,,0,7469.0,46428,,release_1.3.rst
+eco909_u2_signoff,"whole sign-off of the ECO revision with --record, SIGNOFF PASS",909,8.4,0.0,0.2,0,0,7469.0,46428,,release_1.3.rst
+route_943_u2_release,"sign-off with --release, SIGNOFF PASS",943,3.4,0.0,0.2,0,0,7469.0,46428,,release_1.3.rst
+eco909_u2_release,"sign-off of the ECO revision with --release, SIGNOFF PASS",909,8.4,0.0,0.2,0,0,7469.0,46428,,release_1.3.rst

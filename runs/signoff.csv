@@ -8,19 +8,19 @@ csm,bench_peak_rob_0,567
 csm,bench_peak_rob_1,278
 csm,bench_workload_end_ns,5073.3
 csm,bench_workload_start_ns,1735.1
-csm,cell_area_um2,7383.57
+csm,cell_area_um2,7469.01
 csm,core_area_um2,30246.9
 csm,die_area_um2,31018.3
-csm,excepted_endpoints,1342
+csm,excepted_endpoints,1338
 csm,exceptions,16
-csm,hold_slack_ns,0.003149
+csm,hold_slack_ns,0.000205
 csm,max_delays_ns,10.943
 csm,period_ns,0.943
-csm,power_mw,116.852
-csm,setup_slack_ns,0.003371
-csm,synth_cells,32866
-csm,timed_endpoints,44039
-csm,wire_length_um,434055
+csm,power_mw,117.388
+csm,setup_slack_ns,0.003415
+csm,synth_cells,33330
+csm,timed_endpoints,44347
+csm,wire_length_um,440978
 csm_eco,bench_cycles,7692
 csm_eco,bench_in_gbps,67.85
 csm_eco,bench_out_gbps,135.74
@@ -30,16 +30,16 @@ csm_eco,bench_peak_rob_0,567
 csm_eco,bench_peak_rob_1,278
 csm_eco,bench_workload_end_ns,5073.3
 csm_eco,bench_workload_start_ns,1735.1
-csm_eco,cell_area_um2,7383.57
+csm_eco,cell_area_um2,7469.01
 csm_eco,core_area_um2,30246.9
 csm_eco,die_area_um2,31018.3
-csm_eco,excepted_endpoints,1342
+csm_eco,excepted_endpoints,1338
 csm_eco,exceptions,16
-csm_eco,hold_slack_ns,0.003149
+csm_eco,hold_slack_ns,0.000205
 csm_eco,max_delays_ns,10.909
 csm_eco,period_ns,0.909
-csm_eco,power_mw,119.143
-csm_eco,setup_slack_ns,0.007424
-csm_eco,synth_cells,32866
-csm_eco,timed_endpoints,44039
-csm_eco,wire_length_um,434055
+csm_eco,power_mw,119.697
+csm_eco,setup_slack_ns,0.008375
+csm_eco,synth_cells,33330
+csm_eco,timed_endpoints,44347
+csm_eco,wire_length_um,440978

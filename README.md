@@ -9,82 +9,91 @@ parity to the PCS. It is one flat ASAP7 partition, `csm`, with 16 SRAM
 macros, to be signed off at 1.06 GHz and then, by timing ECO on the routed
 database, at 1.10 GHz.
 
-![Routed block](runs/route_943_t.png)
+![Routed block](runs/route_943_u2.png)
 
-Routed block at 943 ps (run `route_943_t`, release 1.2, signal layers M2 to M7): link 0's
+Routed block at 943 ps (run `route_943_u2`, release 1.3, signal layers M2 to M7): link 0's
 six reorder banks along the north edge, link 1's along the south edge,
 deskew FIFOs west, FEC group buffers east, and the merge, packer and framer in
 the band between the rows.
 
-**Release 1.2: both revisions of the mended RTL sign off from a clean
-build.** Four function faults at the ports were mended in the RTL after
-release 1.1. The frame pairing now pairs a VSS in the abort cycle and comes
-back into step by a skew bound of two lines. An abort drops only the frame
-its cause belongs to. Chunks are stored back to back with reads ahead of a
-write queue, so 17 to 40-byte chunks are carried at the rated input. The
-release was built by `make signoff` and `make release-bars` in a clean
-clone beside the locked limits (flow files of commit 5c3a02a,
-`runs/release_1.2.rst`): the base `route_943_t` at 943 ps and the ECO
-revision `eco909_t` at 909 ps, two rounds of threshold swaps on a copy of
-the base. All four sign-off runs, two with `--record` and two with
-`--release`, end in SIGNOFF PASS, and `runs/signoff.csv` holds the
-figures they recorded. The same flow, run stage by stage in a working
-build, gave `route_943_s` and `eco909_s3`, which sign off as well; their
-runs, the flow fixes they needed and the analysis of the base are in
-`runs/route_943_s.rst`. `signoff/pending` is empty.
+**Release 1.3: both revisions of the mended RTL sign off from a clean
+build.** Three function faults at the ports were mended in the RTL after
+release 1.2. An abort drops only the frame its cause belongs to, and the
+frames queued behind it or started while it waits are merged. A frame
+start no longer idles the read port, so pictures of one 16-byte chunk are
+carried at the full input. With a 16-entry descriptor table, eight 16-byte
+slices a line in step at the UHBR20 duty no longer overflow. The release
+was built in a clean clone beside the locked limits by `make gds
+route-picture eco-paths` and `make release` (RTL of commit ce3b32a, flow
+of 6b558b0; `runs/release_1.3.rst`): the base `route_943_u2` at 943 ps
+and the ECO revision `eco909_u2` at 909 ps, one round of 118 threshold
+swaps on a copy of the base (a second round found nothing to change). All
+four sign-off runs, two with `--record` and two with `--release`, end in
+SIGNOFF PASS with the locked limits compared, and `runs/signoff.csv` holds
+the figures they recorded. The first build of the base, `route_943_u`,
+failed its sign-off on the clock edge of two registers (75.2 ps at TT
+against 60). The post-route repair now gives such registers a clock buffer
+of their own, and the base was rebuilt from that stage. `signoff/pending`
+is empty.
 
-Release 1.1 (design and scripts at commit 3dd930e, records at 4e85691;
-`runs/release_1.1.rst`) signed off both revisions of the RTL before the
-mend (`route_943_r`, `eco909_r`), as did release 1.0 (commit 46ca4e0,
+Release 1.2 (commit a1325d4, `runs/release_1.2.rst`) signed off both
+revisions of the RTL before these mends (`route_943_t`, `eco909_t`), as did
+release 1.1 (design and scripts at commit 3dd930e, records at 4e85691;
+`runs/release_1.1.rst`) and release 1.0 (commit 46ca4e0,
 `runs/release_1.0.rst`). The closure runs are recorded in
-`runs/closure_943.rst`, `runs/closure_943_j.rst`, `runs/closure_943_k.rst`
-and `runs/recovery_1.1.rst`, the ECO revision in `runs/eco_909.rst`, the
-first pass in `runs/first_pass_943.rst` and the supply study in
-`runs/ir_943.rst`. The core is 212.976 x 142.020 um and the die 215.136 x
-144.180 um (`runs/rtl_freeze.rst`).
+`runs/closure_943.rst`, `runs/closure_943_j.rst`, `runs/closure_943_k.rst`,
+`runs/recovery_1.1.rst` and `runs/route_943_s.rst`, the ECO revision in
+`runs/eco_909.rst`, the first pass in `runs/first_pass_943.rst` and the
+supply study in `runs/ir_943.rst`. The core is 212.976 x 142.020 um and
+the die 215.136 x 144.180 um (`runs/rtl_freeze.rst`).
 
 ## Targets and results
 
-Figures of release 1.2 come from its sign-off runs (`route_943_t_signoff`,
-`eco909_t_signoff` and the two release runs) and from the flow's own
-reports of `route_943_t` and `eco909_t`; the last column gives release
-1.1's base (`route_943_r`, commit 3dd930e, the RTL before the mend).
-Figures that rest on the SRAMs' typical-only views are estimates.
+Figures of release 1.3 come from its sign-off runs (`route_943_u2_signoff`,
+`eco909_u2_signoff` and the two release runs), from the flow's own reports
+of `route_943_u2` and `eco909_u2`, and from the bench runs of the
+sign-off and of `make bench-entries16` (PEAK_DESC figures);
+the last column gives release 1.2's base (`route_943_t`, commit a1325d4,
+the RTL before the mends). Figures that rest on the SRAMs' typical-only
+views are estimates.
 
-| Target | Specification | Base, 943 ps (`route_943_t`) | ECO, 909 ps (`eco909_t`) | Release 1.1 base (`route_943_r`) |
+| Target | Specification | Base, 943 ps (`route_943_u2`) | ECO, 909 ps (`eco909_u2`) | Release 1.2 base (`route_943_t`) |
 | --- | --- | --- | --- | --- |
 | Input throughput, both links | at least 67.5 Gbps | 67.85 Gbps | 67.85 Gbps | 67.85 Gbps |
 | Output throughput | at least 135.0 Gbps | 135.74 Gbps | 135.74 Gbps | 135.74 Gbps |
-| Short chunks (17 to 40 bytes) at the rated input | no abort, every picture merged | pass, 48 and 16 entries | same RTL | 1 to 6 aborts a run |
-| Bench runs, RTL and netlist | all pass | 16 of 16 items | 16 of 16 items | all pass |
-| Coverage, lines and branches | 90% | 100%, 99.6% | 100%, 99.6% | 99.8%, 98.9% |
-| Mutants caught | 85% of 30, 70% of 20 in control | 96.7%, 100% | 96.7%, 100% | 96.7%, 100% |
+| An abort drops only its cause's frame (pictures queued behind it and started while it waits) | every other picture merged | pass (`abort_queued_0`, `abort_queued_1`) | same RTL | fails, pictures queued behind the abort lost |
+| One-chunk pictures of 16 bytes at the full input, 1 and 4 slices | no abort | pass, PEAK_DESC 1 and 10 of 48, and of 16 (`start_rate_1`, `start_rate_4`) | same RTL | fails, the tables overflow |
+| Eight 16-byte slices a line in step at the UHBR20 duty, 16 entries | no abort | pass, PEAK_DESC_1 16 of 16 (`slices8_in_step`, `slices8_in_step_split`) | same RTL | fails |
+| Short chunks (17 to 40 bytes) at the rated input | no abort, every picture merged | pass, 48 and 16 entries | same RTL | pass, 48 and 16 entries |
+| Bench runs, RTL and netlist | all pass | 16 of 16 items | 16 of 16 items | 16 of 16 items |
+| Coverage, lines and branches | 90% | 99.8%, 99.4% | 99.8%, 99.4% | 100%, 99.6% |
+| Mutants caught | 85% of 30, 70% of 20 in control | 100%, 100% | 100%, 100% | 96.7%, 100% |
 | Final netlist equal to synthesis and RTL | proved | pass | pass | pass |
-| `clk_core` setup at SS | slack at least 0 | +3.4 ps | +7.4 ps at the `stat_link_sync` output, +8.1 ps between registers | +3.6 ps |
-| Hold, both modes | slack at least 0 | +3.1 ps at FF, +9.4 at TT, +14.7 at SS | +3.1 ps at FF, +9.4 at TT, +14.7 at SS | +1.3 ps at FF |
-| Port-register skew | within 5% of the period of the mean | 27.7 ps at SS against 47.15 | 27.7 ps at SS against 45.45 | 42.2 ps at SS |
-| Clock-pin slew at TT | at most 60 ps | 33.6 ps | 33.6 ps | 48.9 ps |
+| `clk_core` setup at SS | slack at least 0 | +3.4 ps, from an SRAM read (estimate); +37.0 ps at the `stat_link_sync` output | +8.4 ps between registers, +9.7 ps at the `stat_link_sync` output | +3.4 ps |
+| Hold, both modes | slack at least 0 | +0.2 ps at FF (into an SRAM write input, estimate), +9.3 at TT, +8.0 at SS | +0.2 ps at FF (estimate), +9.3 at TT, +8.0 at SS | +3.1 ps at FF, +9.4 at TT, +14.7 at SS |
+| Port-register skew | within 5% of the period of the mean | 29.3 ps at SS against 47.15 | 29.3 ps at SS against 45.45 | 27.7 ps at SS against 47.15 |
+| Clock-pin slew at TT | at most 60 ps | 36.3 ps | 36.3 ps | 33.6 ps |
 | Routing, DRC, LVS, antenna | clean | 0 violations | 0 violations | 0 violations |
-| Static IR drop per rail, with the bump map and phase of the integration notes (Power) | 2% | 1.37% (estimate) | 1.41% (estimate) | 1.33% VDD, 1.38% VSS (estimate) |
-| Power, workload at TT | reported | 116.9 mW, 103.6 mW of it in macros (estimate) | 119.1 mW, 105.5 mW in macros (estimate) | 116.9 mW (estimate) |
-| SLVT share | at most 32% (25% at the base) | 1.7% | 1.8% | 1.6% |
-| Endpoints under 34 ps at 943 ps | cells on their paths within 4% | 192 endpoints, 644 cells, 1.41% | none | 211, 582 cells, 1.35% |
-| Cells touched by the ECO | at most 4% | | 61 threshold swaps, 0.13% | |
-| Fill-pointer and FEC remainder loops, setup at SS | reported | +282.8 ps, +51.9 ps | +248.8 ps, +17.9 ps | +274.7 ps, +39.2 ps |
+| Static IR drop per rail, with the bump map and phase of the integration notes (Power) | 2% | 1.34% VDD, 1.38% VSS (estimate) | 1.37% VDD, 1.41% VSS (estimate) | 1.37% (estimate) |
+| Power, workload at TT | reported | 117.4 mW, 103.6 mW of it in macros (estimate) | 119.7 mW, 105.5 mW in macros (estimate) | 116.9 mW, 103.6 mW in macros (estimate) |
+| SLVT share | at most 32% (25% at the base) | 1.9% | 2.2% | 1.7% |
+| Endpoints under 34 ps at 943 ps | cells on their paths within 4% | 237 endpoints, 1,153 cells, 2.48% | none | 192 endpoints, 644 cells, 1.41% |
+| Cells touched by the ECO | at most 4% | | 118 threshold swaps, 0.25% | |
+| Fill-pointer and FEC remainder loops, setup at SS | reported | +261.4 ps, +26.6 ps | +243.3 ps, +13.2 ps | +282.8 ps, +51.9 ps |
 | Macro area | 11,797 um2 or more | 11,798 um2 | 11,798 um2 | 11,798 um2 |
 | Die area | at most 31,020 um2 | 31,018 um2 | 31,018 um2 | 31,018 um2 |
-| Final utilization | reported | 63.4% (63.8% by `make check-final`) | 63.8% by `make eco-check-final` | 62.3% |
-| Instances | about 50,000 (estimate) | 45,770 routed | 45,770 | 43,255 |
-| Standard-cell area | reported | 7,383.6 um2 | 7,383.6 um2 | 6,945.2 um2 |
-| Detailed route, 14 threads | under 90 minutes | 28.4 min | no new route | 44.8 min |
+| Final utilization | reported | 63.7% (64.0% by `make check-final`) | 64.0% by `make eco-check-final` | 63.4% |
+| Instances | about 50,000 (estimate) | 46,428 routed | 46,428 | 45,770 |
+| Standard-cell area | reported | 7,469.0 um2 | 7,469.0 um2 | 7,383.6 um2 |
+| Detailed route, 14 threads | under 90 minutes | 39.4 min | no new route | 28.4 min |
 | `DESC_ENTRIES` | 16 to 48 | 48 (16 checked by `make bench-entries16`) | 48 | 48 |
 | Signal routing layers | M1 to M7 | M2 to M7 | M2 to M7 | M2 to M7 |
-| Scan chains | 16, no domain crossing | 16, shift and capture simulations pass | same | same |
+| Scan chains | 16, no domain crossing | 16, shift and capture simulations pass | 16, shift and capture simulations pass | same |
 | Reset, four-state | no control output unknown | pass | same RTL | pass |
 | Hand-off views | GDS, LEF, Liberty per corner, netlist, SPEF, SDC | built by `make views` | built by `make views` | built |
 
 The ECO revision's loop figures are those of `make eco-check-paths` at
-943 ps less the 34 ps step (+282.8 and +51.9 ps on its database).
+943 ps less the 34 ps step (+277.3 and +47.2 ps on its database).
 
 ## Using the repository
 
@@ -123,7 +132,9 @@ since runs repeat exactly only at a fixed count. `make signoff` builds
 the base, its ECO revision, their views, own checks and sign-offs from a
 clean checkout. Release 1.1 took 1 h 41 min to the base's GDS and then
 about three hours on this machine; release 1.2 took about 1 h 22 min to
-the base's GDS and 1 h 27 min after it. The tree stage does not repeat
+the base's GDS and 1 h 27 min after it, and release 1.3 1 h 48 min to the
+base's GDS and 2 h 12 min for `make release` after the rebuild of its
+repair stage. The tree stage does not repeat
 exactly at a fixed thread count (`runs/release_1.2.rst`), so each rebuild
 is a layout of its own and is signed off as such.
 `SIGNOFF_ARGS=--record` passes words to both sign-off runs. A release run
@@ -146,7 +157,10 @@ TREE_SETUP_PASSES=1 CLOCK_BALANCE=builder CLOCK_NDR=all`. `SRAM_CLOCK=tap`
 trial setting, off by default. Since `route_943_s` the post-route repair
 adds hold cells below `HOLD_MARGIN_ROUTED` (3 ps) and sizes the clock gate
 of a port register later than `PORT_SKEW_TARGET` (38 ps) at SS, and the ECO
-stage swaps such a register's clock path to a faster flavour. When the
+stage swaps such a register's clock path to a faster flavour. Since
+`route_943_u2` it also gives the registers whose clock edge is slower than
+`CLOCK_SLEW_TARGET` (50 ps) at SS on the routed wires a clock buffer of
+their own, placed at their centroid. When the
 router ends the post-route repair on a pin without an access point
 (DRT-1231), the make rule runs the stage again with that pin's net
 unrouted as well, up to three times. The 909 ps
@@ -180,31 +194,57 @@ ASAP7 platform is read in place from `$FLOW_HOME/platforms/asap7`.
 - The tree stage does not repeat exactly at a fixed thread count: from the
   same placement, its first detailed placement after hold repair mirrored
   one cell more in `route_943_s` than in `route_943_t`, and the layouts
-  differ from there. Release 1.2 was made by several make commands across
-  commits 5c3a02a and a1325d4 rather than by one `make release`.
+  differ from there. Release 1.3 was made in one clean clone by `make gds
+  route-picture eco-paths` (commit ce3b32a) and `make release` (b79141c),
+  whose base sign-off failed, and by the same two commands at 6b558b0,
+  which rebuilt from the post-route repair (`runs/release_1.3.rst`).
+- The post-route repair meets the same pin without an access point
+  (DRT-1231, `u_merge/g_table[0].entry_reg[1970]/SE`) in every build of
+  this RTL so far, so each costs a second repair attempt of about 22 minutes.
 - The ECO rounds' sizing route (`ECO_LAST_MOVES` with `sizeup`, not the
   default) retries a pin without an access point (DRT-1231) inside its
   own session, but the router ends the session on that error, so the retry
   cannot act there. The post-route repair's make rule retries in a new
   session, which routed `route_943_t` clean at its second attempt.
+- The sign-off's clock-pin slew item counts register clock pins only.
+  Three SRAM clock pins have edges over 60 ps at TT on both revisions of
+  release 1.3 (`u_rob1/u_bank_2` 86.5 ps, `u_rob0/u_bank_2` 82.8 ps,
+  `u_rob0/u_bank_3` 60.3 ps; estimates on the typical-only SRAM views),
+  which the post-route repair's buffers do not reach.
+- The worst hold path at FF has +0.2 ps on both revisions, from
+  `u_rob0/g_queue[1].place_reg[46]` into the write data of
+  `u_rob0/u_bank_5` (an estimate). The repair's clock buffers took load
+  off that register's tree net and so clocked it earlier.
 - The view check (`scripts/check_views.tcl`) reads a Liberty table's
   values only where they stand on one line. The models written here hold
   scalar and one-dimensional tables only, but a two-dimensional table would
   go unread.
-- A held abort waits for the last read of the frame being merged, as long
-  as `pcs_ready` holds it back, and a frame whose VSS arrives meanwhile is
-  dropped with it. The first read of a frame now comes 9 to 11 cycles after
-  the last read of the frame before it.
-- A dropped mark set after its link's last line has started lives until that
-  link's next VSS, which can lose up to two more pictures when a lost VSS
-  follows an abort; the protocol model shows this only with two
-  disturbances.
-- With a 16-entry descriptor table, eight 16-byte slices at the UHBR20
-  duty peak at exactly 16 entries, with no room left.
-- The pipeline model allows one fault per run (a wrong line or an abort
-  request), and leaves out the writer's spill, the deskew FIFO and the
-  pairing; the rates are checked by the bench alone. `make bench-entries16`
-  uses its own memory and clock-gate models, not the sign-off command's.
+- With a 16-entry descriptor table, eight 16-byte slices a line with the
+  links in step peak at exactly 16 entries in link 1's table at the 0.551
+  duty of 1.10 GHz (`slices8_in_step`, `slices8_in_step_split`; 15 at the
+  0.572 duty). No run overflows, but no entry is left to spare.
+- When link 1 leads with 4096-byte lines, its buffer overflows for a lead
+  of more than about 1,140 cycles at the UHBR20 duty, inside the skew bound
+  of two lines (design review R3-1); the bound was derived without the line
+  that link 1 holds while link 0's line is read. With link 0 leading the
+  buffers hold the lag.
+- The receiver's search takes any VSS header with a zero syndrome, whatever
+  its data bytes, so payload scanned after a lost framing can give a false
+  VSS (design review R3-7).
+- A frame or head frame 128 tags behind the latest is dropped as a frame
+  lag, so a stall of the PCS, or a silence of one link in the middle of a
+  frame, of more than a hundred pictures drops the frames that waited
+  through it.
+- The pipeline model's packer never stalls and it has no wrong line or
+  lost frame mark, since with stalls it passes six million states and its
+  liveness check does not finish in five minutes; the protocol model checks
+  one slice a line. Neither model has the merge's cut at an empty table that
+  still drops descriptors (`doc/protocol_check.rst`). The rates are checked
+  by the bench alone. `make bench-entries16` uses its own memory and
+  clock-gate models, not the sign-off command's.
+- After a table loses a descriptor, the lost chunk's words and up to two
+  words after it stay in the buffer until the link's next release, so with
+  a nearly full buffer they can still cut the next picture.
 - SRAM-input hold: `make cell-roles` on `route_943_t` counts 2,835 hold
   cells, 785 of them on SRAM inputs (718 in release 1.1, against the aim of
   317 in `runs/recovery_1.1.rst`). The flow's hold estimate reads up to
@@ -218,7 +258,7 @@ ASAP7 platform is read in place from `$FLOW_HOME/platforms/asap7`.
   shows it in functional mode (`runs/mutants_943_f.rst`). In the stitched
   netlist it is a capture fault, and `make check-scan-capture` shows it
   there with one pattern, which the RTL check does not read.
-- The design has 45,770 instances after routing (`route_943_t`), near the
+- The design has 46,428 instances after routing (`route_943_u2`), near the
   hand-off sheet's estimate of 50,000, at the largest accepted descriptor
   table. No logic was added to reach a size.
 - The FEC's field, generator and symbol order are stated in the specification
