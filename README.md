@@ -215,6 +215,11 @@ ASAP7 platform is read in place from `$FLOW_HOME/platforms/asap7`.
   `u_rob0/g_queue[1].place_reg[46]` into the write data of
   `u_rob0/u_bank_5` (an estimate). The repair's clock buffers took load
   off that register's tree net and so clocked it earlier.
+- Read from the views alone in OpenSTA, some register paths of
+  `route_943_u2` have up to about 5 ps more setup slack than the sign-off
+  gives them (a merge path +9.4 ps against +4.0). The SRAM write path
+  agrees. The cause has not been found, so the views' setup figures should
+  be read with that margin (`doc/integration.rst`).
 - The view check (`scripts/check_views.tcl`) reads a Liberty table's
   values only where they stand on one line. The models written here hold
   scalar and one-dimensional tables only, but a two-dimensional table would
