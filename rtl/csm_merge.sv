@@ -279,6 +279,9 @@ module csm_merge
   logic [1:0]          freeing;          // a dropped chunk is staged to free its words
   logic                read_idle;        // no chunk is staged or being read
   logic [1:0]          error_release;    // an error descriptor is removed and frees up to its pointer
+  logic [1:0]          release_wait;     // a flagged frame descriptor was removed and its release is due
+  logic [1:0]          frame_release;    // the due release frees up to the frame's first word
+  rob_addr_t           release_word [2];
 
   assign line_start = expected[0] & (order_slice == '0);
   assign frame_last = expected[1] & (order_slice == last_slice) & (line_count == last_line);
@@ -321,8 +324,8 @@ module csm_merge
   assign frame_stale = in_frame & frame_age[TAG_W-1];
   assign frame_abort = cut | lost_chunk | line_mismatch | frame_stale;
 
-  assign take_link[0] = expected[0] & head_chunk[0] & ~slice_wrong[0] & (line_start | ~line_wrong[0]);
-  assign take_link[1] = expected[1] & head_chunk[1] & ~slice_wrong[1] & ~line_wrong[1];
+  assign take_link[0] = expected[0] & head_chunk[0] & ~slice_wrong[0] & (line_start | ~line_wrong[0]) & ~release_wait[0];
+  assign take_link[1] = expected[1] & head_chunk[1] & ~slice_wrong[1] & ~line_wrong[1] & ~release_wait[1];
   assign take_ready = in_frame & staged_room & ~frame_stale;
   assign take = take_ready & (|take_link);
 
@@ -387,8 +390,8 @@ module csm_merge
   end
 
   assign stray_chunk = |(head_chunk & ~discard) & ~in_frame;
-  assign freeing[0] = clearing[0] & head_chunk[0] & staged_room;
-  assign freeing[1] = clearing[1] & head_chunk[1] & staged_room & ~freeing[0];
+  assign freeing[0] = clearing[0] & head_chunk[0] & staged_room & ~release_wait[0];
+  assign freeing[1] = clearing[1] & head_chunk[1] & staged_room & ~release_wait[1] & ~freeing[0];
 
   for (genvar l = 0; l < 2; l++) begin : g_pop
     assign pop[l] = frame_start | unpaired[l] | (take_ready & take_link[l]) | error_release[l] | freeing[l];
@@ -560,9 +563,41 @@ module csm_merge
   // An error descriptor frees the words before its write pointer, which may
   // hold chunks whose descriptors the table lost. It waits until the reads
   // are idle so that no staged chunk of its link is freed after it.
+  //
+  // A frame descriptor with the release flag (the first that the table took
+  // after it lost one of the link's descriptors) frees the words before its
+  // frame's first word, which hold the chunks whose descriptors were lost.
+  // Its removal makes the release due. Until the reads are idle and the
+  // release is made, the link stages no chunk and removes no error
+  // descriptor, so its frees stay in order. A second flagged frame
+  // descriptor removed meanwhile gives the later word.
   assign read_idle = ~(|staged_valid) & ~current_valid;
-  assign error_release[0] = clearing[0] & head_error[0] & read_idle;
-  assign error_release[1] = clearing[1] & head_error[1] & read_idle & ~error_release[0];
+  assign frame_release[0] = release_wait[0] & read_idle;
+  assign frame_release[1] = release_wait[1] & read_idle & ~release_wait[0];
+  assign error_release[0] = clearing[0] & head_error[0] & read_idle & ~(|release_wait);
+  assign error_release[1] = clearing[1] & head_error[1] & read_idle & ~(|release_wait) & ~error_release[0];
+
+  for (genvar l = 0; l < 2; l++) begin : g_release
+    logic flagged;                        // a flagged frame descriptor is removed
+
+    assign flagged = pop[l] & head_frame[l] & head[l].length[LEN_W-1];
+
+    always_ff @(posedge clk) begin
+      if (reset_q) begin
+        release_wait[l] <= 1'b0;
+      end else if (flagged) begin
+        release_wait[l] <= 1'b1;
+      end else if (frame_release[l]) begin
+        release_wait[l] <= 1'b0;
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (flagged) begin
+        release_word[l] <= head[l].length[$bits(rob_addr_t):1];
+      end
+    end
+  end
 
   assign waiting = staged[staged_read];
   assign waiting_discard = staged_discard[staged_read];
@@ -692,8 +727,10 @@ module csm_merge
 
   // RETURN AND RELEASE
   // Data of a read accepted in one cycle comes from the macros in the next.
-  // A freeing frees the words before the one that holds the byte after the
-  // chunk, which may start the next.
+  // Each read or step frees the words before the entry after it, and the
+  // last one frees the words before the one that holds the byte after the
+  // chunk, which may start the next. A chunk's words are thus freed as it
+  // is read, not after its last read.
   logic      pack_link;
   rob_addr_t free_addr;
 
@@ -704,8 +741,8 @@ module csm_merge
       frame_done <= 1'b0;
     end else begin
       pack_valid <= accept | terminate_now;
-      free_valid[0] <= (advance & current_last_read & ~current_link) | error_release[0];
-      free_valid[1] <= (advance & current_last_read & current_link) | error_release[1];
+      free_valid[0] <= (advance & ~current_link) | error_release[0] | frame_release[0];
+      free_valid[1] <= (advance & current_link) | error_release[1] | frame_release[1];
       frame_done <= accept & current_last_read & current_frame_last;
     end
   end
@@ -731,12 +768,16 @@ module csm_merge
   end
 
   always_ff @(posedge clk) begin
-    if (error_release[0]) begin
+    if (frame_release[0]) begin
+      free_addr <= release_word[0];
+    end else if (frame_release[1]) begin
+      free_addr <= release_word[1];
+    end else if (error_release[0]) begin
       free_addr <= head[0].start;
     end else if (error_release[1]) begin
       free_addr <= head[1].start;
     end else if (advance) begin
-      if (current_last_byte == 4'd15) begin
+      if (~current_last_read | (current_last_byte == 4'd15)) begin
         free_addr <= {entry_after, 1'b0};
       end else if (current_last_byte >= 4'd7) begin
         free_addr <= {current_entry, 1'b1};

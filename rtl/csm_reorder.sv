@@ -558,11 +558,33 @@ module csm_reorder
     end
   end
 
+  // A table that loses a descriptor skips the link's later descriptors up
+  // to the next frame descriptor that it takes, so no descriptor frees the
+  // words of the chunks that it lost. That frame descriptor carries a
+  // release flag and the frame's first word, before which every word
+  // belongs to earlier frames, and the merge frees up to it once the
+  // link's earlier chunks are done. A frame whose mark found no room has no
+  // word of its own, and its first word is the write pointer.
+  logic     loss_seen;                        // a descriptor was lost since the last flagged frame descriptor taken
+  rob_addr_t frame_word;
+
+  always_ff @(posedge clk) begin
+    if (reset_q) begin
+      loss_seen <= 1'b0;
+    end else if (desc_lost) begin
+      loss_seen <= 1'b1;
+    end else if (desc_valid_q && desc.frame && desc.length[LEN_W-1]) begin
+      loss_seen <= 1'b0;
+    end
+  end
+
+  assign frame_word = dropping ? write_pointer : chunk_start;
+
   always_comb begin
     desc_next.frame = stage_mark;
     desc_next.start = stage_mark ? {mark_tag, 3'b000} : marked ? write_pointer : chunk_start;
     desc_next.start_byte = marked ? '0 : chunk_start_byte;
-    desc_next.length = stage_mark ? LEN_W'(mark_cut) : marked ? '0 : chunk_length;
+    desc_next.length = stage_mark ? {loss_seen || desc_lost, frame_word, mark_cut} : marked ? '0 : chunk_length;
     desc_next.line = stage_mark ? mark_line : marked ? '0 : head.line;
     desc_next.slice = stage_mark ? mark_slice : stage_error ? SLICE_W'(error_lost) : marked ? '0 : head.slice;
   end
