@@ -292,16 +292,18 @@ class Case:
             self.frame(k, geometry, **per_link)
 
     # PICTURES
-    def picture(self, link_index, geometry, number, idle=None, lead_gap=0, vss=True, vss_flip=(), layout=None):
-        """One link's half of a picture. The first four bytes of every chunk
-        give the picture, link, line and slice, so that a frame that joins two
-        pictures shows at once. Returns the chunks of each line."""
+    def picture(self, link_index, geometry, number, idle=None, lead_gap=0, vss=True, vss_flip=(), layout=None,
+                lines=None):
+        """One link's half of a picture, or the given lines of it. The first
+        four bytes of every chunk give the picture, link, line and slice, so
+        that a frame that joins two pictures shows at once. Returns the chunks
+        of each line sent."""
         link = self.links[link_index]
         link.gap(lead_gap)
         if vss:
             link.packet(m.short_packet(m.DT_VSS, flip=vss_flip), None if vss_flip else "vss")
-        lines = []
-        for line in range(geometry.lines):
+        sent = []
+        for line in (lines if lines is not None else range(geometry.lines)):
             link.packet(m.short_packet(m.DT_HSS), "hss")
             chunks = []
             for count in (layout or random_split)(self.rng, geometry.slices, line):
@@ -313,10 +315,10 @@ class Case:
                         break
                 link.packet(packet, "compressed")
                 chunks.extend(packed)
-            lines.append(chunks)
+            sent.append(chunks)
             if idle:
                 link.gap(idle[line])
-        return lines
+        return sent
 
     def tagged_chunk(self, geometry, number, link_index, line, slice_index):
         tag = [2 + number, 0x10 + link_index, 2 + line, 2 + slice_index]
@@ -1724,6 +1726,77 @@ def case_abort_staged():
     finish(case, outcome)
 
 
+def one_chunk_packets(rng, slices, line):
+    return [1] * slices
+
+
+def table_loss_case(name, seed, first):
+    # Both links send the VSS of picture 1 together, and link 1 then sends
+    # its whole half, one packet a chunk, while link 0 waits. The frame has
+    # started, so link 1's table fills with chunk descriptors and loses the
+    # next, whose words no descriptor frees. Link 0 then sends its half, and
+    # picture 1 is dropped. In picture 2 link 1 sends five 2456-byte chunks,
+    # the 1535 words that its buffer holds, before link 0 starts, and goes
+    # on once link 0 has sent two lines and its first chunk is free. Picture
+    # 2 needs every word that picture 1 held, and it must be merged whole
+    # with no cause of its own.
+    case = Case(name, seed)
+    second = m.Geometry(2456, 1, 10)
+    outcome = Outcome()
+    startup(case, first)
+    case.mark()
+    for link in case.links:
+        link.packet(m.short_packet(m.DT_VSS), "vss")
+    right = case.picture(1, first, 1, vss=False, layout=one_chunk_packets)
+    case.mark()
+    left = case.picture(0, first, 1, vss=False, layout=one_chunk_packets)
+    outcome.expect([left, right], False)
+
+    # Causes and peak of picture 1 cleared
+    change = case.hold()
+    case.cmd("WAIT_HOLD", change)
+    case.cmd("WAIT_ABORT", 6000, 1)
+    case.read(m.ADDR_ABORT_CAUSE, CAUSE["desc_overflow_1"], CAUSE["desc_overflow_1"] | CAUSE["rob_overflow_1"])
+    case.write(m.ADDR_ABORT_CAUSE, 0x3FF)
+    case.write(m.ADDR_PEAK_ROB[1], 0)
+    case.cmd("FIGURE_READ", m.ADDR_PEAK_ROB[1], 0, 1535)
+    case.configure(change, second, enable=False)
+    case.cmd("RELEASE", change)
+    case.cmd("WAIT_FRAMES", 2, 15000)
+
+    for link in case.links:
+        link.packet(m.short_packet(m.DT_VSS), "vss")
+    right = case.picture(1, second, 2, vss=False, lines=range(5))
+    case.mark()
+    left = case.picture(0, second, 2, vss=False, lines=range(2))
+    case.mark()
+    left += case.picture(0, second, 2, vss=False, lines=range(2, second.lines))
+    right += case.picture(1, second, 2, vss=False, lines=range(5, second.lines))
+    outcome.expect([left, right], True)
+    case.lockstep()
+    picture_reads(case, (1, 1), 0, frames_sent=1)
+    case.cmd("FIGURE_READ", m.ADDR_PEAK_ROB[1], 1535, 1535)
+    finish(case, outcome)
+
+
+def lead_case(name, seed, geometry, lead):
+    # Three pictures back to back on both links at one word a cycle, one
+    # packet a chunk, with the PCS at the UHBR20 duty. Link 1 starts lead
+    # cycles ahead, inside the skew bound, so its buffer holds more than two
+    # lines while link 0's first line comes in. Every picture must be merged.
+    case = Case(name, seed)
+    outcome = Outcome()
+    startup(case, geometry, ready=READY_UHBR)
+    case.mark()
+    case.links[0].gap(lead)
+    for number in range(1, 4):
+        outcome.expect([case.picture(k, geometry, number, layout=one_chunk_packets) for k in range(2)], True)
+    case.lockstep()
+    picture_reads(case, (0, 0), 0, frames_sent=3)
+    case.cmd("FIGURE_READ", m.ADDR_PEAK_ROB[1], 0, 1535)
+    finish(case, outcome)
+
+
 def main():
     m.self_test()
     cases = [
@@ -1765,6 +1838,10 @@ def main():
         ("table_cut_stall", case_table_cut_stall),
         ("mark_spill", case_mark_spill),
         ("abort_staged", case_abort_staged),
+        ("table_loss_16", lambda: table_loss_case("table_loss_16", 361, m.Geometry(704, 4, 7))),
+        ("table_loss_48", lambda: table_loss_case("table_loss_48", 371, m.Geometry(240, 4, 15))),
+        ("lead_4096", lambda: lead_case("lead_4096", 381, m.Geometry(4096, 1, 8), 1282)),
+        ("lead_2048", lambda: lead_case("lead_2048", 391, m.Geometry(2048, 2, 8), 1799)),
     ]
     # Names given on the command line build those cases alone.
     if len(sys.argv) > 1:
