@@ -192,7 +192,7 @@ ENTRIES16_RUNS ?= overflow \
   abort_vss_wait,abort_vss_next,lost_vss,lost_vss_long,enable_late,next_abort,next_abort_stall \
   fatal_in_frame,stop_mid_frame,buffer_release \
   start_rate_1,start_rate_4,slices8_in_step,slices8_in_step_split \
-  table_cut_16 table_cut_stall
+  table_cut_16 table_cut_stall table_loss_16
 BENCH_TOP := $(shell $(PYTHON) -c 'import json; print(json.load(open("$(DESIGN)"))["bench"]["top"])' 2>/dev/null)
 BENCH_FILES := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("$(DESIGN)"))["bench"]["files"]))' 2>/dev/null)
 BENCH_PERIOD_NS := $(shell $(PYTHON) -c 'import json; print(json.load(open("$(DESIGN)"))["clocks"][0]["period_ns"])' 2>/dev/null)
@@ -342,6 +342,7 @@ hold-margin-bad: $(BUILD)/8_final.odb
 ci: ci-function bench-entries16 ci-flow ci-early check-reset-x
 
 include model/murphi/Makefile.inc
+include model/margin.mk
 
 include flow/csm/back_end.mk
 include flow/csm/views.mk

@@ -93,7 +93,8 @@ Ports
      - out
      - 1
      - ``clk_core``
-     - A frame is being merged
+     - The merge is taking or reading a frame, or stepping through dropped
+       chunks
    * - ``stat_link_sync``
      - out
      - 2
@@ -216,8 +217,8 @@ Addresses not listed read 0 and ignore writes.
      - ``STATUS``
      - read
      - 0
-     - Bit 0 frame active, bits 2:1 link sync, bit 3 geometry pending, bit 4
-       allocation pending
+     - Bit 0 frame active (as ``stat_frame_active``), bits 2:1 link sync,
+       bit 3 geometry pending, bit 4 allocation pending
    * - 0x0010
      - ``GEOM_CHUNK``
      - read, write

@@ -148,8 +148,8 @@ that cycle the receiver writes an error mark in place of the word's entry
 and goes to Idle, so the link's frame ends there. Note that when the excess
 slice starts inside the word in which the last slice ends, that word's
 bytes of the last slice are lost with it, and the merge drops the frame.
-When it starts at a word boundary, every chunk of the frame has arrived and
-the frame is sent whole (see Frame abort). A line with fewer chunks is found by the merge. A compressed
+When it starts at a word boundary, every chunk of that line has arrived, so
+in the frame's last line the frame is sent whole (see Frame abort). A line with fewer chunks is found by the merge. A compressed
 packet with no payload is never an error.
 
 Receiver states
@@ -355,10 +355,11 @@ the free pointer only in an empty buffer. A release up to a write pointer
   descriptor (see the table below).
 - Reads: a 128-bit read takes one pair at one row. A chunk's first read
   starts at its start byte, 0 to 15 within the pair.
-- Release: once a chunk's last read has returned, or a dropped chunk has
-  stepped past its last entry, the merge frees the words before the one that
-  holds the byte after the chunk, because that word can hold the start of
-  the next chunk.
+- Release: each read of a chunk, and each step of a dropped chunk, frees
+  the words before the entry after it, so a chunk's words come free as it
+  is read. The last read or step frees the words before the one that holds
+  the byte after the chunk, because that word can hold the start of the
+  next chunk.
 - Overflow: a write that would need a word that is not free is an overflow.
   It is not made, so no stored chunk is overwritten, and the link's frame is
   cut short.
@@ -379,7 +380,8 @@ the free pointer only in an empty buffer. A release up to a write pointer
    * - Frame
      - 1
      - Pair tag in ``start.row``, else 0
-     - 1 if the mark carries the error flag, else 0
+     - Bit 0 set if the mark carries the error flag; bit 12 the release
+       flag, and bits 11:1 the frame's first word
      - ``last_line`` and ``last_slice`` of the frame
    * - Error
      - 0
@@ -399,13 +401,24 @@ At the next frame mark after a cut, and at a frame mark with the error
 flag, the funnel restarts at a word of its own, so the new frame's first
 chunk shares no word with bytes of the cut frame. The word at the write
 pointer is skipped when a chunk ended inside it. The words of the cut chunk
-and the skipped word are freed with the link's next release, which frees
-every word up to its address, or when the merge removes the error
+and the skipped word are freed when the merge removes the error
 descriptor, which frees every word before the write pointer that it
-carries. The second kind also frees the words of chunks whose descriptors a
-full table lost, so a buffer never stays full with no descriptor left to
-free it. If no word is free for the restart, the new frame is cut at once. Its frame descriptor is then followed by an error
-descriptor, and the drop goes on to the link's next frame mark.
+carries, or with the link's next release, whichever comes first. If no
+word is free for the restart, the new frame is cut at once. Its frame
+descriptor is then followed by an error descriptor, and the drop goes on to
+the link's next frame mark.
+
+A descriptor that finds its table full is lost, and the writer cuts the
+frame without an error descriptor, since the table skips the link's
+descriptors up to the next frame descriptor that fits. The next frame
+descriptor that the writer sends after a loss carries the release flag and
+the frame's first word (the write pointer when the frame is cut at once),
+and later frame descriptors carry them until the table has taken one. The
+words before that word belong to earlier frames, among them the lost
+chunks and the rest of the cut frame, so the merge frees them when it
+removes the flagged descriptor (see Frame abort). A buffer therefore never
+stays full with no descriptor left to free it, and no word of a cut frame
+holds room in a later one.
 
 The read data, its pair select, the link select and the wire to the packer
 share one cycle and end in the packer's input queue. That path is the first
@@ -502,7 +515,12 @@ frame being taken is dropped:
 
 Outside a frame, every head that is not a frame descriptor is dropped. An
 error descriptor is removed once no chunk is staged or being read, and its
-link's words before the write pointer that it carries are freed then. A
+link's words before the write pointer that it carries are freed then. When
+the merge removes a frame descriptor with the release flag, at a frame
+start or as an unpaired frame, the link stages no chunk and no error
+descriptor is removed until no chunk is staged or being read. The link's
+words before the frame's first word are then freed, so its releases stay in
+order. A
 chunk descriptor is staged as a dropped chunk so that its words are freed in
 order. Such a chunk is reported as a
 lost chunk unless it belongs to a dropped frame, and no abort is counted for
@@ -658,9 +676,14 @@ descriptor: three lines of eight slices need 25, and 32 entries, the planned
 size, cover that. At 16 a table holds under two lines of eight slices, and
 the lag that the block absorbs is then set by the table, not by the buffer.
 Even with no lag, link 1's table holds its own line while link 0's line is
-read, plus what arrives while its own line is read out. At the UHBR20 duty
-that is 0.44 of a line, so eight slices of 16 bytes need about 13 entries
-with the frame descriptor, which leaves a 16-entry table a margin of three.
+read, plus what arrives while its own line is read out. With eight slices of
+16 bytes, one packet a line and the links in step at the UHBR20 duty, link
+1's table peaks at 15 entries at 943 ps and at 16 at 909 ps (``make
+desc-margin``, each run over 14 phases of the ready pattern). A 16-entry
+table then absorbs a lead of link 1 of at most 5 input words at 943 ps,
+about one chunk, and none at 909 ps, where a lead of one word overflows it.
+A user who builds 16 entries must therefore keep the two links' packets
+within that of each other.
 
 The first placement at 32 entries had 29,212 placed cells, well under the
 instance estimate of the hand-off sheet, so we build 48 entries, the largest
