@@ -57,9 +57,9 @@ $(ENTRIES48_BENCH): $(RTL_FILES) rtl/models/fakeregfile_128x64.sv $(BENCH_FILES)
 	  >$(ENTRIES48)/build.log 2>&1 || { tail -20 $(ENTRIES48)/build.log; exit 1; }
 
 lead-margin: $(ENTRIES48_BENCH)
-	rm -rf $(MARGIN)/lead
-	$(PYTHON) model/gen_margin.py lead --jobs $(THREADS) --bench $(ENTRIES48_BENCH) --out $(MARGIN)/lead
-	cp $(MARGIN)/lead/lead.txt $(MARGIN)/lead.txt
+	rm -rf $(MARGIN)/lead $(MARGIN)/lead.txt
+	$(PYTHON) model/gen_margin.py lead --jobs $(THREADS) --bench $(ENTRIES48_BENCH) --out $(MARGIN)/lead \
+	  --table $(MARGIN)/lead.txt
 
 lead-margin-bad: $(ENTRIES48_BENCH)
 	@rm -rf $(MARGIN)/lead_bad
