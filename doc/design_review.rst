@@ -284,11 +284,14 @@ their ``+test`` argument.
        duty. Every picture is lost while the lead lasts. With link 0
        leading, the buffer holds the lag.
      - serious
-     - None in this change. The skew bound was derived from the lines that
-       the leading link holds at the later VSS and leaves out the line it
-       holds while the other link's line is read. The bound is kept and the
-       fault is listed open in the README.
-     - none
+     - Each read frees the words before the entry after it, so link 1's
+       line comes free as it is read. Link 1 then holds leads of 1,543 to
+       1,990 words by chunk count and clock, and link 0 every lead up to
+       the bound. At the full bound link 1 would hold three whole lines,
+       1536 words, before any could be read, which no release order fits
+       in these buffers. The interface gives the limits, and the rest is
+       listed open in the README.
+     - ``+test=lead_4096``, ``+test=lead_2048``, ``make lead-margin``
    * - R3-2
      - The tables fill with 16-byte chunks while ``pcs_ready`` is low, the
        buffer fills further with chunks whose descriptors were lost, and a
@@ -299,8 +302,11 @@ their ``+test`` argument.
      - An error descriptor carries the writer's pointer, and its removal
        frees the link's words before it. One word of each buffer always
        stays free, so the pointer of a full buffer is never taken for an
-       empty one.
-     - ``+test=buffer_release``
+       empty one. The first frame descriptor that a table takes after a
+       loss carries the frame's first word, and its removal frees the lost
+       chunks' words before the next picture needs them.
+     - ``+test=buffer_release``, ``+test=table_loss_16``,
+       ``+test=table_loss_48``
    * - R3-3
      - An uncorrectable header inside a frame sends the receiver to Search
        with no mark, so the merge waits for that link's next VSS while the

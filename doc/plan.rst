@@ -260,7 +260,44 @@ from its VSS on, so at its third line start it already holds two lines. With
 lines of 4096 bytes the buffer holds just under three lines, and it would
 overflow during the third line unless the merge freed the first in time. Two
 lines is thus about the largest skew that the buffers absorb at the longest
-lines, and the bound uses it for every geometry. A descriptor table of 16
+lines, and the bound uses it for every geometry.
+
+That count holds when link 0 leads, and ``make lead-margin`` merges every
+picture up to the bound at both duties. Link 1's line is read only after
+link 0's, so a leading link 1 also holds the line that arrives while link
+0's line comes in and is read. Its words come free as they are read, but at
+a lead of two lines of 4096 bytes link 1 would hold three whole lines, 1536
+words, when link 0's first line ends and before any of its own can be read.
+Its buffer therefore overflows inside the bound at these leads of link 1,
+in input words:
+
+.. list-table:: Largest lead of link 1 held with lines of 4096 bytes (``make lead-margin``)
+   :header-rows: 1
+
+   * - Chunks a line
+     - 943 ps, duty 0.572
+     - 909 ps, duty 0.551
+     - Bound
+   * - 1 x 4096 bytes
+     - 1,565
+     - 1,543
+     - 2,054
+   * - 2 x 2048 bytes
+     - 1,812
+     - 1,824
+     - 2,057
+   * - 4 x 1024 bytes
+     - 1,930
+     - 1,942
+     - 2,063
+   * - 8 x 512 bytes
+     - 1,990
+     - 1,986
+     - 2,075
+
+By the same count, link 1 holds three lines and what arrives while link 0's
+last chunk is read, so lines of up to about 3,500 bytes are held up to the
+bound. That figure is an estimate and was not run. A descriptor table of 16
 entries holds under two lines of eight slices and overflows first, which
 cuts the frame short as any overflow does. The bound counts lines and not
 cycles, so pictures of short lines with long gaps keep a skew of many
@@ -380,8 +417,8 @@ the free pointer only in an empty buffer. A release up to a write pointer
    * - Frame
      - 1
      - Pair tag in ``start.row``, else 0
-     - Bit 0 set if the mark carries the error flag; bit 12 the release
-       flag, and bits 11:1 the frame's first word
+     - Bit 0 is 1 if the mark carries the error flag. Bit 12 is the
+       release flag and bits 11:1 the frame's first word
      - ``last_line`` and ``last_slice`` of the frame
    * - Error
      - 0
@@ -417,8 +454,9 @@ and later frame descriptors carry them until the table has taken one. The
 words before that word belong to earlier frames, among them the lost
 chunks and the rest of the cut frame, so the merge frees them when it
 removes the flagged descriptor (see Frame abort). A buffer therefore never
-stays full with no descriptor left to free it, and no word of a cut frame
-holds room in a later one.
+stays full with no descriptor left to free it. The lost words still hold
+room until the merge starts or drops the flagged frame, while that frame's
+mark looks for a restart word and its first words are written.
 
 The read data, its pair select, the link select and the wire to the packer
 share one cycle and end in the packer's input queue. That path is the first

@@ -15,6 +15,9 @@ const
   OWN_STAGE: true;          -- a dropped frame discards only its own staged chunks
   END_ENTRY: true;          -- a dropped frame that reached the packer is ended there by a drop entry
   TABLE_CUT: true;          -- the writer cuts a frame of which a table lost a descriptor
+  FRAME_RELEASE: true;      -- a flagged frame descriptor frees the words of the link's lost descriptors
+  RELEASE_WAIT: true;       -- a link stages nothing while its flagged release is due
+  LOST_WORDS_OWN: false;    -- an overflow on the words of chunks whose descriptors were lost is the picture's own
 
 type
   link_t: 0..1;
@@ -41,7 +44,7 @@ type
   content_t: record         -- a stored slot, not in the hardware
     serial: serial_t;
     offset: offset_t;
-    stranded: boolean;      -- taken after a table lost a descriptor of its frame
+    stranded: boolean;      -- its descriptor was lost, or it was taken after a loss in its frame
   end;
 
   descriptor_t: record
@@ -52,6 +55,8 @@ type
     slice: slice_t;
     tag: frame_t;           -- frame descriptor
     cut: boolean;           -- frame descriptor: the link's previous frame lost entries
+    release: boolean;       -- frame descriptor: frees the words before word
+    word: word_t;           -- first word of a flagged frame
     serial: serial_t;
     index: index_t;
     frame: frame_t;         -- not in the hardware
@@ -102,6 +107,7 @@ type
     used: used_t;
     dropping: boolean;      -- the frame was cut, up to the next frame mark
     error_due: boolean;     -- an error descriptor follows
+    loss_seen: boolean;     -- a descriptor was lost since the table took a flagged frame descriptor
   end;
 
 var
@@ -140,7 +146,10 @@ var
   pack_valid: boolean;
   free_valid: array [link_t] of boolean;
   free_addr: array [link_t] of word_t;
-  free_serial: array [link_t] of serial_t;              -- undefined for an error descriptor's release
+  free_serial: array [link_t] of serial_t;              -- chunk read or stepped, undefined for other releases
+  free_last: array [link_t] of boolean;                  -- the chunk's last read or step
+  release_wait: array [link_t] of boolean;               -- a flagged frame descriptor was removed
+  release_word: array [link_t] of word_t;                -- its first word, undefined if no release is due
 
   -- packer stand-in
   queue: credit_t;
@@ -191,6 +200,17 @@ begin
   table[l].count := table[l].count - 1;
 end;
 
+-- A flagged frame descriptor makes its release due when it is removed. A
+-- second one removed before the release gives its own word.
+procedure remove_frame(l: link_t; desc: descriptor_t);
+begin
+  if desc.release then
+    release_wait[l] := true;
+    release_word[l] := desc.word;
+  endif;
+  pop(l);
+end;
+
 procedure push(l: link_t; word: queued_word_t);
 begin
   assert writer[l].queued < WRITE_QUEUE "write queue overflow";
@@ -220,12 +240,20 @@ begin
   if desc.kind = CHUNK_DESC then
     live[l][desc.serial] := false;
     issued[l][desc.serial] := false;
+    for k: slot_t do
+      if !isundefined(memory[l][k].serial) & !LOST_WORDS_OWN then
+        if memory[l][k].serial = desc.serial then
+          memory[l][k].stranded := true;
+        endif;
+      endif;
+    endfor;
   endif;
 end;
 
--- Words that hold only slots taken after a table lost a descriptor of their
--- frame. Words of the lost chunk itself are not counted, so an overflow on
--- them is the frame's own.
+-- Words that hold only slots taken for a frame after its table lost one of
+-- the frame's descriptors, or, unless LOST_WORDS_OWN, slots of the lost
+-- chunks themselves. They wait for a flagged release, and an overflow on them
+-- is not the frame's own.
 function stranded_words(l: link_t): used_t;
 var stranded: used_t;
 var kept: boolean;
@@ -299,6 +327,9 @@ var waiting: array [link_t] of boolean;
 var unpaired: array [link_t] of boolean;
 var freeing: array [link_t] of boolean;
 var error_release: array [link_t] of boolean;
+var frame_release: array [link_t] of boolean;
+var release_stop: array [link_t] of word_t;
+var losing_now: array [link_t] of boolean;
 var read_idle: boolean;
 var head: array [link_t] of descriptor_t;
 var expected: descriptor_t;
@@ -376,8 +407,10 @@ begin
       undefine head[l];
     endif;
     in_flight[l] := false;
+    losing_now[l] := false;
     if !isundefined(arriving[l].kind) then
       in_flight[l] := arriving[l].kind = FRAME_DESC;
+      losing_now[l] := table[l].count = TABLE & FRAME_RELEASE;
     endif;
     waiting[l] := source[l].frames > source[1 - l].frames;
     overflow[l] := false;
@@ -387,6 +420,17 @@ begin
     error_release[l] := false;
   endfor;
   read_idle := isundefined(staged[0].link) & isundefined(current.link);
+
+  -- A removed flagged frame descriptor frees its link's words before its
+  -- first word once the reads are idle, link 0's first.
+  frame_release[0] := release_wait[0] & read_idle;
+  frame_release[1] := release_wait[1] & read_idle & !release_wait[0];
+  for l: link_t do
+    undefine release_stop[l];
+    if frame_release[l] then
+      release_stop[l] := release_word[l];
+    endif;
+  endfor;
   if source[0].frames > source[1].frames then
     pair_tag := source[0].frames;
   else
@@ -403,11 +447,11 @@ begin
       if expected.kind != CHUNK_DESC | expected.slice != slice then
         frame_abort := true;
       elsif link = 0 & slice = 0 then
-        take_chunk := staged_room;
+        take_chunk := staged_room & !(release_wait[link] & RELEASE_WAIT);
       elsif expected.line != active_line then
         frame_abort := true;
       else
-        take_chunk := staged_room;
+        take_chunk := staged_room & !(release_wait[link] & RELEASE_WAIT);
       endif;
     endif;
   else
@@ -436,9 +480,10 @@ begin
     -- staging queue and an error descriptor once the reads are idle
     for l: link_t do
       if table[l].count > 0 then
-        if head[l].kind = CHUNK_DESC & staged_room & !freeing[0] then
+        if head[l].kind = CHUNK_DESC & staged_room & !freeing[0] & !(release_wait[l] & RELEASE_WAIT) then
           freeing[l] := true;
-        elsif head[l].kind = ERROR_DESC & read_idle & !error_release[0] then
+        elsif head[l].kind = ERROR_DESC & read_idle & !error_release[0]
+              & !release_wait[0] & !release_wait[1] then
           error_release[l] := true;
         endif;
       endif;
@@ -486,7 +531,6 @@ begin
       released := (free_addr[l] + WORDS - writer[l].free) % WORDS;
       if !isundefined(free_serial[l]) then
         assert live[l][free_serial[l]] "release of a chunk not in use";
-        assert released > 0 "release of the whole buffer counts no word";
       endif;
       assert released <= writer[l].used "release of words not in use";
       for i: 0..WORDS-1 do
@@ -505,12 +549,21 @@ begin
           endfor;
         endif;
       endfor;
-      if !isundefined(free_serial[l]) then
-        live[l][free_serial[l]] := false;
-        issued[l][free_serial[l]] := false;
-      endif;
       writer[l].free := free_addr[l];
       writer[l].used := writer[l].used - released;
+      -- a whole buffer counted as none would leave the chunk's words
+      if !isundefined(free_serial[l]) then
+        if free_last[l] then
+          for k: slot_t do
+            if !isundefined(memory[l][k].serial) then
+              assert memory[l][k].serial != free_serial[l] | k / 2 = writer[l].free
+                "release leaves words of its chunk";
+            endif;
+          endfor;
+          live[l][free_serial[l]] := false;
+          issued[l][free_serial[l]] := false;
+        endif;
+      endif;
     endif;
   endfor;
 
@@ -669,6 +722,10 @@ begin
       desc.slice := slices_of(source[l].frames) - 1;
       desc.tag := source[l].frames;
       desc.cut := source[l].losing;
+      desc.release := writer[l].loss_seen | losing_now[l];
+      if desc.release then
+        desc.word := writer[l].dropping ? writer[l].write : writer[l].chunk_start / 2;
+      endif;
       desc.serial := 0;
       desc.index := 0;
       desc.frame := source[l].frames;
@@ -705,6 +762,12 @@ begin
   endfor;
 
   -- POPS AND STAGING
+  for l: link_t do
+    if frame_release[l] then
+      release_wait[l] := false;
+      undefine release_word[l];
+    endif;
+  endfor;
   if frame_abort then
     drop_check(0, taking);
     drop_check(1, taking);
@@ -721,8 +784,8 @@ begin
     last_slice := head[0].slice;
     taking := head[0].frame;
     assert head[0].frame = head[1].frame "frame of two pictures";
-    pop(0);
-    pop(1);
+    remove_frame(0, head[0]);
+    remove_frame(1, head[1]);
     in_frame := true;
     line := 0;
     link := 0;
@@ -765,7 +828,7 @@ begin
   for l: link_t do
     if unpaired[l] then
       drop_check(l, head[l].frame);
-      pop(l);
+      remove_frame(l, head[l]);
     elsif !framing & count_start[l] > 0 then
       if error_release[l] then
         pop(l);
@@ -787,13 +850,15 @@ begin
   -- DESCRIPTOR TABLES
   -- A full table at the start of the cycle loses the descriptor, and then
   -- every chunk and error descriptor up to the next frame descriptor that
-  -- fits. Each loss at a full table is reported to the writer.
+  -- fits. Each loss at a full table is reported to the writer, whose frame
+  -- descriptors then carry the release flag until the table takes one.
   for l: link_t do
     table_lost[l] := false;
     if !isundefined(old_arriving[l].kind) then
       if count_start[l] = TABLE then
         clean[old_arriving[l].frame] := false;
         table[l].skipping := true;
+        writer[l].loss_seen := FRAME_RELEASE;
         disown(l, old_arriving[l]);
         if !mark[l] then
           table_lost[l] := TABLE_CUT;
@@ -807,6 +872,9 @@ begin
         table[l].skipping := false;
         if old_arriving[l].kind = FRAME_DESC then
           queued[l][old_arriving[l].frame] := true;
+          if old_arriving[l].release then
+            writer[l].loss_seen := false;
+          endif;
         endif;
       endif;
     endif;
@@ -894,17 +962,26 @@ begin
       close_packer();
     endif;
   endif;
+  -- Each read or step frees the words before the entry after it, and the
+  -- last one the words before the one that holds the slot after the chunk.
   if advance then
+    next_free_valid[current.link] := true;
+    free_serial[current.link] := current.serial;
+    free_last[current.link] := last_read;
     if last_read then
-      next_free_valid[current.link] := true;
       free_addr[current.link] := ((current.start + current.length) / 2) % WORDS;
-      free_serial[current.link] := current.serial;
+    else
+      free_addr[current.link] := ((entry + 1) % ENTRIES) * 2;
     endif;
   endif;
   for l: link_t do
     if error_release[l] then
       next_free_valid[l] := true;
       free_addr[l] := head[l].start / 2;
+      undefine free_serial[l];
+    elsif frame_release[l] then
+      next_free_valid[l] := true;
+      free_addr[l] := release_stop[l];
       undefine free_serial[l];
     endif;
   endfor;
@@ -1004,6 +1081,9 @@ begin
       undefine free_addr[l];
       undefine free_serial[l];
     endif;
+    if isundefined(free_serial[l]) then
+      undefine free_last[l];
+    endif;
   endfor;
 end;
 endruleset;
@@ -1019,6 +1099,7 @@ begin
     & source[1].frames = FRAMES & !source[1].in_frame & writer[1].queued = 0 & !writer[1].error_due
     & isundefined(arriving[0].kind) & isundefined(arriving[1].kind)
     & !table_lost[0] & !table_lost[1]
+    & !release_wait[0] & !release_wait[1]
     & isundefined(staged[0].link) & isundefined(current.link)
     & !pack_valid & !free_valid[0] & !free_valid[1]
     & queue = 0 & !credit & credits = QUEUE
@@ -1063,6 +1144,7 @@ begin
     writer[l].used := 0;
     writer[l].dropping := false;
     writer[l].error_due := false;
+    writer[l].loss_seen := false;
     undefine memory[l];
     for s: serial_t do
       live[l][s] := false;
@@ -1073,6 +1155,8 @@ begin
     table[l].skipping := false;
     table_lost[l] := false;
     stranding[l] := false;
+    release_wait[l] := false;
+    undefine release_word[l];
     undefine expect[l];
     for f: frame_t do
       queued[l][f] := false;
@@ -1102,6 +1186,7 @@ begin
   free_valid[1] := false;
   undefine free_addr;
   undefine free_serial;
+  undefine free_last;
   queue := 0;
   credit := false;
   undefine taking;

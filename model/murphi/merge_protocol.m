@@ -15,6 +15,9 @@ const
   END_ENTRY: true;          -- a dropped frame that reached the packer is ended there by a drop entry
   SILENT_DROP: true;        -- a head frame is dropped when the other link has no frame to pair
   TABLE_CUT: true;          -- the writer cuts a frame of which a table lost a descriptor
+  FRAME_RELEASE: true;      -- a flagged frame descriptor frees the words of the link's lost descriptors
+  RELEASE_WAIT: true;       -- a link stages nothing while its flagged release is due
+  LOST_WORDS_OWN: false;    -- an overflow on the words of chunks whose descriptors were lost is the picture's own
 
 type
   link_t: 0..1;
@@ -35,19 +38,20 @@ type
     line: line_t;
     slice: slice_t;
     offset: offset_t;
-    stranded: boolean;      -- stored after a table lost a descriptor of its frame
+    stranded: boolean;      -- its descriptor was lost, or it was stored after a loss in its frame
   end;
 
   kind_t: enum { CHUNK_DESC, FRAME_DESC, ERROR_DESC };
 
   descriptor_t: record
     kind: kind_t;
-    start: word_t;          -- chunk, or the write pointer of an error descriptor
+    start: word_t;          -- chunk, write pointer of an error descriptor, first word of a flagged frame
     length: length_t;
     line: line_t;
     slice: slice_t;
     tag: tag_t;             -- frame descriptor
     cut: boolean;           -- frame descriptor: the link's previous frame lost entries
+    release: boolean;       -- frame descriptor: frees the words before start
     picture: picture_t;     -- not in the hardware
   end;
 
@@ -76,6 +80,7 @@ type
     error_due: boolean;     -- an error descriptor follows
     busy: boolean;          -- a chunk is partly written
     cut_due: boolean;       -- a table lost a descriptor of the frame
+    loss_seen: boolean;     -- a descriptor was lost since the table took a flagged frame descriptor
     start: word_t;
     words: 0..MAX_WORDS;
   end;
@@ -130,6 +135,8 @@ var
   reads_done: read_t;
   frame_sent: boolean;                           -- a read of the frame being taken was issued
   terminate: boolean;                            -- a drop entry is due
+  release_due: array [link_t] of boolean;        -- a flagged frame descriptor was removed
+  release_word: array [link_t] of word_t;        -- its first word, undefined if no release is due
 
   -- checks, not in the hardware
   frame_picture: picture_t;                      -- picture of the frame being taken
@@ -161,12 +168,18 @@ begin
   return (word + WORDS - chunk.start) % WORDS < chunk.length;
 end;
 
-function holds(item: staged_t; l: link_t; word: word_t): boolean;
+-- Each read frees the words of the entry that it read, so the chunk being
+-- read holds only the words of the entries still to come.
+function holds(i: 0..STAGE; l: link_t; word: word_t): boolean;
 begin
-  if isundefined(item.link) then
+  if isundefined(stage[i].link) then
     return false;
+  elsif stage[i].link != l | !covers(stage[i].chunk, word) then
+    return false;
+  elsif i > 0 then
+    return true;
   endif;
-  return item.link = l & covers(item.chunk, word);
+  return ((stage[0].chunk.start % 2) + (word + WORDS - stage[0].chunk.start) % WORDS) / 2 >= reads_done;
 end;
 
 function owned(l: link_t; word: word_t): boolean;
@@ -184,7 +197,7 @@ begin
     endif;
   endif;
   for i: 0..STAGE do
-    if holds(stage[i], l, word) then
+    if holds(i, l, word) then
       return true;
     endif;
   endfor;
@@ -202,9 +215,9 @@ begin
 end;
 
 -- An overflow is the picture's own unless it would have found room without
--- the words that the writer stored for a frame after its table lost one of
--- that frame's descriptors. The words of the lost chunk itself stay until the
--- link's next release, and count as the overflowing picture's own.
+-- the words that wait for a flagged release: those stored for a frame after
+-- its table lost one of the frame's descriptors, and those of the lost chunks
+-- themselves unless LOST_WORDS_OWN.
 procedure overflow(l: link_t);
 var stranded: used_t;
 begin
@@ -266,9 +279,10 @@ begin
 end;
 
 -- RELEASE
--- A release frees the words from the free pointer to the end of the chunk.
--- Words before the chunk belong to no descriptor and go with it. An error
--- descriptor frees the words before the write pointer that it carries.
+-- A release frees the words from the free pointer up to a stop word: the
+-- entry after a read, the end of a chunk after its last read or its step, the
+-- write pointer that an error descriptor carries, or a flagged frame's first
+-- word. Every word that it frees must be in use and owned by no chunk.
 
 procedure release_to(l: link_t; stop: word_t);
 var count: used_t;
@@ -282,28 +296,6 @@ begin
     endif;
   endfor;
   writer[l].free := stop;
-  writer[l].used := writer[l].used - count;
-end;
-
-procedure release(l: link_t; chunk: descriptor_t);
-var before: used_t;
-var count: 0..2 * WORDS;
-begin
-  before := (chunk.start + WORDS - writer[l].free) % WORDS;
-  for i: 0..WORDS-1 do
-    if i < before then
-      assert !owned(l, (writer[l].free + i) % WORDS) "release of a chunk that is not the oldest";
-    endif;
-  endfor;
-  count := before + chunk.length;
-  assert count % WORDS = count "release of the whole buffer counts no word";
-  assert count <= writer[l].used "release of words not in use";
-  for i: 0..WORDS-1 do
-    if i < count then
-      undefine memory[l][(writer[l].free + i) % WORDS];
-    endif;
-  endfor;
-  writer[l].free := (writer[l].free + count) % WORDS;
   writer[l].used := writer[l].used - count;
 end;
 
@@ -449,6 +441,10 @@ begin
   send_descriptor(l, FRAME_DESC);
   arriving[l].tag := frame_tag;
   arriving[l].cut := cut;
+  arriving[l].release := writer[l].loss_seen;
+  if writer[l].loss_seen then
+    arriving[l].start := writer[l].write;
+  endif;
 end;
 
 -- LINKS
@@ -595,7 +591,8 @@ ruleset l: link_t do
 
   -- A full table loses the descriptor and then every chunk and error
   -- descriptor up to the next frame descriptor that fits. Each loss at a full
-  -- table is reported to the writer.
+  -- table is reported to the writer, whose frame descriptors then carry the
+  -- release flag until the table takes one.
   rule "descriptor arrives"
     !isundefined(arriving[l].kind)
   ==>
@@ -605,7 +602,15 @@ ruleset l: link_t do
         disturbed[arriving[l].picture] := true;
         table[l].skipping := true;
         writer[l].cut_due := TABLE_CUT;
+        writer[l].loss_seen := FRAME_RELEASE;
         stranding[l] := true;
+      endif;
+      if arriving[l].kind = CHUNK_DESC & !LOST_WORDS_OWN then
+        for w: word_t do
+          if covers(arriving[l], w) & !isundefined(memory[l][w].picture) then
+            memory[l][w].stranded := true;
+          endif;
+        endfor;
       endif;
     else
       table[l].entry[table[l].count] := arriving[l];
@@ -613,6 +618,9 @@ ruleset l: link_t do
       table[l].skipping := false;
       if arriving[l].kind = FRAME_DESC then
         queued[l][arriving[l].picture] := true;
+        if arriving[l].release then
+          writer[l].loss_seen := false;
+        endif;
       endif;
     endif;
     undefine arriving[l];
@@ -648,6 +656,17 @@ begin
   undefine frame_picture;
 end;
 
+-- A flagged frame descriptor makes its release due when it is removed. A
+-- second one removed before the release gives its own word.
+procedure remove_frame(l: link_t);
+begin
+  if table[l].entry[0].release then
+    release_due[l] := true;
+    release_word[l] := table[l].entry[0].start;
+  endif;
+  pop(l);
+end;
+
 function both_frames(): boolean;
 begin
   return !in_frame & table[0].count > 0 & table[1].count > 0
@@ -660,8 +679,8 @@ rule "frame start"
 begin
   assert table[0].entry[0].picture = table[1].entry[0].picture "frame of two pictures";
   frame_picture := table[0].entry[0].picture;
-  pop(0);
-  pop(1);
+  remove_frame(0);
+  remove_frame(1);
   in_frame := true;
   line := 0;
   link := 0;
@@ -681,7 +700,7 @@ begin
   assert disturbed[picture] "frame dropped without a cause of its own";
   assert !dropped[l][picture] "frame dropped twice";
   dropped[l][picture] := true;
-  pop(l);
+  remove_frame(l);
 end;
 
 -- The older of two unequal tags is the one that the other leads by less than
@@ -725,7 +744,8 @@ begin
 end;
 
 rule "expected head"
-  in_frame & table[link].count > 0 & (stage_room() | head_wrong(table[link].entry[0]))
+  in_frame & table[link].count > 0
+  & ((stage_room() & !(release_due[link] & RELEASE_WAIT)) | head_wrong(table[link].entry[0]))
 ==>
 var head: descriptor_t;
 var item: staged_t;
@@ -773,8 +793,8 @@ end;
 ruleset l: link_t do
   rule "drop head"
     !in_frame & table[l].count > 0 & table[l].entry[0].kind != FRAME_DESC
-    & (table[l].entry[0].kind = CHUNK_DESC -> stage_room())
-    & (table[l].entry[0].kind = ERROR_DESC -> isundefined(stage[0].link))
+    & (table[l].entry[0].kind = CHUNK_DESC -> stage_room() & !(release_due[l] & RELEASE_WAIT))
+    & (table[l].entry[0].kind = ERROR_DESC -> isundefined(stage[0].link) & !release_due[0] & !release_due[1])
   ==>
   var item: staged_t;
   begin
@@ -793,14 +813,32 @@ ruleset l: link_t do
   end;
 endruleset;
 
--- A dropped chunk frees its words without reads.
+-- A dropped chunk steps through all its entries in one move, which frees
+-- what its steps free one entry at a time.
 rule "step"
   !isundefined(stage[0].link) & stage[0].discard
 ==>
+var l: link_t;
+var chunk: descriptor_t;
 begin
-  release(stage[0].link, stage[0].chunk);
+  l := stage[0].link;
+  chunk := stage[0].chunk;
   next_chunk();
+  release_to(l, (chunk.start + chunk.length) % WORDS);
 end;
+
+-- The release of a removed flagged frame descriptor waits until no chunk of
+-- either link is staged or read. Link 0's goes first.
+ruleset l: link_t do
+  rule "flagged release"
+    release_due[l] & isundefined(stage[0].link) & (l = 0 | !release_due[0])
+  ==>
+  begin
+    release_to(l, release_word[l]);
+    release_due[l] := false;
+    undefine release_word[l];
+  end;
+endruleset;
 
 -- PACKER
 -- The packer takes each read in the order of the reads, and checks what it
@@ -891,10 +929,11 @@ begin
   endif;
   pack(data);
   if data.last then
-    release(l, stage[0].chunk);
     next_chunk();
+    release_to(l, (data.chunk.chunk.start + data.chunk.chunk.length) % WORDS);
   else
     reads_done := reads_done + 1;
+    release_to(l, ((data.chunk.chunk.start / 2 + reads_done) * 2) % WORDS);
   endif;
 end;
 
@@ -920,6 +959,7 @@ begin
     & isundefined(mark_tag[0]) & isundefined(mark_tag[1])
     & !writer[0].error_due & !writer[1].error_due
     & !writer[0].cut_due & !writer[1].cut_due
+    & !release_due[0] & !release_due[1]
     & isundefined(stage[0].link)
     & !terminate
     & (in_frame -> table[link].count = 0)
@@ -965,6 +1005,7 @@ begin
     writer[l].error_due := false;
     writer[l].busy := false;
     writer[l].cut_due := false;
+    writer[l].loss_seen := false;
     writer[l].words := 0;
     undefine writer[l].start;
     undefine memory[l];
@@ -973,6 +1014,8 @@ begin
     table[l].count := 0;
     undefine table[l].entry;
     table[l].skipping := false;
+    release_due[l] := false;
+    undefine release_word[l];
     for p: picture_t do
       queued[l][p] := false;
       dropped[l][p] := false;

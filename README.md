@@ -123,7 +123,9 @@ fifteen minutes.
 | `make cell-roles` | cells, area and hold buffers by role, endpoint and cause, the SRAM clock pins against their writers at FF, and the sign-off's power by role, on the final database; `make cell-roles-bad` feeds it the placed database, which it must refuse |
 | `make route-iterations` | violations, minutes and memory of each detailed-routing iteration, with the densest tiles of its violation report; `make route-iterations-bad` feeds it the global route's log, which it must refuse |
 | `make hold-margin` | each near-miss endpoint's hold slack at FF on the flow's estimate against the sign-off's extraction, on the final database; `make hold-margin-bad` runs it without an extraction, which it must refuse |
-| `make model` | the Murphi models of the merge protocol (outside CI) |
+| `make model` | the Murphi models of the merge protocol (outside CI); it fails on the open finding on lost chunks' words (`doc/protocol_check.rst`) |
+| `make model-lost-own` | the same models with the lost chunks' own words counted as the overflowing picture's own, which pass |
+| `make desc-margin`, `make lead-margin` | peak table use of a 16-entry table with eight 16-byte slices, and the largest lead of either link held at 4096-byte lines, on the bench (outside CI); each `-bad` target must fail |
 
 The design has one level, `csm`, so there is no flat-timing script across a
 hierarchy. A stage reruns when the contents of its inputs change. Every stage runs at
@@ -224,15 +226,14 @@ ASAP7 platform is read in place from `$FLOW_HOME/platforms/asap7`.
   values only where they stand on one line. The models written here hold
   scalar and one-dimensional tables only, but a two-dimensional table would
   go unread.
-- With a 16-entry descriptor table, eight 16-byte slices a line with the
-  links in step peak at exactly 16 entries in link 1's table at the 0.551
-  duty of 1.10 GHz (`slices8_in_step`, `slices8_in_step_split`; 15 at the
-  0.572 duty). No run overflows, but no entry is left to spare.
-- When link 1 leads with 4096-byte lines, its buffer overflows for a lead
-  of more than about 1,140 cycles at the UHBR20 duty, inside the skew bound
-  of two lines (design review R3-1); the bound was derived without the line
-  that link 1 holds while link 0's line is read. With link 0 leading the
-  buffers hold the lag.
+- When link 1 leads with 4096-byte lines, its buffer overflows inside the
+  skew bound of two lines, at a lead of more than 1,543 to 1,990 input
+  words by chunk count and clock (`make lead-margin`, design review R3-1).
+  Its words come free as they are read, but at the full bound link 1 would
+  hold three whole lines, 1536 words, before any could be read, one more
+  than the buffer holds with one word always free. No release order mends
+  that with six 256x64 macros a link, so the interface gives the smaller
+  limits. With link 0 leading every lead up to the bound is held.
 - The receiver's search takes any VSS header with a zero syndrome, whatever
   its data bytes, so payload scanned after a lost framing can give a false
   VSS (design review R3-7).
@@ -240,6 +241,13 @@ ASAP7 platform is read in place from `$FLOW_HOME/platforms/asap7`.
   lag, so a stall of the PCS, or a silence of one link in the middle of a
   frame, of more than a hundred pictures drops the frames that waited
   through it.
+- After a table loss, the lost chunks' words (and at most two more) hold
+  room until the merge starts or drops the link's next frame, whose
+  descriptor carries their release. Both Murphi models, where one frame
+  fills a buffer, drop a clean picture on them, so `make model` fails
+  (`doc/protocol_check.rst`, Findings). At full size a table fills only
+  with chunks of about 100 words or less, and no bench run shows a loss,
+  but no run or proof covers it either.
 - The pipeline model's packer never stalls and it has no wrong line or
   lost frame mark, since with stalls it passes six million states and its
   liveness check does not finish in five minutes; the protocol model checks
@@ -247,9 +255,6 @@ ASAP7 platform is read in place from `$FLOW_HOME/platforms/asap7`.
   still drops descriptors (`doc/protocol_check.rst`). The rates are checked
   by the bench alone. `make bench-entries16` uses its own memory and
   clock-gate models, not the sign-off command's.
-- After a table loses a descriptor, the lost chunk's words and up to two
-  words after it stay in the buffer until the link's next release, so with
-  a nearly full buffer they can still cut the next picture.
 - SRAM-input hold: `make cell-roles` on `route_943_t` counts 2,835 hold
   cells, 785 of them on SRAM inputs (718 in release 1.1, against the aim of
   317 in `runs/recovery_1.1.rst`). The flow's hold estimate reads up to
