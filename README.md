@@ -246,8 +246,8 @@ ASAP7 platform is read in place from `$FLOW_HOME/platforms/asap7`.
   descriptor carries their release. Both Murphi models, where one frame
   fills a buffer, drop a clean picture on them, so `make model` fails
   (`doc/protocol_check.rst`, Findings). At full size a table fills only
-  with chunks of about 100 words or less, and no bench run shows a loss,
-  but no run or proof covers it either.
+  with chunks of about 100 words or less, and no bench run loses a clean
+  picture on them, but no run or proof covers every case.
 - The pipeline model's packer never stalls and it has no wrong line or
   lost frame mark, since with stalls it passes six million states and its
   liveness check does not finish in five minutes; the protocol model checks
