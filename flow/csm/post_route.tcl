@@ -47,13 +47,17 @@ puts "REPAIR hold before: [format %.1f [sta::worst_slack -min -scene fast]] ps a
 # A register that it moved below a one-drive clock gate can find the gate
 # driving a long routed wire, and then lies far beyond the mean arrival.
 # That gate is sized up, with only its nets routed again; the ECO stage's
-# threshold swaps take what is left.
+# threshold swaps take what is left. A late register that the tree stage
+# gave a sibling buffer of its own (port_clock_*) can lie far from it, and
+# the buffer then drives a long wire alone. The register goes back to the
+# buffer's input net, and the buffer is removed.
 source flow/csm/port_registers.tcl
 set port_target [expr {[info exists ::env(PORT_SKEW_TARGET)] ? $::env(PORT_SKEW_TARGET) : 38.0}]
 set port_clocks [port_clock_pins]
 lassign [::clock_arrival::measure clk_core] clock_name latencies means
 set mean [dict get $means slow]
 set late_gates {}
+set bypassed {}
 dict for {pin corners} $latencies {
     set pin_name [sta::get_full_name $pin]
     if {![dict exists $port_clocks $pin_name]} {
@@ -64,6 +68,14 @@ dict for {pin corners} $latencies {
         continue
     }
     set net [get_nets -of_objects $pin]
+    set driver [get_pins -of_objects $net -filter "direction == output"]
+    if {[llength $driver] == 1 && [string match port_clock_* [get_full_name [get_cells -of_objects $driver]]]
+            && [llength [get_pins -of_objects $net -filter "direction == input"]] == 1} {
+        set buffer [get_full_name [get_cells -of_objects $driver]]
+        dict set bypassed $buffer [sta::sta_to_db_pin $pin]
+        puts [format "REPAIR port register %s is %.1f ps late at SS, buffer %s removed" $pin_name $late $buffer]
+        continue
+    }
     for {set level 0} {$level < 4} {incr level} {
         set driver [get_pins -of_objects $net -filter "direction == output"]
         if {[llength $driver] != 1} {
@@ -108,7 +120,7 @@ set clock_buffers 0
 set resized {}
 set drc_violations 0
 if {[tcl::mathop::+ {*}$before] > 0 || $hold_short || [dict size $late_gates] > 0
-    || [dict size $slow_clock_nets] > 0} {
+    || [dict size $bypassed] > 0 || [dict size $slow_clock_nets] > 0} {
     # ROUTING SETTINGS OF THE GLOBAL STAGE
     set_routing_layers -signal M2-M7 -clock M4-M7
     set_global_routing_layer_adjustment M2 0.5
@@ -122,6 +134,20 @@ if {[tcl::mathop::+ {*}$before] > 0 || $hold_short || [dict size $late_gates] > 
     # Fanout is left to the global stage's limit, since holding it here as
     # well adds hundreds of buffers whose nets the detailed route must visit.
     global_route -start_incremental
+    dict for {buffer_name clock_pin} $bypassed {
+        set buffer [$block findInst $buffer_name]
+        set source [[$buffer findITerm A] getNet]
+        set own [[$buffer findITerm Y] getNet]
+        $clock_pin disconnect
+        $clock_pin connect $source
+        if {[$own getWire] ne "NULL"} {
+            odb::dbWire_destroy [$own getWire]
+        }
+        odb::dbInst_destroy $buffer
+        odb::dbNet_destroy $own
+        dict set touched_nets [$source getName] $source
+        set hold_short 1
+    }
     unset_case_analysis [get_ports {scan_en test_mode}]
     repair_design -slew_margin 10 -cap_margin 10
     read_sdc $sdc
@@ -240,6 +266,7 @@ puts $report "capacitance_violations [lindex $before 1] [lindex $after 1]"
 puts $report "cells_added [llength $added]"
 puts $report "cells_resized [llength $resized]"
 puts $report "port_gates_sized [dict size $late_gates]"
+puts $report "port_buffers_removed [dict size $bypassed]"
 puts $report "clock_buffers_added $clock_buffers"
 puts $report "nets_rerouted [dict size $touched_nets]"
 puts $report "drc_violations $drc_violations"
