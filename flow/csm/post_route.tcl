@@ -58,6 +58,8 @@ lassign [::clock_arrival::measure clk_core] clock_name latencies means
 set mean [dict get $means slow]
 set late_gates {}
 set bypassed {}
+set moved {}
+set raised_moves 0
 dict for {pin corners} $latencies {
     set pin_name [sta::get_full_name $pin]
     if {![dict exists $port_clocks $pin_name]} {
@@ -73,6 +75,7 @@ dict for {pin corners} $latencies {
             && [llength [get_pins -of_objects $net -filter "direction == input"]] == 1} {
         set buffer [get_full_name [get_cells -of_objects $driver]]
         dict set bypassed $buffer [sta::sta_to_db_pin $pin]
+        lappend moved $pin_name
         puts [format "REPAIR port register %s is %.1f ps late at SS, buffer %s removed" $pin_name $late $buffer]
         continue
     }
@@ -254,6 +257,73 @@ if {[dict size $touched_nets] > 0} {
         read_spef -corner $scene $out/7_repair.spef
     }
     read_sdc $sdc
+
+    # LATE PORT REGISTERS ON THE NEW WIRES
+    # A register taken off its sibling buffer still hangs on the long wire
+    # that the buffer drove. Read on the new extraction, one that is still
+    # later than the target moves one more level up the tree, at most twice,
+    # and both its nets are routed again.
+    for {set pass 0} {$pass < 2 && [llength $moved] > 0} {incr pass} {
+        lassign [::clock_arrival::measure clk_core] clock_name latencies means
+        set mean [dict get $means slow]
+        set raised {}
+        dict for {pin corners} $latencies {
+            set pin_name [sta::get_full_name $pin]
+            if {$pin_name ni $moved} {
+                continue
+            }
+            set late [expr {([dict get $corners slow] - $mean) * 1e12}]
+            set driver [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+            if {$late <= $port_target || [llength $driver] != 1} {
+                continue
+            }
+            set cell [get_cells -of_objects $driver]
+            set input [get_pins -of_objects $cell -filter "direction == input"]
+            if {![string match BUF* [get_property $cell ref_name]] || [llength $input] != 1} {
+                continue
+            }
+            set db_pin [sta::sta_to_db_pin $pin]
+            lappend raised [list $db_pin [$db_pin getNet] [[sta::sta_to_db_pin $input] getNet]]
+            puts [format "REPAIR port register %s is %.1f ps late at SS on the new wires, moved above %s" \
+                $pin_name $late [get_full_name $cell]]
+        }
+        if {![llength $raised]} {
+            break
+        }
+        global_route -start_incremental
+        foreach move $raised {
+            lassign $move db_pin old new
+            $db_pin disconnect
+            $db_pin connect $new
+            foreach net [list $old $new] {
+                if {[$net getWire] ne "NULL"} {
+                    odb::dbWire_destroy [$net getWire]
+                }
+                dict set touched_nets [$net getName] $net
+            }
+        }
+        global_route -end_incremental
+        detailed_route -output_drc $out/reports/7_repair_drc.rpt -droute_end_iter 64 -verbose 1
+        set drc [open $out/reports/7_repair_drc.rpt]
+        while {[gets $drc line] >= 0} {
+            if {[string match "violation type:*" $line]} {
+                incr drc_violations
+            }
+        }
+        close $drc
+        if {$drc_violations > 0} {
+            write_db $out/7_repair_failed.odb
+            error "the post-route repair left $drc_violations routing violations"
+        }
+        write_db $out/7_repair.odb
+        extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+        write_spef $out/7_repair.spef
+        foreach scene {slow fast} {
+            read_spef -corner $scene $out/7_repair.spef
+        }
+        read_sdc $sdc
+        incr raised_moves [llength $raised]
+    }
 } else {
     file copy -force $spef_in $out/7_repair.spef
 }
@@ -267,6 +337,7 @@ puts $report "cells_added [llength $added]"
 puts $report "cells_resized [llength $resized]"
 puts $report "port_gates_sized [dict size $late_gates]"
 puts $report "port_buffers_removed [dict size $bypassed]"
+puts $report "port_registers_raised $raised_moves"
 puts $report "clock_buffers_added $clock_buffers"
 puts $report "nets_rerouted [dict size $touched_nets]"
 puts $report "drc_violations $drc_violations"
