@@ -60,6 +60,7 @@ set late_gates {}
 set bypassed {}
 set moved {}
 set raised_moves 0
+set ::port_midway_buffers 0
 dict for {pin corners} $latencies {
     set pin_name [sta::get_full_name $pin]
     if {![dict exists $port_clocks $pin_name]} {
@@ -262,7 +263,8 @@ if {[dict size $touched_nets] > 0} {
     # A register taken off its sibling buffer still hangs on the long wire
     # that the buffer drove. Read on the new extraction, one that is still
     # later than the target moves one more level up the tree, at most twice,
-    # and both its nets are routed again.
+    # through a BUFx4 halfway along the wire, which keeps its clock edge
+    # within the slew limit. Its nets are routed again.
     for {set pass 0} {$pass < 2 && [llength $moved] > 0} {incr pass} {
         lassign [::clock_arrival::measure clk_core] clock_name latencies means
         set mean [dict get $means slow]
@@ -279,11 +281,12 @@ if {[dict size $touched_nets] > 0} {
             }
             set cell [get_cells -of_objects $driver]
             set input [get_pins -of_objects $cell -filter "direction == input"]
-            if {![string match BUF* [get_property $cell ref_name]] || [llength $input] != 1} {
+            if {![string match BUF* [get_property $cell ref_name]] || [llength $input] != 1
+                    || [string match port_midway_* [get_full_name $cell]]} {
                 continue
             }
             set db_pin [sta::sta_to_db_pin $pin]
-            lappend raised [list $db_pin [$db_pin getNet] [[sta::sta_to_db_pin $input] getNet]]
+            lappend raised [list $db_pin [$db_pin getNet] [[sta::sta_to_db_pin $input] getNet] $pin_name]
             puts [format "REPAIR port register %s is %.1f ps late at SS on the new wires, moved above %s" \
                 $pin_name $late [get_full_name $cell]]
         }
@@ -291,15 +294,56 @@ if {[dict size $touched_nets] > 0} {
             break
         }
         global_route -start_incremental
+        set midway {}
+        set micron [$block getDbUnitsPerMicron]
         foreach move $raised {
-            lassign $move db_pin old new
+            lassign $move db_pin old new pin_name
             $db_pin disconnect
             $db_pin connect $new
-            foreach net [list $old $new] {
+            set driver_location {}
+            foreach iterm [$new getITerms] {
+                if {[$iterm isOutputSignal]} {
+                    set driver_location [[$iterm getInst] getLocation]
+                }
+            }
+            lassign $driver_location driver_x driver_y
+            lassign [[$db_pin getInst] getLocation] register_x register_y
+            set name port_midway_[incr ::port_midway_buffers]
+            insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -net [get_nets [$new getName]] \
+                -load_pins [get_pins $pin_name] \
+                -location [list [expr {($driver_x + $register_x) / 2.0 / $micron}] [expr {($driver_y + $register_y) / 2.0 / $micron}]] \
+                -buffer_name $name -net_name ${name}_net
+            set own [$db_pin getNet]
+            foreach iterm [$own getITerms] {
+                if {[$iterm isOutputSignal]} {
+                    lappend midway [[$iterm getInst] getName]
+                }
+            }
+            foreach net [list $old $new $own] {
                 if {[$net getWire] ne "NULL"} {
                     odb::dbWire_destroy [$net getWire]
                 }
                 dict set touched_nets [$net getName] $net
+            }
+        }
+        set locked {}
+        foreach inst [$block getInsts] {
+            if {[$inst getName] ni $midway && [$inst getPlacementStatus] eq "PLACED"} {
+                $inst setPlacementStatus LOCKED
+                lappend locked $inst
+            }
+        }
+        detailed_placement
+        foreach inst $locked {
+            $inst setPlacementStatus PLACED
+        }
+        check_placement -verbose
+        foreach name $midway {
+            foreach iterm [[$block findInst $name] getITerms] {
+                set net [$iterm getNet]
+                if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
+                    odb::dbWire_destroy [$net getWire]
+                }
             }
         }
         global_route -end_incremental
