@@ -823,7 +823,7 @@ Floorplan
 The outline follows from the first synthesis: core area = (standard-cell area
 + 11,798 um2 of macros) / 0.56, about 3:2 with the long axis east-west. Data
 flows west to east. The outline is now held at the die limit, so the start
-utilization follows the synthesized area (0.571 with the RTL of release
+utilization follows the synthesized area (0.570 with the RTL of release
 1.4), and ``make check-floorplan`` accepts 0.01 below the target to 0.02
 above it.
 
