@@ -21,6 +21,14 @@ at 909 ps. The release runs with the release bars,
 for ``csm`` and ``csm_eco`` as well. Figures that rest on the SRAMs'
 typical-only models are marked as estimates.
 
+Release 1.4 changes only how the reorder buffers free their words (see
+Buffer in the Bassanite-CSM specification), and its ports, clocks and
+interface timing rules are those below. Its base, ``route_943_v3``, was
+laid out anew, and ``make signoff-base`` built and checked its views, but
+the figures in this note were not read again from them. Its 909 ps
+revision is not closed, so release 1.3 remains the release with both
+revisions (``runs/release_1.4.rst``).
+
 Revisions
 ---------
 

@@ -104,3 +104,10 @@ eco909_u2,"release 1.3 ECO revision, 1 round of 118 threshold swaps on route_943
 eco909_u2_signoff,"whole sign-off of the ECO revision with --record, SIGNOFF PASS",909,8.4,0.0,0.2,0,0,7469.0,46428,,release_1.3.rst
 route_943_u2_release,"sign-off with --release, SIGNOFF PASS",943,3.4,0.0,0.2,0,0,7469.0,46428,,release_1.3.rst
 eco909_u2_release,"sign-off of the ECO revision with --release, SIGNOFF PASS",909,8.4,0.0,0.2,0,0,7469.0,46428,,release_1.3.rst
+route_943_v,"release 1.4 base, clean clone at 2851ca8 to the GDS; ECO stage 4 rounds (51 swaps); stopped before sign-off, port register u_rob0/word_reg[30] 61.8 ps late at SS",943,3.7,0.0,3.1,0,0,7498.9,46571,29.4,release_1.4.rst
+route_943_v2,"route_943_v rebuilt from the post-route repair at 6732576 (sibling buffer removed, register raised one level); ECO stage 4 rounds (52 swaps)",943,3.8,0.0,3.1,0,0,7498.8,46571,,release_1.4.rst
+route_943_v2_signoff,"whole sign-off with --record, SIGNOFF FAIL on the clock edge of u_rob0/word_reg[30] (141.35 ps at TT); 27 checks passed",943,3.5,0.0,3.1,0,0,7498.8,46571,,release_1.4.rst
+eco909_v2,"ECO revision of route_943_v2, 2 rounds (134 threshold swaps, the second none); stopped by eco-check-paths at u_frame/u_in_spare_gate/u_icg/ENA",909,-1.9,-1.9,3.1,,0,,,,release_1.4.rst
+route_943_v3,"route_943_v2 rebuilt from the post-route repair at 11d1a6f (raised register on a midway BUFx4); ECO stage 4 rounds (49 swaps)",943,3.7,0.0,3.1,0,0,7498.9,46572,,release_1.4.rst
+route_943_v3_signoff,"whole sign-off with --record, SIGNOFF PASS, lock compared",943,3.6,0.0,3.1,0,0,7498.9,46572,,release_1.4.rst
+route_943_v3_release,"sign-off with --release, SIGNOFF PASS",943,3.6,0.0,3.1,0,0,7498.9,46572,,release_1.4.rst

@@ -4,23 +4,23 @@ csm,bench_in_gbps,67.85
 csm,bench_out_gbps,135.74
 csm,bench_peak_desc_0,9
 csm,bench_peak_desc_1,3
-csm,bench_peak_rob_0,567
-csm,bench_peak_rob_1,278
+csm,bench_peak_rob_0,538
+csm,bench_peak_rob_1,263
 csm,bench_workload_end_ns,5073.3
 csm,bench_workload_start_ns,1735.1
-csm,cell_area_um2,7469.01
+csm,cell_area_um2,7498.87
 csm,core_area_um2,30246.9
 csm,die_area_um2,31018.3
 csm,excepted_endpoints,1338
 csm,exceptions,16
-csm,hold_slack_ns,0.000205
+csm,hold_slack_ns,0.003135
 csm,max_delays_ns,10.943
 csm,period_ns,0.943
-csm,power_mw,117.388
-csm,setup_slack_ns,0.003415
-csm,synth_cells,33330
-csm,timed_endpoints,44347
-csm,wire_length_um,440978
+csm,power_mw,117.55
+csm,setup_slack_ns,0.003559
+csm,synth_cells,33531
+csm,timed_endpoints,44451
+csm,wire_length_um,448442
 csm_eco,bench_cycles,7692
 csm_eco,bench_in_gbps,67.85
 csm_eco,bench_out_gbps,135.74

@@ -9,35 +9,37 @@ parity to the PCS. It is one flat ASAP7 partition, `csm`, with 16 SRAM
 macros, to be signed off at 1.06 GHz and then, by timing ECO on the routed
 database, at 1.10 GHz.
 
-![Routed block](runs/route_943_u2.png)
+![Routed block](runs/route_943_v3.png)
 
-Routed block at 943 ps (run `route_943_u2`, release 1.3, signal layers M2 to M7): link 0's
+Routed block at 943 ps (run `route_943_v3`, release 1.4, signal layers M2 to M7): link 0's
 six reorder banks along the north edge, link 1's along the south edge,
 deskew FIFOs west, FEC group buffers east, and the merge, packer and framer in
 the band between the rows.
 
-**Release 1.3: both revisions of the mended RTL sign off from a clean
-build.** Three function faults at the ports were mended in the RTL after
-release 1.2. An abort drops only the frame its cause belongs to, and the
-frames queued behind it or started while it waits are merged. A frame
-start no longer idles the read port, so pictures of one 16-byte chunk are
-carried at the full input. With a 16-entry descriptor table, eight 16-byte
-slices a line in step at the UHBR20 duty no longer overflow. The release
-was built in a clean clone beside the locked limits by `make gds
-route-picture eco-paths` and `make release` (RTL of commit ce3b32a, flow
-of 6b558b0; `runs/release_1.3.rst`): the base `route_943_u2` at 943 ps
-and the ECO revision `eco909_u2` at 909 ps, one round of 118 threshold
-swaps on a copy of the base (a second round found nothing to change). All
-four sign-off runs, two with `--record` and two with `--release`, end in
-SIGNOFF PASS with the locked limits compared, and `runs/signoff.csv` holds
-the figures they recorded. The first build of the base, `route_943_u`,
-failed its sign-off on the clock edge of two registers (75.2 ps at TT
-against 60). The post-route repair now gives such registers a clock buffer
-of their own, and the base was rebuilt from that stage. `signoff/pending`
-is empty.
+**Release 1.4: the base on the RTL with the new buffer release; the 909 ps
+revision is open.** Two function faults at the ports were mended in the
+RTL after release 1.3. A chunk's words are freed as it is read, so link 1
+may lead inside the skew bound by far more than before (1,543 to 1,990
+input words at 4096-byte lines, against about 1,100), and a frame
+descriptor taken after a table loss frees the lost chunks' words, so a
+clean picture after the loss is merged whole. The RTL is that of commit
+2851ca8, and the layout was built in a clean clone beside the locked
+limits (`runs/release_1.4.rst`). Its base, `route_943_v3` at 943 ps,
+ends in SIGNOFF PASS with the locked limits compared, in a run with `--record` (`route_943_v3_signoff`) and in
+one with the release bars (`route_943_v3_release`). The first two builds
+of this base failed the flow's port-skew report and the sign-off's clock
+slew on one scan-chain register, which the post-route repair now moves up
+the clock tree on a buffer of its own. The 909 ps revision was not
+closed: on `route_943_v2` its threshold swaps left one clock-gate enable
+path at -1.9 ps (`u_frame/u_in_spare_gate/u_icg/ENA`), with every logic
+cell on it SLVT already. Release 1.3 (below) remains the last release with
+both revisions signed off, on the RTL before these mends.
 
-Release 1.2 (commit a1325d4, `runs/release_1.2.rst`) signed off both
-revisions of the RTL before these mends (`route_943_t`, `eco909_t`), as did
+Release 1.3 (commits ce3b32a and 6b558b0, records at f6131c0,
+`runs/release_1.3.rst`) signed off both revisions of the RTL before these
+changes (`route_943_u2`, `eco909_u2`). Release 1.2 (commit a1325d4,
+`runs/release_1.2.rst`) signed off both revisions of the RTL before the
+abort-scope mends (`route_943_t`, `eco909_t`), as did
 release 1.1 (design and scripts at commit 3dd930e, records at 4e85691;
 `runs/release_1.1.rst`) and release 1.0 (commit 46ca4e0,
 `runs/release_1.0.rst`). The closure runs are recorded in
@@ -49,51 +51,46 @@ the die 215.136 x 144.180 um (`runs/rtl_freeze.rst`).
 
 ## Targets and results
 
-Figures of release 1.3 come from its sign-off runs (`route_943_u2_signoff`,
-`eco909_u2_signoff` and the two release runs), from the flow's own reports
-of `route_943_u2` and `eco909_u2`, and from the bench runs of the
-sign-off and of `make bench-entries16` (PEAK_DESC figures);
-the last column gives release 1.2's base (`route_943_t`, commit a1325d4,
-the RTL before the mends). Figures that rest on the SRAMs' typical-only
+Figures of release 1.4's base come from its sign-off run
+(`route_943_v3_signoff`), from the flow's own reports of `route_943_v3`,
+and from the bench runs of the sign-off, `make bench-entries16`, `make
+desc-margin` and `make lead-margin`. The last two columns give release 1.3
+(`route_943_u2`, `eco909_u2`, RTL of commit ce3b32a), the last release with
+both revisions signed off. Figures that rest on the SRAMs' typical-only
 views are estimates.
 
-| Target | Specification | Base, 943 ps (`route_943_u2`) | ECO, 909 ps (`eco909_u2`) | Release 1.2 base (`route_943_t`) |
+| Target | Specification | Base, 943 ps (`route_943_v3`) | Release 1.3 base (`route_943_u2`) | Release 1.3 ECO, 909 ps (`eco909_u2`) |
 | --- | --- | --- | --- | --- |
 | Input throughput, both links | at least 67.5 Gbps | 67.85 Gbps | 67.85 Gbps | 67.85 Gbps |
 | Output throughput | at least 135.0 Gbps | 135.74 Gbps | 135.74 Gbps | 135.74 Gbps |
-| An abort drops only its cause's frame (pictures queued behind it and started while it waits) | every other picture merged | pass (`abort_queued_0`, `abort_queued_1`) | same RTL | fails, pictures queued behind the abort lost |
-| One-chunk pictures of 16 bytes at the full input, 1 and 4 slices | no abort | pass, PEAK_DESC 1 and 10 of 48, and of 16 (`start_rate_1`, `start_rate_4`) | same RTL | fails, the tables overflow |
-| Eight 16-byte slices a line in step at the UHBR20 duty, 16 entries | no abort | pass, PEAK_DESC_1 16 of 16 (`slices8_in_step`, `slices8_in_step_split`) | same RTL | fails |
-| Short chunks (17 to 40 bytes) at the rated input | no abort, every picture merged | pass, 48 and 16 entries | same RTL | pass, 48 and 16 entries |
+| A clean picture after a table loss | merged whole | pass (`table_loss_16`, `table_loss_48`) | fails, link 1's buffer overflows | as release 1.3's base |
+| Link 1 ahead inside the skew bound, 4096-byte lines | every picture merged | pass at 1,282 and 1,799 words (`lead_4096`, `lead_2048`); held up to 1,543 to 1,990 words, not to the bound of about 2,054 (open) | about 1,100 words | as release 1.3's base |
+| An abort drops only its cause's frame | every other picture merged | pass (`abort_queued_0`, `abort_queued_1`) | pass | pass |
+| Eight 16-byte slices a line in step at the UHBR20 duty, 16 entries | no abort | pass, PEAK_DESC_1 16 of 16 (`slices8_in_step`, `slices8_in_step_split`) | pass, 16 of 16 | same RTL |
 | Bench runs, RTL and netlist | all pass | 16 of 16 items | 16 of 16 items | 16 of 16 items |
-| Coverage, lines and branches | 90% | 99.8%, 99.4% | 99.8%, 99.4% | 100%, 99.6% |
-| Mutants caught | 85% of 30, 70% of 20 in control | 100%, 100% | 100%, 100% | 96.7%, 100% |
+| Coverage, lines and branches | 90% | 99.8%, 99.4% | 99.8%, 99.4% | 99.8%, 99.4% |
+| Mutants caught | 85% of 30, 70% of 20 in control | 100%, 100% | 100%, 100% | 100%, 100% |
 | Final netlist equal to synthesis and RTL | proved | pass | pass | pass |
-| `clk_core` setup at SS | slack at least 0 | +3.4 ps, from an SRAM read (estimate); +37.0 ps at the `stat_link_sync` output | +8.4 ps between registers, +9.7 ps at the `stat_link_sync` output | +3.4 ps |
-| Hold, both modes | slack at least 0 | +0.2 ps at FF (into an SRAM write input, estimate), +9.3 at TT, +8.0 at SS | +0.2 ps at FF (estimate), +9.3 at TT, +8.0 at SS | +3.1 ps at FF, +9.4 at TT, +14.7 at SS |
-| Port-register skew | within 5% of the period of the mean | 29.3 ps at SS against 47.15 | 29.3 ps at SS against 45.45 | 27.7 ps at SS against 47.15 |
-| Clock-pin slew at TT | at most 60 ps | 36.3 ps | 36.3 ps | 33.6 ps |
+| `clk_core` setup at SS | slack at least 0 | +3.6 ps, at the `stat_frame_active` output | +3.4 ps (estimate) | +8.4 ps |
+| Hold, both modes | slack at least 0 | +3.1 ps at FF, +6.5 at TT, +11.5 at SS, between registers | +0.2 ps at FF (estimate), +9.3 at TT, +8.0 at SS | same |
+| Port-register skew | within 5% of the period of the mean | 36.6 ps at SS against 47.15 | 29.3 ps at SS against 47.15 | 29.3 ps against 45.45 |
+| Clock-pin slew at TT | at most 60 ps | 40.8 ps | 36.3 ps | 36.3 ps |
 | Routing, DRC, LVS, antenna | clean | 0 violations | 0 violations | 0 violations |
-| Static IR drop per rail, with the bump map and phase of the integration notes (Power) | 2% | 1.34% VDD, 1.38% VSS (estimate) | 1.37% VDD, 1.41% VSS (estimate) | 1.37% (estimate) |
-| Power, workload at TT | reported | 117.4 mW, 103.6 mW of it in macros (estimate) | 119.7 mW, 105.5 mW in macros (estimate) | 116.9 mW, 103.6 mW in macros (estimate) |
-| SLVT share | at most 32% (25% at the base) | 1.9% | 2.2% | 1.7% |
-| Endpoints under 34 ps at 943 ps | cells on their paths within 4% | 237 endpoints, 1,153 cells, 2.48% | none | 192 endpoints, 644 cells, 1.41% |
-| Cells touched by the ECO | at most 4% | | 118 threshold swaps, 0.25% | |
-| Fill-pointer and FEC remainder loops, setup at SS | reported | +261.4 ps, +26.6 ps | +243.3 ps, +13.2 ps | +282.8 ps, +51.9 ps |
+| Static IR drop, with the bump map and phase of the integration notes (Power) | 2% | 1.34% VDD, 1.38% VSS (estimate) | 1.38% (estimate) | 1.41% (estimate) |
+| Power, workload at TT | reported | 117.6 mW, 103.6 mW in macros (estimate) | 117.4 mW, 103.6 mW in macros (estimate) | 119.7 mW (estimate) |
+| SLVT share | at most 32% (25% at the base) | 1.9% | 1.9% | 2.2% |
+| Endpoints under 34 ps at 943 ps | cells on their paths within 4% | 117 endpoints, 743 cells, 1.60% | 237 endpoints, 1,153 cells, 2.48% | none |
 | Macro area | 11,797 um2 or more | 11,798 um2 | 11,798 um2 | 11,798 um2 |
 | Die area | at most 31,020 um2 | 31,018 um2 | 31,018 um2 | 31,018 um2 |
-| Final utilization | reported | 63.7% (64.0% by `make check-final`) | 64.0% by `make eco-check-final` | 63.4% |
-| Instances | about 50,000 (estimate) | 46,428 routed | 46,428 | 45,770 |
-| Standard-cell area | reported | 7,469.0 um2 | 7,469.0 um2 | 7,383.6 um2 |
-| Detailed route, 14 threads | under 90 minutes | 39.4 min | no new route | 28.4 min |
+| Final utilization | reported | 63.8% (64.1% by `make check-final`) | 63.7% | 64.0% |
+| Instances | about 50,000 (estimate) | 46,572 routed | 46,428 | 46,428 |
+| Standard-cell area | reported | 7,498.9 um2 | 7,469.0 um2 | 7,469.0 um2 |
+| Detailed route, 14 threads | under 90 minutes | 29.4 min (`route_943_v`) | 39.4 min | no new route |
 | `DESC_ENTRIES` | 16 to 48 | 48 (16 checked by `make bench-entries16`) | 48 | 48 |
 | Signal routing layers | M1 to M7 | M2 to M7 | M2 to M7 | M2 to M7 |
-| Scan chains | 16, no domain crossing | 16, shift and capture simulations pass | 16, shift and capture simulations pass | same |
-| Reset, four-state | no control output unknown | pass | same RTL | pass |
-| Hand-off views | GDS, LEF, Liberty per corner, netlist, SPEF, SDC | built by `make views` | built by `make views` | built |
-
-The ECO revision's loop figures are those of `make eco-check-paths` at
-943 ps less the 34 ps step (+277.3 and +47.2 ps on its database).
+| Scan chains | 16, no domain crossing | 16, shift and capture simulations pass | same | same |
+| Reset, four-state | no control output unknown | pass | pass | pass |
+| Hand-off views | GDS, LEF, Liberty per corner, netlist, SPEF, SDC | built and checked by `make views` | built | built |
 
 ## Using the repository
 
@@ -136,7 +133,9 @@ clean checkout. Release 1.1 took 1 h 41 min to the base's GDS and then
 about three hours on this machine; release 1.2 took about 1 h 22 min to
 the base's GDS and 1 h 27 min after it, and release 1.3 1 h 48 min to the
 base's GDS and 2 h 12 min for `make release` after the rebuild of its
-repair stage. The tree stage does not repeat
+repair stage. Release 1.4 took 1 h 32 min to the base's first GDS, and its
+base's sign-off ran for 15 minutes beside 20 minutes of own checks and
+views. The tree stage does not repeat
 exactly at a fixed thread count (`runs/release_1.2.rst`), so each rebuild
 is a layout of its own and is signed off as such.
 `SIGNOFF_ARGS=--record` passes words to both sign-off runs. A release run
@@ -162,15 +161,19 @@ of a port register later than `PORT_SKEW_TARGET` (38 ps) at SS, and the ECO
 stage swaps such a register's clock path to a faster flavour. Since
 `route_943_u2` it also gives the registers whose clock edge is slower than
 `CLOCK_SLEW_TARGET` (50 ps) at SS on the routed wires a clock buffer of
-their own, placed at their centroid. When the
+their own, placed at their centroid. Since `route_943_v3` a late port
+register on a sibling clock buffer of its own goes back to the buffer's
+input net, and one still late on the new extraction moves up the tree
+through a BUFx4 halfway along its wire. When the
 router ends the post-route repair on a pin without an access point
 (DRT-1231), the make rule runs the stage again with that pin's net
 unrouted as well, up to three times. The 909 ps
 revision's rounds hold the base's HB hold cells, because the setup
 repair's threshold swap would turn them into plain buffers. The sizing
 last round with hold buffers (`ECO_LAST_MOVES=vt_swap,sizeup`) is no longer
-the default and not part of any build or CI; it last ran at commit b510edc
-(`eco909_s2`, whose route was stopped).
+the default and not part of any build or CI. It ran at commit b510edc
+(`eco909_s2`, whose route was stopped), and once more in release 1.4 as a
+trial on a copy of `route_943_v2`'s revision, whose route was stopped too.
 
 Tools needed: the `signoff` command (the project's sign-off), Yosys with
 read_slang, OpenROAD, Verilator 5, Icarus Verilog, KLayout's Python module
@@ -193,27 +196,41 @@ ASAP7 platform is read in place from `$FLOW_HOME/platforms/asap7`.
 
 ## Open items
 
+- The 909 ps revision of release 1.4 is not closed. On `route_943_v2` its
+  rounds of threshold swaps left the gating check of
+  `u_frame/u_in_spare_gate/u_icg/ENA` at -1.9 ps at SS, a long path whose
+  logic cells are all SLVT, to a clock gate that the rounds keep at its
+  master. A trial round with sizing upsized four cells (+8.4 ps on the
+  repair's estimate), but its detailed route still held 14 spacing
+  violations when it was stopped, so it is not shown to route
+  (`runs/release_1.4.rst`). The revision was not rebuilt on `route_943_v3`.
 - The tree stage does not repeat exactly at a fixed thread count: from the
   same placement, its first detailed placement after hold repair mirrored
   one cell more in `route_943_s` than in `route_943_t`, and the layouts
-  differ from there. Release 1.3 was made in one clean clone by `make gds
-  route-picture eco-paths` (commit ce3b32a) and `make release` (b79141c),
-  whose base sign-off failed, and by the same two commands at 6b558b0,
-  which rebuilt from the post-route repair (`runs/release_1.3.rst`).
-- The post-route repair meets the same pin without an access point
-  (DRT-1231, `u_merge/g_table[0].entry_reg[1970]/SE`) in every build of
-  this RTL so far, so each costs a second repair attempt of about 22 minutes.
+  differ from there. Release 1.4's base was made in one clean clone by
+  `make gds route-picture eco-paths` at 2851ca8, rebuilt from the
+  post-route repair at a680523, 6732576 and 11d1a6f, and signed off by
+  `make signoff-base SIGNOFF_ARGS=--record` (`runs/release_1.4.rst`).
+- The tree stage can leave a port register far from its clock buffers, as
+  it left `u_rob0/word_reg[30]` (the last flop of scan chain 15) 150 um
+  east of the funnel clock's tree, 90.4 ps late at SS. The post-route
+  repair now mends it by moving the register up the tree on the routed
+  wires, which costs a detailed route for each step, and the step it
+  takes is judged on the last extraction only.
+- Every build of release 1.3's RTL met a pin without an access point
+  (DRT-1231) in its first post-route repair attempt. The builds of release
+  1.4 passed at the first attempt.
 - The ECO rounds' sizing route (`ECO_LAST_MOVES` with `sizeup`, not the
   default) retries a pin without an access point (DRT-1231) inside its
   own session, but the router ends the session on that error, so the retry
   cannot act there. The post-route repair's make rule retries in a new
   session, which routed `route_943_t` clean at its second attempt.
 - The sign-off's clock-pin slew item counts register clock pins only.
-  Three SRAM clock pins have edges over 60 ps at TT on both revisions of
-  release 1.3 (`u_rob1/u_bank_2` 86.5 ps, `u_rob0/u_bank_2` 82.8 ps,
+  Three SRAM clock pins had edges over 60 ps at TT on both revisions of
+  release 1.3 (not read on release 1.4) (`u_rob1/u_bank_2` 86.5 ps, `u_rob0/u_bank_2` 82.8 ps,
   `u_rob0/u_bank_3` 60.3 ps; estimates on the typical-only SRAM views),
   which the post-route repair's buffers do not reach.
-- The worst hold path at FF has +0.2 ps on both revisions, from
+- In release 1.3 the worst hold path at FF had +0.2 ps on both revisions, from
   `u_rob0/g_queue[1].place_reg[46]` into the write data of
   `u_rob0/u_bank_5` (an estimate). The repair's clock buffers took load
   off that register's tree net and so clocked it earlier.
@@ -268,7 +285,7 @@ ASAP7 platform is read in place from `$FLOW_HOME/platforms/asap7`.
   shows it in functional mode (`runs/mutants_943_f.rst`). In the stitched
   netlist it is a capture fault, and `make check-scan-capture` shows it
   there with one pattern, which the RTL check does not read.
-- The design has 46,428 instances after routing (`route_943_u2`), near the
+- The design has 46,572 instances after routing (`route_943_v3`), near the
   hand-off sheet's estimate of 50,000, at the largest accepted descriptor
   table. No logic was added to reach a size.
 - The FEC's field, generator and symbol order are stated in the specification
