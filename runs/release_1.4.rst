@@ -9,7 +9,7 @@ whose post-route repair takes a late port register off a sibling clock
 buffer that drove its long wire alone, raises it up the tree if it stays
 late, and hangs it on a buffer halfway along the new wire. The ECO revision
 at 909 ps was not closed in this release: its threshold swaps left one
-clock-gate enable path 1.9 ps short (see The ECO revision).
+clock-gate enable path about 2 ps short (see The ECO revision).
 
 Function
 --------
@@ -207,8 +207,13 @@ ECO_LAST_MOVES=vt_swap,sizeup``, on a copy outside the release build)
 upsized four cells, for +8.4 ps on the repair's estimate. Its detailed
 route still held 14 spacing violations after several iterations when it
 was stopped to give the base's rebuild the memory, so the sizing round is
-not shown to route, and the revision was not rebuilt on ``route_943_v3``
-in this release.
+not shown to route.
+
+On ``route_943_v3`` the revision's first round swapped 136 cells and left
+the same check at -2.0 ps. A second round with sizing
+(``ECO_LAST_MOVES=vt_swap,sizeup``) upsized four cells and was stopped in
+its detailed route, at 98 violations after two iterations, so that the
+release could land. No revision at 909 ps was signed off in this release.
 
 Stage times
 -----------
@@ -235,8 +240,8 @@ What stays open
 ---------------
 
 - The 909 ps revision: one gating check at -1.9 ps after the threshold
-  swaps on ``route_943_v2``, and a sizing round that was not shown to
-  route. The revision was not built on ``route_943_v3``.
+  swaps on ``route_943_v2`` (-2.0 ps on ``route_943_v3``), and a sizing
+  round that was not shown to route on either.
 - Link 1 leads beyond 1,543 to 1,990 input words at 4096-byte lines,
   inside the skew bound, still overflow its buffer.
 - The lost chunks' words hold room until the next frame starts or is

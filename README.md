@@ -203,7 +203,10 @@ ASAP7 platform is read in place from `$FLOW_HOME/platforms/asap7`.
   master. A trial round with sizing upsized four cells (+8.4 ps on the
   repair's estimate), but its detailed route still held 14 spacing
   violations when it was stopped, so it is not shown to route
-  (`runs/release_1.4.rst`). The revision was not rebuilt on `route_943_v3`.
+  (`runs/release_1.4.rst`). On `route_943_v3` the first round of swaps
+  (136 cells) left the same check at -2.0 ps, and a second round with
+  sizing (4 cells upsized) was stopped in its detailed route at 98
+  violations, so that the release could land.
 - The tree stage does not repeat exactly at a fixed thread count: from the
   same placement, its first detailed placement after hold repair mirrored
   one cell more in `route_943_s` than in `route_943_t`, and the layouts
