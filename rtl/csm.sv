@@ -103,6 +103,7 @@ module csm
   logic                deskew_ready [2];
   deskew_entry_t       deskew_entry [2];
   logic [1:0]          deskew_overflow;
+  logic [1:0]          deskew_full;
   logic [1:0]          desc_valid;
   descriptor_t         desc [2];
   logic [1:0]          read_valid;
@@ -111,6 +112,7 @@ module csm
   logic [127:0]        read_data [2];
   logic [1:0]          free_valid;
   logic [1:0]          desc_lost;
+  logic [1:0]          piece_request;
   rob_addr_t           free_addr [2];
   logic [ROB_COUNT_W-1:0] rob_used [2];
   logic [1:0]          rob_overflow;
@@ -192,7 +194,8 @@ module csm
     .read_ready  (deskew_ready[0]),
     .read_entry  (deskew_entry[0]),
     .overflow    (deskew_overflow[0]),
-    .mark_lost   (mark_lost[0])
+    .mark_lost   (mark_lost[0]),
+    .nearly_full (deskew_full[0])
   );
 
   csm_deskew u_dsk1 (
@@ -205,47 +208,52 @@ module csm
     .read_ready  (deskew_ready[1]),
     .read_entry  (deskew_entry[1]),
     .overflow    (deskew_overflow[1]),
-    .mark_lost   (mark_lost[1])
+    .mark_lost   (mark_lost[1]),
+    .nearly_full (deskew_full[1])
   );
 
   csm_reorder u_rob0 (
-    .clk         (clk_core),
-    .reset       (core_reset),
-    .scan_en     (scan_en),
-    .in_valid    (deskew_valid[0]),
-    .in_ready    (deskew_ready[0]),
-    .in_entry    (deskew_entry[0]),
-    .desc_valid  (desc_valid[0]),
-    .desc        (desc[0]),
-    .read_valid  (read_valid[0]),
-    .read_entry  (read_entry[0]),
-    .read_accept (read_accept[0]),
-    .read_data   (read_data[0]),
-    .free_valid  (free_valid[0]),
-    .free_addr   (free_addr[0]),
-    .desc_lost   (desc_lost[0]),
-    .words_used  (rob_used[0]),
-    .overflow    (rob_overflow[0])
+    .clk           (clk_core),
+    .reset         (core_reset),
+    .scan_en       (scan_en),
+    .in_valid      (deskew_valid[0]),
+    .in_ready      (deskew_ready[0]),
+    .in_entry      (deskew_entry[0]),
+    .desc_valid    (desc_valid[0]),
+    .desc          (desc[0]),
+    .read_valid    (read_valid[0]),
+    .read_entry    (read_entry[0]),
+    .read_accept   (read_accept[0]),
+    .read_data     (read_data[0]),
+    .free_valid    (free_valid[0]),
+    .free_addr     (free_addr[0]),
+    .desc_lost     (desc_lost[0]),
+    .piece_request (piece_request[0]),
+    .fifo_full     (deskew_full[0]),
+    .words_used    (rob_used[0]),
+    .overflow      (rob_overflow[0])
   );
 
   csm_reorder u_rob1 (
-    .clk         (clk_core),
-    .reset       (core_reset),
-    .scan_en     (scan_en),
-    .in_valid    (deskew_valid[1]),
-    .in_ready    (deskew_ready[1]),
-    .in_entry    (deskew_entry[1]),
-    .desc_valid  (desc_valid[1]),
-    .desc        (desc[1]),
-    .read_valid  (read_valid[1]),
-    .read_entry  (read_entry[1]),
-    .read_accept (read_accept[1]),
-    .read_data   (read_data[1]),
-    .free_valid  (free_valid[1]),
-    .free_addr   (free_addr[1]),
-    .desc_lost   (desc_lost[1]),
-    .words_used  (rob_used[1]),
-    .overflow    (rob_overflow[1])
+    .clk           (clk_core),
+    .reset         (core_reset),
+    .scan_en       (scan_en),
+    .in_valid      (deskew_valid[1]),
+    .in_ready      (deskew_ready[1]),
+    .in_entry      (deskew_entry[1]),
+    .desc_valid    (desc_valid[1]),
+    .desc          (desc[1]),
+    .read_valid    (read_valid[1]),
+    .read_entry    (read_entry[1]),
+    .read_accept   (read_accept[1]),
+    .read_data     (read_data[1]),
+    .free_valid    (free_valid[1]),
+    .free_addr     (free_addr[1]),
+    .desc_lost     (desc_lost[1]),
+    .piece_request (piece_request[1]),
+    .fifo_full     (deskew_full[1]),
+    .words_used    (rob_used[1]),
+    .overflow      (rob_overflow[1])
   );
 
   // MERGE
@@ -281,6 +289,7 @@ module csm
     .read_data_1   (read_data[1]),
     .free_valid    (free_valid),
     .desc_lost     (desc_lost),
+    .piece_request (piece_request),
     .free_addr_0   (free_addr[0]),
     .free_addr_1   (free_addr[1]),
     .pack_valid    (pack_valid),

@@ -14,7 +14,8 @@ module csm_deskew
   output deskew_entry_t read_entry,
 
   output logic          overflow,
-  output logic          mark_lost             // a frame mark found the FIFO full
+  output logic          mark_lost,            // a frame mark found the FIFO full
+  output logic          nearly_full           // 112 entries or more
 );
 
   logic reset_q;
@@ -64,6 +65,20 @@ module csm_deskew
       end
       head_pointer <= head_next;
       read_valid <= fetch;
+    end
+  end
+
+  // The writer cuts a held frame when the FIFO is this full, before an
+  // entry is lost. The 16 places left cover the writer's mark waits.
+  logic [7:0] level;
+
+  assign level = write_pointer - head_pointer;
+
+  always_ff @(posedge clk) begin
+    if (reset_q) begin
+      nearly_full <= 1'b0;
+    end else begin
+      nearly_full <= level > 8'd111;
     end
   end
 

@@ -21,6 +21,7 @@ module csm_merge
 
   output logic [1:0]         free_valid,
   output logic [1:0]         desc_lost,
+  output logic [1:0]         piece_request,
   output rob_addr_t          free_addr_0,
   output rob_addr_t          free_addr_1,
 
@@ -324,10 +325,27 @@ module csm_merge
   assign frame_stale = in_frame & frame_age[TAG_W-1];
   assign frame_abort = cut | lost_chunk | line_mismatch | frame_stale;
 
+  // A piece leaves the order where it is, and the chunk's last piece moves
+  // it on.
+  logic taken_more;
+
+  assign taken_more = order_link ? head[1].more : head[0].more;
+
   assign take_link[0] = expected[0] & head_chunk[0] & ~slice_wrong[0] & (line_start | ~line_wrong[0]) & ~release_wait[0];
   assign take_link[1] = expected[1] & head_chunk[1] & ~slice_wrong[1] & ~line_wrong[1] & ~release_wait[1];
   assign take_ready = in_frame & staged_room & ~frame_stale;
   assign take = take_ready & (|take_link);
+
+  // piece request
+  // The link whose chunk the frame waits for, with its table empty, sends
+  // the chunk in pieces as it is written.
+  always_ff @(posedge clk) begin
+    if (reset_q) begin
+      piece_request <= '0;
+    end else begin
+      piece_request <= {2{in_frame}} & expected & ~head_valid;
+    end
+  end
 
   // pairing
   // Tags step by one for each frame, so of two unequal tags the older is the
@@ -402,7 +420,7 @@ module csm_merge
       in_frame <= 1'b0;
     end else if (frame_start) begin
       in_frame <= 1'b1;
-    end else if (frame_abort | (take & frame_last)) begin
+    end else if (frame_abort | (take & frame_last & ~taken_more)) begin
       in_frame <= 1'b0;
     end
   end
@@ -416,7 +434,7 @@ module csm_merge
       order_link <= 1'b0;
       expected <= 2'b01;
       order_slice <= '0;
-    end else if (take) begin
+    end else if (take & ~taken_more) begin
       if (order_slice != last_slice) begin
         order_slice <= order_slice + 1'b1;
       end else begin
@@ -473,7 +491,7 @@ module csm_merge
   assign staged_in.first_byte = stage_link ? first_position[1] : first_position[0];
   assign staged_in.reads = stage_link ? READS_W'(last_position[1][LEN_W-1:4]) : READS_W'(last_position[0][LEN_W-1:4]);
   assign staged_in.last_byte = stage_link ? last_position[1][3:0] : last_position[0][3:0];
-  assign staged_in.frame_last = in_frame & frame_last;
+  assign staged_in.frame_last = in_frame & frame_last & ~taken_more;
   assign staged_room = ~(&staged_valid);
 
   for (genvar k = 0; k < 2; k++) begin : g_staged

@@ -71,6 +71,7 @@ package csm_pkg;
     logic [LEN_W-1:0]   length;
     logic [LINE_W-1:0]  line;
     logic [SLICE_W-1:0] slice;
+    logic               more;                 // a piece: more of the chunk follows
   } descriptor_t;
 
   // PACKER INPUT

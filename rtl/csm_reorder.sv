@@ -21,6 +21,8 @@ module csm_reorder
   input  logic                   free_valid,
   input  rob_addr_t              free_addr,
   input  logic                   desc_lost,     // the merge's table lost a descriptor of this link
+  input  logic                   piece_request, // the merge waits on this link's chunk with an empty table
+  input  logic                   fifo_full,     // the deskew FIFO is nearly full
   output logic [ROB_COUNT_W-1:0] words_used,
   output logic                   overflow
 );
@@ -197,7 +199,9 @@ module csm_reorder
   logic error_pending;                        // an error descriptor is due
   logic error_pending_next;
 
-  assign in_ready = !(mark_wait && (in_entry.side.frame || in_entry.side.error));
+  logic hold;                                 // the buffer is nearly full
+
+  assign in_ready = !hold && !(mark_wait && (in_entry.side.frame || in_entry.side.error));
 
   // WRITE QUEUE
   // Two words wait here for their address, so the entry decode never reaches
@@ -348,13 +352,22 @@ module csm_reorder
 
   assign table_cut = table_lost && !(accept && frame_mark);
 
+  logic dropping_next;
+
+  always_comb begin
+    dropping_next = dropping;
+    if (resume) begin
+      dropping_next = 1'b0;
+    end else if (overflow_now || table_cut || (accept && error_mark) || (restart && !restart_room)) begin
+      dropping_next = 1'b1;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (reset_q) begin
       dropping <= 1'b0;
-    end else if (resume) begin
-      dropping <= 1'b0;
-    end else if (overflow_now || table_cut || (accept && error_mark) || (restart && !restart_room)) begin
-      dropping <= 1'b1;
+    end else begin
+      dropping <= dropping_next;
     end
   end
 
@@ -369,6 +382,9 @@ module csm_reorder
   logic                   buffer_full;
   logic                   write_ready;
   logic                   advance;
+  rob_addr_t              pointer_back [2];   // write pointer one and two words back
+  logic                   piece_now;          // a piece descriptor is sent
+  logic                   marked;             // a mark or error descriptor is sent
 
   // One word always stays free, so the write pointer meets the free pointer
   // only in an empty buffer and a release up to the write pointer is never
@@ -424,14 +440,30 @@ module csm_reorder
         chunk_start <= (head.end_lane == 3'd7) ? write_pointer_next : write_pointer;
         chunk_start_byte <= head.end_lane + 3'd1;
       end
+    end else if (piece_now) begin
+      chunk_start <= pointer_back[1];
+      chunk_start_byte <= 3'd0;
     end
   end
 
-  // OVERFLOW
-  // An overflow cuts the frame short on this link. Its queued words are
-  // dropped, an error descriptor follows its last chunk, and writes resume
-  // at the link's next frame mark.
-  assign overflow_now = head_valid && buffer_full && !dropping;
+  // HOLD AND OVERFLOW
+  // Near a full buffer the writer takes no entry, and the deskew FIFO keeps
+  // the link's words until reads free room. Seven words stay spare for the
+  // queue, the funnel and the one cycle that the hold takes to act, so a
+  // held buffer never fills. A dropped frame is never held, so that the
+  // frame mark that ends the drop is taken. When the FIFO is nearly full
+  // while the writer holds, the frame is cut as on an overflow. That frees
+  // its words through the error descriptor even when only the link's next
+  // frame descriptor could free the rest.
+  always_ff @(posedge clk) begin
+    if (reset_q) begin
+      hold <= 1'b0;
+    end else begin
+      hold <= !dropping_next && used > 11'd1527;
+    end
+  end
+
+  assign overflow_now = ((head_valid && buffer_full) || (hold && fifo_full)) && !dropping;
 
   always_ff @(posedge clk) begin
     if (reset_q) begin
@@ -537,15 +569,44 @@ module csm_reorder
       word_count <= (head.advance && head.end_lane != 3'd7) ? 10'd1 : 10'd0;
     end else if (advance) begin
       word_count <= word_count + 10'd1;
+    end else if (piece_now) begin
+      word_count <= 10'd2;
     end
   end
+
+  // PIECES
+  // While the merge waits on this link with an empty table, the chunk being
+  // written goes out in pieces, so its reads start before its last word
+  // arrives and the other link's buffer is freed sooner. A piece ends two
+  // complete words before the write pointer, which keeps the rest of the
+  // chunk at 16 bytes or more, the shortest length that the merge takes for
+  // a chunk. A piece is sent only in a cycle without a write, so the word
+  // count and pointers stand still.
+  localparam logic [LEN_W-4:0] PIECE_WORDS = 10'd34;
+
+  logic [LINE_W-1:0]  piece_line;
+  logic [SLICE_W-1:0] piece_slice;
+  logic [LEN_W-1:0]   piece_length;
+
+  always_ff @(posedge clk) begin
+    if (advance) begin
+      pointer_back[0] <= write_pointer;
+      pointer_back[1] <= pointer_back[0];
+    end
+    if (write && !head.last) begin
+      piece_line <= head.line;
+      piece_slice <= head.slice;
+    end
+  end
+
+  assign piece_length = {word_count - 10'd2, 3'd0} - LEN_W'(chunk_start_byte);
+  assign piece_now = piece_request && word_count >= PIECE_WORDS && !write && !marked && !error_pending
+                   && !dropping && !resume && !skip_pending && !overflow_now && !table_cut;
 
   // A frame descriptor's length is 1 when the link's previous frame lost
   // entries at the deskew FIFO. An error descriptor carries the write
   // pointer, before which every word may be freed once the descriptor is
   // removed, also the words of chunks whose descriptors the table lost.
-  logic marked;
-
   assign marked = stage_mark || stage_error || error_load;
   assign error_load = error_pending && !stage_mark && !stage_error && !(write && head.last);
   assign error_pending_next = (error_pending && !error_load) || overflow_now || (restart && !restart_room);
@@ -584,12 +645,15 @@ module csm_reorder
     desc_next.frame = stage_mark;
     desc_next.start = stage_mark ? {mark_tag, 3'b000} : marked ? write_pointer : chunk_start;
     desc_next.start_byte = marked ? '0 : chunk_start_byte;
-    desc_next.length = stage_mark ? {loss_seen || desc_lost, frame_word, mark_cut} : marked ? '0 : chunk_length;
-    desc_next.line = stage_mark ? mark_line : marked ? '0 : head.line;
-    desc_next.slice = stage_mark ? mark_slice : stage_error ? SLICE_W'(error_lost) : marked ? '0 : head.slice;
+    desc_next.length = stage_mark ? {loss_seen || desc_lost, frame_word, mark_cut} : marked ? '0
+                     : piece_now ? piece_length : chunk_length;
+    desc_next.line = stage_mark ? mark_line : marked ? '0 : piece_now ? piece_line : head.line;
+    desc_next.slice = stage_mark ? mark_slice : stage_error ? SLICE_W'(error_lost) : marked ? '0
+                    : piece_now ? piece_slice : head.slice;
+    desc_next.more = piece_now;
   end
 
-  assign desc_load = (write && head.last) || marked;
+  assign desc_load = (write && head.last) || marked || piece_now;
 
   csm_clock_gate u_desc_gate (
     .clk         (clk),
