@@ -192,12 +192,33 @@ ENTRIES16_RUNS ?= overflow \
   abort_vss_wait,abort_vss_next,lost_vss,lost_vss_long,enable_late,next_abort,next_abort_stall \
   fatal_in_frame,stop_mid_frame,buffer_release \
   start_rate_1,start_rate_4,slices8_in_step,slices8_in_step_split \
-  table_cut_16 table_cut_stall table_loss_16
+  table_cut_16 table_cut_stall table_loss_16 hold_0 \
+  bound_4096,bound_4096_909,lead_4096_1795,lead_4096_1795_909 \
+  bound_3840,bound_3840_909,lead_3840_1683,lead_3840_1683_909 \
+  bound_3584,bound_3584_909 bound_2048x2,bound_2048x2_909
 BENCH_TOP := $(shell $(PYTHON) -c 'import json; print(json.load(open("$(DESIGN)"))["bench"]["top"])' 2>/dev/null)
 BENCH_FILES := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("$(DESIGN)"))["bench"]["files"]))' 2>/dev/null)
 BENCH_PERIOD_NS := $(shell $(PYTHON) -c 'import json; print(json.load(open("$(DESIGN)"))["clocks"][0]["period_ns"])' 2>/dev/null)
+ENTRIES16_PERIOD_NS ?= $(BENCH_PERIOD_NS)
 
-.PHONY: bench-entries16
+# Bench runs: $(1) bench, $(2) runs, $(3) clock period in ns, $(4) log folder,
+# $(5) descriptor entries
+define bench_runs
+	@failed=0; \
+	for run in $(2); do \
+	  log=$(4)/$$run.log; \
+	  if timeout 600 $(1) +test=$$run +period_ns=$(3) >$$log 2>&1 \
+	      && grep -qx 'BENCH PASS' $$log && ! grep -q 'BENCH FAIL' $$log; then \
+	    echo "PASS $$run at $(3) ns with $(5) entries"; \
+	  else \
+	    echo "FAIL $$run at $(3) ns with $(5) entries: $$(grep -m 1 'BENCH FAIL' $$log || tail -n 1 $$log)"; \
+	    failed=$$((failed + 1)); \
+	  fi; \
+	done; \
+	[ $$failed -eq 0 ] || { echo "$$failed runs failed with $(5) descriptor entries at $(3) ns"; exit 1; }
+endef
+
+.PHONY: bench-entries16 bench-909
 
 bench-entries16:
 	@[ -n "$(BENCH_TOP)" ] && [ -n "$(BENCH_FILES)" ] && [ -n "$(BENCH_PERIOD_NS)" ] \
@@ -219,18 +240,33 @@ bench-entries16:
 	  $(ENTRIES16)/fakeram_256x64.v $(ENTRIES16)/fakeram_256x128.v $(ENTRIES16)/clock_gate_cell.sv \
 	  $(ENTRIES16)/rtl/models/fakeregfile_128x64.sv $(patsubst rtl/%,$(ENTRIES16)/rtl/%,$(RTL_FILES)) $(BENCH_FILES) \
 	  >$(ENTRIES16)/build.log 2>&1 || { tail -20 $(ENTRIES16)/build.log; exit 1; }
-	@failed=0; \
-	for run in $(ENTRIES16_RUNS); do \
-	  log=$(ENTRIES16)/$$run.log; \
-	  if timeout 600 $(ENTRIES16)/obj/bench +test=$$run +period_ns=$(BENCH_PERIOD_NS) >$$log 2>&1 \
-	      && grep -qx 'BENCH PASS' $$log && ! grep -q 'BENCH FAIL' $$log; then \
-	    echo "PASS $$run"; \
-	  else \
-	    echo "FAIL $$run: $$(grep -m 1 'BENCH FAIL' $$log || tail -n 1 $$log)"; \
-	    failed=$$((failed + 1)); \
-	  fi; \
-	done; \
-	[ $$failed -eq 0 ] || { echo "$$failed runs failed with 16 descriptor entries"; exit 1; }
+	$(call bench_runs,$(ENTRIES16)/obj/bench,$(ENTRIES16_RUNS),$(ENTRIES16_PERIOD_NS),$(ENTRIES16),16)
+
+# 909 PS CASES
+# The cases with the ready pattern of the 909 ps clock, which sign-off and
+# bench-entries16 run at 943 ps, are run at 909 ps as well, on the 48-entry
+# bench and on a 16-entry bench of their own. The 16-entry bench is built in a
+# folder apart from bench-entries16, so that both can run under make -j. The
+# eight-slice case is left out at 16 entries, because a 16-entry table holds
+# under two lines of eight slices and overflows first.
+FAST_PERIOD_NS ?= 0.909
+CASES_909 := $(sort $(patsubst tests/cases/%_commands.hex,%,$(wildcard tests/cases/*_909_commands.hex)))
+ENTRIES16_EXCEPTIONS_909 = bound_512x8_909
+ENTRIES16_RUNS_909 = $(filter-out $(ENTRIES16_EXCEPTIONS_909),$(CASES_909))
+
+.PHONY: bench-909-entries48 bench-909-entries16
+
+bench-909: bench-909-entries48 bench-909-entries16
+
+bench-909-entries48:
+	@[ -n "$(CASES_909)" ] || { echo "no *_909 cases in tests/cases"; exit 1; }
+	$(MAKE) --no-print-directory $(ENTRIES48_BENCH)
+	$(call bench_runs,$(ENTRIES48_BENCH),$(CASES_909),$(FAST_PERIOD_NS),$(ENTRIES48),48)
+
+bench-909-entries16:
+	@[ -n "$(ENTRIES16_RUNS_909)" ] || { echo "no *_909 cases in tests/cases"; exit 1; }
+	$(MAKE) --no-print-directory bench-entries16 ENTRIES16=$(BUILD)/entries16_909 \
+	  ENTRIES16_RUNS="$(ENTRIES16_RUNS_909)" ENTRIES16_PERIOD_NS=$(FAST_PERIOD_NS)
 
 ci-early: $(BUILD)/4_global_place.odb
 	$(SIGNOFF) run signoff/csm.toml -D build=$(BUILD) --early $(BUILD)/4_global_place.odb --out $(SIGNOFF_OUT)/ci-early -j $(THREADS)
@@ -339,7 +375,7 @@ hold-margin-bad: $(BUILD)/8_final.odb
 
 # The test command of CI: function, the flow through global placement with its
 # checks, the early sign-off of the placed database and the reset check.
-ci: ci-function bench-entries16 ci-flow ci-early check-reset-x
+ci: ci-function bench-entries16 bench-909 ci-flow ci-early check-reset-x
 
 include model/murphi/Makefile.inc
 include model/margin.mk

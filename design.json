@@ -68,9 +68,9 @@
       "+test=config",
       "+test=odd_sizes",
       "+test=slots",
-      "+test=lag_ready,lead_4096,lead_2048",
-      "+test=rate_17,rate_18,rate_24,rate_33,rate_40,rate_48,rate_64,start_rate_1,start_rate_4,slices8_in_step,slices8_in_step_split",
-      "+test=abort_queued_0,abort_queued_1,abort_vss_wait,abort_vss_next,lost_vss,lost_vss_long,enable_late,next_abort,next_abort_stall,fatal_in_frame,stop_mid_frame,silent_link_0,silent_link_1,extra_line,buffer_release,table_cut_stall,mark_spill,abort_staged,table_loss_48"
+      "+test=lag_ready,lead_4096,lead_2048,lead_4096_1795,lead_3840_1683,bound_4096,bound_3840,bound_3584,bound_2048x2,bound_512x8",
+      "+test=rate_17,rate_18,rate_24,rate_33,rate_40,rate_48,rate_64,start_rate_1,start_rate_4,slices8_in_step,slices8_in_step_split,lead_4096_1795_909,lead_3840_1683_909,bound_4096_909,bound_3840_909,bound_3584_909,bound_2048x2_909,bound_512x8_909",
+      "+test=abort_queued_0,abort_queued_1,abort_vss_wait,abort_vss_next,lost_vss,lost_vss_long,enable_late,next_abort,next_abort_stall,fatal_in_frame,stop_mid_frame,silent_link_0,silent_link_1,extra_line,buffer_release,table_cut_stall,mark_spill,abort_staged,table_loss_48,hold_0"
     ]
   },
   "spec": "doc/plan.rst",

@@ -1735,13 +1735,14 @@ def table_loss_case(name, seed, first):
     # its whole half, one packet a chunk, while link 0 waits. The frame has
     # started, so link 1's table fills with chunk descriptors and loses the
     # next, whose words no descriptor frees. Link 0 then sends its half, and
-    # picture 1 is dropped. In picture 2 link 1 sends five 2456-byte chunks,
-    # the 1535 words that its buffer holds, before link 0 starts, and goes
-    # on once link 0 has sent two lines and its first chunk is free. Picture
-    # 2 needs every word that picture 1 held, and it must be merged whole
-    # with no cause of its own.
+    # picture 1 is dropped. In picture 2 link 1 sends five 2534-byte chunks
+    # before link 0 starts, and goes on once link 0 has sent two lines and
+    # its first chunk is free. The held buffer and the deskew FIFO below its
+    # cut level take that much and less than five 2538-byte chunks
+    # together, so picture 2 is cut if three or more words of picture 1
+    # stay held. It must be merged whole with no cause of its own.
     case = Case(name, seed)
-    second = m.Geometry(2456, 1, 10)
+    second = m.Geometry(2534, 1, 10)
     outcome = Outcome()
     startup(case, first)
     case.mark()
@@ -1775,18 +1776,45 @@ def table_loss_case(name, seed, first):
     outcome.expect([left, right], True)
     case.lockstep()
     picture_reads(case, (1, 1), 0, frames_sent=1)
-    case.cmd("FIGURE_READ", m.ADDR_PEAK_ROB[1], 1535, 1535)
+    case.cmd("FIGURE_READ", m.ADDR_PEAK_ROB[1], 1528, 1531)
     finish(case, outcome)
 
 
-def lead_case(name, seed, geometry, lead):
+def case_hold_0():
+    # Both links send the VSS of a picture together, and link 0 then sends
+    # six lines while link 1 waits. Link 0's first line is read as it comes,
+    # and the other five, 1,550 words, wait for link 1's first line, more
+    # than the buffer takes. Link 0's writer holds its deskew FIFO until link
+    # 1 has sent two lines, and the picture must be merged whole.
+    case = Case("hold_0", 421)
+    geometry = m.Geometry(2480, 1, 10)
+    outcome = Outcome()
+    startup(case, geometry)
+    case.mark()
+    for link in case.links:
+        link.packet(m.short_packet(m.DT_VSS), "vss")
+    left = case.picture(0, geometry, 1, vss=False, lines=range(6))
+    case.mark()
+    right = case.picture(1, geometry, 1, vss=False, lines=range(2))
+    case.mark()
+    left += case.picture(0, geometry, 1, vss=False, lines=range(6, geometry.lines))
+    right += case.picture(1, geometry, 1, vss=False, lines=range(2, geometry.lines))
+    outcome.expect([left, right], True)
+    case.lockstep()
+    picture_reads(case, (0, 0), 0, frames_sent=1)
+    case.cmd("FIGURE_READ", m.ADDR_PEAK_ROB[0], 1528, 1531)
+    finish(case, outcome)
+
+
+def lead_case(name, seed, geometry, lead, ready=READY_UHBR):
     # Three pictures back to back on both links at one word a cycle, one
-    # packet a chunk, with the PCS at the UHBR20 duty. Link 1 starts lead
-    # cycles ahead, inside the skew bound, so its buffer holds more than two
-    # lines while link 0's first line comes in. Every picture must be merged.
+    # packet a chunk, with the PCS at the UHBR20 duty of either clock. Link 1
+    # starts lead cycles ahead, inside the skew bound, so its buffer holds
+    # more than two lines while link 0's first line comes in. Every picture
+    # must be merged.
     case = Case(name, seed)
     outcome = Outcome()
-    startup(case, geometry, ready=READY_UHBR)
+    startup(case, geometry, ready=ready)
     case.mark()
     case.links[0].gap(lead)
     for number in range(1, 4):
@@ -1795,6 +1823,31 @@ def lead_case(name, seed, geometry, lead):
     picture_reads(case, (0, 0), 0, frames_sent=3)
     case.cmd("FIGURE_READ", m.ADDR_PEAK_ROB[1], 0, 1535)
     finish(case, outcome)
+
+
+# Link 0's VSS comes this many words before link 1's third HSS in the bound
+# cases, the largest lead of link 1 that must be merged.
+BOUND_MARGIN = 8
+
+
+def third_line_start(geometry):
+    # Words from a VSS to the third HSS after it, with one packet a chunk
+    packet = m.long_packet(m.DT_COMPRESSED, [0] * geometry.chunk_bytes)
+    line = len(m.short_packet(m.DT_HSS)) + geometry.slices * len(packet)
+    return (len(m.short_packet(m.DT_VSS)) + 2 * line) // 4
+
+
+def bound_case(name, seed, geometry, ready):
+    return lead_case(name, seed, geometry, third_line_start(geometry) - BOUND_MARGIN, ready)
+
+
+BOUND_GEOMETRIES = [
+    ("4096", m.Geometry(4096, 1, 8)),
+    ("3840", m.Geometry(3840, 1, 8)),
+    ("3584", m.Geometry(3584, 1, 8)),
+    ("2048x2", m.Geometry(2048, 2, 8)),
+    ("512x8", m.Geometry(512, 8, 8)),
+]
 
 
 def main():
@@ -1840,9 +1893,22 @@ def main():
         ("abort_staged", case_abort_staged),
         ("table_loss_16", lambda: table_loss_case("table_loss_16", 361, m.Geometry(704, 4, 7))),
         ("table_loss_48", lambda: table_loss_case("table_loss_48", 371, m.Geometry(240, 4, 15))),
+        ("hold_0", case_hold_0),
         ("lead_4096", lambda: lead_case("lead_4096", 381, m.Geometry(4096, 1, 8), 1282)),
         ("lead_2048", lambda: lead_case("lead_2048", 391, m.Geometry(2048, 2, 8), 1799)),
+        ("lead_4096_1795", lambda: lead_case("lead_4096_1795", 401, m.Geometry(4096, 1, 8), 1795)),
+        ("lead_4096_1795_909", lambda: lead_case("lead_4096_1795_909", 411, m.Geometry(4096, 1, 8), 1795,
+                                                  READY_UHBR_FAST)),
+        ("lead_3840_1683", lambda: lead_case("lead_3840_1683", 421, m.Geometry(3840, 1, 8), 1683)),
+        ("lead_3840_1683_909", lambda: lead_case("lead_3840_1683_909", 431, m.Geometry(3840, 1, 8), 1683,
+                                                  READY_UHBR_FAST)),
     ]
+    seed = 441
+    for label, geometry in BOUND_GEOMETRIES:
+        for suffix, ready in (("", READY_UHBR), ("_909", READY_UHBR_FAST)):
+            name = "bound_%s%s" % (label, suffix)
+            cases.append((name, lambda n=name, s=seed, g=geometry, r=ready: bound_case(n, s, g, r)))
+            seed += 10
     # Names given on the command line build those cases alone.
     if len(sys.argv) > 1:
         unknown = set(sys.argv[1:]) - {name for name, _ in cases}

@@ -93,7 +93,14 @@ def generate(name, build):
 
 # LEAD CASE
 LEAD_SEED = 381
-LEAD_GEOMETRIES = [m.Geometry(4096, 1, 8), m.Geometry(2048, 2, 8), m.Geometry(1024, 4, 8), m.Geometry(512, 8, 8)]
+LEAD_GEOMETRIES = [
+    m.Geometry(4096, 1, 8),
+    m.Geometry(3840, 1, 8),
+    m.Geometry(3584, 1, 8),
+    m.Geometry(2048, 2, 8),
+    m.Geometry(1024, 4, 8),
+    m.Geometry(512, 8, 8),
+]
 CLOSING = m.Geometry(64, 2, 2)
 DRAIN = 3000
 DUTY = {g.READY_UHBR: "0.572", g.READY_UHBR_FAST: "0.551"}
@@ -238,9 +245,9 @@ def row(period_ps, lead, figures):
         "0x%03x" % figures["cause"], figures["seconds"])
 
 
-LEAD_HEADING = "%-8s %9s %5s %7s %11s %12s %20s %8s %9s %11s %4s" % (
-    "chunks", "period_ps", "duty", "leading", "bound_words", "largest_pass", "first_fail", "peak_rob", "peak_desc",
-    "fail_cause", "runs")
+LEAD_HEADING = "%-8s %9s %5s %7s %11s %12s %8s %20s %8s %9s %11s %4s" % (
+    "chunks", "period_ps", "duty", "leading", "bound_words", "largest_pass", "to_bound", "first_fail", "peak_rob",
+    "peak_desc", "fail_cause", "runs")
 RUN_HEADING = "%-32s %4s %6s %5s %8s %9s %6s %7s" % (
     "case", "bits", "frames", "cause", "peak_rob", "peak_desc", "aborts", "seconds")
 
@@ -248,9 +255,10 @@ RUN_HEADING = "%-32s %4s %6s %5s %8s %9s %6s %7s" % (
 def lead_row(setting, result):
     geometry, period_ps, ready, leading = setting
     passed, failed = result["passed"], result["failed"]
-    return "%-8s %9d %5s %7s %11d %12s %20s %8s %9s %11s %4d" % (
+    return "%-8s %9d %5s %7s %11d %12s %8s %20s %8s %9s %11s %4d" % (
         "%dx%d" % (geometry.chunk_bytes, geometry.slices), period_ps, DUTY[ready], "link %d" % leading,
         result["bound"], "none" if passed is None else passed[0],
+        "-" if passed is None else result["bound"] - passed[0],
         "none up to the bound" if failed is None else failed[0],
         "-" if passed is None else passed[1]["peak_rob"], "-" if passed is None else passed[1]["peak_desc"],
         "-" if failed is None else "0x%03x" % failed[1]["cause"], result["runs"])

@@ -33,14 +33,23 @@ desc-margin-bad: $(ENTRIES16_BENCH)
 
 # LEAD MARGIN
 # Largest lead of one link over the other, found by bisection up to the skew
-# bound, at which three pictures of 4096-byte lines are all merged. The bench
-# is built as sign-off builds it, with the 48 descriptor entries of the RTL,
-# because a 16-entry table overflows before the buffer at eight slices. Once
-# more with the leading link's PEAK_ROB read left out, which must fail.
+# bound, at which three pictures are all merged, for lines of 3584 to 4096
+# bytes in one to eight chunks and at the UHBR20 duty of both clocks. The
+# table gives each lead in words before the leading link's third HSS
+# (to_bound). The bench is built as sign-off builds it, with the 48 descriptor
+# entries of the RTL, because a 16-entry table overflows before the buffer at
+# eight slices. Once more with the leading link's PEAK_ROB read left out,
+# which must fail.
 ENTRIES48 = $(BUILD)/entries48
 ENTRIES48_BENCH = $(ENTRIES48)/obj/bench
 
-$(ENTRIES48_BENCH): $(RTL_FILES) rtl/models/fakeregfile_128x64.sv $(BENCH_FILES) tests/reset_x/reset_x_tb.sv
+# The bench is rebuilt when the contents of its sources change, as the flow
+# stages are, because RTL of another commit can bring older dates than the
+# bench's.
+$(BUILD)/hash/entries48.md5: FORCE
+	$(call fingerprint,$(RTL_FILES) rtl/models/fakeregfile_128x64.sv $(BENCH_FILES) tests/reset_x/reset_x_tb.sv,$(PLATFORM_DIR) $(BENCH_TOP))
+
+$(ENTRIES48_BENCH): $(BUILD)/hash/entries48.md5 $(RTL_FILES) rtl/models/fakeregfile_128x64.sv $(BENCH_FILES) tests/reset_x/reset_x_tb.sv
 	@grep -q '^ *parameter int DESC_ENTRIES = 48$$' rtl/csm.sv || { echo "rtl/csm.sv does not set 48 descriptor entries"; exit 1; }
 	rm -rf $(ENTRIES48)
 	mkdir -p $(ENTRIES48)

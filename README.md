@@ -115,6 +115,7 @@ fifteen minutes.
 | `make check-scan-shift` | gate-level shift through all 16 chains of the final netlist, and once with a broken chain |
 | `make check-scan-capture` | gate-level capture of a held register-port write on the final netlist, and once with the read-data clock gate enabled on every access; `CAPTURE_BUILD` selects the revision |
 | `make bench-entries16` | the overflow run and the rate and frame-control runs of the bench on a copy of the RTL with `DESC_ENTRIES = 16`, outside the sign-off command |
+| `make bench-909` | the cases with the ready pattern of the 909 ps clock (`tests/cases/*_909_*`), clocked at 909 ps on the 48-entry RTL and on a copy with `DESC_ENTRIES = 16`, which leaves out the eight-slice case, outside the sign-off command |
 | `make clock`, `global_route`, `route`, `repair`, `eco`, `finish`, `gds` | clock tree, global and detailed routing, slew, load and hold repair and the sizing of late port registers' clock gates on the routed database (only touched nets rerouted), the threshold-swap ECO (with the clock paths of late port registers), fill and the GDS |
 | `make eco-paths` | endpoints of the final database under 34 ps at 943 ps, the cells on their paths, and the slack of the packer fill-pointer and FEC remainder loops |
 | `make check-final` | final utilization and SLVT share of the final database, and once with every LVT cell made SLVT, which must fail |
