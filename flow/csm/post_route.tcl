@@ -78,6 +78,18 @@ dict for {pin corners} $latencies {
         dict set bypassed $buffer [sta::sta_to_db_pin $pin]
         lappend moved $pin_name
         puts [format "REPAIR port register %s is %.1f ps late at SS, buffer %s removed" $pin_name $late $buffer]
+
+        # A one-drive clock gate that fed the buffer takes the register's
+        # long wire as well, and its edge there is too slow, so it is sized
+        # up as a late register's gate is.
+        set source [get_pins -of_objects [get_nets -of_objects [get_pins $buffer/A]] -filter "direction == output"]
+        if {[llength $source] == 1} {
+            set gate [get_cells -of_objects $source]
+            if {[regexp {^ICGx1_ASAP7_75t_(.*)$} [get_property $gate ref_name] -> flavor]} {
+                dict set late_gates [get_full_name $gate] ICGx2_ASAP7_75t_$flavor
+                puts [format "REPAIR gate %s takes the wire of %s" [get_full_name $gate] $pin_name]
+            }
+        }
         continue
     }
     for {set level 0} {$level < 4} {incr level} {
