@@ -285,13 +285,14 @@ their ``+test`` argument.
        leading, the buffer holds the lag.
      - serious
      - Each read frees the words before the entry after it, so link 1's
-       line comes free as it is read. Link 1 then holds leads of 1,543 to
-       1,990 words by chunk count and clock, and link 0 every lead up to
-       the bound. At the full bound link 1 would hold three whole lines,
-       1536 words, before any could be read, which no release order fits
-       in these buffers. The interface gives the limits, and the rest is
-       listed open in the README.
-     - ``+test=lead_4096``, ``+test=lead_2048``, ``make lead-margin``
+       line comes free as it is read. The merge has the link whose chunk it
+       waits for send that chunk in pieces as it arrives, and link 1's
+       writer holds its deskew FIFO while its buffer is nearly full instead
+       of overflowing. Either link is held up to the bound at every line
+       length and both duties.
+     - ``+test=bound_4096``, ``+test=bound_3840``, ``+test=bound_3584``,
+       ``+test=bound_2048x2``, ``+test=bound_512x8``, each with a ``_909``
+       case at the 909 ps duty, ``+test=lead_4096``, ``+test=lead_2048``, ``make lead-margin``
    * - R3-2
      - The tables fill with 16-byte chunks while ``pcs_ready`` is low, the
        buffer fills further with chunks whose descriptors were lost, and a

@@ -147,10 +147,9 @@ while the receiver searches for a VSS and while the core is in reset.
 
 The two VSS of one picture must come close together. The later one must
 arrive before the earlier link's third HSS after its VSS, and in a picture
-of one or two lines also before the earlier link's last chunk. With lines
-of 4096 bytes, link 1 may lead by less: at most 1,543 input words with one
-chunk a line, 1,812 with two, 1,930 with four and 1,986 with eight, at
-either clock (see Skew bound in the Bassanite-CSM specification). The frame
+of one or two lines also before the earlier link's last chunk. The bound
+is the same whichever link leads, at every line length and at either clock
+(see Skew bound in the Bassanite-CSM specification). The frame
 of a VSS that finds no partner within this bound is dropped as a frame lag,
 and the links come back into step at their next VSS (see Frame pairing in
 the Bassanite-CSM specification), also after an outage of one link of many

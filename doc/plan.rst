@@ -208,7 +208,9 @@ or fewer left, so it can neither complete a word nor end a chunk, and it is
 taken at the same time. Only a frame mark or an error mark waits, until
 every earlier word has been written and every earlier descriptor sent, so
 that its descriptor follows the chunk's. The FIFO therefore holds a few
-entries at the full input rate. The head entry is read from the register
+entries at the full input rate. While the writer's buffer is nearly full,
+the writer takes no entry, and the FIFO keeps the link's words until reads
+free room (see Reorder buffer). The head entry is read from the register
 file again in every cycle in which it is not taken, because the macro's
 output is valid only after a read.
 
@@ -222,7 +224,8 @@ Frame pairing
 -------------
 
 Each link drains into its own reorder buffer from its own VSS, so a link
-that runs ahead is held in its reorder buffer and not in its FIFO.
+that runs ahead is held in its reorder buffer, and in its FIFO only while
+the buffer is nearly full.
 ``u_align`` pairs the VSS of the two links in the order of their arrival,
 within a bound on their skew:
 
@@ -262,47 +265,65 @@ overflow during the third line unless the merge freed the first in time. Two
 lines is thus about the largest skew that the buffers absorb at the longest
 lines, and the bound uses it for every geometry.
 
-That count holds when link 0 leads, and ``make lead-margin`` merges every
-picture up to the bound at both duties. Link 1's line is read only after
-link 0's, so a leading link 1 also holds the line that arrives while link
-0's line comes in and is read. Its words come free as they are read, but at
-a lead of two lines of 4096 bytes link 1 would hold three whole lines, 1536
-words, when link 0's first line ends and before any of its own can be read.
-Its buffer therefore overflows inside the bound at these leads of link 1,
-in input words:
+When link 0 leads, its first line is read while link 1's first line
+arrives. When link 1 leads, its line can be read only after link 0's, so it
+also holds the line that arrives while link 0's line comes in. At a lead of
+two lines of 4096 bytes it would hold three whole lines, 1536 words, when
+link 0's first line ends. Two measures keep the bound for link 1 as well:
 
-.. list-table:: Largest lead of link 1 held with lines of 4096 bytes (``make lead-margin``)
+- The merge has the link whose chunk it waits for send that chunk in
+  pieces as it is written, so link 0's line is read while it arrives, and
+  link 1's first read follows link 0's last word within a few dozen cycles
+  (see Merge).
+- Link 1's writer stops taking entries when its buffer is nearly full, so
+  its words wait in its deskew FIFO until that first read frees room (see
+  Reorder buffer).
+
+``make lead-margin`` merges every picture up to the bound with link 1 ahead
+at both duties, and finds the largest lead of link 1 held:
+
+.. list-table:: Leads held with link 1 ahead, in input words (``make lead-margin``)
    :header-rows: 1
 
    * - Chunks a line
-     - 943 ps, duty 0.572
-     - 909 ps, duty 0.551
      - Bound
+     - Largest lead held, 943 ps and 909 ps
+     - ``PEAK_ROB_1`` at that lead, 943 ps and 909 ps
    * - 1 x 4096 bytes
-     - 1,565
-     - 1,543
      - 2,054
+     - 2,053, 2,053
+     - 1,529, 1,529
+   * - 1 x 3840 bytes
+     - 1,926
+     - 1,925, 1,925
+     - 1,462, 1,471
+   * - 1 x 3584 bytes
+     - 1,798
+     - 1,797, 1,797
+     - 1,375, 1,377
    * - 2 x 2048 bytes
-     - 1,812
-     - 1,824
      - 2,057
+     - 2,056, 2,056
+     - 1,529, 1,529
    * - 4 x 1024 bytes
-     - 1,930
-     - 1,942
      - 2,063
+     - 2,062, 2,062
+     - 1,529, 1,529
    * - 8 x 512 bytes
-     - 1,990
-     - 1,986
      - 2,075
+     - 2,074, 2,074
+     - 1,529, 1,529
 
-By the same count, link 1 holds three lines and what arrives while link 0's
-last chunk is read, so lines of up to about 3,500 bytes are held up to the
-bound. That figure is an estimate and was not run. A descriptor table of 16
-entries holds under two lines of eight slices and overflows first, which
-cuts the frame short as any overflow does. The bound counts lines and not
-cycles, so pictures of short lines with long gaps keep a skew of many
-cycles. For example, a 300-cycle skew pairs when the earlier link's first
-two lines take more than 300 cycles.
+The bound is the lead that puts link 0's VSS on link 1's third HSS, so
+every lead inside it is held. With link 0 ahead every lead inside the bound
+is held as well, with ``PEAK_ROB_0`` at most 1,058. Where ``PEAK_ROB_1``
+reaches 1,529 the writer held its FIFO. The measurement stops at the bound
+and gives no margin beyond it. A descriptor table of 16 entries holds under
+two lines of eight slices and overflows first, which cuts the frame short
+as any overflow does. The bound counts lines and not cycles, so pictures of
+short lines with long gaps keep a skew of many cycles. For example, a
+300-cycle skew pairs when the earlier link's first two lines take more than
+300 cycles.
 
 An unpaired VSS that reaches the bound expires and is reported as a frame
 lag (``ABORT_CAUSE`` bit 8). Its frame keeps a tag of its own, and the merge
@@ -390,6 +411,11 @@ the free pointer only in an empty buffer. A release up to a write pointer
   its descriptor (``descriptor_t``) to the merge in the next cycle. A frame
   mark gives a frame descriptor, and a cut in the writer an error
   descriptor (see the table below).
+- Pieces: while ``piece_request`` from the merge is high, the writer sends
+  the chunk being written as a piece once 34 of its words are complete, in
+  a cycle without a write. A piece ends two complete words before the write
+  pointer, so the rest of the chunk stays 16 bytes or longer, and the chunk
+  goes on from there. Its last descriptor is an ordinary chunk descriptor.
 - Reads: a 128-bit read takes one pair at one row. A chunk's first read
   starts at its start byte, 0 to 15 within the pair.
 - Release: each read of a chunk, and each step of a dropped chunk, frees
@@ -397,9 +423,16 @@ the free pointer only in an empty buffer. A release up to a write pointer
   is read. The last read or step frees the words before the one that holds
   the byte after the chunk, because that word can hold the start of the
   next chunk.
-- Overflow: a write that would need a word that is not free is an overflow.
-  It is not made, so no stored chunk is overwritten, and the link's frame is
-  cut short.
+- Hold: when 1528 words or more are in use, the writer takes no entry from
+  the deskew FIFO in the next cycle, and the link's words wait there. The
+  seven spare words cover the words in the queue and the funnel and the
+  cycle that the hold takes to act, so a held buffer never fills. A frame
+  that the writer drops is never held, so the frame mark that ends the drop
+  is always taken.
+- Overflow: when the FIFO holds 112 entries or more while the writer holds,
+  the link's frame is cut short. The 16 places left in the FIFO cover the
+  mark waits that follow. A write that would need a word that is not free
+  is an overflow too. It is not made, so no stored chunk is overwritten.
 
 .. list-table:: Descriptors
    :header-rows: 1
@@ -414,6 +447,11 @@ the free pointer only in an empty buffer. A release up to a write pointer
      - First word of the chunk and its first byte in that word
      - Bytes, 16 to 4096
      - Line and slice of the chunk
+   * - Piece
+     - 0
+     - First word of the piece and its first byte in that word
+     - Bytes, 249 to 4080
+     - Line and slice of the chunk
    * - Frame
      - 1
      - Pair tag in ``start.row``, else 0
@@ -426,7 +464,10 @@ the free pointer only in an empty buffer. A release up to a write pointer
      - 0
      - 0
 
-A cut ends the link's frame after its last complete chunk. After a reorder
+``more`` is 1 in a piece and 0 in every other descriptor.
+
+A cut ends the link's frame after its last complete chunk, and pieces of
+the cut chunk that were sent are dropped with the frame. After a reorder
 buffer overflow the queued words are dropped, an error descriptor follows
 the frame's last chunk descriptor, and the link's payload is dropped up to
 its next frame mark. An error mark from the receiver gives an error
@@ -486,6 +527,15 @@ of link 1 into a staging queue of two chunks. The active line is the line
 of link 0's first chunk. Every chunk must have the expected slice index and
 the same line as the first. The frame is being taken until its last chunk
 is staged or it is dropped (see Frame abort).
+
+While the frame waits for a chunk of a link whose table is empty, the merge
+raises that link's ``piece_request``. A piece is checked, staged and read
+like a chunk, but it leaves the expected link and slice where they are, so
+the next descriptor of that link is another piece or the chunk's last
+part. The reads of a long chunk thus start while it arrives, and the other
+link's first read follows its last word closely (see Skew bound). The
+request comes only while the table is empty, so pieces take at most one
+entry of a table at a time.
 
 Reads are issued one entry per cycle while the packer's input queue has
 room (the merge holds ``PACK_QUEUE`` credits) and the reorder buffer accepts

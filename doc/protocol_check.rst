@@ -16,6 +16,12 @@ compiles it with ``cc -O2 -mcx16 ... -lpthread`` and runs it in
 300 s, fails the target. Idle fields are undefined in both models
 (``undefine``), so that states differ only in what is in use.
 
+Both models keep the writer without the hold and the pieces of the
+specification's Reorder buffer section. In the models a write that finds no
+free word is an overflow at once, and a chunk's descriptor is sent only
+after its last word. The hold and the pieces are covered by the bench alone
+(the ``bound_*`` runs and ``make lead-margin``).
+
 Properties
 ----------
 
