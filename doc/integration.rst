@@ -7,30 +7,38 @@ LEF abstract, Liberty timing models, netlist, parasitics and constraints for
 each revision. This note lists what the chip level must provide and what it
 can rely on.
 
-The figures below come from release 1.4, built in one clean clone from the
-RTL of commit 2851ca8, the flow of commit 11d1a6f and the ECO scripts of
-commit 4163df1. It was made by several make and sign-off commands, not by
-one ``make release`` (see How it was built in the run record Release 1.4).
-The base revision is run ``route_943_v3``, built by
-``make gds route-picture eco-paths`` and rebuilt from its post-route repair,
-with its views and STA by ``make views``. Its sign-off,
-``route_943_v3_signoff``, the command of ``make signoff-base`` with
-``--record``, ends with SIGNOFF PASS for ``csm`` at 943 ps. The ECO revision
-is run ``eco909_v3``, built by ``make eco-revision`` on a copy of the same
-database. Its first round swaps the thresholds of 136 cells, and its second
-upsizes 4 cells and reroutes their 11 nets. Its sign-off,
-``eco909_v3_signoff``, the command of ``make signoff-eco`` with
-``--record``, ends with SIGNOFF PASS for ``csm_eco`` at 909 ps. The release
-runs with the release bars, ``route_943_v3_release`` and
-``eco909_v3_release``, end with SIGNOFF PASS for ``csm`` and ``csm_eco`` as
-well. Figures that rest on the SRAMs' typical-only models are marked as
-estimates.
+The figures below come from release 1.5, built in one clean clone from the
+RTL of commit 9f0a7f6 and the ECO scripts of commit 4163df1. The clone was
+built to the route at commit 9f0a7f6, with the flow of commit 11d1a6f, and
+then rebuilt from the post-route repair at commit 2de9aff. That commit
+changes only the repair, which now also sizes up the one-drive clock gate
+that takes over the wire of a port register whose own buffer it removes.
+The sign-offs ran in the same clone at commit 2de9aff, whose testbench is
+that of commit 4f16f2d. The release was made by several make and sign-off
+commands, not by one ``make release``.
 
-Release 1.4 changes only how the reorder buffers free their words (see
-Reorder buffer in the Bassanite-CSM specification). Its ports, clocks and
-interface timing rules are those of release 1.3. Both its revisions were
-built and signed off anew, so the figures below replace those of release
-1.3.
+The base revision is run ``route_943_w2``, built with its own checks and its
+views by the prerequisites of ``make signoff-base``. Its sign-off,
+``route_943_w2_signoff``, the command of ``make signoff-base`` with
+``--record``, ends with SIGNOFF PASS for ``csm`` at 943 ps. The worst
+register clock edge at TT is 41.8 ps. The ECO revision is run ``eco909_w2``,
+built by ``make eco-revision`` on a copy of the ``route_943_w2`` database.
+Its first round swaps the thresholds of 115 cells, and its second, which may
+also size cells, finds no failing path and changes nothing. Its sign-off,
+``eco909_w2_signoff``, the command of ``make signoff-eco`` with
+``--record``, ends with SIGNOFF PASS for ``csm_eco`` at 909 ps. The base's
+run with the release bars, ``route_943_w2_release``, ends with SIGNOFF PASS
+for ``csm`` as well. The ECO revision's, ``eco909_w2_release``, ends with
+SIGNOFF PASS for ``csm_eco``. Figures that rest on the SRAMs' typical-only
+models are marked as estimates.
+
+Release 1.5 changes the reorder buffers and the merge. A reorder writer holds
+its deskew FIFO while 1528 or more of its buffer's words are in use, and the
+merge asks for the chunk it waits for in pieces while that link's descriptor
+table is empty (see Reorder buffer and Merge in the Bassanite-CSM
+specification). Its ports, clocks and interface timing rules are those of
+release 1.4. Both its revisions were built and signed off anew, so the
+figures below replace those of release 1.4.
 
 Revisions
 ---------
@@ -57,67 +65,48 @@ Its rounds may only resize cells, swap thresholds within the SLVT cap,
 buffer and move cells, and touch at most 4% of the instances. Its timing
 views differ from the base's and must be taken from its own view folder.
 
-On ``eco909_v3`` the difference is small, because the clock tree is frozen.
-Its views give the clock-tree arcs and mean register arrivals of
-``route_943_v3`` to within 0.1 ps at every corner, so the insertion-delay
-table below holds for both revisions. Its netlist leaves out 294,814
-fillers, four fewer than the base's, and the same 3,581 well taps. Its
-``make views`` ran in 283 s at 14 threads, beside its sign-off, measured as
-for the base. Of the port timing at 909 ps, only the latest ``stat_*``
-output moves:
+On ``eco909_w2`` the difference is small, because the clock tree is frozen
+and its rounds only swapped thresholds. Its timing models, written at
+909 ps, match every value of the base's to within 0.001 ps at every corner,
+and its mean register arrivals are the base's, so the insertion-delay and
+port timing tables below hold for both revisions. Its netlist leaves out the
+same 291,126 fillers and 3,581 well taps. Its ``make views`` ran in 322 s at
+eight threads, measured as for the base.
 
-.. list-table:: Latest ``stat_*`` clock-to-output delay in ps
-   :header-rows: 1
+Read into OpenSTA alone as for the base, the ECO views give setup +8.5 ps
+and hold +4.0 ps at SS. The worst setup path read alone runs from the head
+pointer of the second reorder buffer's write queue
+(``u_rob1/queue_read_reg``) to a write-data pin of
+``u_rob1/u_bank_4/u_macro``, so that figure is an estimate. The worst path
+that touches no SRAM has +9.0 ps and lies in the byte packer
+(``u_pack/stage_rotate_reg[0]`` to ``u_pack/partial_reg[89]``). The hold
+path is the base's.
 
-   * - Run
-     - SS
-     - TT
-     - FF
-   * - ``route_943_v3`` (943 ps)
-     - 765.2
-     - 567.6
-     - 452.4
-   * - ``eco909_v3`` (909 ps)
-     - 724.9
-     - 542.4
-     - 437.9
+``eco909_w2_signoff`` found the figures below, with the power taken on the
+workload run at 909 ps (7.13 us of activity). Its clock arrivals are those
+of the base sign-off. Its worst setup path is the SRAM write-data path that
+the views alone give, with the same +8.5 ps, so that figure is an estimate.
+Its worst path that touches no SRAM is the byte-packer path above, with
++8.9 ps, and its hold path is that of the base sign-off. The power and drop
+are estimates, because the SRAM models are typical only.
 
-Every other entry of the port timing table below is within 0.1 ps of the
-base's. Read into OpenSTA alone as for the base, the ECO views give setup
-+8.7 ps and hold +14.4 ps at SS. The worst setup path read alone runs from
-the word count of the second reorder buffer (``u_rob1/words_used_reg[9]``)
-to an address pin of ``u_rob1/u_bank_4/u_macro``, so that figure is an
-estimate. The worst path that touches no SRAM has +9.4 ps and lies in the
-same buffer (``u_rob1/free_pointer_reg[3]`` to
-``u_rob1/words_used_reg[10]``). The hold path is the base's, and the
-sign-off gives all three paths the same slack.
-
-``eco909_v3_signoff`` found the figures below, with the power taken on the
-workload run at 909 ps (7.13 us of activity). Its clock arrivals are within
-0.1 ps of the base sign-off's. Its worst setup path lies inside the merge
-controller (``u_merge/g_table[1].read_next_reg[2]`` to
-``u_merge/first_position_reg[0]``), so that figure rests on no SRAM model.
-Read alone, the views give this path +13.5 ps. Its hold path is that of the
-base sign-off. The power and drop are estimates, because the SRAM models are
-typical only.
-
-.. list-table:: Sign-off figures of ``eco909_v3_signoff`` at 909 ps
+.. list-table:: Sign-off figures of ``eco909_w2_signoff`` at 909 ps
    :header-rows: 1
 
    * - Figure
      - Value
    * - Setup slack, SS
-     - +8.4 ps
+     - +8.5 ps
    * - Hold slack, SS
-     - +11.5 ps
+     - +3.9 ps
    * - Total power
-     - 119.9 mW
+     - 120.0 mW
    * - SRAM macros
      - 105.5 mW
    * - Static drop, VDD
-     - 1.37% (9.61 mV)
+     - 1.38% (9.65 mV)
    * - Static drop, VSS
-     - 1.41% (9.90 mV)
+     - 1.42% (9.94 mV)
 
 ``make signoff`` rebuilds the base from a clean checkout, runs the ECO
 rounds, builds the views of both revisions and runs both sign-offs. It takes
@@ -148,10 +137,10 @@ folder, the target never rebuilds a flow stage. The target ends with a check
 that every view exists, is not empty and is of ``csm``, that no constraint
 drives a clock port and that the clock-to-output delay grows from FF to SS
 (``scripts/check_views.tcl``). ``make views-bad`` runs the check on a folder
-without the FF model, which must fail. On ``route_943_v3`` the target ran in
-291 s at six threads, beside the revision's sign-off, measured from the time
-of ``csm.gds``, the first view it writes, to that of ``logs/sdc_shift.log``,
-the last view log.
+without the FF model, which must fail. On ``route_943_w2`` the target ran in
+353 s at eight threads, beside the base sign-off and the ECO revision's
+rounds, measured from the time of ``csm.gds``, the first view it writes, to
+that of ``logs/sdc_shift.log``, the last view log.
 
 Views
 -----
@@ -180,8 +169,8 @@ Views
    * - ``pins.rst``
      - the pin table of this note, from the revision's own database
 
-The netlist leaves out 294,818 fillers and 3,581 well taps (on
-``route_943_v3``). Tie cells stay, because they drive logic inputs. It has no
+The netlist leaves out 291,126 fillers and 3,581 well taps (on
+``route_943_w2``). Tie cells stay, because they drive logic inputs. It has no
 supply pins.
 
 ASAP7 has one extraction rule set, ``rcx_patterns.rules`` of the platform, so
@@ -200,32 +189,30 @@ their written reasons stand only in ``constraints/func.sdc`` and
 The project's constraints drive every input with a ``BUFx4_ASAP7_75t_L``.
 The views drive the clock ports with no cell, because ``write_timing_model``
 would add that driver's delay to every arc from the clock, and the chip's own
-clock driver takes its place. On ``route_943_v3`` at TT this takes 19.1 ps
-off the mean ``clk_core`` arrival at the registers and 20.2 ps off the
+clock driver takes its place. On ``route_943_w2`` at TT this takes 19.0 ps
+off the mean ``clk_core`` arrival at the registers and 21.0 ps off the
 clock-to-output delay of ``pcs_valid``. The netlist, the SS parasitics and
 ``csm_func.sdc`` read into OpenSTA alone, with the SS cell and SRAM Liberty
 that the view sessions load, give the slacks of the project's constraints on
-the database with undriven clock ports. On ``route_943_v3`` they are setup
-+3.7 ps and hold +14.4 ps at SS. The worst setup path runs from the status
-register ``u_regs/stat_frame_active_reg`` to the ``stat_frame_active``
-output and touches no SRAM. The worst path into an SRAM, with +4.7 ps, runs
-from the head pointer of a reorder buffer's write queue to an SRAM
-write-data pin (``u_rob0/queue_read_reg`` to ``wd_in[40]`` of
+the database with undriven clock ports. On ``route_943_w2`` they are setup
++3.3 ps and hold +4.0 ps at SS. The worst setup path runs from the head
+pointer of a reorder buffer's write queue to an SRAM write-data pin
+(``u_rob0/queue_read_reg`` to ``wd_in[58]`` of
 ``u_rob0/u_bank_4/u_macro``), so that figure is an estimate. The worst path
-between registers lies inside the merge controller
-(``u_merge/g_table[0].read_next_reg[4]`` to
-``u_merge/g_table[0].head_q_reg[20]``) and has +8.9 ps. The worst hold path
-runs from the write queue of ``u_rob1`` to its descriptor register
-(``u_rob1/g_queue[0].place_reg[73]`` to ``u_rob1/desc_reg[9]``).
+that touches no SRAM lies in the same buffer (``u_rob0/words_used_reg[6]``
+to ``u_rob0/chunk_start_reg[9]``) and has +10.7 ps. The worst path inside
+the merge controller (``u_merge/g_table[1].read_next_reg[2]`` to
+``u_merge/g_table[1].head_q_reg[10]``) has +11.6 ps. The worst hold path
+runs from the framer's spare input register to the scan input of a
+descriptor-table register (``u_frame/in_spare_data_reg[120]`` to
+``u_merge/g_table[0].entry_reg[2100]``).
 
-The sign-off ``route_943_v3_signoff``, with the driven clock ports, found
-setup +3.6 ps at SS on the same ``stat_frame_active`` path, the same
-+4.7 ps on the SRAM write-data path and the same +14.4 ps on the hold path
-above. Its worst hold path at SS, with +11.5 ps, runs from
-``u_rx1/window_prev_ok_reg`` to the scan input of
-``u_rx1/window_stream_reg[54]``, which the views alone give +14.5 ps. The
-sign-off also gives the merge-controller path above less margin than the
-views alone, +3.8 ps against +8.9 ps.
+The sign-off ``route_943_w2_signoff``, with the driven clock ports, found
+setup +3.3 ps at SS on the same SRAM write-data path and hold +3.9 ps at SS
+on the same hold path. It gives the reorder-buffer path above the same
++10.7 ps, but the merge-controller path less margin than the views alone,
++6.4 ps against +11.6 ps, so that path is the sign-off's worst that touches
+no SRAM.
 
 Clocks
 ------
@@ -255,12 +242,14 @@ The insertion delay below is taken from the clock pin with no driver, on the
 rising edge. The earliest and latest figures are the timing models'
 clock-tree arcs, without OCV derates. The mean is that of every register's
 clock pin, SRAMs left out, midway between early and late arrival with the 5%
-derates, and is the arrival that the port budgets count from. At every
-corner the latest ``clk_core`` pin is a register of the word being filled
-in the first reorder buffer (``u_rob0/word_reg[61]``), not an SRAM clock
-pin, so no figure of the table rests on an SRAM model.
+derates, and is the arrival that the port budgets count from. At SS and TT
+the latest ``clk_core`` pin is a register of the write queue in the first
+reorder buffer (``u_rob0/g_queue[0].place_reg[55]``). At FF it is the clock
+pin of an SRAM in the second reorder buffer (``u_rob1/u_bank_1/u_macro``),
+so the latest ``clk_core`` figure at FF is an estimate. No other figure of
+the table rests on an SRAM model.
 
-.. list-table:: Insertion delay in ps, ``route_943_v3``
+.. list-table:: Insertion delay in ps, ``route_943_w2``
    :header-rows: 1
 
    * - Clock
@@ -270,37 +259,37 @@ pin, so no figure of the table rests on an SRAM model.
      - Latest
    * - ``clk_core``
      - SS
-     - 253.2
-     - 312.9
-     - 421.4
+     - 252.4
+     - 317.8
+     - 401.4
    * - ``clk_core``
      - TT
-     - 191.5
-     - 234.7
-     - 327.4
+     - 190.7
+     - 238.3
+     - 300.0
    * - ``clk_core``
      - FF
-     - 155.6
-     - 190.0
-     - 273.8
+     - 155.3
+     - 192.8
+     - 250.6
    * - ``clk_reg``
      - SS
-     - 110.5
-     - 122.1
-     - 128.5
+     - 110.2
+     - 122.2
+     - 129.8
    * - ``clk_reg``
      - TT
-     - 82.9
-     - 91.0
-     - 95.9
+     - 82.6
+     - 90.9
+     - 96.7
    * - ``clk_reg``
      - FF
-     - 67.3
-     - 73.4
-     - 77.5
+     - 67.1
+     - 73.3
+     - 78.2
 
-The sign-off ``route_943_v3_signoff`` reports a ``clk_core`` mean of 343.8,
-253.8 and 202.4 ps at SS, TT and FF, because it counts the port's
+The sign-off ``route_943_w2_signoff`` reports a ``clk_core`` mean of 348.2,
+257.2 and 205.2 ps at SS, TT and FF, because it counts the port's
 ``BUFx4_ASAP7_75t_L`` driver.
 
 Port timing
@@ -322,7 +311,7 @@ because the capturing registers are clocked one insertion delay later. The
 hold figures show the same shift, and they are the reason the sending
 registers must be clocked near the block's mean arrival.
 
-.. list-table:: Port timing from the clock pin in ps, ``route_943_v3``
+.. list-table:: Port timing from the clock pin in ps, ``route_943_w2``
    :header-rows: 1
 
    * - Ports
@@ -332,40 +321,63 @@ registers must be clocked near the block's mean arrival.
      - FF
    * - ``dsi0_*``, ``dsi1_*``
      - setup / hold to ``clk_core``
-     - -11.5 / 127.3
-     - -39.1 / 111.6
-     - -54.5 / 102.4
+     - -109.9 / 208.8
+     - -103.3 / 168.9
+     - -100.2 / 145.8
    * - ``pcs_ready``
      - setup / hold to ``clk_core``
-     - 102.3 / 145.6
-     - 48.9 / 121.1
-     - 21.0 / 110.4
+     - 82.3 / 174.4
+     - 33.9 / 139.6
+     - 9.5 / 123.2
    * - ``reg_req``, ``reg_we``, ``reg_addr``, ``reg_wdata``
      - setup / hold to ``clk_reg``
-     - 109.4 / 47.1
-     - 72.4 / 37.6
-     - 52.2 / 35.8
+     - 114.5 / 43.9
+     - 75.9 / 35.2
+     - 54.8 / 33.9
    * - ``pcs_data``, ``pcs_valid``
      - ``clk_core`` to output
-     - 415.9 to 493.0
-     - 310.2 to 356.5
-     - 247.8 to 278.6
+     - 420.9 to 485.6
+     - 310.1 to 351.0
+     - 245.7 to 275.0
    * - ``stat_*``
      - ``clk_core`` to output
-     - 427.8 to 765.2
-     - 319.5 to 567.6
-     - 257.1 to 452.4
+     - 426.5 to 711.0
+     - 315.5 to 522.0
+     - 250.9 to 414.9
    * - ``reg_ack``, ``reg_rdata``
      - ``clk_reg`` to output
-     - 247.8 to 296.2
-     - 178.6 to 208.5
-     - 138.5 to 159.3
+     - 243.6 to 304.7
+     - 176.1 to 214.0
+     - 137.0 to 162.5
 
 No port path starts or ends at an SRAM, so the table rests on no SRAM
 model. The models hold the functional mode only. ``test_mode`` and
 ``scan_en`` are held low there and have no arcs, and the reset pins carry
 only the one-period bound of the constraints. Shift timing is checked on the
 netlist with its parasitics and ``csm_shift.sdc``.
+
+We read the DSI row a second way, because it moved from -11.5 / 127.3 ps at
+SS in release 1.4 while the receivers stayed the same. The final database of
+``route_943_w2`` was timed in OpenSTA with its own parasitics, the project's
+functional constraints with undriven clock ports, and zero input delay on
+``dsi*_data`` and ``dsi*_valid`` against ``clk_core`` at its pin. Setup is
+then the period less the worst slack and the 30 ps uncertainty, and hold is
+the negated worst slack less the 8 ps uncertainty. Without derates this
+gives the table's row at all three corners. At SS the setup figure comes
+from ``dsi1_data[10]`` into ``u_rx1/pin_data_reg[10]`` and the hold figure
+from ``dsi1_data[18]`` into ``u_rx1/pin_data_reg[18]``. With the sign-off's
+5% derates the same reading gives -87.2 / 229.6 ps at SS, -86.5 / 184.5 ps
+at TT and -87.0 / 158.8 ps at FF. The timing models hold no derate, so the
+chip must allow for this difference itself.
+
+The row follows the layout, not the receivers. Every DSI input reaches its
+pin register through a hold cell (``HB4xp67_ASAP7_75t_R``), which takes
+122.7 ps of the 160.1 ps data path of ``dsi1_data[10]`` at SS, and that
+register's clock arrives 290.0 ps after the edge at the pin. The receivers
+were also the same in releases 1.3 and 1.4, and the SS hold figure still
+moved by 69 ps between them. Release 1.4's database was not read again, so
+which of its hold cells and clock arrivals account for the move is not
+known.
 
 Resets
 ------
@@ -386,7 +398,7 @@ on M6 and ``dsi1`` below on M4. The PCS pins face them on the east edge on
 M4, and every other pin is on the north edge on M5. No pin is on the south
 edge or above M6. Positions are measured along the edge from the die's
 south-west corner. The table is generated by ``flow/csm/views_pins.tcl``
-from the final database of ``route_943_v3`` (``make views`` writes it as
+from the final database of ``route_943_w2`` (``make views`` writes it as
 ``pins.rst``).
 
 .. list-table::
@@ -520,7 +532,7 @@ column anywhere from 3 to 10 um the worst rail stayed between 1.30% and
 
 On the testbench's sustained workload at 943 ps (7.25 us of activity on the
 final netlist, TT, extracted parasitics), sign-off run
-``route_943_v3_signoff`` gives the following. All of them are estimates,
+``route_943_w2_signoff`` gives the following. All of them are estimates,
 because the SRAM models are typical only.
 
 .. list-table::
@@ -535,19 +547,19 @@ because the SRAM models are typical only.
    * - Clock network
      - 6.0 mW
    * - Registers
-     - 4.4 mW
+     - 4.5 mW
    * - Other logic
-     - 3.6 mW
+     - 3.5 mW
    * - Static drop, VDD
-     - 1.34% at 0.70 V (9.36 mV)
+     - 1.34% at 0.70 V (9.40 mV)
    * - Static drop, VSS
-     - 1.38% (9.64 mV)
+     - 1.38% (9.68 mV)
 
 The SRAM figure is the macros' typical Liberty power on the workload
 (53.6 mW) plus the specification's allowance per macro: 3 mW for each
 ``fakeram_256x64``, 2 mW for each ``fakeregfile_128x64`` and 5 mW for each
 ``fakeram_256x128`` (50 mW in all). The drop figures come from the ``ir``
-check of ``route_943_v3_signoff`` itself, which feeds the grid from the bump
+check of ``route_943_w2_signoff`` itself, which feeds the grid from the bump
 map above. The worst drop of each rail is at a deskew FIFO on the west edge
 (``u_dsk1`` for VDD, ``u_dsk0`` for VSS). A sign-off run writes its power
 and IR reports into the ``power`` and ``ir`` folders of its output

@@ -116,3 +116,12 @@ eco909_v3_trial_rule,"the same round with the trunk's rule taken off the nets it
 eco909_v3,"release 1.4 ECO revision at 4163df1, 14 threads: round 1 136 threshold swaps, round 2 4 cells upsized, 11 nets rerouted",909,8.4,0.0,3.1,,0,7499.0,46572,11,release_1.4.rst
 eco909_v3_signoff,"whole sign-off of the ECO revision with --record, SIGNOFF PASS, lock compared",909,8.4,0.0,3.1,0,0,7499.0,46572,,release_1.4.rst
 eco909_v3_release,"sign-off of the ECO revision with --release, SIGNOFF PASS",909,8.4,0.0,3.1,0,0,7499.0,46572,,release_1.4.rst
+route_943_w,"release 1.5 base at 9f0a7f6 in a clean clone; post-route repair at its second attempt (DRT-1231); ECO stage 3 rounds (38 swaps)",943,3.3,0.0,3.1,0,0,7611.5,47286,31.4,release_1.5.rst
+route_943_w_signoff,"whole sign-off with --record at 4f16f2d, SIGNOFF FAIL on one register clock pin, 77.9 ps at TT (u_rob0/g_queue[0].place_reg[14], moved onto an ICGx1's net by the repair)",943,3.3,0.0,3.1,0,0,7611.5,47286,,release_1.5.rst
+eco909_w,"ECO revision of route_943_w: round 1 115 threshold swaps, round 2 nothing to move; its sign-off stopped when the base was rebuilt",909,8.5,0.0,3.1,,0,,47286,,release_1.5.rst
+route_943_w2,"route_943_w rebuilt from the post-route repair at 2de9aff (the gate feeding a removed port buffer sized to ICGx2); ECO stage 3 rounds (36 swaps)",943,3.3,0.0,3.1,0,0,7611.9,47290,,release_1.5.rst
+route_943_w2_signoff,"whole sign-off with --record, SIGNOFF PASS, lock compared",943,3.3,0.0,3.1,0,0,7611.9,47290,,release_1.5.rst
+route_943_w2_release,"sign-off with --release, SIGNOFF PASS",943,3.3,0.0,3.1,0,0,7611.9,47290,,release_1.5.rst
+eco909_w2,"release 1.5 ECO revision at 4163df1's scripts on route_943_w2, 14 threads: round 1 115 threshold swaps, round 2 nothing to move",909,8.5,0.0,3.1,,0,7611.9,47290,,release_1.5.rst
+eco909_w2_signoff,"whole sign-off of the ECO revision with --record, SIGNOFF PASS, lock compared",909,8.5,0.0,3.1,0,0,7611.9,47290,,release_1.5.rst
+eco909_w2_release,"sign-off of the ECO revision with --release, SIGNOFF PASS",909,8.5,0.0,3.1,0,0,7611.9,47290,,release_1.5.rst

@@ -9,39 +9,40 @@ parity to the PCS. It is one flat ASAP7 partition, `csm`, with 16 SRAM
 macros, to be signed off at 1.06 GHz and then, by timing ECO on the routed
 database, at 1.10 GHz.
 
-![Routed block](runs/route_943_v3.png)
+![Routed block](runs/route_943_w2.png)
 
-Routed block at 943 ps (run `route_943_v3`, release 1.4, signal layers M2 to M7): link 0's
+Routed block at 943 ps (run `route_943_w2`, release 1.5, signal layers M2 to M7): link 0's
 six reorder banks along the north edge, link 1's along the south edge,
 deskew FIFOs west, FEC group buffers east, and the merge, packer and framer in
 the band between the rows.
 
-**Release 1.4: both revisions signed off on the RTL with the new buffer
-release.** Two function faults at the ports were mended in the RTL after
-release 1.3. A chunk's words are freed as it is read, so link 1 may lead
-inside the skew bound by far more than before (1,543 to 1,990 input words
-at 4096-byte lines, against about 1,100), and a frame descriptor taken
-after a table loss frees the lost chunks' words, so a clean picture after
-the loss is merged whole. Neither mend reaches the whole rule: link 1 is
-not held to the full bound, and the lost words hold room until the merge
-starts or drops the link's next frame (see Open items). The RTL is that
-of commit 2851ca8, and the layout was built in a clean clone beside the
-locked limits (`runs/release_1.4.rst`). Its base, `route_943_v3` at 943 ps, ends in
-SIGNOFF PASS with the locked limits compared, in a run with `--record`
-(`route_943_v3_signoff`) and in one with the release bars
-(`route_943_v3_release`). The first two builds of this base failed the
-flow's port-skew report and the sign-off's clock slew on one scan-chain
-register, which the post-route repair now moves up the clock tree on a
-buffer of its own. The 909 ps revision, `eco909_v3`, is made by the ECO
-scripts of commit 4163df1: 136 threshold swaps, then four cells upsized
-for one clock-gate enable path (`u_frame/u_in_spare_gate/u_icg/ENA`) whose
-logic cells were all SLVT. Its route of the 11 changed nets sets the clock
-trunk's double-spaced rule aside, without which the router stalled on the
-trunk's wires. It ends in SIGNOFF PASS in a run with `--record`
-(`eco909_v3_signoff`) and in one with the release bars
-(`eco909_v3_release`).
+**Release 1.5: both revisions signed off on the RTL that holds the skew
+bound for either link.** Every picture is merged with either link ahead up
+to the skew bound, at every line length up to 4096 bytes, at both clock
+periods and with both table sizes, apart from the 16-entry table with
+eight slices that the specification already limits. The reorder writer
+holds its deskew FIFO while its buffer is nearly full, and the merge has
+the link whose chunk it waits for send that chunk in pieces as it arrives
+(RTL of commit 9f0a7f6, design review R3-1). The layout was built in a
+clean clone beside the locked limits (`runs/release_1.5.rst`). Its first
+base, `route_943_w`, failed sign-off on one register clock pin, which the
+post-route repair had moved onto a one-drive clock gate's net. Commit
+2de9aff sizes such a gate up, and the base was rebuilt from the repair as
+`route_943_w2`. It ends in SIGNOFF PASS with the locked limits compared,
+in a run with `--record` (`route_943_w2_signoff`) and in one with the
+release bars (`route_943_w2_release`). The 909 ps revision, `eco909_w2`,
+was made by the ECO scripts of commit 4163df1 on a copy of that base. Its
+first round made 115 threshold swaps (setup at SS from -30.7 to +8.5 ps),
+and its sizing round found nothing to mend. It ends in SIGNOFF PASS in a
+run with `--record` (`eco909_w2_signoff`) and in one with the release bars
+(`eco909_w2_release`). No ECO script or patch of release 1.4 is specific
+to its layout, so none is left outside the build.
 
-Release 1.3 (commits ce3b32a and 6b558b0, records at f6131c0,
+Release 1.4 (RTL of commit 2851ca8, ECO scripts 4163df1, records up to
+876b41e, `runs/release_1.4.rst`) signed off both revisions of the RTL
+before this mend (`route_943_v3`, `eco909_v3`). It held link 1 only to
+1,543 to 1,990 input words at 4096-byte lines and lost every picture at
+larger leads inside the bound. Release 1.3 (commits ce3b32a and 6b558b0, records at f6131c0,
 `runs/release_1.3.rst`) signed off both revisions of the RTL before these
 changes (`route_943_u2`, `eco909_u2`). Release 1.2 (commit a1325d4,
 `runs/release_1.2.rst`) signed off both revisions of the RTL before the
@@ -57,42 +58,42 @@ the die 215.136 x 144.180 um (`runs/rtl_freeze.rst`).
 
 ## Targets and results
 
-Figures of release 1.4 come from the sign-off runs `route_943_v3_signoff`
-and `eco909_v3_signoff`, from the flow's own reports of `route_943_v3`, the
-round reports and own checks of `eco909_v3`, and from the bench runs of the
-sign-off, `make bench-entries16`, `make desc-margin` and `make
-lead-margin`. The last column gives release 1.3's base (`route_943_u2`, RTL
-of commit ce3b32a). Figures that rest on the SRAMs' typical-only views are
-estimates.
+Figures of release 1.5 come from the sign-off runs `route_943_w2_signoff`
+and `eco909_w2_signoff`, from the flow's own reports of `route_943_w2`,
+the round reports and own checks of `eco909_w2`, and from the bench runs
+of the sign-off, `make bench-entries16`, `make bench-909`, `make
+desc-margin` and `make lead-margin`. The last column gives release 1.4's
+base (`route_943_v3`, RTL of commit 2851ca8). Figures that rest on the
+SRAMs' typical-only views are estimates.
 
-| Target | Specification | Base, 943 ps (`route_943_v3`) | ECO, 909 ps (`eco909_v3`) | Release 1.3 base (`route_943_u2`) |
+| Target | Specification | Base, 943 ps (`route_943_w2`) | ECO, 909 ps (`eco909_w2`) | Release 1.4 base (`route_943_v3`) |
 | --- | --- | --- | --- | --- |
 | Input throughput, both links | at least 67.5 Gbps | 67.85 Gbps | 67.85 Gbps | 67.85 Gbps |
 | Output throughput | at least 135.0 Gbps | 135.74 Gbps | 135.74 Gbps | 135.74 Gbps |
-| A clean picture after a table loss | merged whole | pass (`table_loss_16`, `table_loss_48`) | same RTL | fails, link 1's buffer overflows |
-| Link 1 ahead inside the skew bound, 4096-byte lines | every picture merged | pass at 1,282 and 1,799 words (`lead_4096`, `lead_2048`); held up to 1,543 to 1,990 words, not to the bound of about 2,054 (open) | same RTL | about 1,100 words |
+| Either link ahead up to the skew bound, lines of 3584 to 4096 bytes, both duties | every picture merged | pass (`bound_*` runs, 48 and 16 entries, at 943 and 909 ps); held up to the bound by `make lead-margin` | same RTL | link 1 held to 1,543 to 1,990 words at 4096-byte lines, not to the bound of about 2,054 |
+| A clean picture after a table loss | merged whole | pass (`table_loss_16`, `table_loss_48`) | same RTL | pass |
 | An abort drops only its cause's frame | every other picture merged | pass (`abort_queued_0`, `abort_queued_1`) | same RTL | pass |
 | Eight 16-byte slices a line in step at the UHBR20 duty, 16 entries | no abort | pass, PEAK_DESC_1 16 of 16 (`slices8_in_step`, `slices8_in_step_split`) | same RTL | pass, 16 of 16 |
 | Bench runs, RTL and netlist | all pass | 16 of 16 items | 16 of 16 items | 16 of 16 items |
-| Coverage, lines and branches | 90% | 99.8%, 99.4% | 99.8%, 99.4% | 99.8%, 99.4% |
+| Coverage, lines and branches | 90% | 99.8%, 99.5% | 99.8%, 99.5% | 99.8%, 99.4% |
 | Mutants caught | 85% of 30, 70% of 20 in control | 100%, 100% | 100%, 100% | 100%, 100% |
 | Final netlist equal to synthesis and RTL | proved | pass | pass | pass |
-| `clk_core` setup at SS | slack at least 0 | +3.6 ps, at the `stat_frame_active` output | +8.4 ps, in the merge controller (`u_merge/first_position_reg[0]`) | +3.4 ps (estimate) |
-| Hold, both modes | slack at least 0 | +3.1 ps at FF, +6.5 at TT, +11.5 at SS, between registers | +3.1 ps at FF, +6.6 at TT, +11.5 at SS, the base's path at FF | +0.2 ps at FF (estimate), +9.3 at TT, +8.0 at SS |
-| Port-register skew | within 5% of the period of the mean | 36.6 ps at SS against 47.15 | 36.5 ps at SS against 45.45 | 29.3 ps at SS against 47.15 |
-| Clock-pin slew at TT | at most 60 ps | 40.8 ps | 40.8 ps | 36.3 ps |
+| `clk_core` setup at SS | slack at least 0 | +3.3 ps, into the write data of `u_rob0/u_bank_4` (estimate) | +8.5 ps, into the write data of `u_rob1/u_bank_4` (estimate) | +3.6 ps |
+| Hold, both modes | slack at least 0 | +3.1 ps at FF, +5.7 at TT, +3.9 at SS, between registers | +3.1 ps at FF, +5.7 at TT, +3.9 at SS, the base's paths | +3.1 ps at FF, +6.5 at TT, +11.5 at SS |
+| Port-register skew | within 5% of the period of the mean | 28.6 ps at SS against 47.15 | 28.6 ps at SS against 45.45 | 36.6 ps at SS against 47.15 |
+| Clock-pin slew at TT | at most 60 ps | 41.8 ps | 41.8 ps | 40.8 ps |
 | Routing, DRC, LVS, antenna | clean | 0 violations | 0 violations | 0 violations |
-| Static IR drop, with the bump map and phase of the integration notes (Power) | 2% | 1.34% VDD, 1.38% VSS (estimate) | 1.37% VDD, 1.41% VSS (estimate) | 1.38% (estimate) |
-| Power, workload at TT | reported | 117.6 mW, 103.6 mW in macros (estimate) | 119.9 mW, 105.5 mW in macros (estimate) | 117.4 mW, 103.6 mW in macros (estimate) |
-| SLVT share | at most 32% (25% at the base) | 1.9% | 2.2% | 1.9% |
-| Endpoints under 34 ps at 943 ps | cells on their paths within 4% | 117 endpoints, 743 cells, 1.60% | none | 237 endpoints, 1,153 cells, 2.48% |
+| Static IR drop, with the bump map and phase of the integration notes (Power) | 2% | 1.34% VDD, 1.38% VSS (estimate) | 1.38% VDD, 1.42% VSS (estimate) | 1.34% VDD, 1.38% VSS (estimate) |
+| Power, workload at TT | reported | 117.6 mW, 103.6 mW in macros (estimate) | 120.0 mW, 105.5 mW in macros (estimate) | 117.6 mW, 103.6 mW in macros (estimate) |
+| SLVT share | at most 32% (25% at the base) | 1.8% | 2.1% | 1.9% |
+| Endpoints under 34 ps at 943 ps | cells on their paths within 4% | 173 endpoints, 932 cells, 1.97% | none | 117 endpoints, 743 cells, 1.60% |
 | Macro area | 11,797 um2 or more | 11,798 um2 | 11,798 um2 | 11,798 um2 |
 | Die area | at most 31,020 um2 | 31,018 um2 | 31,018 um2 | 31,018 um2 |
-| Final utilization | reported | 63.8% (64.1% by `make check-final`) | 64.1% (`make eco-check-final`) | 63.7% |
-| Instances | about 50,000 (estimate) | 46,572 routed | 46,572, of which 140 resized and 1 moved | 46,428 |
-| Standard-cell area | reported | 7,498.9 um2 | 7,499.0 um2 | 7,469.0 um2 |
-| Detailed route, 14 threads | under 90 minutes | 29.4 min (`route_943_v`) | 11 nets, 11 min in round 2 | 39.4 min |
-| `DESC_ENTRIES` | 16 to 48 | 48 (16 checked by `make bench-entries16`) | 48 | 48 |
+| Final utilization | reported | 64.2% (64.5% by `make check-final`) | 64.5% (`make eco-check-final`) | 63.8% (64.1%) |
+| Instances | about 50,000 (estimate) | 47,290 routed | 47,290, of which 115 swapped | 46,572 |
+| Standard-cell area | reported | 7,611.9 um2 | 7,611.9 um2 | 7,498.9 um2 |
+| Detailed route, 14 threads | under 90 minutes | 31.4 min (`route_943_w`) | no route | 29.4 min |
+| `DESC_ENTRIES` | 16 to 48 | 48 (16 checked by `make bench-entries16` and `make bench-909`) | 48 | 48 |
 | Signal routing layers | M1 to M7 | M2 to M7 | M2 to M7 | M2 to M7 |
 | Scan chains | 16, no domain crossing | 16, shift and capture simulations pass | 16, shift and capture simulations pass | same |
 | Reset, four-state | no control output unknown | pass | same RTL | pass |
@@ -103,6 +104,7 @@ estimates.
 The test command is `make ci` (what `.ci/run` calls). It runs the function
 checks of the sign-off command (`--only lock,design,bench,coverage,mutants`),
 the new bench cases on a 16-entry descriptor table (`make bench-entries16`),
+the cases with the 909 ps ready pattern clocked at 909 ps (`make bench-909`),
 the flow from synthesis through global placement with its checks, the early
 sign-off on the placed database and the four-state reset check, in about
 fifteen minutes.
@@ -129,7 +131,7 @@ fifteen minutes.
 | `make hold-margin` | each near-miss endpoint's hold slack at FF on the flow's estimate against the sign-off's extraction, on the final database; `make hold-margin-bad` runs it without an extraction, which it must refuse |
 | `make model` | the Murphi models of the merge protocol (outside CI); it fails on the open finding on lost chunks' words (`doc/protocol_check.rst`) |
 | `make model-lost-own` | the same models with the lost chunks' own words counted as the overflowing picture's own, which pass |
-| `make desc-margin`, `make lead-margin` | peak table use of a 16-entry table with eight 16-byte slices, and the largest lead of either link held at 4096-byte lines, on the bench (outside CI); each `-bad` target must fail |
+| `make desc-margin`, `make lead-margin` | peak table use of a 16-entry table with eight 16-byte slices, and the largest lead of either link held at lines of 3584 to 4096 bytes, on the bench (outside CI); each `-bad` target must fail |
 
 The design has one level, `csm`, so there is no flat-timing script across a
 hierarchy. A stage reruns when the contents of its inputs change. Every stage runs at
@@ -142,7 +144,9 @@ the base's GDS and 1 h 27 min after it, and release 1.3 1 h 48 min to the
 base's GDS and 2 h 12 min for `make release` after the rebuild of its
 repair stage. Release 1.4 took 1 h 32 min to the base's first GDS, and its
 base's sign-off ran for 15 minutes beside 20 minutes of own checks and
-views. The tree stage does not repeat
+views. Release 1.5 took 1 h 35 min to the base's first GDS, 29 min for
+the rebuild from the post-route repair, and 23 min for its sign-off beside
+its own checks, views and the ECO revision's build. The tree stage does not repeat
 exactly at a fixed thread count (`runs/release_1.2.rst`), so each rebuild
 is a layout of its own and is signed off as such.
 `SIGNOFF_ARGS=--record` passes words to both sign-off runs. A release run
@@ -171,7 +175,9 @@ stage swaps such a register's clock path to a faster flavour. Since
 their own, placed at their centroid. Since `route_943_v3` a late port
 register on a sibling clock buffer of its own goes back to the buffer's
 input net, and one still late on the new extraction moves up the tree
-through a BUFx4 halfway along its wire. When the
+through a BUFx4 halfway along its wire. Since `route_943_w2` a one-drive
+clock gate that feeds such a removed buffer is sized to ICGx2, because it
+then takes the register's wire as well. When the
 router ends the post-route repair on a pin without an access point
 (DRT-1231), the make rule runs the stage again with that pin's net
 unrouted as well, up to three times. The 909 ps
@@ -206,20 +212,21 @@ ASAP7 platform is read in place from `$FLOW_HOME/platforms/asap7`.
 
 - The ECO revision's sizing route sets the clock trunk's double-spaced rule
   aside, so the router holds the rerouted nets to the default spacing
-  beside the trunk. On `eco909_v3` no rerouted wire segment comes within
-  the double spacing of a trunk segment (read from its DEF, vias not
-  counted), and the sign-off's routing check holds such nets to the LEF's
-  spacing only.
+  beside the trunk. On release 1.4's `eco909_v3` no rerouted wire segment
+  came within the double spacing of a trunk segment (read from its DEF,
+  vias not counted), and the sign-off's routing check holds such nets to
+  the LEF's spacing only. `eco909_w2` rerouted no net.
 - The tree stage does not repeat exactly at a fixed thread count: from the
   same placement, its first detailed placement after hold repair mirrored
   one cell more in `route_943_s` than in `route_943_t`, and the layouts
-  differ from there. Release 1.4's base was made in one clean clone by
-  `make gds route-picture eco-paths` at 2851ca8, rebuilt from the
-  post-route repair at a680523, 6732576 and 11d1a6f, and signed off by
-  `make signoff-base SIGNOFF_ARGS=--record`. Its ECO revision was made at
-  4163df1 by `make eco-revision` and the ECO's own checks, with the
-  sign-off commands that `make signoff-eco` and `make release-bars` run,
-  not by one `make release` (`runs/release_1.4.rst`).
+  differ from there. Release 1.5's base was made in one clean clone by
+  `make signoff-base SIGNOFF_ARGS=--record` at 9f0a7f6, signed off at
+  4f16f2d (same layout inputs), rebuilt from the post-route repair at
+  2de9aff by `make gds route-picture eco-paths`, and signed off by the
+  own checks and the sign-off command that `make signoff-base` runs. Its
+  ECO revision was made there by `make eco-revision` and the ECO's own
+  checks, with the sign-off commands that `make signoff-eco` and `make
+  release-bars` run, not by one `make release` (`runs/release_1.5.rst`).
 - The tree stage can leave a port register far from its clock buffers, as
   it left `u_rob0/word_reg[30]` (the last flop of scan chain 15) 150 um
   east of the funnel clock's tree, 90.4 ps late at SS. The post-route
@@ -227,16 +234,19 @@ ASAP7 platform is read in place from `$FLOW_HOME/platforms/asap7`.
   wires, which costs a detailed route for each step, and the step it
   takes is judged on the last extraction only.
 - Every build of release 1.3's RTL met a pin without an access point
-  (DRT-1231) in its first post-route repair attempt. The builds of release
-  1.4 passed at the first attempt.
+  (DRT-1231) in its first post-route repair attempt, and so did both
+  builds of release 1.5 (at `u_merge/g_table[0].entry_reg[879]/SE`), which
+  routed clean at the second. The builds of release 1.4 passed at the
+  first attempt.
 - The ECO rounds' sizing route retries a pin without an access point
   (DRT-1231) inside its own session, but the router ends the session on
-  that error, so the retry cannot act there. `eco909_v3` did not meet it.
+  that error, so the retry cannot act there. `eco909_w2` routed nothing.
   The post-route repair's make rule retries in a new session, which routed
   `route_943_t` clean at its second attempt.
 - The sign-off's clock-pin slew item counts register clock pins only.
-  Two SRAM clock pins have edges over 60 ps at TT on both revisions of
-  release 1.4 (`u_rob0/u_bank_3` 82.4 ps, `u_rob1/u_bank_3` 61.6 ps),
+  The SRAM clock pins were not read on release 1.5. Two had edges over 60
+  ps at TT on both revisions of release 1.4 (`u_rob0/u_bank_3` 82.4 ps,
+  `u_rob1/u_bank_3` 61.6 ps),
   read on each sign-off's TT extraction with its own Liberty set
   (estimates on the typical-only SRAM views). The post-route repair's
   buffers do not reach them. Release 1.3 had three (`u_rob1/u_bank_2`
@@ -245,24 +255,25 @@ ASAP7 platform is read in place from `$FLOW_HOME/platforms/asap7`.
   `u_rob0/g_queue[1].place_reg[46]` into the write data of
   `u_rob0/u_bank_5` (an estimate). The repair's clock buffers took load
   off that register's tree net and so clocked it earlier.
-- Read from the views alone in OpenSTA, some register paths of
-  `route_943_v3` have up to about 5 ps more setup slack than the sign-off
-  gives them (a merge path +8.9 ps against +3.8, and +13.5 against +8.4 on
-  `eco909_v3`). The SRAM write path and the `stat_frame_active` output
-  agree within 0.1 ps. The cause has not been found, so the views' setup figures should
-  be read with that margin (`doc/integration.rst`).
+- Read from the views alone in OpenSTA, the merge controller's worst path
+  of `route_943_w2` has +11.6 ps of setup slack at SS, where the sign-off
+  gives it +6.4 ps. The SRAM write path and a reorder-buffer path agree
+  with the sign-off. The cause has not been found, so the views' setup
+  figures should be read with about 5 ps of margin (`doc/integration.rst`).
+- The DSI inputs' setup figure in the views moved by about 100 ps from
+  release 1.4, with the receivers unchanged. A direct reading on the final
+  database gives the same figure, but release 1.4's database was not read
+  again, so the cause of the shift is not known (`doc/integration.rst`).
 - The view check (`scripts/check_views.tcl`) reads a Liberty table's
   values only where they stand on one line. The models written here hold
   scalar and one-dimensional tables only, but a two-dimensional table would
   go unread.
-- When link 1 leads with 4096-byte lines, its buffer overflows inside the
-  skew bound of two lines, at a lead of more than 1,543 to 1,990 input
-  words by chunk count and clock (`make lead-margin`, design review R3-1).
-  Its words come free as they are read, but at the full bound link 1 would
-  hold three whole lines, 1536 words, before any could be read, one more
-  than the buffer holds with one word always free. No release order mends
-  that with six 256x64 macros a link, so the interface gives the smaller
-  limits. With link 0 leading every lead up to the bound is held.
+- `make lead-margin` holds either link up to the skew bound at every line
+  length, but it stops at the bound and gives no margin beyond it. No
+  register shows the deskew FIFO's level, so how close a lead at the bound
+  brings the FIFO to the writer's cut level was not measured. The Murphi
+  models keep the writer without the hold and the pieces, which only the
+  bench covers.
 - The receiver's search takes any VSS header with a zero syndrome, whatever
   its data bytes, so payload scanned after a lost framing can give a false
   VSS (design review R3-7).
@@ -297,7 +308,7 @@ ASAP7 platform is read in place from `$FLOW_HOME/platforms/asap7`.
   shows it in functional mode (`runs/mutants_943_f.rst`). In the stitched
   netlist it is a capture fault, and `make check-scan-capture` shows it
   there with one pattern, which the RTL check does not read.
-- The design has 46,572 instances after routing (`route_943_v3`), near the
+- The design has 47,290 instances after routing (`route_943_w2`), near the
   hand-off sheet's estimate of 50,000, at the largest accepted descriptor
   table. No logic was added to reach a size.
 - The FEC's field, generator and symbol order are stated in the specification
