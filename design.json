@@ -63,7 +63,7 @@
       "+test=uhbr_lag",
       "+test=core_reset",
       "+test=reg_reset",
-      "+test=header_errors",
+      "+test=header_errors,zero_bytes",
       "+test=overflow",
       "+test=config",
       "+test=odd_sizes",

@@ -138,6 +138,8 @@ A link's byte stream is taken in every cycle with ``dsiN_valid`` high. Gaps
 with ``dsiN_valid`` low may fall anywhere, also inside a packet, and are
 ignored. The packets of a burst follow each other with no padding. After the
 last packet of a burst the DSI receiver fills the word with 0x00 bytes.
+Only a 0x00 byte where a header would start begins that fill. A payload,
+checksum or ECC byte of 0x00 is data.
 
 The link is never stalled. A frame is received when its VSS arrives while
 ``CTRL.enable`` is 1. Between frames, and after a chunk error until the

@@ -95,6 +95,9 @@ Packets are those of the DSI specification (section "Packet formats"):
 - Where a header is expected and its first byte is 0x00, the rest of that
   word is padding that the DSI receiver adds at the end of a burst. The next
   header is expected at byte 0 of the next word.
+  A 0x00 byte anywhere else is data: a payload, checksum or ECC byte of
+  0x00 starts no padding, also where it lies in the word of its packet's
+  header.
 
 The ECC covers the 24 header bits D23 to D0 (identifier in D7 to D0). Each
 parity bit is the XOR of the data bits whose column holds it:

@@ -1059,6 +1059,106 @@ def case_odd_sizes():
     finish(case, result, [True] * len(geometries))
 
 
+def align_header(case, link_index, end):
+    """A null long packet, where needed, so that the next header ends at byte
+    `end` of a word. Its payload has no 0x00 byte."""
+    link = case.links[link_index]
+    shift = ((end + 1) - len(link.pending)) % 4
+    if shift:
+        while True:
+            packet = m.long_packet(m.DT_NULL, case.payload(4 + (shift + 2) % 4))
+            if no_vss(packet):
+                break
+        link.packet(packet, "long")
+    assert (len(link.pending) + 3) % 4 == end
+
+
+def zero_probes(case):
+    """Packets that leave a 0x00 byte in the word of their own header, each
+    with the byte at which its header must end, and the counters that it
+    adds: (end, packet, crc errors, fixed headers)."""
+    rng = case.rng
+    one = [255]
+    assert m.crc16(one) >> 8 == 0
+    while True:
+        two = case.payload(2)
+        if m.crc16(two) & 0xFF == 0:
+            break
+    five = case.payload(5)
+    five[2] = 0
+    empty_fixed = m.long_packet(0x89, [])
+    assert bin(empty_fixed[3]).count("1") == 1
+    empty_fixed[3] = 0
+    assert m.header_ecc(0xF9, 0, 0) == 0
+    return [
+        # Header at byte 0: byte 3 is the last checksum byte (1 data byte),
+        # the first checksum byte (2 data bytes) or a data byte.
+        (0, m.long_packet(m.DT_NULL, one), 0, 0),
+        (0, m.long_packet(m.DT_NULL, two), 0, 0),
+        (0, m.long_packet(m.DT_NULL, five), 0, 0),
+        (0, m.long_packet(0x29, [rng.randrange(2, 256), rng.randrange(2, 256), 0, rng.randrange(2, 256)]), 0, 0),
+        # Empty long packets: a first checksum byte of 0x00 at byte 3 (a
+        # checksum error on channel 0, none counted on channel 3), and an
+        # ECC byte of 0x00 at byte 3, clean or corrected.
+        (2, m.long_packet(m.DT_BLANKING, [])[:4] + [0x00, 0xFF], 1, 0),
+        (2, m.long_packet(0xF9, [])[:4] + [0x00, 0x00], 0, 0),
+        (3, m.long_packet(0xF9, []), 0, 0),
+        (3, empty_fixed, 0, 1),
+    ]
+
+
+def case_zero_bytes():
+    # Payload bytes of 0x00 are data. Every compressed packet has one 0x00
+    # byte among its first four payload bytes, at each of the four positions
+    # with its header ending at each of the four byte offsets; with the
+    # header at byte 0 the byte at payload position 2 is the last byte of the
+    # header's word. Before each compressed packet comes one of the probe
+    # packets, whose header word ends in a 0x00 byte that is not padding.
+    # The merge must send both frames whole and the counters must hold the
+    # probes' checksum errors and corrected headers.
+    case = Case("zero_bytes", 71)
+    geometry = m.Geometry(64, 4, 4)
+    startup(case, geometry)
+    crc = [0, 0]
+    fixed = [0, 0]
+    placed = [set(), set()]
+    for number in range(2):
+        for k in range(2):
+            probes = zero_probes(case)
+            link = case.links[k]
+            link.packet(m.short_packet(m.DT_VSS), "vss")
+            for line in range(geometry.lines):
+                link.packet(m.short_packet(m.DT_HSS), "hss")
+                for slice_index in range(geometry.slices):
+                    step = line * geometry.slices + slice_index
+                    end, probe, probe_crc, probe_fixed = probes[(step + number + k) % len(probes)]
+                    align_header(case, k, end)
+                    link.packet(probe, "probe")
+                    crc[k] += probe_crc
+                    fixed[k] += probe_fixed
+                    end = step % 4
+                    zero_at = (step // 4 + number) % 4
+                    while True:
+                        chunk = case.payload(geometry.chunk_bytes)
+                        chunk[zero_at] = 0
+                        packet = m.long_packet(m.DT_COMPRESSED, chunk)
+                        if no_vss(packet):
+                            break
+                    align_header(case, k, end)
+                    link.packet(packet, "compressed")
+                    placed[k].add((end, zero_at))
+    for k in range(2):
+        assert len(placed[k]) == 16, placed[k]
+    scenario = case.lockstep()
+    result = m.evaluate(scenario)
+    for k in range(2):
+        assert result.counters[m.ADDR_CRC_ERROR[k]] == crc[k] > 0, (k, crc[k])
+        assert result.counters[m.ADDR_ECC_FIXED[k]] == fixed[k] > 0, (k, fixed[k])
+        assert result.counters[m.ADDR_ECC_FATAL[k]] == 0
+    final_reads(case, result)
+    finish(case, result, [True, True])
+
+
 def case_slots():
     case = Case("slots", 91)
     geometry = m.Geometry(64, 2, 2)
@@ -1861,6 +1961,7 @@ def main():
         ("overflow", case_overflow),
         ("config", case_config),
         ("odd_sizes", case_odd_sizes),
+        ("zero_bytes", case_zero_bytes),
         ("slots", case_slots),
         ("lag_ready", lambda: lag_case("lag_ready", 101, 0, READY_HIGH)),
     ]

@@ -38,6 +38,14 @@ run with `--record` (`eco909_w2_signoff`) and in one with the release bars
 (`eco909_w2_release`). No ECO script or patch of release 1.4 is specific
 to its layout, so none is left outside the build.
 
+After release 1.5 the bench gained the run `+test=zero_bytes`, with the
+RTL unchanged. Its compressed packets hold 0x00 payload bytes at each of
+the first four payload positions with the header at each byte offset, and
+between them come long packets whose header word ends in a 0x00 payload,
+checksum or ECC byte. Both frames must be merged whole. It passes in `make
+ci` on the RTL; it has not run on the netlists of release 1.5, since no
+sign-off was run after it was added.
+
 Release 1.4 (RTL of commit 2851ca8, ECO scripts 4163df1, records up to
 876b41e, `runs/release_1.4.rst`) signed off both revisions of the RTL
 before this mend (`route_943_v3`, `eco909_v3`). It held link 1 only to
@@ -303,6 +311,9 @@ ASAP7 platform is read in place from `$FLOW_HOME/platforms/asap7`.
 - The detailed route of `route_943_t` held 1 or 2 violations in the
   north-edge tiles from iteration 6 and cleared them at iteration 19
   (`make route-iterations`); those pins were not moved.
+- The bench run `+test=zero_bytes` was added after release 1.5 and has
+  run on the RTL only; the sign-off's netlist runs of release 1.5 predate
+  it, and the figure "16 of 16 items" above is theirs.
 - One mutant survives the sign-off command's RTL mutant check (a write
   treated as a read inside `csm_regs`). With the specified clocks no port
   shows it in functional mode (`runs/mutants_943_f.rst`). In the stitched
