@@ -248,7 +248,7 @@ bench-entries16:
 # bench and on a 16-entry bench of their own. The 16-entry bench is built in a
 # folder apart from bench-entries16, so that both can run under make -j. The
 # eight-slice case is left out at 16 entries, because a 16-entry table holds
-# under two lines of eight slices and overflows first.
+# link 1 to about one line of eight slices and overflows first.
 FAST_PERIOD_NS ?= 0.909
 CASES_909 := $(sort $(patsubst tests/cases/%_commands.hex,%,$(wildcard tests/cases/*_909_commands.hex)))
 ENTRIES16_EXCEPTIONS_909 = bound_512x8_909

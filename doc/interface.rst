@@ -149,13 +149,16 @@ while the receiver searches for a VSS and while the core is in reset.
 
 The two VSS of one picture must come close together. The later one must
 arrive before the earlier link's third HSS after its VSS, and in a picture
-of one or two lines also before the earlier link's last chunk. The bound
-is the same whichever link leads, at every line length and at either clock
-(see Skew bound in the Bassanite-CSM specification). The frame
-of a VSS that finds no partner within this bound is dropped as a frame lag,
-and the links come back into step at their next VSS (see Frame pairing in
-the Bassanite-CSM specification), also after an outage of one link of many
-pictures.
+of one or two lines also before the earlier link's last chunk. With the 48
+descriptor entries of the RTL, the bound is the same whichever link leads,
+at every line length and at either clock (see Skew bound in the
+Bassanite-CSM specification). A build with 16 entries holds only the leads
+that the Skew bound section gives for it, which are shorter from four
+slices a line. Sizes between 16 and 48 entries have not been measured.
+The frame of a VSS that finds no partner within this bound is dropped as a
+frame lag, and the links come back into step at their next VSS (see Frame
+pairing in the Bassanite-CSM specification), also after an outage of one
+link of many pictures.
 
 PCS output
 ----------

@@ -321,12 +321,175 @@ The bound is the lead that puts link 0's VSS on link 1's third HSS, so
 every lead inside it is held. With link 0 ahead every lead inside the bound
 is held as well, with ``PEAK_ROB_0`` at most 1,058. Where ``PEAK_ROB_1``
 reaches 1,529 the writer held its FIFO. The measurement stops at the bound
-and gives no margin beyond it. A descriptor table of 16 entries holds under
-two lines of eight slices and overflows first, which cuts the frame short
-as any overflow does. The bound counts lines and not cycles, so pictures of
-short lines with long gaps keep a skew of many cycles. For example, a
-300-cycle skew pairs when the earlier link's first two lines take more than
-300 cycles.
+and gives no margin beyond it. The bound counts lines and not cycles, so
+pictures of short lines with long gaps keep a skew of many cycles. For
+example, a 300-cycle skew pairs when the earlier link's first two lines take
+more than 300 cycles.
+
+These leads are held with the 48 descriptor entries that the RTL builds. A
+table needs an entry for each chunk that its link holds and one for the
+frame descriptor, so a smaller table can fill before the buffer, and its
+overflow cuts the frame short as any overflow does. When link 1 leads by L
+lines of n chunks, its table holds about n x (L + 1) + 1 entries by the time
+link 0's first line has been read. A 16-entry table therefore holds link 1
+to about 16/n - 1 lines with chunks of 48 bytes or more, which limits the
+lead from six slices a line. Smaller chunks are held to less, from five
+slices of 32 bytes and from four slices of 16 bytes sent as one packet a
+line. When link 0 leads by nearly two lines, its table holds two whole
+lines and the frame descriptor. At eight slices that is 17 entries, so a
+16-entry table holds link 0 to a lead a few words short of the bound, and
+with 16-byte chunks to less from six slices.
+
+``make shape-margin`` runs the search of ``make lead-margin`` on pictures of
+six lines: three to eight slices of 16, 32, 48 and 64 bytes, and six slices
+of 680 bytes, seven of 584 and eight of 512, each with one packet a chunk
+and with each line in one packet, either link ahead, at both duties. With 48
+entries every one of these 216 settings is held up to the bound, with
+``PEAK_DESC`` at most 31. With 16 entries the shapes below are limited, and
+every other shape measured is held up to the bound. Sizes between 16 and 48
+entries have not been measured.
+
+.. list-table:: Largest lead held with 16 entries, in input words, the smaller of 943 ps and 909 ps (``make shape-margin``)
+   :header-rows: 1
+
+   * - Chunks a line
+     - Bound, a packet a chunk
+     - Link 1 ahead
+     - Link 0 ahead
+     - Bound, a line in one packet
+     - Link 1 ahead
+     - Link 0 ahead
+   * - 4 x 16 bytes
+     - 47
+     - to the bound
+     - to the bound
+     - 38
+     - 28
+     - to the bound
+   * - 5 x 16 bytes
+     - 58
+     - 47
+     - to the bound
+     - 46
+     - 25
+     - to the bound
+   * - 5 x 32 bytes
+     - 98
+     - 85
+     - to the bound
+     - 86
+     - 72
+     - to the bound
+   * - 6 x 16 bytes
+     - 69
+     - 33
+     - 67
+     - 54
+     - 12
+     - 39
+   * - 6 x 32 bytes
+     - 117
+     - 84
+     - to the bound
+     - 102
+     - 61
+     - to the bound
+   * - 6 x 48 bytes
+     - 165
+     - 133
+     - to the bound
+     - 150
+     - 112
+     - to the bound
+   * - 6 x 64 bytes
+     - 213
+     - 175
+     - to the bound
+     - 198
+     - 163
+     - to the bound
+   * - 6 x 680 bytes
+     - 2,061
+     - 1,715
+     - to the bound
+     - 2,046
+     - 1,703
+     - to the bound
+   * - 7 x 16 bytes
+     - 80
+     - 30
+     - 70
+     - 62
+     - 9
+     - 39
+   * - 7 x 32 bytes
+     - 136
+     - 84
+     - to the bound
+     - 118
+     - 61
+     - to the bound
+   * - 7 x 48 bytes
+     - 192
+     - 121
+     - to the bound
+     - 174
+     - 107
+     - to the bound
+   * - 7 x 64 bytes
+     - 248
+     - 157
+     - to the bound
+     - 230
+     - 147
+     - to the bound
+   * - 7 x 584 bytes
+     - 2,068
+     - 1,327
+     - to the bound
+     - 2,050
+     - 1,316
+     - to the bound
+   * - 8 x 16 bytes
+     - 91
+     - 26
+     - 71
+     - 70
+     - 8
+     - 42
+   * - 8 x 32 bytes
+     - 155
+     - 71
+     - 148
+     - 134
+     - 50
+     - 116
+   * - 8 x 48 bytes
+     - 219
+     - 107
+     - 215
+     - 198
+     - 95
+     - 193
+   * - 8 x 64 bytes
+     - 283
+     - 139
+     - 279
+     - 262
+     - 128
+     - 258
+   * - 8 x 512 bytes
+     - 2,075
+     - 1,035
+     - 2,071
+     - 2,054
+     - 1,024
+     - 2,050
+
+The search runs at one phase of the ready pattern, so a lead in the table
+can fail at another phase. At eight 16-byte slices in one packet a line,
+``make desc-margin`` runs 14 phases and finds less (see Rates and sizes),
+and its figure is the one to design to.
 
 An unpaired VSS that reaches the bound expires and is reported as a frame
 lag (``ABORT_CAUSE`` bit 8). Its frame keeps a tag of its own, and the merge
@@ -764,8 +927,10 @@ input rate.
 
 The descriptor table needs one entry per chunk held plus the frame
 descriptor: three lines of eight slices need 25, and 32 entries, the planned
-size, cover that. At 16 a table holds under two lines of eight slices, and
-the lag that the block absorbs is then set by the table, not by the buffer.
+size, cover that. At 16 entries the table, not the buffer, sets the lag
+that the block absorbs from four slices a line of 16-byte chunks, five of
+32 bytes and six of 48 bytes or more (see Skew bound).
+
 Even with no lag, link 1's table holds its own line while link 0's line is
 read, plus what arrives while its own line is read out. With eight slices of
 16 bytes, one packet a line and the links in step at the UHBR20 duty, link
@@ -773,8 +938,8 @@ read, plus what arrives while its own line is read out. With eight slices of
 desc-margin``, each run over 14 phases of the ready pattern). A 16-entry
 table then absorbs a lead of link 1 of at most 5 input words at 943 ps,
 about one chunk, and none at 909 ps, where a lead of one word overflows it.
-A user who builds 16 entries must therefore keep the two links' packets
-within that of each other.
+A user who builds 16 entries must therefore keep the lead within the
+figures of Skew bound, and at this shape within these few words.
 
 The first placement at 32 entries had 29,212 placed cells, well under the
 instance estimate of the hand-off sheet, so we build 48 entries, the largest

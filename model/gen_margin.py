@@ -105,6 +105,13 @@ CLOSING = m.Geometry(64, 2, 2)
 DRAIN = 3000
 DUTY = {g.READY_UHBR: "0.572", g.READY_UHBR_FAST: "0.551"}
 
+# Shapes at which a table of 16 entries can fill before the buffer: three to
+# eight slices of 16 to 64 bytes, and lines of about 4096 bytes at six to
+# eight slices. Six-line pictures, one packet a chunk or a line in one packet.
+SHAPE_GEOMETRIES = [m.Geometry(chunk_bytes, slices, 6) for slices in range(3, 9) for chunk_bytes in (16, 32, 48, 64)]
+SHAPE_GEOMETRIES += [m.Geometry(680, 6, 6), m.Geometry(584, 7, 6), m.Geometry(512, 8, 6)]
+LAYOUTS = {"chunk": g.one_chunk_packets, "line": g.whole_line}
+
 
 class HeaderStream(g.LinkStream):
     def __init__(self):
@@ -117,7 +124,7 @@ class HeaderStream(g.LinkStream):
         super().packet(data, kind)
 
 
-def lead_case(name, geometry, ready, leading, lead, bad):
+def lead_case(name, geometry, ready, leading, lead, bad, layout):
     # The three pictures of gen_cases' lead case, with either link ahead and
     # either duty. They may be lost here, so that a failing lead gives its
     # figures instead of stopping the bench. The figures are read at a hold
@@ -130,7 +137,7 @@ def lead_case(name, geometry, ready, leading, lead, bad):
     case.mark()
     case.links[1 - leading].gap(lead)
     for number in range(1, 4):
-        sides = [case.picture(k, geometry, number, layout=g.one_chunk_packets) for k in range(2)]
+        sides = [case.picture(k, geometry, number, layout=LAYOUTS[layout]) for k in range(2)]
         outcome.expect(sides, False)
     for link in case.links:
         link.gap(DRAIN)
@@ -245,18 +252,19 @@ def row(period_ps, lead, figures):
         "0x%03x" % figures["cause"], figures["seconds"])
 
 
-LEAD_HEADING = "%-8s %9s %5s %7s %11s %12s %8s %20s %8s %9s %11s %4s" % (
-    "chunks", "period_ps", "duty", "leading", "bound_words", "largest_pass", "to_bound", "first_fail", "peak_rob",
-    "peak_desc", "fail_cause", "runs")
-RUN_HEADING = "%-32s %4s %6s %5s %8s %9s %6s %7s" % (
+LEAD_HEADING = "%-8s %7s %9s %5s %7s %11s %12s %8s %20s %8s %9s %11s %4s" % (
+    "chunks", "packets", "period_ps", "duty", "leading", "bound_words", "largest_pass", "to_bound", "first_fail",
+    "peak_rob", "peak_desc", "fail_cause", "runs")
+RUN_HEADING = "%-38s %4s %6s %5s %8s %9s %6s %7s" % (
     "case", "bits", "frames", "cause", "peak_rob", "peak_desc", "aborts", "seconds")
 
 
 def lead_row(setting, result):
-    geometry, period_ps, ready, leading = setting
+    geometry, period_ps, ready, leading, layout = setting
     passed, failed = result["passed"], result["failed"]
-    return "%-8s %9d %5s %7s %11d %12s %8s %20s %8s %9s %11s %4d" % (
-        "%dx%d" % (geometry.chunk_bytes, geometry.slices), period_ps, DUTY[ready], "link %d" % leading,
+    return "%-8s %7s %9d %5s %7s %11d %12s %8s %20s %8s %9s %11s %4d" % (
+        "%dx%d" % (geometry.chunk_bytes, geometry.slices), "a " + layout, period_ps, DUTY[ready],
+        "link %d" % leading,
         result["bound"], "none" if passed is None else passed[0],
         "-" if passed is None else result["bound"] - passed[0],
         "none up to the bound" if failed is None else failed[0],
@@ -297,15 +305,15 @@ def start_worker(stop):
 
 
 def lead_trial(setting, lead, bench, out, bad):
-    geometry, period_ps, ready, leading = setting
+    geometry, period_ps, ready, leading, layout = setting
     if STOP.is_set():
         raise Stopped()
-    name = "lead_%d_%dx%d_link%d_%d" % (period_ps, geometry.chunk_bytes, geometry.slices, leading, lead)
-    case = generate(name, lambda: lead_case(name, geometry, ready, leading, lead, bad))
+    name = "lead_%d_%dx%d_%s_link%d_%d" % (period_ps, geometry.chunk_bytes, geometry.slices, layout, leading, lead)
+    case = generate(name, lambda: lead_case(name, geometry, ready, leading, lead, bad, layout))
     text, log, seconds = run(bench, out, name, period_ps)
     figures = lead_figures(text, log, leading)
     with open(os.path.join(out, "runs.txt"), "a") as handle:
-        handle.write("%-32s %4s %6d %5s %8d %9d %6d %7.1f\n" % (
+        handle.write("%-38s %4s %6d %5s %8d %9d %6d %7.1f\n" % (
             name, "pass" if figures["merged"] else "fail", figures["frames"], "0x%03x" % figures["cause"],
             figures["peak_rob"], figures["peak_desc"], figures["aborts"], seconds))
     return case, figures
@@ -341,9 +349,13 @@ def lead_search(setting, bench, out, bad):
         raise
 
 
-def measure_lead(bench, out, bad, jobs, show):
-    settings = [(geometry, period_ps, ready, leading)
-                for geometry in LEAD_GEOMETRIES for period_ps, ready in PERIODS for leading in (1, 0)]
+def measure_lead(bench, out, bad, jobs, show, shapes):
+    if shapes:
+        settings = [(geometry, period_ps, ready, leading, layout) for geometry in SHAPE_GEOMETRIES
+                    for layout in LAYOUTS for period_ps, ready in PERIODS for leading in (1, 0)]
+    else:
+        settings = [(geometry, period_ps, ready, leading, "chunk")
+                    for geometry in LEAD_GEOMETRIES for period_ps, ready in PERIODS for leading in (1, 0)]
     if bad:
         settings = settings[:1]
     with open(os.path.join(out, "runs.txt"), "w") as handle:
@@ -373,13 +385,13 @@ def measure_lead(bench, out, bad, jobs, show):
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("measure", choices=["desc", "lead"])
+    parser.add_argument("measure", choices=["desc", "lead", "shapes"])
     parser.add_argument("--bench", required=True)
     parser.add_argument("--out", required=True)
     parser.add_argument("--table", help="table file, by default desc.txt or lead.txt in the output folder")
-    parser.add_argument("--jobs", type=int, default=1, help="bench runs at once (lead)")
+    parser.add_argument("--jobs", type=int, default=1, help="bench runs at once (lead, shapes)")
     parser.add_argument("--bad", action="store_true",
-                        help="leave PEAK_DESC_1 (desc) or the leading link's PEAK_ROB (lead) out of one run")
+                        help="leave PEAK_DESC_1 (desc) or the leading link's PEAK_ROB (lead, shapes) out of one run")
     arguments = parser.parse_args()
 
     out = os.path.abspath(arguments.out)
@@ -403,7 +415,7 @@ def main():
         if arguments.measure == "desc":
             measure_desc(bench, out, arguments.bad, show)
         else:
-            measure_lead(bench, out, arguments.bad, max(1, arguments.jobs), show)
+            measure_lead(bench, out, arguments.bad, max(1, arguments.jobs), show, arguments.measure == "shapes")
         show("%.1f s in all" % (time.monotonic() - start))
     except MeasurementError as error:
         show("FAIL %s" % error)

@@ -8,7 +8,7 @@
 MARGIN = $(BUILD)/margin
 ENTRIES16_BENCH = $(ENTRIES16)/obj/bench
 
-.PHONY: desc-margin desc-margin-bad lead-margin lead-margin-bad
+.PHONY: desc-margin desc-margin-bad lead-margin lead-margin-bad shape-margin shape-margin-bad
 
 $(ENTRIES16_BENCH): $(patsubst rtl/%,$(ENTRIES16_RTL)/%,$(RTL_FILES)) $(ENTRIES16_RTL)/models/fakeregfile_128x64.sv \
     $(BENCH_FILES) tests/reset_x/reset_x_tb.sv
@@ -37,8 +37,8 @@ desc-margin-bad: $(ENTRIES16_BENCH)
 # bytes in one to eight chunks and at the UHBR20 duty of both clocks. The
 # table gives each lead in words before the leading link's third HSS
 # (to_bound). The bench is built as sign-off builds it, with the 48 descriptor
-# entries of the RTL, because a 16-entry table overflows before the buffer at
-# eight slices. Once more with the leading link's PEAK_ROB read left out,
+# entries of the RTL, because a 16-entry table overflows before the buffer
+# from four slices a line. Once more with the leading link's PEAK_ROB read left out,
 # which must fail.
 ENTRIES48 = $(BUILD)/entries48
 ENTRIES48_BENCH = $(ENTRIES48)/obj/bench
@@ -81,4 +81,30 @@ lead-margin-bad: $(ENTRIES48_BENCH)
 	else \
 	  echo "the lead measurement failed the run without the leading link's PEAK_ROB for another reason"; \
 	  tail -5 $(MARGIN)/lead_bad/stdout.log; exit 1; \
+	fi
+
+# SHAPE MARGIN
+# The same search for three to eight slices of 16 to 64 bytes and for lines
+# of about 4096 bytes at six to eight slices, one packet a chunk and a line
+# in one packet, on 16 entries and on the 48 of the RTL. A 16-entry table
+# limits the lead at most of these shapes. Once more with the leading link's
+# PEAK_ROB read left out, which must fail.
+shape-margin: $(ENTRIES16_BENCH) $(ENTRIES48_BENCH)
+	rm -rf $(MARGIN)/shapes16 $(MARGIN)/shapes16.txt $(MARGIN)/shapes48 $(MARGIN)/shapes48.txt
+	$(PYTHON) model/gen_margin.py shapes --jobs $(THREADS) --bench $(ENTRIES16_BENCH) --out $(MARGIN)/shapes16 \
+	  --table $(MARGIN)/shapes16.txt
+	$(PYTHON) model/gen_margin.py shapes --jobs $(THREADS) --bench $(ENTRIES48_BENCH) --out $(MARGIN)/shapes48 \
+	  --table $(MARGIN)/shapes48.txt
+
+shape-margin-bad: $(ENTRIES16_BENCH)
+	@rm -rf $(MARGIN)/shapes_bad
+	@mkdir -p $(MARGIN)/shapes_bad
+	@if $(PYTHON) model/gen_margin.py shapes --bad --bench $(ENTRIES16_BENCH) --out $(MARGIN)/shapes_bad \
+	    >$(MARGIN)/shapes_bad/stdout.log 2>&1; then \
+	  echo "the shape measurement passed a run without the leading link's PEAK_ROB"; exit 1; \
+	elif grep '^FAIL no PEAK_ROB_[01] in ' $(MARGIN)/shapes_bad/stdout.log; then \
+	  echo "the shape measurement failed the run without the leading link's PEAK_ROB, as it must"; \
+	else \
+	  echo "the shape measurement failed the run without the leading link's PEAK_ROB for another reason"; \
+	  tail -5 $(MARGIN)/shapes_bad/stdout.log; exit 1; \
 	fi

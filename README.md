@@ -17,13 +17,14 @@ deskew FIFOs west, FEC group buffers east, and the merge, packer and framer in
 the band between the rows.
 
 **Release 1.5: both revisions signed off on the RTL that holds the skew
-bound for either link.** Every picture is merged with either link ahead up
-to the skew bound, at every line length up to 4096 bytes, at both clock
-periods and with both table sizes, apart from the 16-entry table with
-eight slices that the specification already limits. The reorder writer
-holds its deskew FIFO while its buffer is nearly full, and the merge has
-the link whose chunk it waits for send that chunk in pieces as it arrives
-(RTL of commit 9f0a7f6, design review R3-1). The layout was built in a
+bound for either link.** With the 48 descriptor entries as built, every
+picture is merged with either link ahead up to the skew bound, at every
+line length up to 4096 bytes and at both clock periods. A 16-entry table
+holds shorter leads from four slices a line, as the specification's Skew
+bound section gives them (`make shape-margin`, `runs/shape_margin.rst`).
+The reorder writer holds its deskew FIFO while its buffer is nearly full,
+and the merge has the link whose chunk it waits for send that chunk in
+pieces as it arrives (RTL of commit 9f0a7f6, design review R3-1). The layout was built in a
 clean clone beside the locked limits (`runs/release_1.5.rst`). Its first
 base, `route_943_w`, failed sign-off on one register clock pin, which the
 post-route repair had moved onto a one-drive clock gate's net. Commit
@@ -42,9 +43,7 @@ After release 1.5 the bench gained the run `+test=zero_bytes`, with the
 RTL unchanged. Its compressed packets hold 0x00 payload bytes at each of
 the first four payload positions with the header at each byte offset, and
 between them come long packets whose header word ends in a 0x00 payload,
-checksum or ECC byte. Both frames must be merged whole. It passes in `make
-ci` on the RTL; it has not run on the netlists of release 1.5, since no
-sign-off was run after it was added.
+checksum or ECC byte. Both frames must be merged whole.
 
 Release 1.4 (RTL of commit 2851ca8, ECO scripts 4163df1, records up to
 876b41e, `runs/release_1.4.rst`) signed off both revisions of the RTL
@@ -70,15 +69,17 @@ Figures of release 1.5 come from the sign-off runs `route_943_w2_signoff`
 and `eco909_w2_signoff`, from the flow's own reports of `route_943_w2`,
 the round reports and own checks of `eco909_w2`, and from the bench runs
 of the sign-off, `make bench-entries16`, `make bench-909`, `make
-desc-margin` and `make lead-margin`. The last column gives release 1.4's
-base (`route_943_v3`, RTL of commit 2851ca8). Figures that rest on the
-SRAMs' typical-only views are estimates.
+desc-margin` and `make lead-margin`, and from `make shape-margin`, which
+ran after the release on its RTL. The last column gives release 1.4's base
+(`route_943_v3`, RTL of commit 2851ca8). Figures that rest on the SRAMs'
+typical-only views are estimates.
 
 | Target | Specification | Base, 943 ps (`route_943_w2`) | ECO, 909 ps (`eco909_w2`) | Release 1.4 base (`route_943_v3`) |
 | --- | --- | --- | --- | --- |
 | Input throughput, both links | at least 67.5 Gbps | 67.85 Gbps | 67.85 Gbps | 67.85 Gbps |
 | Output throughput | at least 135.0 Gbps | 135.74 Gbps | 135.74 Gbps | 135.74 Gbps |
 | Either link ahead up to the skew bound, lines of 3584 to 4096 bytes, both duties | every picture merged | pass (`bound_*` runs, 48 and 16 entries, at 943 and 909 ps); held up to the bound by `make lead-margin` | same RTL | link 1 held to 1,543 to 1,990 words at 4096-byte lines, not to the bound of about 2,054 |
+| Either link ahead up to the skew bound, 48 entries, six-line pictures of 3 to 8 slices of 16 to 64 bytes and of 6 x 680, 7 x 584 and 8 x 512 bytes, both duties | every picture merged | pass, all 216 settings, `PEAK_DESC` at most 31 (`make shape-margin`) | same RTL | not measured |
 | A clean picture after a table loss | merged whole | pass (`table_loss_16`, `table_loss_48`) | same RTL | pass |
 | An abort drops only its cause's frame | every other picture merged | pass (`abort_queued_0`, `abort_queued_1`) | same RTL | pass |
 | Eight 16-byte slices a line in step at the UHBR20 duty, 16 entries | no abort | pass, PEAK_DESC_1 16 of 16 (`slices8_in_step`, `slices8_in_step_split`) | same RTL | pass, 16 of 16 |
@@ -139,7 +140,7 @@ fifteen minutes.
 | `make hold-margin` | each near-miss endpoint's hold slack at FF on the flow's estimate against the sign-off's extraction, on the final database; `make hold-margin-bad` runs it without an extraction, which it must refuse |
 | `make model` | the Murphi models of the merge protocol (outside CI); it fails on the open finding on lost chunks' words (`doc/protocol_check.rst`) |
 | `make model-lost-own` | the same models with the lost chunks' own words counted as the overflowing picture's own, which pass |
-| `make desc-margin`, `make lead-margin` | peak table use of a 16-entry table with eight 16-byte slices, and the largest lead of either link held at lines of 3584 to 4096 bytes, on the bench (outside CI); each `-bad` target must fail |
+| `make desc-margin`, `make lead-margin`, `make shape-margin` | peak table use of a 16-entry table with eight 16-byte slices, the largest lead of either link held at lines of 3584 to 4096 bytes, and the same at three to eight slices of 16 to 64 bytes and at 6 x 680, 7 x 584 and 8 x 512 bytes, on 16 and 48 entries, on the bench (outside CI); each `-bad` target must fail |
 
 The design has one level, `csm`, so there is no flat-timing script across a
 hierarchy. A stage reruns when the contents of its inputs change. Every stage runs at
@@ -277,7 +278,9 @@ ASAP7 platform is read in place from `$FLOW_HOME/platforms/asap7`.
   scalar and one-dimensional tables only, but a two-dimensional table would
   go unread.
 - `make lead-margin` holds either link up to the skew bound at every line
-  length, but it stops at the bound and gives no margin beyond it. No
+  length, but it stops at the bound and gives no margin beyond it. It and
+  `make shape-margin` run one phase of the ready pattern, and where a lead
+  of 0 and the bound less one word both pass they run no lead between. No
   register shows the deskew FIFO's level, so how close a lead at the bound
   brings the FIFO to the writer's cut level was not measured. The Murphi
   models keep the writer without the hold and the pieces, which only the
